@@ -1,0 +1,643 @@
+Gumala-CIE interface specification
+==================================
+
+Gumala-CIE is the congestion isolation engine for four 800G ports of a
+lossless switch. It receives two packet descriptors per cycle from each
+port's parser, looks every flow up in a flow table, and returns a queue
+assignment per descriptor to the traffic manager. Flows that feed a
+congestion tree are assigned to an isolation queue of their egress port.
+The engine detects congestion from egress depth samples, follows the
+tree's root downstream through congestion isolation messages (CIMs), and
+frees an isolation queue only after its in-order drain markers have
+returned from egress.
+
+This document specifies what you see at every top port and register, the
+messages between the levels, and the outcome wherever two requests meet
+on one address or resource. It is the reference for the testbench and the
+reference model. The plan (floorplan, clocking and budgets) is in the
+Gumala-CIE design plan.
+
+Levels and clocks
+-----------------
+
+=============  ========================================================
+Level          Contents
+=============  ========================================================
+``cie_top``    Port registers, command and acknowledge crossbar, AHB-Lite
+               slave and register block, configuration and status
+               crossings, reset synchronizers
+``cie_slice``  One port: hash, flow table (four ``fakeram_256x64``),
+               pending-update buffer, tree state, queue decision.
+               Placed four times, ``port_id`` tied to 0 to 3
+``cie_tm``     Tree manager: congestion detection, tree table (one
+               ``fakeram7_128x64``), queue allocation, CIM receive and
+               transmit, drain tracking, command issue
+=============  ========================================================
+
+=============  ==========  ===============================================
+Clock          Period      Logic
+=============  ==========  ===============================================
+``clk_core``   1.176 ns    Everything but the AHB slave and its registers
+``clk_fab``    2.5 ns      AHB-Lite slave, configuration registers, status
+                           registers; asynchronous to ``clk_core``
+=============  ==========  ===============================================
+
+In the ``shift`` mode both clocks run at 10 ns.
+
+Top ports
+---------
+
+Index ``2*p+l`` selects port ``p`` (0 to 3) and lane ``l`` (0 or 1).
+Bus slices are little-endian: lane ``i`` of ``desc_data`` is
+``desc_data[128*i+127:128*i]``.
+
+=====================  =====  ======  ========  ===========================
+Port                   Dir    Width   Clock     Description
+=====================  =====  ======  ========  ===========================
+``clk_core``           in     1                 Core clock
+``rst_core_n``         in     1       async     Core reset, active low
+``clk_fab``            in     1                 Fabric clock
+``rst_fab_n``          in     1       async     Fabric reset, active low
+``desc_valid``         in     8       core      Descriptor valid per lane
+``desc_ready``         out    8       core      Descriptor ready per lane
+``desc_data``          in     1024    core      128 bits per lane
+``qa_valid``           out    8       core      Queue assignment valid
+``qa_queue``           out    128     core      16 bits per lane
+``cim_tx_valid``       out    4       core      CIM to the MAC of port p
+``cim_tx_ready``       in     4       core
+``cim_tx_data``        out    256     core      64 bits per port
+``cim_rx_valid``       in     4       core      CIM from the MAC of port p
+``cim_rx_ready``       out    4       core
+``cim_rx_data``        in     256     core      64 bits per port
+``dep_valid``          in     4       core      Egress depth sample valid
+``dep_data``           in     128     core      32 bits per port
+``drn_valid``          in     4       core      Returned marker valid
+``drn_data``           in     64      core      16 bits per port
+``ahb_hsel``           in     1       fab       AHB-Lite slave select
+``ahb_haddr``          in     8       fab       Byte address
+``ahb_htrans``         in     2       fab
+``ahb_hwrite``         in     1       fab
+``ahb_hsize``          in     3       fab       Only word transfers (2)
+``ahb_hburst``         in     3       fab       Not used
+``ahb_hprot``          in     4       fab       Not used
+``ahb_hwdata``         in     32      fab
+``ahb_hready``         in     1       fab       Bus ready (all slaves)
+``ahb_hreadyout``      out    1       fab       This slave's ready
+``ahb_hrdata``         out    32      fab
+``ahb_hresp``          out    1       fab       Always OKAY (0)
+``scan_en``            in     1                 Scan shift enable
+``test_mode``          in     1                 Test mode
+``scan_in``            in     8                 Scan chain inputs
+``scan_out``           out    8                 Scan chain outputs
+=====================  =====  ======  ========  ===========================
+
+Every valid/ready pair transfers in a cycle in which both are high. A
+valid, once high, may not fall and its data may not change until the
+transfer. The engine never holds ``qa_valid`` to wait for the traffic
+manager: the traffic manager accepts every queue assignment. Depth samples
+and markers have no ready, so the engine accepts one of each per port in
+every cycle.
+
+Every top input is registered at the top before it is used and every top
+output comes from a register at the top. Every ready output
+(``desc_ready``, ``cim_rx_ready``, ``ahb_hreadyout``) is the AND of its
+register with the asynchronously asserted reset of its clock domain, so it
+falls in the cycle in which the reset pin falls.
+
+Scan chain ``k`` of ``scan_in`` and ``scan_out``: 0 to 3 are slices 0 to
+3, 4 is the tree manager, 5 and 6 are the top's ``clk_core`` registers and
+7 is the top's ``clk_fab`` registers. ``scan_out`` is tied low in the RTL
+and is driven by the chains once scan is inserted.
+
+Field layouts
+-------------
+
+Descriptor (``desc_data``, 128 bits per lane)
+
+=========  =======  ===================================================
+Bits       Field    Meaning
+=========  =======  ===================================================
+31:0       sip      IPv4 source address
+63:32      dip      IPv4 destination address
+79:64      sport    Source port
+95:80      dport    Destination port
+103:96     proto    IP protocol
+105:104    egress   Egress port of the engine (0 to 3)
+108:106    tc       Traffic class (0 to 7)
+127:109    --       Reserved, ignored
+=========  =======  ===================================================
+
+Queue assignment (``qa_queue``, 16 bits per lane)
+
+=========  ==========  ===============================================
+Bits       Field       Meaning
+=========  ==========  ===============================================
+15:14      kind        0 normal queue, 1 isolation queue,
+                       2 drain marker, 3 purge marker
+13:12      egress      Egress port of the queue
+11:9       tc          Kind 0: traffic class. Other kinds: 0
+11:10      iq          Kinds 1 to 3: isolation queue of the egress port
+9:8        qgen        Kinds 1 to 3: queue generation
+7:6        sender      Kinds 2 and 3: port of the slice that sent it
+5          final       Kind 2: final marker of this slice for the tree
+4:0        --          0
+=========  ==========  ===============================================
+
+For kind 0 bits 8:0 are zero; for kind 1 bits 7:0 are zero. A descriptor
+always gets a kind 0 or kind 1 assignment, on its own lane, in order. A
+marker (kind 2 or 3) is not a descriptor's assignment. It is sent on lane 1
+of the slice's port in a cycle in which lane 1 has no assignment, and the
+traffic manager puts it at the tail of the named isolation queue. In one
+cycle lane 0 is ahead of lane 1, so a marker is behind every assignment
+that the slice sent before it or with it on lane 0.
+
+Each egress port has eight normal queues (by traffic class) and four
+isolation queues (``iq`` 0 to 3). The 16 isolation queues are the pool of
+the tree manager.
+
+Returned marker (``drn_data``, 16 bits per port): the marker exactly as
+it was sent on ``qa_queue``, given back by egress port ``p`` when it
+leaves the head of the isolation queue. Bits 13:12 equal ``p``.
+
+Depth sample (``dep_data``, 32 bits per port): bits 19:0 are the total
+depth of the port's normal queues in bytes, bits 31:20 are ignored.
+
+CIM (``cim_tx_data`` and ``cim_rx_data``, 64 bits per port)
+
+=========  =========  ================================================
+Bits       Field      Meaning
+=========  =========  ================================================
+63:62      kind       1 isolate, 2 release, 0 and 3 invalid
+61:50      root       Root name of the sending switch
+49:48      --         0
+47:40      set        Flow's set index (isolate only, else 0)
+39:0       sig        Flow's signature (isolate only, else 0)
+=========  =========  ================================================
+
+A CIM received on port ``p`` comes from the neighbor behind egress port
+``p``: it names a congestion root downstream of that port. A CIM sent on
+port ``p`` goes to the neighbor behind ingress port ``p``, the upstream
+side of the flows that enter on ``p``. The engine's own root name is
+``{switch_id, tree}`` (5 and 7 bits).
+
+Flow hash
+---------
+
+Every engine uses the same hash, so that a set and signature in a CIM
+name the same flow everywhere. With ``t`` the 104-bit 5-tuple (bits 103:0
+of the descriptor):
+
+.. code-block:: text
+
+   a = t[47:0]
+   b = t[95:48]
+   c = {40'd0, t[103:96]}
+   h = a ^ rotl48(b, 19) ^ rotl48(c, 11)
+   set = h[7:0]
+   sig = h[47:8]
+
+``rotl48(x, n)`` rotates the 48-bit value ``x`` left by ``n`` bits.
+
+Flow-table entry
+----------------
+
+Each slice has two ways of 256 sets, and each lane a replica of both ways
+(four ``fakeram_256x64``). Every write goes to the same set and way of both
+replicas in one cycle.
+
+=========  =========  ================================================
+Bits       Field      Meaning
+=========  =========  ================================================
+63         valid
+62:23      sig        Signature
+22:16      tree       Tree index
+15:14      tgen       Tree generation when written
+13         role       0 learned by egress port, 1 installed by command
+12:11      egress     Egress port of the queue
+10:9       iq         Isolation queue
+8:7        qgen       Queue generation
+6:5        age        Scrub passes since the last hit, saturating at 3
+4:0        --         0
+=========  =========  ================================================
+
+An entry is **live** when it is valid, its tree is active or draining in
+the slice, and its ``tgen`` equals the tree's generation. An entry that is
+valid but not live is **dead**. A lookup **hits** when the newest copy of
+one way (buffer or SRAM) is live, its ``sig`` equals the descriptor's and
+its ``egress`` equals the descriptor's egress port. Everything else is a
+miss.
+
+Slice behaviour
+---------------
+
+Tree state
+~~~~~~~~~~
+
+Each slice holds, in registers, for each of the 128 trees: a state
+(free, active, draining), a 2-bit generation, and an assignment bit set by
+every isolated assignment to the tree since the slice's last marker for
+it. For each egress port it holds a learn register: valid, tree index,
+``iq`` and ``qgen`` of the active locally rooted tree of that port. Only
+commands write these registers. All trees are free after reset.
+
+Queue decision
+~~~~~~~~~~~~~~
+
+For each descriptor:
+
+1. On a hit, the assignment is kind 1 with the entry's ``egress``, ``iq``
+   and ``qgen``, and the tree's assignment bit is set.
+2. On a miss, the assignment is kind 0 with the descriptor's egress port
+   and traffic class. A packet that misses always goes to its normal
+   queue, even when its flow is learned in the same cycle.
+3. On a miss whose egress port has a valid learn register, with learning
+   enabled (``CONTROL.learn``), the lane learns the flow: an entry with
+   the learn register's tree, the tree's generation, role 0, its ``iq``
+   and ``qgen`` and age 0, into a way that is invalid, else into a dead
+   way (the higher age first, way 0 on a tie). A live entry is never
+   replaced. With no such way the learn is dropped and counted.
+4. On a hit whose age is not 0, a refresh writes the newest copy again
+   with age 0.
+
+A learned flow is reported to the tree manager (``rpt_``) with its set,
+signature and tree. Reports that find the report queue full are dropped
+and counted.
+
+Pending-update buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Every table write (learn, refresh, scrub, install) enters the
+pending-update buffer of ``PUB_DEPTH`` entries (set, way, 64-bit entry).
+Every lookup searches it, and the newest entry of a matching set and way
+overrides the SRAM data of that way. Entries leave in order, one in each
+write slot, into both replicas.
+
+A learn, refresh or scrub write is checked when it enters the buffer. It
+is dropped when its set and way match the other lane's write in the same
+cycle, or any entry that entered the buffer after its own lookup searched
+it. When both lanes learn into one set in one cycle, lane 0 takes the way
+of rule 3 and lane 1 takes the other way if that way is invalid or dead,
+and drops otherwise. A refresh changes only the age of the newest copy.
+Two entries are reserved for installs. A learn or refresh that finds no
+room is dropped and counted. At most one learn enters the buffer in any
+four cycles. A dropped learn is retried by the flow's next packet.
+
+Update slots
+~~~~~~~~~~~~
+
+An update slot is a cycle in which neither lane of the slice starts a
+lookup. A slot limiter allows at most one slot in any four cycles, and
+announces each slot one cycle ahead by lowering ``desc_ready`` of both
+lanes. A slot is requested while the buffer holds an entry, a scrub read
+or install is due, or a marker waits. The slot is used, in this order of
+priority, for a waiting install lookup, a buffer write, or a scrub read,
+with a buffer write never passed over more than twice in a row. Each slot
+leaves lane 1 of the output empty, where a waiting marker is sent.
+
+A descriptor is **without contention** when it is accepted in a cycle in
+which ``desc_ready`` has been high for the previous four cycles, no update
+slot falls in its first two cycles in the slice, and the engine is not in
+reset. Its assignment then appears in ``qa_valid`` in cycle 6, counted from
+the cycle in which it was accepted at the top (cycle 0).
+
+Scrubber
+~~~~~~~~
+
+When enabled (``CONTROL.scrub``), the scrubber reads one set every
+``SCRUB_GAP`` cycles at least, in a slot, through the lookup pipeline. A
+dead entry is invalidated, and a live entry with an age below 3 is
+written with its age plus one. A scrub write that is dropped is retried
+by reading the set again, and the scrubber moves to the next set only when
+every write of the set has entered the buffer or none was needed. After
+set 255 the slice reports a completed pass to the tree manager.
+
+Commands
+~~~~~~~~
+
+The tree manager sends commands on ``cmd_`` and gets one acknowledgment
+per command on ``ack_``. A slice accepts a command in every cycle. Command
+``cmd_data`` (72 bits):
+
+=========  =========  ================================================
+Bits       Field
+=========  =========  ================================================
+71:69      op         1 activate, 2 drain, 3 check, 4 install, 5 purge
+68         learn      Activate: the tree is rooted at its egress port
+67:61      tree
+60:59      tgen       Tree generation
+58:57      egress     Egress port of the tree's queue
+56:55      iq
+54:53      qgen
+52:48      --         0
+47:40      set        Install
+39:0       sig        Install
+=========  =========  ================================================
+
+Acknowledgment ``ack_data`` (16 bits): bits 15:13 the op, 12:6 the tree,
+5:3 the status below, 2:0 zero.
+
+========  ============================================================
+Op        Slice action and status
+========  ============================================================
+activate  State active, generation ``tgen``. If ``learn``, the learn
+          register of ``egress`` takes the tree, ``iq`` and ``qgen``;
+          if not, a learn register that holds this tree is cleared.
+          Status 0.
+drain     State draining. Clear the learn register holding the tree and
+          the tree's assignment bit, and queue a drain marker (kind 2,
+          ``egress``, ``iq``, ``qgen``, final 0). Status 0.
+check     If the assignment bit is clear: state free, status 1. Else
+          clear the bit, queue a final marker (final 1) and set the
+          state free, status 2.
+install   Look the set up in a slot. If the flow hits, leave it (status
+          1). Else write an entry (role 1, age 0) into an invalid or dead
+          way as for a learn (status 0), or none is free (status 2).
+          Uses the reserved buffer entries.
+purge     Queue a purge marker (kind 3, ``egress``, ``iq``, ``qgen``).
+          Status 0.
+========  ============================================================
+
+Activate, drain and check change only registers and acknowledge in the
+cycle after the command is captured. A tree-state command is accepted
+whatever the buffer holds. A lookup sees a command's tree-state change
+when it reaches its decision stage after the change. A lookup and an
+install on one set meet in the buffer: the lookup sees the install only
+if the install entered the buffer before the lookup searched it.
+
+Tree manager behaviour
+----------------------
+
+Congestion detection
+~~~~~~~~~~~~~~~~~~~~
+
+For each port, a sample at or above ``ON_THR`` starts congestion, and
+congestion ends when ``HOLD`` consecutive cycles pass in which every
+sample was below ``OFF_THR``. A cycle without a sample counts as below.
+At the start, the tree manager activates a locally rooted tree on the
+port (if none is active there) with a free isolation queue of the port.
+At the end, it releases that tree if it is still locally rooted.
+
+Queues and trees
+~~~~~~~~~~~~~~~~
+
+The tree manager holds in registers, for each of the 16 isolation queues:
+its state (free, purging, active, draining), its owner tree, its
+generation, the root (local, or downstream with its root name), the last
+refresh time of a downstream root, and for each slice its drain state.
+The tree table SRAM holds, for each of the 128 tree indices: valid, root
+kind, egress port, root name, branch mask (the slices that reported
+flows), ``iq``, ``qgen``, tree generation and the scrub epoch at which it
+was freed.
+
+A tree index is allocated round-robin, skipping indices in use and
+indices freed fewer than two scrub epochs ago. A scrub epoch ends when
+every slice has reported a completed pass since the epoch began. Each
+allocation increments the tree generation. An allocation that finds no
+free queue on the port is dropped and counted.
+
+CIM receive
+~~~~~~~~~~~
+
+An isolate CIM on port ``p`` with root ``R``:
+
+1. If a queue of port ``p`` is owned by a downstream tree of root ``R``,
+   that tree takes the CIM and its refresh time is renewed.
+2. Otherwise, if a locally rooted tree is active on port ``p``, it
+   follows the root downstream: its root becomes ``R``, and an activate
+   with learn 0 is sent, so that the slices stop learning into it.
+3. Otherwise a new downstream tree is allocated on port ``p``.
+
+The flow is then installed in every slice. A release CIM of root ``R``
+on port ``p`` releases that tree. A downstream tree whose refresh time is
+older than ``ROOT_TIMEOUT`` is released. Invalid kinds are dropped and
+counted.
+
+CIM transmit
+~~~~~~~~~~~~
+
+For each flow report of slice ``s`` into tree ``T``, an isolate CIM with
+root ``{switch_id, T}`` and the flow's set and signature is sent on port
+``s``, and ``s`` joins the tree's branch mask. When a tree is freed, a
+release CIM with its root is sent on every port of its branch mask. With
+``CONTROL.cim`` clear no CIM is sent. A CIM that finds the port's
+transmit queue full is dropped and counted.
+
+Release
+~~~~~~~
+
+1. The tree manager sends drain to all four slices and waits for four
+   acknowledgments. The queue is draining.
+2. For each drain marker of the queue's current generation that returns
+   from slice ``s``, the tree manager sends check to slice ``s``. Status 1
+   ends the slice's part. Status 2 means that a final marker is on its
+   way, and the slice's part ends when it returns.
+3. When every slice's part has ended, the queue becomes free with its
+   generation incremented, the tree index is freed, and the release CIMs
+   are sent.
+
+A marker whose generation or kind the queue does not expect is counted
+and ignored. When a queue's awaited markers are overdue by
+``MARKER_TIMEOUT``, the queue's generation is incremented and drain is
+sent again to the slices whose part has not ended.
+
+After a final marker the slice assigns the flows to their normal queues.
+The traffic manager must hold each later normal-queue packet from that
+slice to that egress port until the final marker has left the isolation
+queue.
+
+Core reset and purge
+~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_core_n`` the 16 queues are purging with generation 0. The tree
+manager sends purge for each isolation queue of port ``p`` to slice ``p``,
+and a queue becomes free when its purge marker of the current generation
+returns. An overdue purge is sent again with the generation incremented.
+``desc_ready`` stays low until every queue has left the purging state.
+
+Scheduling rule for the traffic manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start of isolation a flow moves from its normal queue to an
+isolation queue. The traffic manager must not send a packet from an
+isolation queue ahead of an earlier packet of the same ingress port,
+egress port and traffic class that is still in a normal queue. At the end
+of isolation it keeps the final-marker rule of the release above.
+
+Command and acknowledge crossbar
+--------------------------------
+
+The tree manager sends one command at a time, to one slice or to all four
+(``cmd_dest``), and sends the next only when every addressed slice has
+acknowledged. Commands and acknowledgments pass one crossbar register
+each way. Flow reports from the four slices are arbitrated round robin.
+Without contention the fourth acknowledgment of a tree-state command
+reaches the tree manager's input register 5 cycles after the command left
+its output register (limit 9). The tree manager keeps the largest such
+count since reset in ``STATUS.cmd_ack_max``.
+
+Registers
+---------
+
+The AHB-Lite slave serves single word transfers (``ahb_hsize`` 2) on
+``clk_fab`` with no wait state after reset. Other sizes are taken as
+word transfers. Bursts are served as single transfers. ``ahb_hresp`` is
+always OKAY. An unmapped address reads 0 and ignores writes.
+
+=======  ==============  ====  ==========  ===============================
+Offset   Name            Type  Reset       Fields
+=======  ==============  ====  ==========  ===============================
+0x00     ID              RO    0x47434945
+0x04     CONTROL         RW    0x00000007  0 learn, 1 scrub, 2 cim,
+                                           12:8 switch_id
+0x08     COMMIT          RW    0           Write bit 0 = 1: send the
+                                           snapshot. Read bit 0: busy
+0x10+4p  ON_THR[p]       RW    0x10000     19:0, bytes
+0x20+4p  OFF_THR[p]      RW    0x08000     19:0, bytes
+0x30     HOLD            RW    0x0400      15:0, cycles of clk_core
+0x34     MARKER_TIMEOUT  RW    0x1000      15:0, units of 16 cycles
+0x38     ROOT_TIMEOUT    RW    0x0400      15:0, units of 256 cycles
+0x3C     SCRUB_GAP       RW    0x0010      15:0, cycles
+0x40     STATUS          RO    0           0 core ready, 1 commit busy,
+                                           12:8 free queues, 20:16 live
+                                           trees, 27:24 cmd_ack_max
+0x44     LEARN_DROPS     RO    0           15:0, all slices, saturating
+0x48     STALE_MARKERS   RO    0           15:0, saturating
+0x4C     CIM_DROPS       RO    0           15:0, saturating
+=======  ==============  ====  ==========  ===============================
+
+Configuration takes effect in the core only as one snapshot. A write of
+COMMIT copies the RW registers into a shadow that is held until the core
+has taken it. A write to a register during a transfer changes the
+register and takes effect at the next commit. A commit written while a
+transfer is busy is kept and starts one more transfer when the first ends.
+After a core reset the core asks for the snapshot again, and the last
+committed values (the reset values if none) are sent. The core's status
+is copied to the status registers continuously through a handshake, so a
+read returns a value at most a few microseconds old.
+
+Resets
+------
+
+Each reset pin is synchronized at the top with asynchronous assertion and
+synchronous release, and reaches the logic as a synchronous reset. In
+``test_mode`` the synchronized resets follow their pins.
+
+=============  =========================================================
+Reset          Effect
+=============  =========================================================
+``rst_core_n`` All core logic: slices, tree manager, crossbar, port
+               registers, the core side of both crossings. The slices
+               then clear their tables for 256 cycles, the snapshot is
+               taken again from the fabric side and the purge completes
+               before ``desc_ready`` rises. ``STATUS.core ready`` is 0
+               until then. The fabric registers keep their values.
+``rst_fab_n``  The AHB slave, the registers (to reset values) and the
+               fabric side of both crossings. The core keeps its last
+               snapshot and keeps running.
+=============  =========================================================
+
+The minimum length of each reset is 8 cycles of its own clock, with the
+clock running. A reset of one domain alone never makes the other accept a
+transfer it cannot complete: a transfer between the clocks that a reset
+cuts is restarted from the fabric side's shadow.
+
+While ``rst_fab_n`` is low and until its synchronized release, the slave
+holds ``ahb_hreadyout`` low. The address-phase register is cleared when
+the reset starts and afterwards captures a selected transfer in every
+cycle in which ``ahb_hready`` is high, also while the slave is still in
+reset. Such a transfer is performed after the release, and
+``ahb_hreadyout`` rises when it is done.
+
+Without contention
+------------------
+
+For the latency figures a descriptor is without contention as defined
+under update slots. A command is without contention when it is a
+tree-state command (activate, drain, check) and no other command is
+outstanding.
+
+Partition ports
+---------------
+
+The partitions connect only to the top. Every partition input is captured
+by a register near its pin, and every partition output comes straight
+from a register. ``rst_core_n`` of a partition is the top's synchronized
+reset, used synchronously.
+
+``cie_slice`` (parameter ``PUB_DEPTH``, 8 to 24, default 16):
+
+========================  ====  =====  ======================================
+Port                      Dir   Width  Description
+========================  ====  =====  ======================================
+``clk_core``              in    1
+``rst_core_n``            in    1      Synchronous, active low
+``port_id``               in    2      Tied at the top
+``desc_valid``            in    2      West edge
+``desc_ready``            out   2
+``desc_data``             in    256
+``qa_valid``              out   2      South edge
+``qa_queue``              out   32
+``cmd_valid``             in    1      North edge
+``cmd_data``              in    72
+``ack_valid``             out   1
+``ack_data``              out   16
+``rpt_valid``             out   1      Flow report or completed scrub pass
+``rpt_ready``             in    1
+``rpt_data``              out   56     55 pass, 54:48 tree, 47:40 set,
+                                       39:0 sig
+``cfg_learn``             in    1      Snapshot fields
+``cfg_scrub``             in    1
+``cfg_scrub_gap``         in    16
+``stat_learn_drop``       out   1      One pulse per dropped learn
+``stat_ready``            out   1      Table clear done
+``scan_en``               in    1
+``test_mode``             in    1
+``scan_in``               in    1
+``scan_out``              out   1      Tied low in the RTL
+========================  ====  =====  ======================================
+
+A report with bit 55 set is a completed scrub pass and is never dropped.
+
+``cie_tm``:
+
+========================  ====  =====  ======================================
+Port                      Dir   Width  Description
+========================  ====  =====  ======================================
+``clk_core``              in    1
+``rst_core_n``            in    1      Synchronous, active low
+``cmd_valid``             out   1
+``cmd_dest``              out   4      One bit per slice
+``cmd_data``              out   72
+``ack_valid``             in    4      One per slice
+``ack_data``              in    64     16 bits per slice
+``rpt_valid``             in    1      From the crossbar's arbiter
+``rpt_ready``             out   1
+``rpt_data``              in    58     57:56 slice, 55:0 as the slice's
+``cim_tx_valid``          out   4
+``cim_tx_ready``          in    4
+``cim_tx_data``           out   256
+``cim_rx_valid``          in    4
+``cim_rx_ready``          out   4
+``cim_rx_data``           in    256
+``dep_valid``             in    4
+``dep_data``              in    128
+``drn_valid``             in    4
+``drn_data``              in    64
+``cfg_cim``               in    1      Snapshot fields
+``cfg_switch_id``         in    5
+``cfg_on_thr``            in    80     20 bits per port
+``cfg_off_thr``           in    80
+``cfg_hold``              in    16
+``cfg_marker_timeout``    in    16
+``cfg_root_timeout``      in    16
+``stat_ready``            out   1      Purge complete
+``stat_free_queues``      out   5
+``stat_live_trees``       out   5
+``stat_cmd_ack_max``      out   4
+``stat_stale_marker``     out   1      One pulse per ignored marker
+``stat_cim_drop``         out   1      One pulse per dropped CIM
+``scan_en``               in    1
+``test_mode``             in    1
+``scan_in``               in    1
+``scan_out``              out   1      Tied low in the RTL
+========================  ====  =====  ======================================
