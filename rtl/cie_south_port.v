@@ -1,0 +1,22 @@
+// South queue-assignment port
+
+module cie_south_port (
+    input  wire         clk,
+    input  wire         logic_reset_n,
+    input  wire [7:0]   slice_qa_valid,
+    input  wire [127:0] slice_qa_queue,
+    output reg  [7:0]   qa_valid,
+    output reg  [127:0] qa_queue
+);
+
+    // Register the assignments
+    always @(posedge clk) begin
+        if (!logic_reset_n) begin
+            qa_valid <= 8'd0;
+        end else begin
+            qa_valid <= slice_qa_valid;
+        end
+        qa_queue <= slice_qa_queue;
+    end
+
+endmodule
