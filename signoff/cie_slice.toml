@@ -19,6 +19,10 @@ sdc = ["constraints/cie_slice.shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/macro/fakeram_256x64.v"]
 
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macro/fakeram7_128x64.v"]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
