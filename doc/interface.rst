@@ -99,7 +99,10 @@ and markers have no ready, so the engine accepts one of each per port in
 every cycle.
 
 Every top input is registered at the top before it is used and every top
-output comes from a register at the top. Every ready output
+output comes from a register at the top. The AHB-Lite inputs are the one
+exception: the address phase is decoded into the address-phase register,
+and a read's data is selected into the read-data register in the same
+cycle, so that reads need no wait state. Every ready output
 (``desc_ready``, ``cim_rx_ready``, ``ahb_hreadyout``) is the AND of its
 register with the asynchronously asserted reset of its clock domain, so it
 falls in the cycle in which the reset pin falls.
@@ -412,6 +415,27 @@ on port ``p`` releases that tree. A downstream tree whose refresh time is
 older than ``ROOT_TIMEOUT`` is released. Invalid kinds are dropped and
 counted.
 
+Further rules of the tree manager:
+
+- Rule 1 and release CIMs match only active downstream trees, not
+  draining ones. A CIM of a sixth root on a port, or an allocation that
+  finds no free queue or tree index, is dropped and counted in
+  ``CIM_DROPS``. A congestion start that finds no free queue is dropped and
+  not counted.
+- Congestion detection works on levels: a start and an end that both
+  happen before the tree manager takes them cancel out, and a ``HOLD`` of
+  0 acts as 1.
+- ``ROOT_TIMEOUT`` counts from allocation, from following the root or from
+  the last refresh, in units of 256 cycles.
+- The scrub epoch counter is 8 bits and free epochs are compared modulo
+  256; after a wrap an index may be refused for up to two more epochs.
+- Every flow report of a valid tree sends an isolate CIM, also when the
+  slice is already in the branch mask. A report of a tree that is not in
+  use is ignored. Flow reports are taken about once in seven cycles,
+  because each needs a read and a write of the single-port tree table.
+- Install and activate with learn 0 go to all four slices. Purge carries
+  tree 0 and generation 0.
+
 CIM transmit
 ~~~~~~~~~~~~
 
@@ -444,6 +468,24 @@ After a final marker the slice assigns the flows to their normal queues.
 The traffic manager must hold each later normal-queue packet from that
 slice to that egress port until the final marker has left the isolation
 queue.
+
+Further rules of the release:
+
+- A check is sent in one command to every slice whose drain marker has
+  returned. A final marker that returns before its check acknowledgment
+  is recorded, and the slice's part ends only when both are in.
+- When markers are overdue, drain is sent again only to the slices that
+  still wait for a marker (a drain marker, or a final marker after status
+  2). A drain on a tree that the slice has already freed sets it draining
+  again, and its marker then carries the new generation.
+- A marker of kind 0 or 1, or whose egress bits differ from the port it
+  returns on, is stale.
+- The release CIM carries the root ``{switch_id, tree}`` that the upstream
+  switches learned from the isolate CIMs, also for a tree that followed a
+  downstream root.
+- ``MARKER_TIMEOUT`` runs only while some slice waits for a marker of the
+  queue and restarts at every command for the queue. It fires between
+  16 (T-1)+1 and 16 T cycles after that, a value of 0 acting as 1.
 
 Core reset and purge
 ~~~~~~~~~~~~~~~~~~~~
@@ -537,16 +579,49 @@ Reset          Effect
 =============  =========================================================
 
 The minimum length of each reset is 8 cycles of its own clock, with the
-clock running. A reset of one domain alone never makes the other accept a
-transfer it cannot complete: a transfer between the clocks that a reset
-cuts is restarted from the fabric side's shadow.
+clock running. Each domain's logic enters reset at the first edge after
+its pin falls and leaves it two cycles after the synchronizer releases.
+The partitions' reset register asserts one cycle later and releases on the
+same edge, so the logic sees at least 10 reset cycles for a pin held 8.
+
+A reset of one domain alone acts on the crossings as follows.
+
+=====================  ===================================================
+Case                   Outcome
+=====================  ===================================================
+Core reset alone,      The core's snapshot returns to the reset values,
+configuration          and the core asks for the snapshot again. The
+                       fabric sends its shadow unchanged: the last
+                       committed values, or the reset values if none was
+                       committed since the last fabric reset. A transfer
+                       that the reset cuts is taken again from the shadow.
+Fabric reset alone,    The request falls at once and a pending commit is
+configuration          cancelled. The shadow keeps its value for three
+                       more fabric cycles and then takes the reset values.
+                       The core keeps its snapshot. A cut transfer leaves
+                       the core with either the old or the new snapshot,
+                       never a mix, and is not sent again.
+Core reset alone,      ``STATUS.core ready`` reads 0 within about three
+status                 fabric cycles of the reset. The other status fields
+                       keep their last values until the first transfer
+                       after the release.
+Fabric reset alone,    The status registers read 0 until the next transfer,
+status                 about 15 ns later.
+=====================  ===================================================
 
 While ``rst_fab_n`` is low and until its synchronized release, the slave
-holds ``ahb_hreadyout`` low. The address-phase register is cleared when
-the reset starts and afterwards captures a selected transfer in every
-cycle in which ``ahb_hready`` is high, also while the slave is still in
-reset. Such a transfer is performed after the release, and
-``ahb_hreadyout`` rises when it is done.
+holds ``ahb_hreadyout`` low. This departs from the AHB-Lite rule that a
+slave drives HREADYOUT high in reset, so that no transfer is completed
+that the slave cannot perform. At the first reset edge the address-phase
+register drops a data phase that the reset cut (it is completed after the
+release with no effect and reads 0). Afterwards it captures a selected
+transfer in every cycle in which ``ahb_hready`` is high, also while the
+slave is still in reset. Such a transfer is performed after the release,
+and ``ahb_hreadyout`` rises one cycle after the release.
+
+A commit written while a transfer is busy copies the registers as they are
+when its own transfer starts. ``COMMIT`` busy and ``STATUS.commit busy``
+also cover a transfer that the core asked for after its reset.
 
 Without contention
 ------------------
@@ -597,6 +672,12 @@ Port                      Dir   Width  Description
 ========================  ====  =====  ======================================
 
 A report with bit 55 set is a completed scrub pass and is never dropped.
+
+In ``cie_tm`` the ``cim_tx_valid`` register is loaded through one gate from
+``cim_tx_ready``, because a registered valid cannot follow a registered
+ready in the same cycle, and its data register loads only while valid is
+low. A port therefore sends at most one CIM every two cycles. ``cie_tm``
+captures ``rst_core_n`` in a register before it distributes it.
 
 ``cie_tm``:
 
