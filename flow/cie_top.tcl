@@ -1,0 +1,92 @@
+# Engine top settings
+
+set partitions {cie_slice cie_tm}
+
+# L-shaped outline in um: the north-east corner is notched by 0.35 W and 0.45 H
+set die {0 0 349.92 257.04}
+set notch {227.448 141.48}
+set die_polygon {0 0 349.92 0 349.92 141.48 227.448 141.48 227.448 257.04 0 257.04}
+set core_inset 0.54
+set core_polygon {0.54 0.54 349.38 0.54 349.38 140.94 226.908 140.94 226.908 256.5 0.54 256.5}
+set utilization_max 0.70
+set utilization_placed_max 0.75
+
+# Edges that take pins: the axis that the edge holds fixed, its place, and the inward sign
+set edges {
+    west        {x 0 1}
+    east        {x 349.92 -1}
+    south       {y 0 1}
+    north       {y 257.04 -1}
+    notch_east  {x 227.448 -1}
+    notch_north {y 141.48 -1}
+}
+
+# Pins by edge: side, ports, span along the edge in um and layers. Ports 2 and 3 of the
+# descriptors enter at the south end of the west edge on M4 and M6 and run east in the
+# south margin.
+set pin_groups {
+    {west        {desc_valid[0:1] desc_ready[0:1] desc_data[0:255]} 143.0 241.0 {M4}}
+    {west        {desc_valid[2:3] desc_ready[2:3] desc_data[256:511]} 28.0 126.0 {M4}}
+    {west        {desc_valid[4:7] desc_ready[4:7] desc_data[512:1023]} 0.6 25.4 {M4 M6}}
+    {south       {qa_valid[2:3] qa_queue[32:63]} 14.0 60.0 {M5}}
+    {south       {qa_valid[0:1] qa_queue[0:31]} 104.0 129.0 {M5}}
+    {south       {qa_valid[4:5] qa_queue[64:95]} 131.0 175.0 {M5}}
+    {south       {qa_valid[6:7] qa_queue[96:127]} 243.0 290.0 {M5}}
+    {north       {cim_tx_valid* cim_tx_ready* cim_tx_data* cim_rx_valid* cim_rx_ready* cim_rx_data*} 8.0 196.0 {M5}}
+    {notch_east  {dep_valid* dep_data* drn_valid* drn_data*} 143.0 200.0 {M4}}
+    {notch_east  {ahb_* clk_fab rst_fab_n} 201.0 255.0 {M4}}
+    {notch_north {clk_core rst_core_n} 228.5 230.5 {M5}}
+    {east        {scan_en test_mode scan_in* scan_out*} 30.0 110.0 {M4}}
+}
+
+# North pins and their registers stay west of 0.57 W, so the second revision moves none of them
+set north_limit 0.57
+set tree_manager_instance u_tm
+set tree_manager_clearance 12.0
+
+# Partitions: lower-left corner and orientation. Slice 0 and the tree manager form the north
+# row, slices 1 to 3 the south row, with the band channel between.
+set partition_places {
+    u_slice0 {10.044 140.4 R0}
+    u_tm     {124.632 140.4 R0}
+    u_slice1 {10.044 25.92 R0}
+    u_slice2 {124.632 25.92 R0}
+    u_slice3 {239.22 25.92 R0}
+}
+set macro_halo 1.0
+
+# Channels between partitions where the placer would crowd cells: lower-left and upper-right corners
+set channel_blockages {
+    {112.644 25.92 124.632 128.52}
+    {227.232 25.92 239.22 128.52}
+    {112.644 140.4 124.632 243.0}
+}
+
+# Layers
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
+set strap_pitch 10.8
+set top_strap_pitch 21.6
+set m7_cut_pitch 0.078
+set supply_pin_layer M7
+
+# Placement
+set place_density 0.60
+
+# Scan: the top's own chains, and the partitions' chains brought out to their ports
+set scan_chains {
+    {scan_in[5] scan_out[5] clk_core}
+    {scan_in[6] scan_out[6] clk_core}
+    {scan_in[7] scan_out[7] clk_fab}
+}
+set partition_chains {
+    {scan_out[0] u_slice0 scan_out}
+    {scan_out[1] u_slice1 scan_out}
+    {scan_out[2] u_slice2 scan_out}
+    {scan_out[3] u_slice3 scan_out}
+    {scan_out[4] u_tm scan_out}
+}
+set scan_band 5.0

@@ -1,0 +1,205 @@
+# Implementation flow
+
+FLOW_DIR := flow
+BUILD_DIR ?= build
+NUM_THREADS ?= 6
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+PYTHON ?= python3
+CLOCK_PERIOD_PS := 1176
+
+LEVELS := cie_slice cie_tm cie_top
+PARTITIONS := cie_slice cie_tm
+
+# Stage that the partitions' views come from: placed now, final once routed
+VIEW_STAGE ?= repair
+
+# Content stamps. A stamp is rewritten only when the content of its file changes,
+# so a stage reruns when its inputs change and not when they are merely touched.
+STAMP_DIR := $(BUILD_DIR)/stamps
+stamps = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
+
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# RTL read by each level, found from its module instances
+CLOCK_GATE_CELL := $(FLOW_DIR)/clock_gate_cell.v
+RTL_cie_slice = $(shell $(PYTHON) $(FLOW_DIR)/rtl_files.py cie_slice --cells cie_clkgate)
+RTL_cie_tm = $(shell $(PYTHON) $(FLOW_DIR)/rtl_files.py cie_tm --cells cie_clkgate)
+RTL_cie_top = $(shell $(PYTHON) $(FLOW_DIR)/rtl_files.py cie_top --stop $(PARTITIONS) --cells cie_clkgate)
+BLACKBOX_cie_top := rtl/cie_slice.v rtl/cie_tm.v
+
+# Scripts shared by every OpenROAD stage
+OPEN_SCRIPTS = $(FLOW_DIR)/open.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/$(1).tcl
+
+# Partition views that the top is placed with
+TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
+	$(BUILD_DIR)/$(p)/views/$(p)_ss.lib $(BUILD_DIR)/$(p)/views/$(p)_ff.lib $(BUILD_DIR)/$(p)/views/$(p)_tt.lib)
+
+# Run one OpenROAD stage of a level: level, script
+define run_openroad
+	@mkdir -p $(BUILD_DIR)/$(1)/logs
+	@echo "== $(1): $(2)"
+	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+	SYNTH=$(BUILD_DIR)/$(1)/synth/synth.v SYNC_FLOPS=$(BUILD_DIR)/$(1)/synth/sync_flops.txt \
+	SDC=constraints/$(1).func.sdc \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
+		|| (tail -20 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1)
+endef
+
+# Stages of one level
+define level_rules
+
+$(BUILD_DIR)/$(1)/synth/synth.v: $$(call stamps,$$(RTL_$(1)) $(BLACKBOX_$(1)) $(CLOCK_GATE_CELL) \
+		$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/kit.tcl)
+	@mkdir -p $$(@D)
+	@echo "== $(1): synthesis"
+	LEVEL=$(1) OUT=$$(@D) CLOCK_PERIOD=$(CLOCK_PERIOD_PS) \
+	RTL_FILES="$$(RTL_$(1)) $(CLOCK_GATE_CELL)" BLACKBOX_FILES="$(BLACKBOX_$(1))" \
+	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+
+$(BUILD_DIR)/$(1)/floorplan.odb: $$(call stamps,$(BUILD_DIR)/$(1)/synth/synth.v constraints/$(1).func.sdc \
+		$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_$(1).tcl $(call OPEN_SCRIPTS,$(1)) \
+		$(if $(filter cie_top,$(1)),$(TOP_VIEWS)))
+	$$(call run_openroad,$(1),floorplan)
+
+$(BUILD_DIR)/$(1)/taps.odb: $$(call stamps,$(BUILD_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/taps.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),taps)
+
+$(BUILD_DIR)/$(1)/pdn.odb: $$(call stamps,$(BUILD_DIR)/$(1)/taps.odb $(FLOW_DIR)/pdn.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),pdn)
+
+$(BUILD_DIR)/$(1)/scan.odb: $$(call stamps,$(BUILD_DIR)/$(1)/pdn.odb $(FLOW_DIR)/scan_swap.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),scan_swap)
+
+$(BUILD_DIR)/$(1)/global_place.odb: $$(call stamps,$(BUILD_DIR)/$(1)/scan.odb $(FLOW_DIR)/global_place.tcl \
+		$(FLOW_DIR)/scan_stitch.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),global_place)
+
+$(BUILD_DIR)/$(1)/detail_place.odb: $$(call stamps,$(BUILD_DIR)/$(1)/global_place.odb $(FLOW_DIR)/detail_place.tcl \
+		$(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),detail_place)
+
+$(BUILD_DIR)/$(1)/repair.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_place.odb $(FLOW_DIR)/repair.tcl \
+		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),repair)
+
+$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/cts.tcl \
+		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),cts)
+
+$(BUILD_DIR)/$(1)/global_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl \
+		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),global_route)
+
+$(BUILD_DIR)/$(1)/detail_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/global_route.odb $(FLOW_DIR)/detail_route.tcl \
+		$(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),detail_route)
+
+$(BUILD_DIR)/$(1)/fill.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_route.odb $(FLOW_DIR)/fill.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),fill)
+
+$(BUILD_DIR)/$(1)/final.odb: $$(call stamps,$(BUILD_DIR)/$(1)/fill.odb $(FLOW_DIR)/final.tcl \
+		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),final)
+
+$(BUILD_DIR)/$(1)/final.gds: $$(call stamps,$(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/gds.py \
+		$(if $(filter cie_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)))
+	@echo "== $(1): GDS"
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd level=$(1) -rd build=$(BUILD_DIR) \
+		-rd partitions="$(if $(filter cie_top,$(1)),$(PARTITIONS))" \
+		> $(BUILD_DIR)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/gds.log; exit 1)
+
+$(BUILD_DIR)/$(1)/images/placed.png: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/image.tcl)
+	$$(call run_openroad,$(1),image)
+
+$(1)-synth: $(BUILD_DIR)/$(1)/synth/synth.v
+$(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD_DIR)/$(1)/pdn.odb
+$(1)-global-place: $(BUILD_DIR)/$(1)/global_place.odb
+$(1)-place: $(BUILD_DIR)/$(1)/repair.odb
+$(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
+$(1)-route: $(BUILD_DIR)/$(1)/detail_route.odb
+$(1)-final: $(BUILD_DIR)/$(1)/final.odb
+$(1)-gds: $(BUILD_DIR)/$(1)/final.gds
+$(1)-image: $(BUILD_DIR)/$(1)/images/placed.png
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-image
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Hand-off views of a partition, each corner's timing in a session of its own
+define view_rules
+
+$(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1).v: $$(call stamps,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb \
+		$(FLOW_DIR)/views.tcl $(call OPEN_SCRIPTS,$(1)))
+	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
+	@echo "== $(1): abstract and netlist"
+	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) VIEW=abstract \
+	VIEW_STAGE=$(VIEW_STAGE) SDC=constraints/$(1).func.sdc \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/$(1)/logs/views_abstract.log 2>&1 \
+		|| (tail -20 $(BUILD_DIR)/$(1)/logs/views_abstract.log; exit 1)
+
+$(BUILD_DIR)/$(1)/views/$(1)_%.lib: $$(call stamps,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl \
+		$(call OPEN_SCRIPTS,$(1)))
+	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
+	@echo "== $(1): timing view $$*"
+	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) VIEW=$$* \
+	VIEW_STAGE=$(VIEW_STAGE) SDC=constraints/$(1).func.sdc \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/$(1)/logs/views_$$*.log 2>&1 \
+		|| (tail -20 $(BUILD_DIR)/$(1)/logs/views_$$*.log; exit 1)
+
+$(1)-views: $(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_ss.lib \
+	$(BUILD_DIR)/$(1)/views/$(1)_ff.lib $(BUILD_DIR)/$(1)/views/$(1)_tt.lib
+
+.PHONY: $(1)-views
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# Floorplan and scan check on a placed database
+$(BUILD_DIR)/%/reports/check_floorplan.txt: $(BUILD_DIR)/%/repair.odb $(FLOW_DIR)/check_floorplan.tcl $(FLOW_DIR)/%.tcl
+	LEVEL=$* OUT=$(BUILD_DIR)/$* BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) DB=$< \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl > $@.log 2>&1 \
+		|| (cat $@.log; exit 1)
+	@mv $@.log $@
+	@cat $@
+
+%-check: $(BUILD_DIR)/%/reports/check_floorplan.txt
+	@true
+
+# The check must fail on a floorplan that breaks its targets
+check-floorplan-selftest: $(BUILD_DIR)/cie_slice/repair.odb
+	@mkdir -p $(BUILD_DIR)/cie_slice/selftest
+	LEVEL=cie_slice OUT=$(BUILD_DIR)/cie_slice/selftest BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+	DB=$< $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/spoil_floorplan.tcl \
+		> $(BUILD_DIR)/cie_slice/selftest/spoil.log 2>&1 || (tail -20 $(BUILD_DIR)/cie_slice/selftest/spoil.log; exit 1)
+	@if LEVEL=cie_slice OUT=$(BUILD_DIR)/cie_slice/selftest BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+		DB=$(BUILD_DIR)/cie_slice/selftest/spoiled.odb \
+		$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl \
+		> $(BUILD_DIR)/cie_slice/selftest/check.log 2>&1; then \
+		cat $(BUILD_DIR)/cie_slice/selftest/check.log; echo "FAIL: the check passed a spoiled floorplan"; exit 1; \
+	else \
+		grep MISS $(BUILD_DIR)/cie_slice/selftest/check.log; echo "PASS: the check rejected the spoiled floorplan"; \
+	fi
+
+# CI: the main partition through global placement, held to its constraints
+ci-flow: $(BUILD_DIR)/cie_slice/global_place.odb
+	LEVEL=cie_slice OUT=$(BUILD_DIR)/cie_slice BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+	DB=$(BUILD_DIR)/cie_slice/global_place.odb SDC=constraints/cie_slice.func.sdc \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/check_ci.tcl > $(BUILD_DIR)/cie_slice/reports/check_ci.txt 2>&1 \
+		|| (cat $(BUILD_DIR)/cie_slice/reports/check_ci.txt; exit 1)
+	@cat $(BUILD_DIR)/cie_slice/reports/check_ci.txt
+
+.PHONY: FORCE check-floorplan-selftest ci-flow

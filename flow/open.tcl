@@ -1,0 +1,107 @@
+# Session setup for every OpenROAD stage
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/kit.tcl
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+file mkdir $out/reports $out/logs
+source $flow_dir/$level.tcl
+
+# Edges that take pins: the axis that the edge holds fixed, its place, and the inward sign
+if {![info exists edges]} {
+    lassign $die die_lx die_ly die_ux die_uy
+    set edges [list west [list x $die_lx 1] east [list x $die_ux -1] \
+                   south [list y $die_ly 1] north [list y $die_uy -1]]
+}
+
+set_thread_count $::env(NUM_THREADS)
+
+# Load the Liberty of each corner, the SRAMs' typical view in all of them
+proc read_corners {names} {
+    global macro_libs
+    define_corners {*}$names
+    foreach corner $names {
+        foreach lib [concat [cell_libs $corner] $macro_libs [partition_libs $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Return the timing views of the hardened partitions that this level instantiates
+proc partition_libs {corner} {
+    global partitions
+    set files {}
+    foreach name $partitions {
+        lappend files $::env(BUILD)/$name/views/${name}_$corner.lib
+    }
+    return $files
+}
+
+# Return the abstracts of the hardened partitions
+proc partition_lefs {} {
+    global partitions
+    set files {}
+    foreach name $partitions {
+        lappend files $::env(BUILD)/$name/views/$name.lef
+    }
+    return $files
+}
+
+# Read the constraints, with the test controls left free so that shift paths get hold repair
+proc read_constraints {} {
+    read_sdc $::env(SDC)
+    foreach name {scan_en test_mode} {
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            unset_case_analysis $port
+        }
+    }
+}
+
+# Set wire parasitics from the kit, with clock wires on M5
+proc set_parasitics {} {
+    global kit
+    source $kit/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# Open the database of an earlier stage with timing ready
+proc open_stage {stage {corners {ss ff}}} {
+    global out
+    read_corners $corners
+    read_db $out/$stage.odb
+    read_constraints
+    set_parasitics
+    set_dont_use $::dont_use_repair
+}
+
+# Return the core area in um2, the polygon's where the outline is not a rectangle
+proc core_area_um2 {} {
+    global core_polygon
+    if {[info exists core_polygon]} {
+        set area 0.0
+        set count [expr {[llength $core_polygon] / 2}]
+        for {set index 0} {$index < $count} {incr index} {
+            set next [expr {($index + 1) % $count}]
+            lassign [lrange $core_polygon [expr {2 * $index}] [expr {2 * $index + 1}]] x1 y1
+            lassign [lrange $core_polygon [expr {2 * $next}] [expr {2 * $next + 1}]] x2 y2
+            set area [expr {$area + $x1 * $y2 - $x2 * $y1}]
+        }
+        return [expr {abs($area) / 2.0}]
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    return [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+}
+
+# Write the stage's database
+proc save_stage {stage} {
+    global out
+    write_db $out/$stage.odb
+    puts "Wrote $out/$stage.odb"
+}
+
+# Cells that repair may not use
+set dont_use_repair {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* SDF* DLL* DHL*}
