@@ -23,7 +23,10 @@ type
   status_t : 0..2;
   outstanding_t : 0..OUTSTANDING;
 
-  -- traffic manager
+  -- Generations are held relative to the current one of their queue or tree,
+  -- which is therefore always 0. Advancing a generation shifts every copy down.
+
+  -- Traffic manager
   item_kind_t : enum { PACKET, DRAIN_MARKER, FINAL_MARKER, PURGE_MARKER };
 
   -- port is the flow of a packet and the sender of a marker
@@ -46,7 +49,7 @@ type
     hold : array [queue_t] of count_t;
   end;
 
-  -- crossbar
+  -- Crossbar
   op_t : enum { ACTIVATE, DRAIN, CHECK, INSTALL, PURGE };
 
   command_t : record
@@ -67,7 +70,7 @@ type
     status : status_t;
   end;
 
-  -- slice
+  -- Slice
   tree_state_t : enum { FREE, ACTIVE, DRAINING };
 
   slice_tree_t : record
@@ -98,13 +101,12 @@ type
     ack : ack_t;
   end;
 
-  -- tree manager
+  -- Tree manager
   queue_state_t : enum { Q_FREE, Q_PURGING, Q_ACTIVE, Q_DRAINING };
   part_t : enum { P_DRAIN_DUE, P_MARKER, P_CHECK_DUE, P_CHECK, P_CHECK_FINAL, P_FINAL, P_DONE };
 
   tm_queue_t : record
     state : queue_state_t;
-    gen : qgen_t;
     owner : tree_t;
     purge_due : boolean;
     part : array [slice_t] of part_t;
@@ -113,7 +115,6 @@ type
 
   tm_tree_t : record
     valid : boolean;
-    gen : tgen_t;
     queue : queue_t;
     local : boolean;
   end;
@@ -171,12 +172,6 @@ begin
   return n;
 end;
 
--- A packet waits for every final marker of its slice that is ahead of it in another queue
-function Held(hold : array [queue_t] of count_t) : boolean;
-begin
-  return exists i : queue_t do hold[i] > 0 end;
-end;
-
 function HoldsPacket(q : queue_t) : boolean;
 begin
   for i : slot_t do
@@ -187,6 +182,18 @@ begin
     end;
   end;
   return false;
+end;
+
+-- A packet waits for every final marker of its slice that was ahead of it in another queue
+function Held(hold : array [queue_t] of count_t) : boolean;
+begin
+  return exists i : queue_t do hold[i] > 0 end;
+end;
+
+-- The start-of-isolation rule: no isolated packet passes an earlier normal one
+function Overtakes(p : item_t) : boolean;
+begin
+  return normal[p.port].full & normal[p.port].rank < p.rank;
 end;
 
 procedure Push(q : queue_t; item : item_t);
@@ -275,12 +282,7 @@ begin
   if in_reset then
     return false;
   end;
-  for q : queue_t do
-    if tm_queue[q].state = Q_PURGING then
-      return false;
-    end;
-  end;
-  return true;
+  return forall q : queue_t do tm_queue[q].state != Q_PURGING end;
 end;
 
 -- Dead entries are scrubbed at once. A dead entry behaves as an invalid one,
@@ -302,9 +304,8 @@ procedure ClearLearn(s : slice_t; t : tree_t);
 begin
   if slice[s].learn.valid then
     if slice[s].learn.tree = t then
+      undefine slice[s].learn;
       slice[s].learn.valid := false;
-      undefine slice[s].learn.tree;
-      undefine slice[s].learn.queue;
     end;
   end;
 end;
@@ -317,7 +318,22 @@ begin
   slice[s].ack.status := status;
 end;
 
+procedure Forget(s : slice_t);
+begin
+  undefine slice[s].pending;
+  slice[s].pending.valid := false;
+end;
+
 -- Tree manager
+
+function NewCommand(op : op_t) : command_t;
+var c : command_t;
+begin
+  undefine c;
+  c.valid := true;
+  c.op := op;
+  return c;
+end;
 
 procedure Issue(c : command_t; s : slice_t; everyone : boolean);
 begin
@@ -344,11 +360,8 @@ end;
 
 procedure EndCommand();
 begin
+  undefine unit;
   unit.busy := false;
-  undefine unit.op;
-  undefine unit.tree;
-  undefine unit.queue;
-  undefine unit.qgen;
   for i : slice_t do
     unit.wait[i] := false;
   end;
@@ -370,39 +383,67 @@ begin
   return forall g : qgen_t do tm_queue[q].outstanding[g] = 0 end;
 end;
 
--- The generation of a free index matters only to learns that still wait in a
--- slice. Without one it is set to 0, which merges states that differ only there.
-procedure Canonical(t : tree_t);
+-- Advance the queue's generation: every copy moves one step into the past
+procedure NextQueueGen(q : queue_t);
+var first : outstanding_t;
 begin
-  if tm_tree[t].valid then
-    return;
-  end;
-  for s : slice_t do
-    if slice[s].pending.valid then
-      if slice[s].pending.tree = t then
-        return;
+  for i : slot_t do
+    if i < iso[q].count then
+      if iso[q].slot[i].kind != PACKET then
+        iso[q].slot[i].gen := (iso[q].slot[i].gen + QGENS - 1) % QGENS;
       end;
     end;
   end;
-  tm_tree[t].gen := 0;
+  first := tm_queue[q].outstanding[0];
+  for g : qgen_t do
+    if g < QGENS - 1 then
+      tm_queue[q].outstanding[g] := tm_queue[q].outstanding[g + 1];
+    end;
+  end;
+  tm_queue[q].outstanding[QGENS - 1] := first;
+  for s : slice_t do
+    if slice[s].command.valid then
+      if !isundefined(slice[s].command.qgen) then
+        if slice[s].command.queue = q then
+          slice[s].command.qgen := (slice[s].command.qgen + QGENS - 1) % QGENS;
+        end;
+      end;
+    end;
+  end;
+  if unit.busy then
+    if !isundefined(unit.qgen) then
+      if unit.queue = q then
+        unit.qgen := (unit.qgen + QGENS - 1) % QGENS;
+      end;
+    end;
+  end;
 end;
 
+-- Advance a free index's generation, which only learns still waiting in a slice hold
+procedure NextTreeGen(t : tree_t);
+begin
+  for s : slice_t do
+    assert slice[s].tree[t].state = FREE "index reused while a slice holds it";
+    if slice[s].entry.valid then
+      assert slice[s].entry.tree != t "index reused while a slice holds an entry of it";
+    end;
+    if slice[s].pending.valid then
+      if slice[s].pending.tree = t then
+        slice[s].pending.tgen := (slice[s].pending.tgen + TGENS - 1) % TGENS;
+      end;
+    end;
+  end;
+end;
+
+-- The scrubber has cleared the generation that the index is about to reuse
 function AllocationAllowed(t : tree_t) : boolean;
-var g : tgen_t;
 begin
   if tm_tree[t].valid then
     return false;
   end;
-  g := (tm_tree[t].gen + 1) % TGENS;
-  -- The scrubber must have cleared the generation that the index is about to reuse
   for s : slice_t do
-    if slice[s].entry.valid then
-      if slice[s].entry.tree = t & slice[s].entry.tgen = g then
-        return false;
-      end;
-    end;
     if slice[s].pending.valid then
-      if slice[s].pending.tree = t & slice[s].pending.tgen = g then
+      if slice[s].pending.tree = t & slice[s].pending.tgen = 1 then
         return false;
       end;
     end;
@@ -435,14 +476,12 @@ begin
   end;
   assert !HoldsPacket(q) "queue freed while it holds a packet";
   t := tm_queue[q].owner;
+  undefine tm_tree[t];
   tm_tree[t].valid := false;
-  undefine tm_tree[t].queue;
-  undefine tm_tree[t].local;
-  Canonical(t);
   tm_queue[q].state := Q_FREE;
-  tm_queue[q].gen := (tm_queue[q].gen + 1) % QGENS;
   undefine tm_queue[q].owner;
   undefine tm_queue[q].part;
+  NextQueueGen(q);
 end;
 
 procedure Returned(q : queue_t; m : item_t);
@@ -452,11 +491,10 @@ begin
     if tq.state != Q_PURGING | m.kind = PURGE_MARKER then
       Seen(q, m.gen);
     end;
-    if m.gen != tq.gen then
+    if m.gen != 0 then
       return;
     end;
     if tq.state = Q_PURGING then
-      -- Markers from before the reset are ignored
       if m.kind = PURGE_MARKER & !tq.purge_due then
         tq.state := Q_FREE;
       end;
@@ -485,35 +523,28 @@ end;
 procedure ResetEngine();
 begin
   for q : queue_t do
+    undefine tm_queue[q];
     tm_queue[q].state := Q_PURGING;
-    tm_queue[q].gen := 0;
-    undefine tm_queue[q].owner;
     tm_queue[q].purge_due := true;
-    undefine tm_queue[q].part;
     for g : qgen_t do
       tm_queue[q].outstanding[g] := 0;
     end;
   end;
   for t : tree_t do
+    undefine tm_tree[t];
     tm_tree[t].valid := false;
-    tm_tree[t].gen := 0;
-    undefine tm_tree[t].queue;
-    undefine tm_tree[t].local;
   end;
   EndCommand();
   for s : slice_t do
-    undefine slice[s].entry;
-    slice[s].entry.valid := false;
+    undefine slice[s];
     for t : tree_t do
-      FreeSliceTree(s, t);
+      slice[s].tree[t].state := FREE;
+      slice[s].tree[t].assigned := false;
     end;
-    undefine slice[s].learn;
     slice[s].learn.valid := false;
-    undefine slice[s].pending;
+    slice[s].entry.valid := false;
     slice[s].pending.valid := false;
-    undefine slice[s].command;
     slice[s].command.valid := false;
-    undefine slice[s].ack;
     slice[s].ack.valid := false;
   end;
 end;
@@ -523,23 +554,13 @@ begin
   in_reset := false;
   ResetEngine();
   for q : queue_t do
+    undefine iso[q];
     iso[q].count := 0;
-    undefine iso[q].slot;
   end;
   for s : slice_t do
+    undefine normal[s];
     normal[s].full := false;
-    undefine normal[s].rank;
-    undefine normal[s].hold;
   end;
-end;
-
-procedure Forget(s : slice_t);
-var t : tree_t;
-begin
-  t := slice[s].pending.tree;
-  undefine slice[s].pending;
-  slice[s].pending.valid := false;
-  Canonical(t);
 end;
 
 -- Descriptors
@@ -556,7 +577,7 @@ ruleset s : slice_t do
     if Live(s) then
       q := slice[s].entry.queue;
       t := slice[s].entry.tree;
-      assert tm_tree[t].valid & tm_tree[t].gen = slice[s].entry.tgen & tm_tree[t].queue = q "hit on a tree that the tree manager has freed or reused";
+      assert tm_tree[t].valid & slice[s].entry.tgen = 0 & tm_tree[t].queue = q "hit on a tree that the tree manager has freed or reused";
       assert (tm_queue[q].state = Q_ACTIVE | tm_queue[q].state = Q_DRAINING) & tm_queue[q].owner = t "isolated packet sent to a queue that its tree does not own";
       undefine p;
       p.kind := PACKET;
@@ -614,7 +635,6 @@ ruleset s : slice_t do
   begin
     Forget(s);
   end;
-
 end;
 
 -- Slice commands
@@ -634,7 +654,6 @@ ruleset s : slice_t do
       PushMarker(c.queue, PURGE_MARKER, s, c.qgen);
       slice[s].ack.valid := true;
       slice[s].ack.op := PURGE;
-      undefine slice[s].ack.tree;
       slice[s].ack.status := 0;
       return;
     end;
@@ -744,22 +763,20 @@ ruleset q : queue_t do
   ==>
   var c : command_t;
   begin
-    undefine c;
-    c.valid := true;
-    c.op := PURGE;
+    c := NewCommand(PURGE);
     c.queue := q;
-    c.qgen := tm_queue[q].gen;
+    c.qgen := 0;
     tm_queue[q].purge_due := false;
-    Expect(q, c.qgen, 1);
+    Expect(q, 0, 1);
     Issue(c, PURGE_SLICE, false);
   end;
 
   rule "purge is overdue"
     !in_reset & !unit.busy & tm_queue[q].state = Q_PURGING & !tm_queue[q].purge_due
-    & tm_queue[q].outstanding[(tm_queue[q].gen + 1) % QGENS] = 0
+    & tm_queue[q].outstanding[1] = 0
   ==>
   begin
-    tm_queue[q].gen := (tm_queue[q].gen + 1) % QGENS;
+    NextQueueGen(q);
     tm_queue[q].purge_due := true;
   end;
 end;
@@ -772,17 +789,15 @@ ruleset t : tree_t; q : queue_t; local : boolean do
   var c : command_t;
   begin
     assert !HoldsPacket(q) "queue given to a new tree while it holds a packet";
+    NextTreeGen(t);
     tm_tree[t].valid := true;
-    tm_tree[t].gen := (tm_tree[t].gen + 1) % TGENS;
     tm_tree[t].queue := q;
     tm_tree[t].local := local;
     tm_queue[q].state := Q_ACTIVE;
     tm_queue[q].owner := t;
-    undefine c;
-    c.valid := true;
-    c.op := ACTIVATE;
+    c := NewCommand(ACTIVATE);
     c.tree := t;
-    c.tgen := tm_tree[t].gen;
+    c.tgen := 0;
     c.queue := q;
     c.learn := local;
     Issue(c, 0, true);
@@ -797,11 +812,9 @@ ruleset t : tree_t do
   var c : command_t;
   begin
     tm_tree[t].local := false;
-    undefine c;
-    c.valid := true;
-    c.op := ACTIVATE;
+    c := NewCommand(ACTIVATE);
     c.tree := t;
-    c.tgen := tm_tree[t].gen;
+    c.tgen := 0;
     c.queue := tm_tree[t].queue;
     c.learn := false;
     Issue(c, 0, true);
@@ -818,14 +831,11 @@ ruleset t : tree_t do
     for i : slice_t do
       tm_queue[q].part[i] := P_MARKER;
     end;
-    undefine c;
-    c.valid := true;
-    c.op := DRAIN;
+    c := NewCommand(DRAIN);
     c.tree := t;
-    c.tgen := tm_tree[t].gen;
     c.queue := q;
-    c.qgen := tm_queue[q].gen;
-    Expect(q, c.qgen, SLICES);
+    c.qgen := 0;
+    Expect(q, 0, SLICES);
     Issue(c, 0, true);
   end;
 end;
@@ -837,11 +847,9 @@ ruleset t : tree_t; f : slice_t do
   ==>
   var c : command_t;
   begin
-    undefine c;
-    c.valid := true;
-    c.op := INSTALL;
+    c := NewCommand(INSTALL);
     c.tree := t;
-    c.tgen := tm_tree[t].gen;
+    c.tgen := 0;
     c.queue := tm_tree[t].queue;
     c.flow := f;
     Issue(c, 0, true);
@@ -854,15 +862,12 @@ ruleset q : queue_t; s : slice_t do
   ==>
   var c : command_t;
   begin
-    undefine c;
-    c.valid := true;
-    c.op := CHECK;
+    c := NewCommand(CHECK);
     c.tree := tm_queue[q].owner;
-    c.tgen := tm_tree[c.tree].gen;
     c.queue := q;
-    c.qgen := tm_queue[q].gen;
+    c.qgen := 0;
     tm_queue[q].part[s] := P_CHECK;
-    Expect(q, c.qgen, 1);
+    Expect(q, 0, 1);
     Issue(c, s, false);
   end;
 end;
@@ -874,38 +879,37 @@ ruleset q : queue_t do
   ==>
   var c : command_t;
   begin
-    undefine c;
-    c.valid := true;
-    c.op := DRAIN;
+    c := NewCommand(DRAIN);
     c.tree := tm_queue[q].owner;
-    c.tgen := tm_tree[c.tree].gen;
     c.queue := q;
-    c.qgen := tm_queue[q].gen;
+    c.qgen := 0;
     unit.busy := true;
     unit.op := DRAIN;
     unit.tree := c.tree;
     unit.queue := q;
-    unit.qgen := c.qgen;
+    unit.qgen := 0;
     for i : slice_t do
       if tm_queue[q].part[i] = P_DRAIN_DUE then
         assert !slice[i].command.valid "command register overrun";
         slice[i].command := c;
         unit.wait[i] := true;
         tm_queue[q].part[i] := P_MARKER;
-        Expect(q, c.qgen, 1);
+        Expect(q, 0, 1);
       else
         unit.wait[i] := false;
       end;
     end;
   end;
 
+  -- Timeouts are taken only while no command is outstanding, and never onto a
+  -- generation of which a marker may still return
   rule "markers are overdue"
     !in_reset & !unit.busy & tm_queue[q].state = Q_DRAINING
     & exists i : slice_t do tm_queue[q].part[i] = P_MARKER | tm_queue[q].part[i] = P_FINAL end
-    & tm_queue[q].outstanding[(tm_queue[q].gen + 1) % QGENS] = 0
+    & tm_queue[q].outstanding[1] = 0
   ==>
   begin
-    tm_queue[q].gen := (tm_queue[q].gen + 1) % QGENS;
+    NextQueueGen(q);
     for i : slice_t do
       if tm_queue[q].part[i] = P_MARKER | tm_queue[q].part[i] = P_FINAL then
         tm_queue[q].part[i] := P_DRAIN_DUE;
@@ -919,9 +923,7 @@ end;
 ruleset q : queue_t do
   rule "egress sends the head of an isolation queue"
     iso[q].count > 0
-    & (iso[q].slot[0].kind = PACKET
-       -> !Held(iso[q].slot[0].hold)
-          & !(normal[iso[q].slot[0].port].full & normal[iso[q].slot[0].port].rank < iso[q].slot[0].rank))
+    & (iso[q].slot[0].kind = PACKET -> !Held(iso[q].slot[0].hold) & !Overtakes(iso[q].slot[0]))
   ==>
   var m : item_t;
   begin
@@ -948,9 +950,8 @@ ruleset s : slice_t do
   ==>
   begin
     assert normal[s].rank = 0 "normal packet leaves ahead of an earlier packet of its flow";
+    undefine normal[s];
     normal[s].full := false;
-    undefine normal[s].rank;
-    undefine normal[s].hold;
     Departed(s);
   end;
 end;
@@ -984,25 +985,19 @@ begin
       if iso[q].slot[0].kind != PACKET then
         return true;
       end;
-      if !Held(iso[q].slot[0].hold)
-         & !(normal[iso[q].slot[0].port].full & normal[iso[q].slot[0].port].rank < iso[q].slot[0].rank) then
+      if !Held(iso[q].slot[0].hold) & !Overtakes(iso[q].slot[0]) then
         return true;
       end;
     end;
   end;
-  for s : slice_t do
-    if normal[s].full & !Held(normal[s].hold) then
-      return true;
-    end;
-  end;
-  return false;
+  return exists s : slice_t do normal[s].full & !Held(normal[s].hold) end;
 end;
 
 function MarkerQueued(q : queue_t; k : item_kind_t; s : slice_t) : boolean;
 begin
   for i : slot_t do
     if i < iso[q].count then
-      if iso[q].slot[i].kind = k & iso[q].slot[i].port = s & iso[q].slot[i].gen = tm_queue[q].gen then
+      if iso[q].slot[i].kind = k & iso[q].slot[i].port = s & iso[q].slot[i].gen = 0 then
         return true;
       end;
     end;
@@ -1015,7 +1010,7 @@ begin
   if !slice[s].command.valid then
     return false;
   end;
-  return slice[s].command.op = op & slice[s].command.queue = q & slice[s].command.qgen = tm_queue[q].gen;
+  return slice[s].command.op = op & slice[s].command.queue = q & slice[s].command.qgen = 0;
 end;
 
 function AckWaiting(s : slice_t; op : op_t) : boolean;
