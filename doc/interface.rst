@@ -264,7 +264,7 @@ For each descriptor:
 
 A learned flow is reported to the tree manager (``rpt_``) with its set,
 signature and tree. Reports that find the report queue full are dropped
-and counted.
+and not counted.
 
 Pending-update buffer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -281,8 +281,8 @@ cycle, or any entry that entered the buffer after its own lookup searched
 it. When both lanes learn into one set in one cycle, lane 0 takes the way
 of rule 3 and lane 1 takes the other way if that way is invalid or dead,
 and drops otherwise. A refresh changes only the age of the newest copy.
-Two entries are reserved for installs. A learn or refresh that finds no
-room is dropped and counted. At most one learn enters the buffer in any
+Two entries are reserved for installs. A learn that finds no room is
+dropped and counted, and a refresh that finds none is dropped. At most one learn enters the buffer in any
 four cycles. A dropped learn is retried by the flow's next packet.
 
 Update slots
@@ -367,6 +367,44 @@ when it reaches its decision stage after the change. A lookup and an
 install on one set meet in the buffer: the lookup sees the install only
 if the install entered the buffer before the lookup searched it.
 
+Further rules of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tree state is read in the compare cycle and registered, and the
+  decision stage applies the one command that changed a tree at the last
+  edge, so a lookup sees the same state as if it had read it at its
+  decision.
+- Writes enter the buffer one cycle after the decision stage, so the
+  window of "entered after its own search" is three cycles. The use of each
+  slot and the oldest entry are chosen in the cycle before the slot, and an
+  entry pushed in that cycle waits for the next slot.
+- On a same-cycle match of set and way, lane 0's write enters and lane 1's
+  is dropped. Lane 1 avoids lane 0's way whenever lane 0 tries to learn into
+  the same set with a free way.
+- An install looks its set up again when any entry of that set entered the
+  buffer after its lookup, so that it never overwrites a flow just learned.
+  Its entry takes the command's generation and chooses its way as a learn
+  does. A second install while one is outstanding is ignored.
+- A dead entry is invalidated by writing an all-zero word. After a dropped
+  scrub write the set is read again and only the ways not yet done are
+  written, so no way is aged twice. ``SCRUB_GAP`` counts from one scrub
+  read to the next, and the scrubber waits at the end of a pass until the
+  pass report is queued.
+- A slot goes to a waiting install, then a buffer write, then a scrub
+  read. A marker leaves in any cycle in which lane 1 has no assignment.
+- If both ways hit, way 0 is taken. A drain clears the assignment bit even
+  against an isolated assignment in the same cycle; a check counts that
+  assignment (status 2).
+- An activate updates the generation in every learn register that holds
+  the tree. A check does not touch the learn registers. Purge and unknown
+  ops are acknowledged in the cycle after capture; unknown ops do nothing.
+- ``stat_learn_drop`` counts every learn that does not enter (no free way,
+  entry check, no room, admission limit). Up to two can drop in a cycle;
+  the excess is held in a counter that saturates at 15. Refresh and report
+  drops are not counted.
+- ``rpt_ready`` loads the report output register directly, the one slice
+  input that is not captured by a register first.
+
 Tree manager behaviour
 ----------------------
 
@@ -395,8 +433,7 @@ was freed.
 A tree index is allocated round-robin, skipping indices in use and
 indices freed fewer than two scrub epochs ago. A scrub epoch ends when
 every slice has reported a completed pass since the epoch began. Each
-allocation increments the tree generation. An allocation that finds no
-free queue on the port is dropped and counted.
+allocation increments the tree generation.
 
 CIM receive
 ~~~~~~~~~~~
