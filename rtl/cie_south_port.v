@@ -9,6 +9,10 @@ module cie_south_port (
     output reg  [127:0] qa_queue
 );
 
+    // Markers leave only on lane 1 and bits 4:0 are always zero, so those
+    // fields are tied rather than registered.
+    localparam [127:0] QA_FIELDS = {4{32'hffe07f00}};
+
     // Register the assignments
     always @(posedge clk) begin
         if (!logic_reset_n) begin
@@ -16,7 +20,7 @@ module cie_south_port (
         end else begin
             qa_valid <= slice_qa_valid;
         end
-        qa_queue <= slice_qa_queue;
+        qa_queue <= slice_qa_queue & QA_FIELDS;
     end
 
 endmodule

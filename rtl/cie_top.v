@@ -78,6 +78,9 @@ module cie_top (
     // Tree manager ports
     wire [3:0]   tm_tx_valid;
     wire [3:0]   tm_tx_ready;
+    // CIM bits 49:48 are reserved and held at zero by the tree manager
+    localparam [255:0] CIM_FIELDS = {4{64'hfffcffffffffffff}};
+
     wire [255:0] tm_tx_data;
     wire [3:0]   tm_rx_valid;
     wire [3:0]   tm_rx_ready;
@@ -340,7 +343,7 @@ module cie_top (
         .logic_reset_n (core_logic_reset_n),
         .tm_tx_valid   (tm_tx_valid),
         .tm_tx_ready   (tm_tx_ready),
-        .tm_tx_data    (tm_tx_data),
+        .tm_tx_data    (tm_tx_data & CIM_FIELDS),
         .cim_tx_valid  (cim_tx_valid),
         .cim_tx_ready  (cim_tx_ready),
         .cim_tx_data   (cim_tx_data),

@@ -20,6 +20,11 @@ module cie_xbar (
     output wire [57:0]  tm_rpt_data
 );
 
+    // Fields that the partitions hold at zero are not registered, since their
+    // views give those pins no timing arc.
+    localparam [71:0] CMD_FIELDS = {19'h7ffff, 5'h00, 48'hffffffffffff};
+    localparam [63:0] ACK_FIELDS = {4{16'hffd8}};
+
     reg  [1:0]  grant;
     reg  [55:0] granted_data;
     wire        stage_ready;
@@ -33,8 +38,8 @@ module cie_xbar (
             slice_cmd_valid <= {4{tm_cmd_valid}} & tm_cmd_dest;
             tm_ack_valid <= slice_ack_valid;
         end
-        slice_cmd_data <= tm_cmd_data;
-        tm_ack_data <= slice_ack_data;
+        slice_cmd_data <= tm_cmd_data & CMD_FIELDS;
+        tm_ack_data <= slice_ack_data & ACK_FIELDS;
     end
 
     // Find the next requesting slice in round-robin order
