@@ -298,6 +298,10 @@ module cie_slice #(
   wire [7:0]  learn_iq;
   wire [7:0]  learn_qgen;
 
+  // Final marker leaving this cycle
+  wire [6:0] marker_tree;
+  wire       marker_final_gone;
+
   cie_slice_trees trees (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
@@ -311,6 +315,8 @@ module cie_slice #(
     .iq                (command_iq),
     .qgen              (command_qgen),
     .assigned          (assigned),
+    .final_gone        (marker_final_gone),
+    .final_tree        (marker_tree),
     .mark              ({mark1, mark0}),
     .mark_tree         ({hit_entry11[17:11], hit_entry10[17:11], hit_entry01[17:11], hit_entry00[17:11]}),
     .read_tree         (read_tree),
@@ -497,6 +503,7 @@ module cie_slice #(
   wire       marker_wait;
   wire [7:0] marker;
   wire       marker_pop;
+  wire       marker_go;
 
   cie_slice_commands commands (
     .clk            (clk_core),
@@ -527,6 +534,7 @@ module cie_slice #(
     .install_status (install_result),
     .marker_wait    (marker_wait),
     .marker         (marker),
+    .marker_tree    (marker_tree),
     .marker_pop     (marker_pop),
     .ack_valid      (ack_valid),
     .ack_data       (ack_data)
@@ -590,14 +598,19 @@ module cie_slice #(
   reg [1:0]  qa_valid_q;
   reg [31:0] qa_queue_q;
 
-  assign marker_pop = ~assign_valid1 & marker_wait;
+  // A final marker frees its tree as it leaves, so that later decisions
+  // give the normal queue. It waits while a tree-state command changes a
+  // tree, because lookups forward one change per cycle.
+  assign marker_go = marker_wait & ~(marker[6] & ~marker[7] & (activate | drain | check));
+  assign marker_pop = ~assign_valid1 & marker_go;
+  assign marker_final_gone = marker_pop & marker[6] & ~marker[7];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       qa_valid_q <= 2'b00;
     end
     else begin
-      qa_valid_q <= {assign_valid1 | marker_wait, assign_valid0};
+      qa_valid_q <= {assign_valid1 | marker_go, assign_valid0};
     end
   end
 
@@ -606,7 +619,7 @@ module cie_slice #(
     if (assign_valid1) begin
       qa_queue_q[31:16] <= assign_queue1;
     end
-    else if (marker_wait) begin
+    else if (marker_go) begin
       qa_queue_q[31:16] <= {1'b1, marker[7], marker[5:0], port_q, marker[6], 5'd0};
     end
     else begin

@@ -36,6 +36,7 @@ module cie_slice_commands (
   // markers waiting for a free lane-1 cycle
   output wire        marker_wait,
   output wire [7:0]  marker,
+  output wire [6:0]  marker_tree,
   input  wire        marker_pop,
 
   // north-edge acknowledgment output
@@ -160,6 +161,16 @@ module cie_slice_commands (
   assign marker_push = (drain | purge) & marker_room;
   assign marker_word = {purge, check, egress, iq, qgen};
 
+  // Keep the tree of each marker, so that a final marker frees its tree
+  // when it leaves
+  reg  [27:0] marker_tree_store;
+
+  always @(posedge clk) begin
+    if ((drain || check || purge) && marker_room) begin
+      marker_tree_store[7*marker_slot +: 7] <= tree;
+    end
+  end
+
   always @(posedge clk) begin
     if ((drain || check || purge) && marker_room) begin
       marker_store[8*marker_slot +: 8] <= marker_word;
@@ -185,6 +196,7 @@ module cie_slice_commands (
 
   assign marker_wait = marker_count != 3'd0;
   assign marker = marker_store[8*marker_head +: 8];
+  assign marker_tree = marker_tree_store[7*marker_head +: 7];
 
   // Acknowledge register and tree-state commands in the next cycle. An
   // install acknowledgment that meets one waits a cycle.

@@ -14,6 +14,9 @@ module cie_slice_trees (
   input  wire [1:0]  iq,
   input  wire [1:0]  qgen,
   output wire        assigned,
+  // final marker leaving, which frees its tree
+  input  wire        final_gone,
+  input  wire [6:0]  final_tree,
 
   // isolated assignments, one per lane and way, lane 0 way 0 first
   input  wire [3:0]  mark,
@@ -78,9 +81,12 @@ module cie_slice_trees (
           else if (drain) begin
             state[2*n +: 2] <= TREE_DRAINING;
           end
-          else if (check) begin
+          else if (check && !assigned) begin
             state[2*n +: 2] <= TREE_FREE;
           end
+        end
+        if (final_gone && final_tree == n[6:0]) begin
+          state[2*n +: 2] <= TREE_FREE;
         end
       end
     end
@@ -125,12 +131,12 @@ module cie_slice_trees (
       changed_q <= 1'b0;
     end
     else begin
-      changed_q <= activate | drain | check;
+      changed_q <= activate | drain | (check & ~assigned) | final_gone;
     end
   end
 
   always @(posedge clk) begin
-    changed_tree_q <= tree;
+    changed_tree_q <= final_gone ? final_tree : tree;
     changed_state_q <= activate ? TREE_ACTIVE : (drain ? TREE_DRAINING : TREE_FREE);
     changed_gen_valid_q <= activate;
     changed_gen_q <= tgen;

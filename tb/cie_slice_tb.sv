@@ -1251,7 +1251,21 @@ module cie_slice_tb;
   task automatic random_marker(input [15:0] word);
     begin
       if (word[15:14] == 2'd2 && !word[5]) q_drain_mark[word[13:8]] = cyc;
-      if (word[15:14] == 2'd2 && word[5]) q_final_mark[word[13:8]] = cyc;
+      if (word[15:14] == 2'd2 && word[5]) begin
+        q_final_mark[word[13:8]] = cyc;
+        close_queue(word[13:8]);
+      end
+    end
+  endtask
+
+  // Free the tree that owns a queue when its final marker leaves
+  task automatic close_queue(input [5:0] queue);
+    integer n;
+    begin
+      q_open[queue] = 1'b0;
+      for (n = 0; n < 128; n = n + 1) begin
+        if (t_state[n] != 0 && t_queue[n] == queue) t_state[n] = 0;
+      end
     end
   endtask
 
@@ -1273,8 +1287,11 @@ module cie_slice_tb;
           t_state[pc_tree] = 2;
         end
         OP_CHECK: begin
-          t_state[pc_tree] = 0;
-          q_open[pc_queue] = 1'b0;
+          // After status 2 the tree stays open until its final marker leaves
+          if (word[5:3] != 3'd2) begin
+            t_state[pc_tree] = 0;
+            q_open[pc_queue] = 1'b0;
+          end
           if (word[5:3] == 3'd1 && q_last_iso[pc_queue] > q_drain_mark[pc_queue]) begin
             fail("clean check after an isolated assignment");
           end
