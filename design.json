@@ -66,6 +66,7 @@
     "top": "cie_tb",
     "files": [
       "model/cie_ref_pkg.sv",
+      "tb/cie_bench_pkg.sv",
       "tb/cie_tb_ahb_memory.sv",
       "tb/cie_tb_tm.sv",
       "tb/cie_tb.sv"

@@ -61,6 +61,7 @@
       "rtl/cie_west_port.v",
       "rtl/cie_xbar.v",
       "model/cie_ref_pkg.sv",
+      "tb/cie_bench_pkg.sv",
       "tb/cie_tb_ahb_memory.sv",
       "tb/cie_tb_tm.sv",
       "tb/cie_tb.sv"

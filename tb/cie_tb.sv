@@ -1,0 +1,2564 @@
+// Gumala-CIE top-level testbench
+
+`timescale 1ns/1ps
+
+module cie_tb;
+  import cie_ref_pkg::*;
+  import cie_bench_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int PORTS = 4;
+  localparam int LATENCY_BOUND = 32;
+
+  // Clocks and resets
+  real  period_core;
+  real  period_fab;
+  logic clk_core;
+  logic clk_fab;
+  logic rst_core_n;
+  logic rst_fab_n;
+
+  // Descriptor and queue-assignment ports
+  logic [7:0]    desc_valid;
+  wire  [7:0]    desc_ready;
+  logic [127:0]  lane_data[LANES];
+  wire  [1023:0] desc_data;
+  wire  [7:0]    qa_valid;
+  wire  [127:0]  qa_queue;
+
+  // CIM ports
+  wire  [3:0]   cim_tx_valid;
+  logic [3:0]   cim_tx_ready;
+  wire  [255:0] cim_tx_data;
+  logic [3:0]   cim_rx_valid;
+  wire  [3:0]   cim_rx_ready;
+  logic [63:0]  cim_rx_word[PORTS];
+  wire  [255:0] cim_rx_data;
+
+  // Depth samples and returned markers
+  wire  [3:0]   tm_dep_valid;
+  wire  [127:0] tm_dep_data;
+  wire  [3:0]   tm_drn_valid;
+  wire  [63:0]  tm_drn_data;
+  logic [3:0]   noise_dep_valid;
+  logic [127:0] noise_dep_data;
+  logic [3:0]   noise_drn_valid;
+  logic [63:0]  noise_drn_data;
+  wire  [3:0]   dep_valid;
+  wire  [127:0] dep_data;
+  wire  [3:0]   drn_valid;
+  wire  [63:0]  drn_data;
+
+  // AHB-Lite bus with two slaves
+  logic [8:0]  m_addr;
+  logic [1:0]  m_trans;
+  logic        m_write;
+  logic [2:0]  m_size;
+  logic [2:0]  m_burst;
+  logic [3:0]  m_prot;
+  logic [31:0] m_wdata;
+  int          data_phase_owner;
+  wire         ahb_hsel;
+  wire  [7:0]  ahb_haddr;
+  wire  [1:0]  ahb_htrans;
+  wire         ahb_hwrite;
+  wire  [2:0]  ahb_hsize;
+  wire  [2:0]  ahb_hburst;
+  wire  [3:0]  ahb_hprot;
+  wire  [31:0] ahb_hwdata;
+  wire         ahb_hready;
+  wire         ahb_hreadyout;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hresp;
+  wire         mem_hreadyout;
+  wire  [31:0] mem_hrdata;
+  wire         mem_hresp;
+  wire         bus_hready;
+  wire  [31:0] bus_hrdata;
+  wire         bus_hresp;
+
+  // Test ports
+  logic       scan_en;
+  logic       test_mode;
+  logic [7:0] scan_in;
+  wire  [7:0] scan_out;
+
+  bit noise;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign desc_data[128*i +: 128] = lane_data[i];
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    assign cim_rx_data[64*p +: 64] = cim_rx_word[p];
+  end
+
+  assign dep_valid = noise ? noise_dep_valid : tm_dep_valid;
+  assign dep_data = noise ? noise_dep_data : tm_dep_data;
+  assign drn_valid = noise ? noise_drn_valid : tm_drn_valid;
+  assign drn_data = noise ? noise_drn_data : tm_drn_data;
+
+  assign ahb_hsel = !m_addr[8];
+  assign ahb_haddr = m_addr[7:0];
+  assign ahb_htrans = m_trans;
+  assign ahb_hwrite = m_write;
+  assign ahb_hsize = m_size;
+  assign ahb_hburst = m_burst;
+  assign ahb_hprot = m_prot;
+  assign ahb_hwdata = m_wdata;
+  assign bus_hready = (data_phase_owner == 1) ? ahb_hreadyout : (data_phase_owner == 2) ? mem_hreadyout : 1'b1;
+  assign bus_hrdata = (data_phase_owner == 1) ? ahb_hrdata : mem_hrdata;
+  assign bus_hresp = (data_phase_owner == 1) ? ahb_hresp : (data_phase_owner == 2) ? mem_hresp : 1'b0;
+  assign ahb_hready = bus_hready;
+
+  cie_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .qa_valid      (qa_valid),
+    .qa_queue      (qa_queue),
+    .cim_tx_valid  (cim_tx_valid),
+    .cim_tx_ready  (cim_tx_ready),
+    .cim_tx_data   (cim_tx_data),
+    .cim_rx_valid  (cim_rx_valid),
+    .cim_rx_ready  (cim_rx_ready),
+    .cim_rx_data   (cim_rx_data),
+    .dep_valid     (dep_valid),
+    .dep_data      (dep_data),
+    .drn_valid     (drn_valid),
+    .drn_data      (drn_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  cie_tb_tm u_tm (
+    .clk_core  (clk_core),
+    .dep_valid (tm_dep_valid),
+    .dep_data  (tm_dep_data),
+    .drn_valid (tm_drn_valid),
+    .drn_data  (tm_drn_data)
+  );
+
+  cie_tb_ahb_memory u_mem (
+    .hclk      (clk_fab),
+    .hsel      (m_addr[8]),
+    .haddr     (m_addr[7:0]),
+    .htrans    (m_trans),
+    .hwrite    (m_write),
+    .hwdata    (m_wdata),
+    .hready    (bus_hready),
+    .hreadyout (mem_hreadyout),
+    .hrdata    (mem_hrdata),
+    .hresp     (mem_hresp)
+  );
+
+  // ---------------------------------------------------------------------
+  // Bench state
+
+  typedef struct {
+    int          flow;
+    int          seq;
+    longint      accepted;
+    logic [127:0] data;
+  } pend_t;
+
+  typedef struct {
+    logic [15:0] value;
+    int          sender;
+    longint      sent;
+    longint      returned;
+    int          epoch;
+  } marker_t;
+
+  typedef struct {
+    int     mask;
+    longint first;
+    int     epoch;
+  } group_t;
+
+  string  test;
+  int     seed;
+  longint cyc;
+  longint fcyc;
+  int     errors;
+  int     max_errors;
+  bit     finished;
+  cie_random rng;
+
+  cie_flow_rules rules;
+  cie_queue_gens qgens;
+  cie_reg_model  regs;
+
+  cie_flow_table ft;
+  cie_bus_jobs   bus;
+
+  // Lane drivers
+  int     directed[LANES][$];
+  bit     gen_on[LANES];
+  int     gen_valid_pct[LANES];
+  int     gen_new_pct[LANES];
+  int     gen_pool[LANES][$];
+  int     gen_pool_max;
+  logic [3:0] gen_egress[LANES];
+  int     cur_flow[LANES];
+  int     cur_seq[LANES];
+  bit     accepted_now[LANES];
+  pend_t  lane_pend[LANES][$];
+  logic [63:0] ready_history[LANES];
+
+  // Latency
+  int     lat_uncontended_max;
+  int     lat_uncontended_count;
+  int     lat_max;
+  bit     slots_off;
+
+  // Throughput
+  bit     measuring;
+  longint measure_start;
+  longint measure_cycles;
+  longint port_accepts[PORTS];
+
+  // CIM drivers and monitors
+  logic [63:0] cim_inject[PORTS][$];
+  bit     rx_accepted[PORTS];
+  int     mac_ready_pct[PORTS];
+  bit     tx_was_waiting[PORTS];
+  logic [63:0] tx_last_word[PORTS];
+  longint cim_tx_count[PORTS];
+  longint cim_tx_isolates;
+  longint cim_tx_releases;
+  int     tree_branch[128];
+  bit     sid_ok[32];
+  bit     cim_allowed;
+  longint cim_off_since;
+  bit     strict_cim;
+  int     report_waits[$];
+  bit     root_injected[4096];
+  int     probe_flow;
+  int     probe_sid;
+  int     probe_tree;
+
+  // Core configuration that the bench believes the core holds
+  cfg_t   core_cfg;
+  int     thr_on_min[PORTS];
+  int     thr_off_min[PORTS];
+  int     hold_max;
+  int     learn_slack;
+  longint learn_on_last;
+  longint learn_until[PORTS];
+  longint congestion_since[PORTS];
+
+  // Reset tracking
+  int     core_epoch;
+  bit     watch_core;
+  bit     watch_fab;
+  int     core_reset_edges;
+  bit     core_live;
+  longint core_release_cyc;
+  bit     purge_phase;
+  longint engine_ready_cyc;
+  int     purge_count[QUEUES];
+  int     purge_last[QUEUES];
+  bit     purge_back[QUEUES];
+  int     engine_ready_events;
+
+  // Markers
+  marker_t markers[int];
+  int     marker_next;
+  int     drain_back_epoch[PORTS][QUEUES][4];
+  int     final_gen[PORTS][QUEUES];
+  group_t groups[longint];
+  longint group_keys[$];
+  bit     expect_full_drain;
+  int     group_limit;
+  int     stale_expected;
+  longint markers_sent;
+  longint markers_back;
+  longint finals_sent;
+
+  // Directives of the tests
+  int     steady[$];
+  int     steady_gap;
+  longint accepts_total;
+  bit     tree_open[128];
+  int     tree_allocs[128];
+  int     drain_markers_sent;
+  bit     hold_live[PORTS];
+  bit     ahb_waits_ok;
+  longint ahb_dut_waits;
+
+  // ---------------------------------------------------------------------
+  // Reporting
+
+  function automatic void note(string msg);
+    $display("[%0d] %s", cyc, msg);
+  endfunction
+
+  function automatic void fail(string msg);
+    if (finished) return;
+    errors++;
+    $display("ERROR: cycle %0d: %s", cyc, msg);
+  endfunction
+
+  // Random numbers of the bench, repeatable for a seed
+  function automatic logic [31:0] rnd();
+    return rng.next();
+  endfunction
+
+  function automatic int urand(int n);
+    return rng.below(n);
+  endfunction
+
+  function automatic bit chance(int pct);
+    return urand(100) < pct;
+  endfunction
+
+  function automatic logic [127:0] rnd128();
+    return {rnd(), rnd(), rnd(), rnd()};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Flows
+
+  function automatic int new_flow(int port, int lane, int egress, int tc, int set = -1);
+    int id;
+    id = ft.add({rnd(), rnd(), rnd(), rnd()}, port, lane, egress, tc, set);
+    rules.clear_flow(id, cyc);
+    return id;
+  endfunction
+
+  // The same 5-tuple entering on another port or lane
+  function automatic int same_flow(int base, int port, int lane);
+    int id;
+    id = ft.copy(base, port, lane);
+    rules.clear_flow(id, cyc);
+    return id;
+  endfunction
+
+  function automatic void send(int id, int n = 1);
+    for (int k = 0; k < n; k++) directed[2 * ft.flows[id].port + ft.flows[id].lane].push_back(id);
+  endfunction
+
+  function automatic logic [127:0] flow_desc(int id);
+    return ft.descriptor(id, rnd());
+  endfunction
+
+  // Next flow of a lane's background traffic
+  function automatic int pick_flow(int lane);
+    int id;
+    int e;
+    if (gen_pool[lane].size() == 0 || chance(gen_new_pct[lane])) begin
+      do e = urand(4); while (!gen_egress[lane][e]);
+      id = new_flow(lane / 2, lane % 2, e, urand(8));
+      gen_pool[lane].push_back(id);
+      if (gen_pool[lane].size() > gen_pool_max) void'(gen_pool[lane].pop_front());
+      return id;
+    end
+    return gen_pool[lane][urand(gen_pool[lane].size())];
+  endfunction
+
+  function automatic void traffic(int lane, bit on, int valid_pct = 100, int new_pct = 20, logic [3:0] egress = 4'hF);
+    gen_on[lane] = on;
+    gen_valid_pct[lane] = valid_pct;
+    gen_new_pct[lane] = new_pct;
+    gen_egress[lane] = egress;
+    if (on) gen_pool[lane].delete();
+  endfunction
+
+  function automatic void traffic_all(bit on, int valid_pct = 100, int new_pct = 20, logic [3:0] egress = 4'hF);
+    for (int i = 0; i < LANES; i++) traffic(i, on, valid_pct, new_pct, egress);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Learning window: a lane can learn only while its egress port may
+  // have an active locally rooted tree and learning is enabled
+
+  function automatic bit may_learn(int egress, longint accepted);
+    if (accepted > learn_on_last + 16) return 0;
+    if (congestion_since[egress] < 0 || accepted + 16 < congestion_since[egress]) return 0;
+    return accepted <= learn_until[egress];
+  endfunction
+
+  function automatic void watch_depth();
+    int d;
+    if (!rst_core_n || core_release_cyc < 0 || cyc < core_release_cyc + 4) return;
+    for (int e = 0; e < PORTS; e++) begin
+      if (!dep_valid[e]) continue;
+      d = int'(dep_data[32*e +: 20]);
+      if (d >= thr_on_min[e] && congestion_since[e] < 0) congestion_since[e] = cyc;
+      if (d >= thr_off_min[e] && congestion_since[e] >= 0) learn_until[e] = cyc + hold_max + learn_slack;
+    end
+    if (core_cfg.learn) learn_on_last = cyc;
+  endfunction
+
+  // The thresholds of a new snapshot, kept loose while it crosses
+  function automatic void core_takes(cfg_t c);
+    for (int e = 0; e < PORTS; e++) begin
+      thr_on_min[e] = (int'(c.on_thr[e]) < int'(core_cfg.on_thr[e])) ? int'(c.on_thr[e]) : int'(core_cfg.on_thr[e]);
+      thr_off_min[e] = (int'(c.off_thr[e]) < int'(core_cfg.off_thr[e])) ? int'(c.off_thr[e]) : int'(core_cfg.off_thr[e]);
+      if (thr_off_min[e] > thr_on_min[e]) thr_off_min[e] = thr_on_min[e];
+    end
+    hold_max = (int'(c.hold) > int'(core_cfg.hold)) ? int'(c.hold) : int'(core_cfg.hold);
+    if (c.learn) learn_on_last = cyc;
+    core_cfg = c;
+  endfunction
+
+  function automatic void core_settled();
+    for (int e = 0; e < PORTS; e++) begin
+      thr_on_min[e] = int'(core_cfg.on_thr[e]);
+      thr_off_min[e] = int'(core_cfg.off_thr[e]);
+      if (thr_off_min[e] > thr_on_min[e]) thr_off_min[e] = thr_on_min[e];
+    end
+    hold_max = int'(core_cfg.hold);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Reset bookkeeping
+
+  function automatic void core_reset_begin();
+    core_epoch++;
+    purge_phase = 1;
+    for (int q = 0; q < QUEUES; q++) begin
+      purge_count[q] = 0;
+      purge_last[q] = -1;
+      purge_back[q] = 0;
+    end
+    for (int s = 0; s < PORTS; s++)
+      for (int q = 0; q < QUEUES; q++) final_gen[s][q] = -1;
+    for (int e = 0; e < PORTS; e++) begin
+      congestion_since[e] = -1;
+      learn_until[e] = -1;
+    end
+    for (int t = 0; t < 128; t++) begin
+      tree_branch[t] = 0;
+      tree_open[t] = 0;
+    end
+    report_waits.delete();
+  endfunction
+
+  // First edge of a core reset: assignments sampled at it were made before
+  // the reset, and everything after it is lost
+  function automatic void core_reset_clear();
+    for (int i = 0; i < LANES; i++) lane_pend[i].delete();
+    rules.core_reset(cyc);
+    qgens.clear();
+    for (int id = 0; id < ft.flows.size(); id++) ft.flows[id].iso_after = -1;
+  endfunction
+
+  function automatic void check_purge_done();
+    longint since;
+    since = cyc - core_release_cyc;
+    if (since < TABLE_CLEAR_CYCLES)
+      fail($sformatf("desc_ready rose %0d cycles after rst_core_n, before the table clear of %0d cycles", since, TABLE_CLEAR_CYCLES));
+    for (int q = 0; q < QUEUES; q++) begin
+      if (purge_count[q] == 0)
+        fail($sformatf("desc_ready rose before a purge marker was sent through queue %0d", q));
+      else if (!purge_back[q])
+        fail($sformatf("desc_ready rose while the purge marker of queue %0d had not returned", q));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Queue assignments
+
+  function automatic void take_assignment(int lane, logic [15:0] value);
+    pend_t  pd;
+    int     id;
+    int     kind;
+    int     port;
+    int     q;
+    int     g;
+    int     latency;
+    logic [15:0] expected;
+    string  msg;
+    bit     quiet;
+    port = lane / 2;
+    kind = qa_kind(value);
+    if (lane_pend[lane].size() == 0) begin
+      fail($sformatf("lane %0d assignment %h without an accepted descriptor", lane, value));
+      return;
+    end
+    pd = lane_pend[lane].pop_front();
+    id = pd.flow;
+    expected = qa_expected(pd.data, value);
+    if (value != expected)
+      fail($sformatf("lane %0d flow %0d packet %0d: assignment %h, expected %h", lane, id, pd.seq, value, expected));
+
+    // Latency, and the fixed latency without contention
+    latency = int'(cyc - pd.accepted);
+    if (latency > lat_max) lat_max = latency;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("lane %0d assignment %0d cycles after its descriptor", lane, latency));
+    quiet = (latency + 4 < 64);
+    for (int k = latency - 4; k <= latency + 4 && quiet; k++) if (k >= 0 && !ready_history[lane][k]) quiet = 0;
+    if (latency < 4) quiet = 0;
+    // Where no update slot can occur the latency is exact. Elsewhere a slot
+    // may fall in the first cycles in the slice without lowering desc_ready
+    // at the top, and can delay a descriptor by one cycle.
+    if (quiet && pd.accepted > core_release_cyc + 8) begin
+      lat_uncontended_count++;
+      if (latency > lat_uncontended_max) lat_uncontended_max = latency;
+      if (slots_off && latency != DESC_TO_QA_CYCLES)
+        fail($sformatf("lane %0d descriptor without contention took %0d cycles, the specification gives %0d",
+                       lane, latency, DESC_TO_QA_CYCLES));
+      if (!slots_off && latency > DESC_TO_QA_LIMIT)
+        fail($sformatf("lane %0d descriptor with desc_ready high around it took %0d cycles, limit %0d (desc_ready history %b)",
+                       lane, latency, DESC_TO_QA_LIMIT, ready_history[lane][latency + 4 -: 12]));
+    end
+
+    if (id == trace_flow) note($sformatf("flow %0d packet %0d accepted in cycle %0d on lane %0d: %h", id, pd.seq, pd.accepted, lane, value));
+
+    // Queue-assignment rules
+    q = qa_queue_index(value);
+    g = qa_qgen(value);
+    if (kind == KIND_ISOLATE && ft.flows[id].must_normal)
+      fail($sformatf("flow %0d (port %0d to %0d) isolated, but nothing may isolate it", id, port, ft.flows[id].egress));
+    if (kind == KIND_NORMAL && rules.last_kind(id) == 1 && hold_live[ft.flows[id].egress])
+      fail($sformatf("flow %0d packet %0d went back to the normal queue while its tree must stay live", id, pd.seq));
+    if (ft.flows[id].iso_after >= 0 && pd.accepted >= ft.flows[id].iso_after) begin
+      if (kind != KIND_ISOLATE)
+        fail($sformatf("flow %0d packet %0d (port %0d to %0d) not isolated", id, pd.seq, port, ft.flows[id].egress));
+      else
+        ft.flows[id].iso_seen++;
+    end
+    if (kind == KIND_ISOLATE && final_gen[port][q] == g)
+      fail($sformatf("flow %0d isolated to queue %0d gen %0d after slice %0d sent its final marker", id, q, g, port));
+    msg = rules.observe(id, kind, qa_iq(value), g, pd.accepted, may_learn(ft.flows[id].egress, pd.accepted));
+    if (msg != "") fail($sformatf("flow %0d packet %0d (port %0d lane %0d to %0d): %s", id, pd.seq, port, lane % 2, ft.flows[id].egress, msg));
+    if (kind == KIND_ISOLATE) begin
+      ft.flows[id].k1++;
+      msg = qgens.assignment(q, g, cyc);
+      if (msg != "") fail($sformatf("flow %0d: %s", id, msg));
+      for (int s = 0; s < PORTS; s++) if (final_gen[s][q] >= 0 && final_gen[s][q] != g) final_gen[s][q] = -1;
+      if (rules.st[id].by_learn && ft.flows[id].learned_run < rules.st[id].run_start) begin
+        ft.flows[id].learned_run = rules.st[id].run_start;
+        if (strict_cim && core_cfg.cim) report_waits.push_back(id);
+      end
+    end else begin
+      ft.flows[id].k0++;
+    end
+    u_tm.put_packet(ft.flows[id].egress, kind, ft.flows[id].tc, qa_iq(value), id, pd.seq, port, cyc);
+  endfunction
+
+  function automatic void take_marker(int port, logic [15:0] value);
+    marker_t m;
+    int id;
+    int q;
+    int g;
+    int kind;
+    longint key;
+    kind = qa_kind(value);
+    q = qa_queue_index(value);
+    g = qa_qgen(value);
+    if (trace_markers) note($sformatf("marker %h sent by slice %0d: kind %0d queue %0d gen %0d final %0d", value, port, kind, q, g, qa_final(value)));
+    if (!marker_well_formed(value, port))
+      fail($sformatf("malformed marker %h from slice %0d", value, port));
+    m.value = value;
+    m.sender = port;
+    m.sent = cyc;
+    m.returned = -1;
+    m.epoch = core_epoch;
+    id = marker_next;
+    marker_next = marker_next + 1;
+    markers[id] = m;
+    markers_sent++;
+    qgens.marker(q, g, cyc);
+    if (kind == KIND_PURGE) begin
+      if (!purge_phase) fail($sformatf("purge marker %h after the purge had completed", value));
+      purge_count[q]++;
+      purge_last[q] = id;
+      purge_back[q] = 0;
+    end else if (qa_final(value)) begin
+      finals_sent++;
+      if (drain_back_epoch[port][q][g] != core_epoch)
+        fail($sformatf("final marker %h of slice %0d before its drain marker of that generation returned", value, port));
+      final_gen[port][q] = g;
+    end else begin
+      drain_markers_sent++;
+      key = longint'(core_epoch) * 64 + q * 4 + g;
+      if (!groups.exists(key)) begin
+        group_t gr;
+        gr.mask = 0;
+        gr.first = cyc;
+        gr.epoch = core_epoch;
+        groups[key] = gr;
+        group_keys.push_back(key);
+      end
+      groups[key].mask |= (1 << port);
+    end
+    u_tm.put_marker(value, port, id, cyc);
+  endfunction
+
+  function automatic void marker_back(int id, int egress);
+    marker_t m;
+    int q;
+    int g;
+    if (!markers.exists(id)) return;
+    m = markers[id];
+    markers[id].returned = cyc;
+    markers_back++;
+    if (trace_markers) note($sformatf("marker %h of slice %0d returned", m.value, m.sender));
+    q = qa_queue_index(m.value);
+    g = qa_qgen(m.value);
+    if (qa_kind(m.value) == KIND_PURGE) begin
+      if (m.epoch == core_epoch && purge_last[q] == id) purge_back[q] = 1;
+    end else if (!qa_final(m.value)) begin
+      if (m.epoch == core_epoch) drain_back_epoch[m.sender][q][g] = core_epoch;
+    end
+    if (m.epoch != core_epoch && qa_kind(m.value) == KIND_DRAIN && rst_core_n && cyc > core_release_cyc + 4)
+      stale_expected++;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // CIM monitor
+
+  function automatic void take_cim(int port, logic [63:0] word);
+    int kind;
+    logic [11:0] root;
+    int tree;
+    int sid;
+    int ids[$];
+    bit named;
+    kind = cim_kind(word);
+    root = cim_root(word);
+    tree = int'(root[6:0]);
+    sid = int'(root[11:7]);
+    cim_tx_count[port]++;
+    if (!cim_well_formed(word)) fail($sformatf("malformed CIM %h on port %0d", word, port));
+    if (!cim_allowed && cyc > cim_off_since + 200) fail($sformatf("CIM %h sent on port %0d with CONTROL.cim clear", word, port));
+    if (kind == CIM_ISOLATE) begin
+      cim_tx_isolates++;
+      if (!sid_ok[sid]) fail($sformatf("isolate CIM on port %0d with switch id %0d", port, sid));
+      named = 0;
+      ft.named(word, ids);
+      begin
+        foreach (ids[k]) begin
+          int id;
+          id = ids[k];
+          if (ft.flows[id].port == port) begin
+            named = 1;
+            ft.flows[id].reported = cyc;
+            ft.flows[id].reported_tree = tree;
+            if (id == probe_flow) begin
+              probe_sid = sid;
+              probe_tree = tree;
+            end
+          end
+        end
+      end
+      if (!named) fail($sformatf("isolate CIM on port %0d names set %h sig %h, which no flow of that ingress port has", port, word[47:40], word[39:0]));
+      tree_branch[tree] |= (1 << port);
+      if (!tree_open[tree]) begin
+        tree_open[tree] = 1;
+        tree_allocs[tree]++;
+      end
+    end else if (kind == CIM_RELEASE) begin
+      cim_tx_releases++;
+      if (sid_ok[sid] && !root_injected[root]) begin
+        if (strict_cim && !tree_branch[tree][port])
+          fail($sformatf("release CIM of tree %0d on port %0d, which never reported a flow of it", tree, port));
+        tree_branch[tree] &= ~(1 << port);
+        tree_open[tree] = 0;
+      end else if (!root_injected[root]) begin
+        fail($sformatf("release CIM on port %0d with root %h, neither this switch's nor a downstream root", port, root));
+      end
+    end
+  endfunction
+
+  function automatic void take_injected_cim(int port, logic [63:0] word);
+    int ids[$];
+    if (cim_kind(word) != CIM_ISOLATE) return;
+    ft.named(word, ids);
+    foreach (ids[k]) begin
+      int id;
+      id = ids[k];
+      if (ft.flows[id].egress == port) rules.install(id, cyc);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Core-side monitors and drivers, all on one edge
+
+  function automatic void core_monitors();
+    logic [15:0] value;
+    bit pin_low;
+    pin_low = !rst_core_n;
+
+    // Readies stay low from the cycle in which the reset pin falls
+    if (pin_low) begin
+      if (desc_ready != 0) fail($sformatf("desc_ready %b while rst_core_n is low", desc_ready));
+      if (cim_rx_ready != 0) fail($sformatf("cim_rx_ready %b while rst_core_n is low", cim_rx_ready));
+    end
+    if (pin_low && core_reset_edges >= 2) begin
+      if (qa_valid != 0) fail($sformatf("qa_valid %b during the core reset", qa_valid));
+      if (cim_tx_valid != 0) fail($sformatf("cim_tx_valid %b during the core reset", cim_tx_valid));
+    end
+
+    for (int i = 0; i < LANES; i++) ready_history[i] = {ready_history[i][62:0], desc_ready[i]};
+
+    // End of the purge
+    if (purge_phase && rst_core_n && desc_ready != 0) begin
+      check_purge_done();
+      purge_phase = 0;
+      engine_ready_cyc = cyc;
+      engine_ready_events++;
+      core_live = 1;
+    end
+
+    // Accepted descriptors
+    for (int i = 0; i < LANES; i++) begin
+      if (accepted_now[i]) begin
+        pend_t pd;
+        pd.flow = cur_flow[i];
+        pd.seq = cur_seq[i];
+        pd.accepted = cyc;
+        pd.data = lane_data[i];
+        lane_pend[i].push_back(pd);
+        ft.flows[cur_flow[i]].last_accept = cyc;
+        accepts_total++;
+        if (measuring) port_accepts[i / 2]++;
+      end
+    end
+
+    // Queue assignments, lane 0 ahead of lane 1. At the first edge of a
+    // reset they still come from before it, unless the core never ran.
+    if (!(pin_low && (core_reset_edges >= 2 || !core_live))) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!qa_valid[i]) continue;
+        value = qa_queue[16*i +: 16];
+        if (qa_kind(value) >= KIND_DRAIN) begin
+          if (i % 2 == 0) fail($sformatf("marker %h on lane 0 of port %0d", value, i / 2));
+          else take_marker(i / 2, value);
+        end else begin
+          take_assignment(i, value);
+        end
+      end
+    end
+
+    // CIM transfers to the MACs
+    for (int s = 0; s < PORTS; s++) begin
+      if (tx_was_waiting[s] && !pin_low && core_reset_edges == 0) begin
+        if (!cim_tx_valid[s]) fail($sformatf("cim_tx_valid of port %0d fell before the transfer", s));
+        else if (cim_tx_data[64*s +: 64] != tx_last_word[s]) fail($sformatf("cim_tx_data of port %0d changed before the transfer", s));
+      end
+      if (cim_tx_valid[s] && cim_tx_ready[s] && !(pin_low && (core_reset_edges >= 2 || !core_live))) take_cim(s, cim_tx_data[64*s +: 64]);
+      tx_was_waiting[s] = cim_tx_valid[s] && !cim_tx_ready[s];
+      tx_last_word[s] = cim_tx_data[64*s +: 64];
+    end
+
+    // CIMs taken from the MACs
+    for (int s = 0; s < PORTS; s++) begin
+      if (rx_accepted[s]) take_injected_cim(s, cim_rx_word[s]);
+    end
+  endfunction
+
+  function automatic void core_drivers();
+    for (int i = 0; i < LANES; i++) begin
+      if (noise) begin
+        desc_valid[i] <= rnd() & 1;
+        lane_data[i] <= rnd128();
+        continue;
+      end
+      if (desc_valid[i] && !accepted_now[i]) continue;
+      if (directed[i].size() > 0) begin
+        int id;
+        id = directed[i].pop_front();
+        cur_flow[i] = id;
+        cur_seq[i] = ft.flows[id].next_seq;
+        ft.flows[id].next_seq = ft.flows[id].next_seq + 1;
+        desc_valid[i] <= 1;
+        lane_data[i] <= flow_desc(id);
+      end else if (gen_on[i] && chance(gen_valid_pct[i])) begin
+        int id;
+        id = pick_flow(i);
+        cur_flow[i] = id;
+        cur_seq[i] = ft.flows[id].next_seq;
+        ft.flows[id].next_seq = ft.flows[id].next_seq + 1;
+        desc_valid[i] <= 1;
+        lane_data[i] <= flow_desc(id);
+      end else begin
+        desc_valid[i] <= 0;
+        lane_data[i] <= rnd128();
+      end
+    end
+
+    for (int s = 0; s < PORTS; s++) begin
+      if (noise) begin
+        cim_rx_valid[s] <= rnd() & 1;
+        cim_rx_word[s] <= {rnd(), rnd()};
+        cim_tx_ready[s] <= rnd() & 1;
+        continue;
+      end
+      if (!cim_rx_valid[s] || rx_accepted[s]) begin
+        if (cim_inject[s].size() > 0) begin
+          cim_rx_valid[s] <= 1;
+          cim_rx_word[s] <= cim_inject[s].pop_front();
+        end else begin
+          cim_rx_valid[s] <= 0;
+          cim_rx_word[s] <= {rnd(), rnd()};
+        end
+      end
+      cim_tx_ready[s] <= chance(mac_ready_pct[s]);
+    end
+
+    if (noise) begin
+      noise_dep_valid <= rnd();
+      noise_dep_data <= rnd128();
+      noise_drn_valid <= rnd();
+      noise_drn_data <= {rnd(), rnd()};
+    end
+  endfunction
+
+  function automatic void core_periodic();
+    if (cyc % 32 != 0) return;
+
+    // Every slice answers every drain with a marker
+    for (int k = group_keys.size() - 1; k >= 0; k--) begin
+      longint key;
+      key = group_keys[k];
+      if (groups[key].mask == 15) begin
+        group_keys.delete(k);
+      end else if (cyc - groups[key].first > group_limit) begin
+        if (expect_full_drain && groups[key].epoch == core_epoch)
+          fail($sformatf("drain of queue %0d gen %0d: markers only from slices %b", (key % 64) / 4, key % 4, groups[key].mask[3:0]));
+        group_keys.delete(k);
+      end
+    end
+
+    // Every learned flow is reported in an isolate CIM on its ingress port
+    for (int k = report_waits.size() - 1; k >= 0; k--) begin
+      int id;
+      id = report_waits[k];
+      if (ft.flows[id].reported >= ft.flows[id].learned_run - 64) begin
+        report_waits.delete(k);
+      end else if (cyc > ft.flows[id].learned_run + 600) begin
+        fail($sformatf("flow %0d (port %0d to %0d) was learned but no isolate CIM named it on port %0d",
+                       id, ft.flows[id].port, ft.flows[id].egress, ft.flows[id].port));
+        report_waits.delete(k);
+      end
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    cyc = cyc + 1;
+    if (!rst_core_n) core_reset_edges++;
+    else core_reset_edges = 0;
+    for (int i = 0; i < LANES; i++) accepted_now[i] = desc_valid[i] && desc_ready[i] && !noise;
+    for (int s = 0; s < PORTS; s++) rx_accepted[s] = cim_rx_valid[s] && cim_rx_ready[s] && !noise;
+    if (watch_core) begin
+      watch_depth();
+      core_monitors();
+      if (core_reset_edges == 1) core_reset_clear();
+    end
+    u_tm.step(cyc);
+    while (u_tm.returned.size() > 0) begin
+      marker_return_t r;
+      r = u_tm.returned.pop_front();
+      if (watch_core) marker_back(r.id, r.egress);
+    end
+    while (u_tm.errors.size() > 0) fail(u_tm.errors.pop_front());
+    if (watch_core) core_periodic();
+    core_drivers();
+  end
+
+  // ---------------------------------------------------------------------
+  // Fabric side: bus, slave checks and the AHB master
+
+  bit trace_ahb;
+  bit trace_markers;
+  int trace_flow;
+
+  always @(posedge clk_fab) begin
+    fcyc = fcyc + 1;
+    if (trace_ahb && watch_fab)
+      $display("ahb %0d: rst %b addr %h trans %b write %b wdata %h | owner %0d hready %b readyout %b rdata %h",
+               fcyc, rst_fab_n, m_addr, m_trans, m_write, m_wdata, data_phase_owner, bus_hready, ahb_hreadyout, ahb_hrdata);
+    if (bus_hready) data_phase_owner <= m_trans[1] ? (m_addr[8] ? 2 : 1) : 0;
+    if (watch_fab) begin
+      if (!rst_fab_n && ahb_hreadyout) fail("ahb_hreadyout high while rst_fab_n is low");
+      if (data_phase_owner == 1 && ahb_hresp) fail("ahb_hresp is not OKAY");
+    end
+    if (noise) begin
+      m_addr <= rnd();
+      m_trans <= rnd();
+      m_write <= rnd();
+      m_size <= rnd();
+      m_burst <= rnd();
+      m_prot <= rnd();
+      m_wdata <= rnd();
+    end
+  end
+
+  // One bus master serves every caller, in order
+  logic [31:0] ahb_reads[int][$];
+  int          ahb_done;
+
+  task automatic ahb_run(input ahb_req_t rq[$], output logic [31:0] rd[$]);
+    int ticket;
+    ticket = bus.post_list(rq);
+    wait (ahb_done > ticket);
+    rd = ahb_reads[ticket];
+    ahb_reads.delete(ticket);
+  endtask
+
+  // The master runs on the clock edge, like the other drivers
+  ahb_req_t    ahb_rq[$];
+  logic [31:0] ahb_rd[$];
+  bit          ahb_active;
+  int          ahb_next;
+  int          ahb_aph;
+  int          ahb_dph;
+  int          ahb_guard;
+  int          ahb_waits;
+
+  function automatic void ahb_finish();
+    ahb_dut_waits += ahb_waits;
+    if (ahb_waits > 0 && !ahb_waits_ok) fail($sformatf("AHB slave inserted %0d wait states", ahb_waits));
+    ahb_reads[ahb_done] = ahb_rd;
+    ahb_done = ahb_done + 1;
+    ahb_active = 0;
+  endfunction
+
+  always @(posedge clk_fab) begin
+    if (!ahb_active && !noise && bus.pending()) begin
+      bus.take(ahb_rq);
+      ahb_rd.delete();
+      ahb_next = 0;
+      ahb_aph = -1;
+      ahb_dph = -1;
+      ahb_guard = 0;
+      ahb_waits = 0;
+      ahb_active = 1;
+    end
+    if (ahb_active) begin
+      if (bus_hready) begin
+        if (ahb_dph >= 0) begin
+          if (!ahb_rq[ahb_dph].write) ahb_rd.push_back(bus_hrdata);
+          if (bus_hresp) fail($sformatf("AHB ERROR response at %h", ahb_rq[ahb_dph].addr));
+          ahb_dph = -1;
+        end
+        if (ahb_aph >= 0) begin
+          ahb_dph = ahb_aph;
+          ahb_aph = -1;
+          m_wdata <= ahb_rq[ahb_dph].write ? ahb_rq[ahb_dph].data : rnd();
+        end
+        if (ahb_next < ahb_rq.size()) begin
+          m_addr <= ahb_rq[ahb_next].addr;
+          m_trans <= ahb_rq[ahb_next].trans;
+          m_write <= ahb_rq[ahb_next].write;
+          m_size <= ahb_rq[ahb_next].size;
+          m_burst <= ahb_rq[ahb_next].burst;
+          m_prot <= 4'h3;
+          ahb_aph = ahb_next;
+          ahb_next++;
+        end else begin
+          m_trans <= 2'b00;
+          m_addr <= {1'b1, 8'(rnd()) & 8'hFC};
+          if (ahb_dph < 0) ahb_finish();
+        end
+      end else if (ahb_dph >= 0 && !ahb_rq[ahb_dph].addr[8]) begin
+        ahb_waits++;
+      end
+      ahb_guard++;
+      if (ahb_active && ahb_guard > 4000) begin
+        fail("AHB transfer never completed");
+        m_trans <= 2'b00;
+        ahb_finish();
+      end
+    end
+  end
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] data);
+    int ticket;
+    ticket = bus.post({1'b0, addr}, 1, data);
+    wait (ahb_done > ticket);
+    ahb_reads.delete(ticket);
+    regs.write(addr, data);
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+    int ticket;
+    ticket = bus.post({1'b0, addr}, 0, 0);
+    wait (ahb_done > ticket);
+    data = (ahb_reads[ticket].size() > 0) ? ahb_reads[ticket][0] : 32'hDEAD_BEEF;
+    ahb_reads.delete(ticket);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] v;
+    reg_read(addr, v);
+    if (v !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, addr, v, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] s);
+    reg_read(REG_STATUS, s);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Test helpers
+
+  task automatic core_wait(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic fab_wait(int n);
+    repeat (n) @(negedge clk_fab);
+  endtask
+
+  task automatic core_reset_assert();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    core_reset_begin();
+    #0.01;
+    if (watch_core && desc_ready != 0) fail($sformatf("desc_ready %b still high in the cycle rst_core_n fell", desc_ready));
+    if (watch_core && cim_rx_ready != 0) fail($sformatf("cim_rx_ready %b still high in the cycle rst_core_n fell", cim_rx_ready));
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1;
+    core_release_cyc = cyc;
+  endtask
+
+  // Core reset of exactly n cycles, from a falling edge to a falling edge
+  task automatic core_reset_pulse(int n);
+    core_reset_assert();
+    repeat (n) @(negedge clk_core);
+    core_reset_release();
+  endtask
+
+  task automatic fab_reset_assert();
+    @(negedge clk_fab);
+    rst_fab_n = 0;
+    regs.fabric_reset();
+    #0.01;
+    if (watch_fab && ahb_hreadyout) fail("ahb_hreadyout still high in the cycle rst_fab_n fell");
+  endtask
+
+  task automatic fab_reset_pulse(int n);
+    fab_reset_assert();
+    repeat (n) @(negedge clk_fab);
+    rst_fab_n = 1;
+  endtask
+
+  task automatic wait_engine_ready(int limit = 6000);
+    for (int k = 0; k < limit && purge_phase; k++) @(negedge clk_core);
+    if (purge_phase) begin
+      logic [31:0] st;
+      logic [31:0] busy;
+      read_status(st);
+      reg_read(REG_COMMIT, busy);
+      fail($sformatf("desc_ready never rose after the core reset (STATUS %h, COMMIT %h); traffic manager:%s", st, busy, u_tm.describe()));
+    end
+    else note($sformatf("engine ready %0d cycles after rst_core_n rose", engine_ready_cyc - core_release_cyc));
+  endtask
+
+  function automatic cfg_t base_cfg();
+    cfg_t c;
+    c = cfg_reset();
+    c.switch_id = 5'h0B;
+    for (int e = 0; e < PORTS; e++) begin
+      c.on_thr[e] = 20'd4096;
+      c.off_thr[e] = 20'd2048;
+    end
+    c.hold = 16'd64;
+    return c;
+  endfunction
+
+  task automatic write_cfg(cfg_t c);
+    int ticket;
+    ticket = bus.post_config(c);
+    wait (ahb_done > ticket);
+    ahb_reads.delete(ticket);
+    regs.regs = c;
+  endtask
+
+  task automatic wait_commit_done(int limit = 400);
+    logic [31:0] v;
+    int k;
+    for (k = 0; k < limit; k++) begin
+      reg_read(REG_COMMIT, v);
+      if (v[31:1] != 0) fail($sformatf("COMMIT reads %h, only bit 0 is defined", v));
+      if (!v[0]) break;
+    end
+    if (k == limit) fail("COMMIT stays busy");
+  endtask
+
+  // Write a configuration, commit it and let the core take it
+  task automatic commit_cfg(cfg_t c);
+    int old_sid;
+    write_cfg(c);
+    reg_write(REG_COMMIT, 32'h1);
+    old_sid = core_cfg.switch_id;
+    core_takes(c);
+    set_switch_ids(c.switch_id, old_sid, 1);
+    wait_commit_done();
+    core_wait(40);
+    core_settled();
+    set_switch_ids(c.switch_id, c.switch_id, 0);
+    cim_allowed = c.cim;
+    if (!c.cim) cim_off_since = cyc;
+  endtask
+
+  function automatic void set_switch_ids(int a, int b, bit both);
+    for (int k = 0; k < 32; k++) sid_ok[k] = 0;
+    sid_ok[a] = 1;
+    if (both) sid_ok[b] = 1;
+  endfunction
+
+  // Resets at the start of every run
+  task automatic bring_up();
+    note("reset");
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    core_reset_begin();
+    watch_core = 1;
+    watch_fab = 1;
+    repeat (12) @(negedge clk_fab);
+    rst_fab_n = 1;
+    @(negedge clk_core);
+    core_reset_release();
+    wait_engine_ready();
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int k;
+    for (k = 0; k < limit; k++) begin
+      bit busy;
+      busy = 0;
+      for (int i = 0; i < LANES; i++) if (directed[i].size() > 0 || lane_pend[i].size() > 0 || desc_valid[i]) busy = 1;
+      if (!busy) break;
+      @(negedge clk_core);
+    end
+    if (k == limit) fail("descriptors still waiting for their assignments");
+  endtask
+
+  task automatic wait_tm_empty(int limit = 20000);
+    int k;
+    for (k = 0; k < limit && u_tm.items() > 0; k++) @(negedge clk_core);
+    if (k == limit) fail($sformatf("%0d items stay in the traffic manager:%s", u_tm.items(), u_tm.describe()));
+  endtask
+
+  // Poll STATUS until every queue is free and no tree is live
+  task automatic wait_trees_free(int limit_cycles, string what);
+    logic [31:0] s;
+    longint start;
+    start = cyc;
+    forever begin
+      read_status(s);
+      if (status_free_queues(s) == QUEUES && status_live_trees(s) == 0) break;
+      if (cyc - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS %h, queues and trees not free after %0d cycles", what, s, limit_cycles));
+        break;
+      end
+      core_wait(16);
+    end
+    note($sformatf("%s: all trees free after %0d cycles", what, cyc - start));
+  endtask
+
+  task automatic wait_live_trees(int n, int limit_cycles, string what);
+    logic [31:0] s;
+    longint start;
+    start = cyc;
+    forever begin
+      read_status(s);
+      if (status_live_trees(s) == n) break;
+      if (cyc - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS %h, expected %0d live trees", what, s, n));
+        break;
+      end
+      core_wait(8);
+    end
+  endtask
+
+  function automatic void congest(int e, int mode, int target = 0);
+    u_tm.nq_mode[e] = mode;
+    u_tm.nq_target[e] = target;
+  endfunction
+
+  function automatic void pause_iq(int e, logic [3:0] mask);
+    for (int i = 0; i < 4; i++) u_tm.iq_paused[e][i] = mask[i];
+  endfunction
+
+  function automatic void free_all();
+    for (int e = 0; e < PORTS; e++) begin
+      congest(e, u_tm.MODE_FREE);
+      pause_iq(e, 4'h0);
+      u_tm.rate[e] = 2;
+    end
+  endfunction
+
+  // Fill the normal queues of a port past ON_THR with new flows
+  task automatic fill_port(int e, int packets);
+    for (int k = 0; k < packets; k++) begin
+      int id;
+      id = new_flow(k % 4, 1, e, urand(8));
+      send(id);
+    end
+  endtask
+
+  function automatic void require_isolated(int id, int settle);
+    ft.flows[id].iso_after = cyc + settle;
+    ft.flows[id].iso_seen = 0;
+  endfunction
+
+  function automatic void end_isolated(int id, string what);
+    if (ft.flows[id].iso_after >= 0 && ft.flows[id].iso_seen == 0)
+      fail($sformatf("%s: flow %0d sent no packet while it had to be isolated", what, id));
+    ft.flows[id].iso_after = -1;
+  endfunction
+
+  function automatic int count_isolated(int egress);
+    int n;
+    n = 0;
+    foreach (ft.flows[id]) if (ft.flows[id].egress == egress && rules.last_kind(id) == 1) n++;
+    return n;
+  endfunction
+
+  // Wait until a flow's last assignment has the given kind
+  task automatic wait_kind(int id, int kind, int limit, string what, int pace = 4);
+    int k;
+    for (k = 0; k < limit; k += pace) begin
+      send(id);
+      core_wait(pace);
+      if (rules.last_kind(id) == kind) break;
+    end
+    if (rules.last_kind(id) != kind)
+      fail($sformatf("%s: flow %0d still gets kind %0d, expected %0d", what, id, rules.last_kind(id), kind));
+  endtask
+
+  // Learn a new flow on a congested port and read the switch id of its
+  // report. Reports and CIMs may be dropped when their queues are full, so
+  // new background flows stop meanwhile and up to three flows are tried.
+  task automatic probe_switch_id(int e, int s, output int sid, output int tree);
+    int id;
+    int saved[LANES];
+    int mode;
+    int target;
+    for (int i = 0; i < LANES; i++) begin
+      saved[i] = gen_new_pct[i];
+      gen_new_pct[i] = 0;
+    end
+    mode = u_tm.nq_mode[e];
+    target = u_tm.nq_target[e];
+    congest(e, u_tm.MODE_PAUSE);
+    if (u_tm.depth_bytes(e) < thr_on_min[e] + 1024) fill_port(e, 24);
+    core_wait(100);
+    probe_sid = -1;
+    probe_tree = -1;
+    for (int attempt = 0; attempt < 3 && probe_sid < 0; attempt++) begin
+      id = new_flow(s, 0, e, urand(8));
+      probe_flow = id;
+      for (int k = 0; k < 150 && probe_sid < 0 && rules.last_kind(id) != 1; k++) begin
+        send(id);
+        core_wait(4);
+      end
+      for (int k = 0; k < 100 && probe_sid < 0; k++) core_wait(4);
+    end
+    sid = probe_sid;
+    tree = probe_tree;
+    if (sid < 0)
+      fail($sformatf("no isolate CIM for flow %0d on port %0d from slice %0d (isolated packets %0d, normal %0d, depth %0d bytes, congested since cycle %0d)",
+                     id, e, s, ft.flows[id].k1, ft.flows[id].k0, u_tm.depth_bytes(e), congestion_since[e]));
+    probe_flow = -1;
+    for (int i = 0; i < LANES; i++) gen_new_pct[i] = saved[i];
+    congest(e, mode, target);
+  endtask
+
+  function automatic logic [63:0] isolate_cim(logic [11:0] root, int id);
+    root_injected[root] = 1;
+    return cim_pack(CIM_ISOLATE, root, ft.flows[id].set, ft.flows[id].sig);
+  endfunction
+
+  function automatic logic [63:0] release_cim(logic [11:0] root);
+    root_injected[root] = 1;
+    return cim_pack(CIM_RELEASE, root, 8'd0, 40'd0);
+  endfunction
+
+  task automatic read_counter(logic [7:0] addr, output int value);
+    logic [31:0] v;
+    reg_read(addr, v);
+    value = int'(v[15:0]);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // End of a run
+
+  task automatic drain_all(string what);
+    note($sformatf("drain: %s", what));
+    traffic_all(0);
+    free_all();
+    for (int e = 0; e < PORTS; e++) hold_live[e] = 0;
+    wait_quiet();
+    for (int s = 0; s < PORTS; s++) begin
+      int k;
+      for (k = 0; k < 4000 && cim_inject[s].size() > 0; k++) @(negedge clk_core);
+    end
+    for (int k = 0; k < 8; k++) begin
+      wait_tm_empty();
+      core_wait(200);
+      if (u_tm.items() == 0) break;
+    end
+  endtask
+
+  task automatic finish_run();
+    core_periodic();
+    if (u_tm.items() > 0) fail($sformatf("%0d items left in the traffic manager: %s", u_tm.items(), u_tm.describe()));
+    note($sformatf("summary: %0d flows, %0d packets left egress in order, %0d markers sent, %0d returned, %0d CIMs sent, largest latency %0d",
+                   ft.flows.size(), u_tm.departed_packets, markers_sent, markers_back,
+                   cim_tx_count[0] + cim_tx_count[1] + cim_tx_count[2] + cim_tx_count[3], lat_max));
+    finished = 1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Flows that keep sending at a steady pace
+  always @(negedge clk_core) begin
+    if (steady_gap > 0 && (cyc % steady_gap) == 0)
+      foreach (steady[k]) send(steady[k]);
+  end
+
+  always @(negedge clk_core) begin
+    if (errors >= max_errors && !finished) begin
+      finished = 1;
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Run 1: sustained workload at the largest update load
+
+  task automatic test_workload();
+    cfg_t c;
+    int cycles;
+    int phase[PORTS];
+    int last_phase[PORTS];
+    int episode[PORTS];
+    longint t0;
+    real worst;
+    int worst_port;
+    logic [31:0] s;
+    int drops;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 24000;
+    bring_up();
+    c = base_cfg();
+    commit_cfg(c);
+    note("workload: every lane offered a descriptor in every cycle, 25% new flows, congestion on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      mac_ready_pct[p] = 90;
+      last_phase[p] = -1;
+      episode[p] = 0;
+    end
+    traffic_all(1, 100, 25);
+    core_wait(200);
+    t0 = cyc;
+    measuring = 1;
+    for (int p = 0; p < PORTS; p++) port_accepts[p] = 0;
+
+    // Each port is congested for 2000 of every 3000 cycles, and carries a
+    // downstream tree installed by CIMs while it is not
+    while (cyc < t0 + cycles) begin
+      for (int e = 0; e < PORTS; e++) begin
+        phase[e] = int'((cyc - t0 + 750 * e) % 3000);
+        if (last_phase[e] < 0 || phase[e] < last_phase[e]) congest(e, u_tm.MODE_HOLD, 6144);
+        if (last_phase[e] >= 0 && last_phase[e] < 2000 && phase[e] >= 2000) congest(e, u_tm.MODE_FREE);
+        if (last_phase[e] >= 0 && last_phase[e] < 2100 && phase[e] >= 2100) begin
+          logic [11:0] root;
+          root = {5'h1C, 7'(e * 32 + episode[e] % 32)};
+          for (int k = 0; k < 3; k++) begin
+            int lane;
+            lane = urand(LANES);
+            foreach (gen_pool[lane][j]) begin
+              if (ft.flows[gen_pool[lane][j]].egress == e) begin
+                cim_inject[e].push_back(isolate_cim(root, gen_pool[lane][j]));
+                break;
+              end
+            end
+          end
+        end
+        if (last_phase[e] >= 0 && last_phase[e] < 2700 && phase[e] >= 2700) begin
+          cim_inject[e].push_back(release_cim({5'h1C, 7'(e * 32 + episode[e] % 32)}));
+          episode[e]++;
+        end
+        last_phase[e] = phase[e];
+      end
+      if ((cyc - t0) % 3000 < 10) note($sformatf("workload: %0d descriptors accepted, %0d flows", accepts_total, ft.flows.size()));
+      core_wait(10);
+    end
+    measuring = 0;
+    measure_cycles = cyc - t0;
+
+    // Throughput of the worst port
+    worst = 1.0e9;
+    worst_port = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      real r;
+      r = rate_mdps(port_accepts[p], measure_cycles, period_core);
+      note($sformatf("port %0d: %0d descriptors in %0d cycles, %.1f M/s", p, port_accepts[p], measure_cycles, r));
+      if (r < worst) begin
+        worst = r;
+        worst_port = p;
+      end
+    end
+    $display("FIGURE port_mdps %.1f", worst);
+    if (worst < 1190.0) fail($sformatf("port %0d accepts %.1f M descriptors/s, below the 1190 M/s that 800G needs", worst_port, worst));
+
+    drain_all("workload");
+    read_status(s);
+    note($sformatf("STATUS %h, largest command to acknowledgment %0d cycles", s, status_cmd_ack_max(s)));
+    if (status_cmd_ack_max(s) > CMD_TO_ACK_LIMIT)
+      fail($sformatf("STATUS.cmd_ack_max %0d under load, limit %0d", status_cmd_ack_max(s), CMD_TO_ACK_LIMIT));
+    read_counter(REG_LEARN_DROPS, drops);
+    note($sformatf("learn drops %0d, uncontended descriptors %0d, largest latency %0d", drops, lat_uncontended_count, lat_max));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 2: latency, registers and command round trip
+
+  // Counters follow the core, so they read zero only before any traffic
+  task automatic check_reset_registers(string what, bit counters = 1);
+    for (int a = 0; a < 256; a += 4) begin
+      logic [7:0] addr;
+      addr = 8'(a);
+      if (addr == REG_STATUS) continue;
+      if (!counters && reg_volatile(addr) && addr != REG_COMMIT) continue;
+      if (a > 8'h50 && a != 8'h7C && a != 8'hFC) continue;
+      reg_expect(addr, reg_volatile(addr) ? 32'h0 : regs.read(addr), what);
+    end
+  endtask
+
+  task automatic test_latency();
+    cfg_t c;
+    logic [31:0] s;
+    logic [31:0] v;
+    ahb_req_t rq[$];
+    logic [31:0] rd[$];
+    int k;
+    bring_up();
+
+    note("registers: reset values");
+    check_reset_registers("reset value");
+    for (k = 0; k < 200; k++) begin
+      read_status(s);
+      if (status_ready(s)) break;
+    end
+    reg_expect(REG_STATUS, 32'h0000_1001, "STATUS of an idle engine");
+
+    note("registers: read and write");
+    for (int a = 0; a < 8'h40; a += 4) begin
+      logic [7:0] addr;
+      logic [31:0] mask;
+      addr = 8'(a);
+      mask = reg_rw_mask(addr);
+      if (mask == 0) continue;
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_expect(addr, mask, "all ones");
+      reg_write(addr, 32'h0);
+      reg_expect(addr, 32'h0, "all zeros");
+      reg_write(addr, 32'hA5A5_A5A5 ^ a);
+      reg_expect(addr, (32'hA5A5_A5A5 ^ a) & mask, "pattern");
+      reg_write(addr, reg_reset_value(addr));
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0000_1001, "STATUS after a write");
+    reg_write(REG_LEARN_DROPS, 32'hFFFF_FFFF);
+    reg_write(REG_STALE_MARKERS, 32'hFFFF_FFFF);
+    reg_write(REG_CIM_DROPS, 32'hFFFF_FFFF);
+    reg_write(REG_COMMIT, 32'hFFFF_FFFE);
+    reg_write(8'h0C, 32'hFFFF_FFFF);
+    reg_write(8'h50, 32'hFFFF_FFFF);
+    reg_write(8'hFC, 32'hFFFF_FFFF);
+    check_reset_registers("read-only and unmapped after writes");
+
+    note("registers: byte-sized write, burst and back-to-back reads");
+    rq.delete();
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_CONTROL}, 1, 32'h0000_1F05, 2'b10, 3'd0));
+    ahb_run(rq, rd);
+    regs.write(REG_CONTROL, 32'h0000_1F05);
+    reg_expect(REG_CONTROL, 32'h0000_1F05, "byte-sized write taken as a word");
+    rq.delete();
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_HOLD}, 1, 32'h0000_1234, 2'b10, 3'd2, 3'd1));
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_MARKER_TIMEOUT}, 1, 32'h0000_2345, 2'b11, 3'd2, 3'd1));
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_ROOT_TIMEOUT}, 1, 32'h0000_3456, 2'b11, 3'd2, 3'd1));
+    ahb_run(rq, rd);
+    regs.write(REG_HOLD, 32'h1234);
+    regs.write(REG_MARKER_TIMEOUT, 32'h2345);
+    regs.write(REG_ROOT_TIMEOUT, 32'h3456);
+    rq.delete();
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_ID}, 0));
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_HOLD}, 0));
+    rq.push_back(cie_bus_jobs::req(9'h104, 0));
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_MARKER_TIMEOUT}, 0));
+    rq.push_back(cie_bus_jobs::req({1'b0, REG_ROOT_TIMEOUT}, 0));
+    ahb_run(rq, rd);
+    if (rd.size() != 5 || rd[0] != ID_VALUE || rd[1] != 32'h1234 || rd[2] != 32'h5A00_0001 || rd[3] != 32'h2345 || rd[4] != 32'h3456)
+      fail($sformatf("back-to-back reads across two slaves returned %p", rd));
+    write_cfg(cfg_reset());
+
+    note("latency: descriptors one at a time, learning and scrubbing off");
+    c = base_cfg();
+    c.learn = 0;
+    c.scrub = 0;
+    commit_cfg(c);
+    reg_expect(REG_COMMIT, 32'h0, "COMMIT after the snapshot was taken");
+    lat_uncontended_count = 0;
+    lat_uncontended_max = 0;
+    slots_off = 1;
+    for (int r = 0; r < 3; r++) begin
+      for (int n = 0; n < 24; n++) begin
+        for (int i = 0; i < LANES; i++) begin
+          bit pick;
+          pick = (r == 0) ? (i == n % LANES) : (r == 1) ? (i / 2 == n % PORTS) : 1;
+          if (pick) send(new_flow(i / 2, i % 2, urand(4), urand(8)));
+        end
+        core_wait(12);
+      end
+      note($sformatf("latency: round %0d done, %0d descriptors without contention", r, lat_uncontended_count));
+    end
+    wait_quiet();
+    slots_off = 0;
+    if (lat_uncontended_count < 100) fail($sformatf("only %0d descriptors without contention were measured", lat_uncontended_count));
+    $display("FIGURE desc_to_qa_cycles %0d", lat_uncontended_max);
+    if (lat_uncontended_max > DESC_TO_QA_LIMIT) fail($sformatf("descriptor to assignment %0d cycles, limit %0d", lat_uncontended_max, DESC_TO_QA_LIMIT));
+
+    note("command round trip: congestion on and off on port 0");
+    congest(0, u_tm.MODE_PAUSE);
+    fill_port(0, 24);
+    wait_live_trees(1, 3000, "congestion on port 0");
+    read_status(s);
+    if (status_free_queues(s) != QUEUES - 1) fail($sformatf("STATUS %h with one tree, expected 15 free queues", s));
+    congest(0, u_tm.MODE_FREE);
+    wait_trees_free(4000, "release of port 0");
+    read_status(s);
+    $display("FIGURE cmd_to_ack_cycles %0d", status_cmd_ack_max(s));
+    if (status_cmd_ack_max(s) == 0) fail("STATUS.cmd_ack_max is 0 after tree-state commands");
+    if (status_cmd_ack_max(s) > CMD_TO_ACK_LIMIT)
+      fail($sformatf("command to fourth acknowledgment %0d cycles, limit %0d", status_cmd_ack_max(s), CMD_TO_ACK_LIMIT));
+    drain_all("latency");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 3: core reset alone in mid-traffic, purge behind a paused queue
+
+  task automatic test_core_reset();
+    cfg_t c;
+    int sid;
+    int tree;
+    int probe;
+    int ready_before;
+    bring_up();
+    c = base_cfg();
+    commit_cfg(c);
+    note("core reset: traffic, a tree on port 1 with its queues paused");
+    traffic_all(1, 60, 10);
+    congest(1, u_tm.MODE_HOLD, 6144);
+    core_wait(1500);
+    if (count_isolated(1) == 0) fail("no flow was isolated on port 1 before the reset");
+    pause_iq(1, 4'hF);
+    core_wait(400);
+    note($sformatf("core reset: %0d items held in the paused queues of port 1", u_tm.isolated_items(1, 0) + u_tm.isolated_items(1, 1) + u_tm.isolated_items(1, 2) + u_tm.isolated_items(1, 3)));
+
+    // Reset of minimum length, a descriptor and an AHB access right after it
+    traffic_all(1, 100, 10);
+    cim_inject[3].push_back(isolate_cim({5'h1D, 7'd3}, new_flow(2, 0, 3, 0)));
+    ready_before = engine_ready_events;
+    core_reset_assert();
+    repeat (RESET_MIN_CYCLES - 1) @(negedge clk_core);
+    probe = new_flow(0, 0, 2, 1);
+    send(probe);
+    @(negedge clk_core);
+    core_reset_release();
+    reg_write(REG_SCRUB_GAP, cfg_reg_value(c, REG_SCRUB_GAP));
+    reg_expect(REG_CONTROL, cfg_reg_value(c, REG_CONTROL), "AHB access right after the core reset");
+    core_wait(700);
+    if (engine_ready_events != ready_before) fail("desc_ready rose while purge markers were held in a paused queue");
+    note("core reset: resume the paused queues");
+    pause_iq(1, 4'h0);
+    wait_engine_ready();
+
+    note("core reset: programmed configuration still holds");
+    for (int a = 4; a < 8'h40; a += 4) if (reg_rw_mask(8'(a)) != 0) reg_expect(8'(a), regs.read(8'(a)), "register after a core reset");
+
+    // Congestion that started while the queues of its port were purging
+    // found no free queue, so end it and start it again
+    traffic_all(1, 60, 10, 4'b1101);
+    congest(1, u_tm.MODE_FREE);
+    core_wait(c.hold + 400);
+    traffic_all(1, 60, 10);
+    start_tree(1, "port 1 after the reset");
+    probe_switch_id(1, 2, sid, tree);
+    if (sid != c.switch_id) begin
+      logic [31:0] st;
+      read_status(st);
+      fail($sformatf("the core uses switch id %0d after its reset, %0d was committed (STATUS %h)", sid, c.switch_id, st));
+    end
+    cim_inject[3].push_back(release_cim({5'h1D, 7'd3}));
+    core_wait(800);
+    drain_all("core reset");
+    wait_trees_free(6000, "end of the core reset run");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 4: fabric reset alone in mid-traffic, access in its first cycle
+
+  task automatic fab_reset_with_access(bit write, int mem_waits, logic [7:0] addr, logic [31:0] data, output logic [31:0] rdata);
+    ahb_req_t rq[$];
+    logic [31:0] rd[$];
+    fab_reset_assert();
+    repeat (RESET_MIN_CYCLES - 1) @(negedge clk_fab);
+    u_mem.set_waits(mem_waits);
+    rq.push_back(cie_bus_jobs::req(9'h100 | 9'(urand(16) * 4), 1, rnd()));
+    rq.push_back(cie_bus_jobs::req({1'b0, addr}, write, data));
+    fork
+      begin
+        @(negedge clk_fab);
+        rst_fab_n = 1;
+      end
+      ahb_run(rq, rd);
+    join
+    u_mem.set_waits(0);
+    if (write) regs.write(addr, data);
+    rdata = (rd.size() > 0) ? rd[rd.size() - 1] : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic test_fab_reset();
+    cfg_t c;
+    logic [31:0] v;
+    longint accepted_before;
+    int sid;
+    int tree;
+    bring_up();
+    c = base_cfg();
+    commit_cfg(c);
+    traffic_all(1, 70, 15);
+    congest(2, u_tm.MODE_HOLD, 6144);
+    core_wait(800);
+    ahb_waits_ok = 1;
+
+    note("fabric reset: write addressed in the first cycle after it ends");
+    accepted_before = accepts_total;
+    fab_reset_with_access(1, 0, REG_ON_THR + 12, 32'h0001_2345, v);
+    if (accepts_total < accepted_before + 20)
+      fail($sformatf("the core accepted only %0d descriptors across a fabric reset", accepts_total - accepted_before));
+    reg_expect(REG_ON_THR + 12, 32'h0001_2345, "write in the first cycle after rst_fab_n");
+    check_reset_registers("register after a fabric reset", 0);
+    probe_switch_id(2, 1, sid, tree);
+    if (sid != c.switch_id) fail($sformatf("the core switch id is %0d after a fabric reset, it must keep %0d", sid, c.switch_id));
+
+    note("fabric reset: read addressed in the first cycle after it ends");
+    fab_reset_with_access(0, 0, REG_ID, 0, v);
+    if (v != ID_VALUE) fail($sformatf("read in the first cycle after rst_fab_n returned %h, not the ID", v));
+    fab_reset_with_access(0, 2, REG_CONTROL, 0, v);
+    if (v != 32'h7) fail($sformatf("read after a slow transfer of the other slave returned %h, not CONTROL", v));
+    fab_reset_with_access(1, 1, REG_HOLD, 32'h55, v);
+    reg_expect(REG_HOLD, 32'h55, "write after a slow transfer of the other slave");
+    ahb_waits_ok = 0;
+
+    note("fabric reset: status crossing and a new snapshot");
+    for (int k = 0; k < 400; k++) begin
+      read_status(v);
+      if (status_ready(v)) break;
+    end
+    if (!status_ready(v)) fail($sformatf("STATUS %h never shows the core ready after a fabric reset", v));
+    c.switch_id = 5'h13;
+    commit_cfg(c);
+    probe_switch_id(2, 3, sid, tree);
+    if (sid != c.switch_id) fail($sformatf("the core switch id is %0d, %0d was committed after the fabric reset", sid, c.switch_id));
+    drain_all("fabric reset");
+    wait_trees_free(6000, "end of the fabric reset run");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 5: both resets together from a random start
+
+  function automatic void end_noise();
+    noise = 0;
+    desc_valid = 0;
+    cim_rx_valid = 0;
+    for (int i = 0; i < LANES; i++) cur_flow[i] = -1;
+    m_trans = 0;
+    m_addr = 9'h100;
+    u_tm.clear();
+  endfunction
+
+  task automatic both_resets(real offset_ns);
+    #(offset_ns);
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    core_reset_begin();
+    regs.fabric_reset();
+    #0.01;
+    if (watch_core && desc_ready != 0) fail("desc_ready high when both resets fell");
+    if (watch_core && cim_rx_ready != 0) fail("cim_rx_ready high when both resets fell");
+    if (watch_fab && ahb_hreadyout) fail("ahb_hreadyout high when both resets fell");
+    watch_core = 1;
+    watch_fab = 1;
+    fork
+      begin
+        #(RESET_MIN_CYCLES * period_core - 0.01);
+        if (noise) end_noise();
+        rst_core_n = 1;
+        core_release_cyc = cyc;
+      end
+      begin
+        #(RESET_MIN_CYCLES * period_fab - 0.01);
+        rst_fab_n = 1;
+      end
+    join
+    if (noise) end_noise();
+    core_takes(cfg_reset());
+    set_switch_ids(0, 0, 0);
+  endtask
+
+  task automatic traffic_phase(int cycles, int sid_base);
+    cfg_t c;
+    c = base_cfg();
+    c.switch_id = 5'(sid_base);
+    commit_cfg(c);
+    traffic_all(1, 50 + urand(50), 5 + urand(25));
+    for (int e = 0; e < PORTS; e++) if (chance(60)) congest(e, u_tm.MODE_HOLD, 6144);
+    for (int k = 0; k < cycles; k += 100) begin
+      if (chance(20)) begin
+        int e;
+        e = urand(PORTS);
+        pause_iq(e, 4'(rnd()));
+      end
+      if (chance(10)) free_all();
+      if (chance(10)) cim_inject[urand(PORTS)].push_back(isolate_cim({5'h1E, 7'(urand(128))}, urand(ft.flows.size())));
+      core_wait(100);
+    end
+  endtask
+
+  task automatic test_resets();
+    real offset;
+    note("resets: random start, no reset, random inputs");
+    rst_core_n = 1;
+    rst_fab_n = 1;
+    noise = 1;
+    core_wait(20 + urand(60));
+    offset = real'(urand(1000)) * period_core / 1000.0;
+    note($sformatf("resets: both pins fall together, %.3f ns into a cycle", offset));
+    both_resets(offset);
+    wait_engine_ready();
+    traffic_phase(2500, 1 + urand(30));
+
+    offset = real'(urand(1000)) * period_fab / 1000.0;
+    note($sformatf("resets: both pins fall together in mid-traffic, %.3f ns later", offset));
+    both_resets(offset);
+    core_wait(400);
+    free_all();
+    wait_engine_ready();
+    core_wait(200);
+    traffic_phase(2000, 1 + urand(30));
+    drain_all("resets");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 6: resets in each cycle of a snapshot transfer
+
+  task automatic commit_switch_id(int sid);
+    reg_write(REG_CONTROL, cfg_reg_value(core_cfg, REG_CONTROL) & ~32'h1F00 | (sid << 8));
+    reg_write(REG_COMMIT, 32'h1);
+  endtask
+
+  task automatic test_snapshot();
+    cfg_t c;
+    int sid;
+    int tree;
+    int a;
+    int b;
+    int next;
+    longint t;
+    int transfer_fab;
+    int transfer_core;
+    logic [31:0] v;
+    bring_up();
+    c = base_cfg();
+    c.switch_id = 1;
+    commit_cfg(c);
+    traffic_all(1, 40, 10, 4'b0111);
+    congest(3, u_tm.MODE_HOLD, 6144);
+    fill_port(3, 30);
+    core_wait(300);
+    probe_switch_id(3, 0, sid, tree);
+    if (sid != 1) fail($sformatf("switch id %0d, 1 was committed", sid));
+    a = 1;
+    next = 2;
+
+    // Length of one transfer
+    commit_switch_id(a);
+    t = fcyc;
+    for (int k = 0; k < 200; k++) begin
+      reg_read(REG_COMMIT, v);
+      if (!v[0]) break;
+    end
+    transfer_fab = int'(fcyc - t) + 2;
+    transfer_core = int'(real'(transfer_fab) * period_fab / period_core) + 3;
+    note($sformatf("snapshot: a transfer takes about %0d fabric cycles", transfer_fab));
+
+    note("snapshot: fabric reset in each cycle of a transfer");
+    ahb_waits_ok = 1;
+    for (int k = 0; k <= transfer_fab; k++) begin
+      b = next;
+      next = next % 30 + 1;
+      commit_switch_id(b);
+      fab_wait(k);
+      fab_reset_pulse(RESET_MIN_CYCLES);
+      wait_commit_done();
+      for (int j = 0; j < 32; j++) sid_ok[j] = (j == a || j == b);
+      probe_switch_id(3, k % 4, sid, tree);
+      if (sid != a && sid != b) fail($sformatf("fabric reset %0d fabric cycles into a commit: core switch id %0d, expected %0d or %0d", k, sid, a, b));
+      a = next;
+      next = next % 30 + 1;
+      c = base_cfg();
+      c.switch_id = 5'(a);
+      core_cfg.switch_id = 5'(sid);
+      commit_cfg(c);
+      probe_switch_id(3, (k + 1) % 4, sid, tree);
+      if (sid != a) fail($sformatf("after a fabric reset the next commit gave switch id %0d, expected %0d", sid, a));
+    end
+    ahb_waits_ok = 0;
+
+    note("snapshot: core reset in each cycle of a transfer");
+    for (int k = 0; k <= transfer_core; k++) begin
+      b = next;
+      next = next % 30 + 1;
+      commit_switch_id(b);
+      core_wait(k);
+      core_reset_pulse(RESET_MIN_CYCLES);
+      wait_engine_ready();
+      c.switch_id = 5'(b);
+      core_takes(c);
+      core_settled();
+      set_switch_ids(b, b, 0);
+      wait_commit_done();
+      probe_switch_id(3, k % 4, sid, tree);
+      if (sid != b) fail($sformatf("core reset %0d cycles into a commit: core switch id %0d, expected %0d", k, sid, b));
+      a = b;
+    end
+
+    note("snapshot: a commit written while a transfer is busy");
+    b = next;
+    next = next % 30 + 1;
+    commit_switch_id(b);
+    commit_switch_id(next);
+    set_switch_ids(b, next, 1);
+    wait_commit_done();
+    core_wait(40);
+    set_switch_ids(next, next, 0);
+    probe_switch_id(3, 1, sid, tree);
+    if (sid != next) fail($sformatf("two commits in a row left switch id %0d, expected %0d", sid, next));
+    drain_all("snapshot");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 7: release of busy trees, late learns and a marker burst
+
+  task automatic start_tree(int e, string what);
+    congest(e, u_tm.MODE_PAUSE);
+    fill_port(e, 24);
+    core_wait(60);
+  endtask
+
+  task automatic test_release();
+    cfg_t c;
+    int f;
+    int g;
+    int x;
+    int y;
+    int e0;
+    int burst[PORTS];
+    longint finals_before;
+    int queued;
+    bring_up();
+    c = base_cfg();
+    commit_cfg(c);
+    strict_cim = 1;
+
+    note("release: flow F keeps sending while its tree drains (R1, case 2)");
+    start_tree(1, "port 1");
+    wait_live_trees(1, 3000, "tree on port 1");
+    f = new_flow(0, 0, 1, 3);
+    g = new_flow(2, 1, 1, 5);
+    wait_kind(f, 1, 400, "F learned");
+    wait_kind(g, 1, 400, "G learned");
+    hold_live[1] = 1;
+    congest(1, u_tm.MODE_HOLD, 6144);
+    pause_iq(1, 4'hF);
+    steady.push_back(f);
+    steady.push_back(g);
+    steady_gap = 2;
+    core_wait(800);
+    note($sformatf("release: %0d packets of F and G held in the paused queue", u_tm.isolated_items(1, 0) + u_tm.isolated_items(1, 1) + u_tm.isolated_items(1, 2) + u_tm.isolated_items(1, 3)));
+    finals_before = finals_sent;
+    congest(1, u_tm.MODE_FREE);
+    core_wait(c.hold + 600);
+    hold_live[1] = 0;
+    pause_iq(1, 4'h0);
+    wait_kind(f, 0, 3000, "F back to its normal queue");
+    wait_kind(g, 0, 3000, "G back to its normal queue");
+    wait_trees_free(3000, "release with steady traffic");
+    if (finals_sent == finals_before) fail("no final marker, although F and G kept sending through the release");
+    core_wait(300);
+    steady.delete();
+
+    note("release: a slice learns just before the release (R3)");
+    start_tree(2, "port 2");
+    wait_live_trees(1, 3000, "tree on port 2");
+    e0 = new_flow(0, 0, 2, 1);
+    wait_kind(e0, 1, 400, "early flow learned");
+    congest(2, u_tm.MODE_HOLD, 6144);
+    pause_iq(2, 4'hF);
+    x = new_flow(3, 0, 2, 2);
+    wait_kind(x, 1, 400, "late flow learned", 2);
+    congest(2, u_tm.MODE_FREE);
+    steady.push_back(x);
+    steady.push_back(e0);
+    steady_gap = 4;
+    core_wait(c.hold + 400);
+    pause_iq(2, 4'h0);
+    wait_kind(x, 0, 3000, "late flow back to its normal queue");
+    wait_trees_free(3000, "release after a late learn");
+    start_tree(2, "port 2 again");
+    y = new_flow(1, 1, 2, 4);
+    wait_kind(y, 1, 600, "flow of the next tree on port 2");
+    congest(2, u_tm.MODE_FREE);
+    core_wait(200);
+    steady.delete();
+    wait_trees_free(3000, "second tree on port 2");
+
+    note("release: four trees released together, markers returned in a burst (R14)");
+    for (int e = 0; e < PORTS; e++) start_tree(e, "burst");
+    wait_live_trees(4, 4000, "four trees");
+    for (int e = 0; e < PORTS; e++) begin
+      burst[e] = new_flow(e, 0, e, 6);
+      wait_kind(burst[e], 1, 400, "burst flow learned");
+    end
+    for (int e = 0; e < PORTS; e++) congest(e, u_tm.MODE_FREE);
+    core_wait(40);
+    for (int e = 0; e < PORTS; e++) pause_iq(e, 4'hF);
+    core_wait(c.hold + 400);
+    queued = u_tm.markers_queued();
+    note($sformatf("release: %0d markers held", queued));
+    if (queued < 16) fail($sformatf("only %0d drain markers for four trees released together", queued));
+    for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
+    wait_trees_free(3000, "marker burst");
+    drain_all("release");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 8: pipeline hazards, full sets, incast
+
+  task automatic test_hazards();
+    cfg_t c;
+    int set_a;
+    int set_b;
+    int a;
+    int b;
+    int cf;
+    int d;
+    int e2;
+    int drops_before;
+    int drops;
+    logic [31:0] s;
+    bring_up();
+    c = base_cfg();
+    c.scrub_gap = 4;
+    commit_cfg(c);
+    strict_cim = 1;
+    set_a = urand(256);
+    set_b = (set_a + 1 + urand(254)) % 256;
+
+    note("hazards: both lanes learn into one set in one cycle (R2)");
+    start_tree(1, "port 1");
+    wait_live_trees(1, 3000, "tree on port 1");
+    congest(1, u_tm.MODE_HOLD, 6144);
+    a = new_flow(1, 0, 1, 2, set_a);
+    b = new_flow(1, 1, 1, 3, set_a);
+    for (int k = 0; k < 40 && (rules.last_kind(a) != 1 || rules.last_kind(b) != 1); k++) begin
+      send(a);
+      send(b);
+      core_wait(4);
+    end
+    if (rules.last_kind(a) != 1 || rules.last_kind(b) != 1) fail("two flows learned into one set in one cycle did not both get isolated");
+    hold_live[1] = 1;
+
+    note("hazards: a third flow in a full set stays in its normal queue (case 1)");
+    read_counter(REG_LEARN_DROPS, drops_before);
+    cf = new_flow(1, 0, 1, 4, set_a);
+    ft.flows[cf].must_normal = 1;
+    steady.push_back(a);
+    steady.push_back(b);
+    steady.push_back(cf);
+    steady_gap = 4;
+    core_wait(300);
+    read_counter(REG_LEARN_DROPS, drops);
+    if (drops <= drops_before) fail("learns of a flow whose set is full were not counted in LEARN_DROPS");
+
+    note("hazards: duplicate learns from back-to-back packets (R2)");
+    d = new_flow(2, 0, 1, 1, set_b);
+    send(d, 8);
+    core_wait(40);
+    wait_kind(d, 1, 200, "flow after back-to-back packets");
+    e2 = new_flow(2, 1, 1, 6, set_b);
+    wait_kind(e2, 1, 600, "second flow of a set after back-to-back learns");
+
+    note("hazards: long pause with the scrubber running, live entries stay (case 1)");
+    steady.push_back(d);
+    steady.push_back(e2);
+    pause_iq(1, 4'hF);
+    core_wait(3500);
+    pause_iq(1, 4'h0);
+    core_wait(300);
+    steady.delete();
+    hold_live[1] = 0;
+    congest(1, u_tm.MODE_FREE);
+    wait_trees_free(4000, "release after the long pause");
+
+    note("hazards: incast of new flows, release while it lasts (R4)");
+    strict_cim = 0;
+    start_tree(2, "port 2");
+    wait_live_trees(1, 3000, "tree on port 2");
+    traffic_all(1, 100, 60, 4'b0100);
+    core_wait(1000);
+    u_tm.rate[2] = 12;
+    congest(2, u_tm.MODE_FREE);
+    wait_trees_free(6000, "release during an incast");
+    traffic_all(0);
+    wait_quiet();
+    u_tm.rate[2] = 2;
+    strict_cim = 1;
+    read_status(s);
+    if (status_cmd_ack_max(s) > CMD_TO_ACK_LIMIT)
+      fail($sformatf("STATUS.cmd_ack_max %0d after commands under load, limit %0d", status_cmd_ack_max(s), CMD_TO_ACK_LIMIT));
+
+    note("hazards: install into a set whose entries are refreshed as their tree is freed (R2)");
+    for (int r = 0; r < 4; r++) begin
+      int p;
+      int p2;
+      int q;
+      int set_c;
+      logic [11:0] root;
+      set_c = urand(256);
+      start_tree(0, "port 0");
+      wait_live_trees(1, 3000, "tree on port 0");
+      congest(0, u_tm.MODE_HOLD, 6144);
+      p = new_flow(2, 0, 0, 1, set_c);
+      p2 = new_flow(2, 1, 0, 2, set_c);
+      wait_kind(p, 1, 400, "refresh flow learned");
+      wait_kind(p2, 1, 400, "second refresh flow learned");
+      steady.push_back(p);
+      steady.push_back(p2);
+      steady_gap = 1;
+      core_wait(1200);
+      congest(0, u_tm.MODE_FREE);
+      core_wait(c.hold + 30 + 15 * r);
+      q = new_flow(2, 1, 0, 3, set_c);
+      root = {5'h1B, 7'(40 + r)};
+      cim_inject[0].push_back(isolate_cim(root, q));
+      core_wait(400);
+      steady.delete();
+      steady_gap = 4;
+      wait_kind(q, 1, 1500, "installed flow in a set of refreshed entries");
+      cim_inject[0].push_back(release_cim(root));
+      wait_trees_free(4000, "release of the installed flow");
+    end
+    drain_all("hazards");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 9: tree index reuse and generation wrap
+
+  task automatic test_reuse();
+    cfg_t c;
+    int f;
+    int f2;
+    int tx;
+    int allocs_start;
+    int state[3];
+    int churn[3];
+    int churn_tree[3];
+    longint since[3];
+    longint limit;
+    int trees;
+    int sid;
+    bring_up();
+    c = base_cfg();
+    c.scrub_gap = 1;
+    c.hold = 16;
+    commit_cfg(c);
+    strict_cim = 1;
+    for (int p = 0; p < PORTS; p++) mac_ready_pct[p] = 100;
+
+    note("reuse: a hit on a freed tree is a miss (R5)");
+    start_tree(2, "port 2");
+    f = new_flow(0, 0, 2, 1);
+    wait_kind(f, 1, 600, "flow of the first tree");
+    congest(2, u_tm.MODE_FREE);
+    wait_trees_free(3000, "first tree on port 2");
+    wait_kind(f, 0, 600, "flow after its tree was freed");
+    start_tree(2, "port 2 again");
+    wait_kind(f, 1, 600, "flow learned again by the next tree");
+    congest(2, u_tm.MODE_FREE);
+    wait_trees_free(3000, "second tree on port 2");
+
+    note("reuse: a stale entry never hits after its tree index wraps (case 5)");
+    start_tree(3, "port 3");
+    f2 = new_flow(1, 0, 3, 2);
+    wait_kind(f2, 1, 600, "flow of the tree that will wrap");
+    for (int k = 0; k < 100 && ft.flows[f2].reported_tree < 0; k++) core_wait(4);
+    tx = ft.flows[f2].reported_tree;
+    if (tx < 0) fail("the tree index of the flow was never reported");
+    congest(3, u_tm.MODE_FREE);
+    wait_trees_free(3000, "tree of the stale entry");
+    wait_kind(f2, 0, 600, "flow after its tree was freed");
+    ft.flows[f2].must_normal = 1;
+    allocs_start = tree_allocs[tx < 0 ? 0 : tx];
+    note($sformatf("reuse: stale entry of tree %0d, churning trees until the index is allocated four more times", tx));
+
+    for (int e = 0; e < 3; e++) state[e] = 0;
+    trees = 0;
+    limit = cyc + 60000;
+    while (tx >= 0 && tree_allocs[tx] < allocs_start + 4 && cyc < limit) begin
+      for (int e = 0; e < 3; e++) begin
+        case (state[e])
+          0: begin
+            congest(e, u_tm.MODE_PAUSE);
+            for (int k = 0; k < 20; k++) send(new_flow((e + k) % 4, 1, e, k % 8));
+            churn[e] = new_flow(urand(4), 0, e, urand(8));
+            churn_tree[e] = -1;
+            since[e] = cyc;
+            state[e] = 1;
+          end
+          1: begin
+            send(churn[e]);
+            if (ft.flows[churn[e]].reported_tree >= 0 && rules.last_kind(churn[e]) == 1) begin
+              churn_tree[e] = ft.flows[churn[e]].reported_tree;
+              congest(e, u_tm.MODE_FREE);
+              state[e] = 2;
+            end
+          end
+          2: begin
+            if (!tree_open[churn_tree[e]]) begin
+              trees++;
+              state[e] = 0;
+              if (trees % 64 == 0) note($sformatf("reuse: %0d trees, index %0d allocated %0d times", trees, tx, tree_allocs[tx] - allocs_start));
+            end
+          end
+        endcase
+        if (cyc - since[e] > 3000) begin
+          fail($sformatf("churn on port %0d stuck in state %0d", e, state[e]));
+          since[e] = cyc;
+        end
+      end
+      if (trees % 8 == 0) send(f2);
+      core_wait(4);
+    end
+    if (tx >= 0 && tree_allocs[tx] < allocs_start + 4)
+      fail($sformatf("tree index %0d allocated only %0d more times in %0d trees", tx, tree_allocs[tx] - allocs_start, trees));
+    note($sformatf("reuse: %0d trees churned", trees));
+    for (int k = 0; k < 20; k++) begin
+      send(f2);
+      core_wait(8);
+    end
+    drain_all("reuse");
+    wait_trees_free(6000, "end of the reuse run");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 10: markers across a core reset, overdue markers
+
+  task automatic test_markers();
+    cfg_t c;
+    int m[PORTS];
+    int z;
+    int held;
+    int stale;
+    int stale_before;
+    int ready_before;
+    int drains_before;
+    bring_up();
+    c = base_cfg();
+    c.marker_timeout = 16'd32;
+    commit_cfg(c);
+    expect_full_drain = 0;
+
+    note("markers: drain markers held in a paused queue across a core reset (R6)");
+    start_tree(1, "port 1");
+    wait_live_trees(1, 3000, "tree on port 1");
+    for (int s = 0; s < PORTS; s++) begin
+      m[s] = new_flow(s, 0, 1, s);
+      wait_kind(m[s], 1, 400, "flow of the tree");
+    end
+    congest(1, u_tm.MODE_HOLD, 6144);
+    pause_iq(1, 4'hF);
+    traffic_all(1, 50, 10, 4'b1101);
+    congest(1, u_tm.MODE_FREE);
+    core_wait(c.hold + 200);
+    held = u_tm.markers_queued();
+    note($sformatf("markers: %0d drain markers held", held));
+    if (held < 4) fail($sformatf("only %0d drain markers held before the core reset", held));
+    ready_before = engine_ready_events;
+    core_reset_pulse(RESET_MIN_CYCLES);
+    core_wait(1400);
+    if (engine_ready_events != ready_before) fail("desc_ready rose while purge markers were held");
+    for (int i = 0; i < 4; i++)
+      if (purge_count[4 + i] < 2) fail($sformatf("the overdue purge of queue %0d was not sent again", 4 + i));
+    pause_iq(1, 4'h0);
+    wait_engine_ready();
+    core_wait(200);
+    read_counter(REG_STALE_MARKERS, stale);
+    note($sformatf("markers: %0d markers from before the reset returned, STALE_MARKERS %0d", stale_expected, stale));
+    if (stale_expected == 0) fail("no marker from before the core reset returned after it");
+    if (stale < stale_expected) fail($sformatf("STALE_MARKERS %0d, but %0d markers from before the reset returned", stale, stale_expected));
+    start_tree(1, "port 1 after the reset");
+    z = new_flow(2, 0, 1, 3);
+    wait_kind(z, 1, 600, "flow of a tree on a purged queue");
+    congest(1, u_tm.MODE_FREE);
+    wait_trees_free(4000, "tree on a purged queue");
+
+    note("markers: drain markers overdue by MARKER_TIMEOUT");
+    start_tree(2, "port 2");
+    z = new_flow(0, 0, 2, 5);
+    wait_kind(z, 1, 600, "flow of the tree");
+    steady.push_back(z);
+    steady_gap = 8;
+    congest(2, u_tm.MODE_HOLD, 6144);
+    pause_iq(2, 4'hF);
+    hold_live[2] = 1;
+    drains_before = drain_markers_sent;
+    read_counter(REG_STALE_MARKERS, stale_before);
+    congest(2, u_tm.MODE_FREE);
+    core_wait(c.hold + 1800);
+    if (drain_markers_sent < drains_before + 8)
+      fail($sformatf("%0d drain markers for a release whose markers stayed overdue, expected them sent again", drain_markers_sent - drains_before));
+    hold_live[2] = 0;
+    pause_iq(2, 4'h0);
+    wait_kind(z, 0, 4000, "flow after an overdue release");
+    steady.delete();
+    wait_trees_free(4000, "overdue release");
+    read_counter(REG_STALE_MARKERS, stale);
+    if (stale <= stale_before) fail("markers of an old generation were not counted in STALE_MARKERS");
+    drain_all("markers");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run 11: CIMs in and out
+
+  task automatic test_cim();
+    cfg_t c;
+    int a0;
+    int a3;
+    int b;
+    int l;
+    int n;
+    int drops;
+    int drops_before;
+    logic [31:0] s;
+    logic [11:0] root;
+    bring_up();
+    c = base_cfg();
+    c.root_timeout = 16'd8;
+    commit_cfg(c);
+    strict_cim = 1;
+
+    note("cim: a downstream root names flow A on port 2, flow B stays normal (case 3)");
+    a0 = new_flow(0, 0, 2, 1);
+    a3 = same_flow(a0, 3, 1);
+    b = new_flow(0, 1, 2, 1);
+    ft.flows[b].must_normal = 1;
+    send(a0, 2);
+    send(a3, 2);
+    send(b, 2);
+    core_wait(40);
+    root = {5'h1A, 7'd5};
+    cim_inject[2].push_back(isolate_cim(root, a0));
+    wait_kind(a0, 1, 1000, "named flow from slice 0");
+    wait_kind(a3, 1, 1000, "named flow from slice 3");
+    require_isolated(a0, 0);
+    require_isolated(a3, 0);
+    steady.push_back(a0);
+    steady.push_back(a3);
+    steady.push_back(b);
+    core_wait(300);
+    wait_live_trees(1, 200, "downstream tree");
+    steady.delete();
+    end_isolated(a0, "downstream tree");
+    end_isolated(a3, "downstream tree");
+
+    note("cim: release CIM of the downstream root");
+    cim_inject[2].push_back(release_cim(root));
+    wait_kind(a0, 0, 3000, "named flow after the release CIM");
+    wait_kind(a3, 0, 3000, "named flow after the release CIM");
+    wait_trees_free(3000, "release CIM");
+
+    note("cim: a local tree follows its root downstream and stops learning");
+    start_tree(2, "port 2");
+    congest(2, u_tm.MODE_HOLD, 6144);
+    l = new_flow(1, 0, 2, 2);
+    wait_kind(l, 1, 600, "locally learned flow");
+    root = {5'h1A, 7'd9};
+    cim_inject[2].push_back(isolate_cim(root, a0));
+    core_wait(300);
+    hold_live[2] = 1;
+    n = new_flow(3, 0, 2, 3);
+    ft.flows[n].must_normal = 1;
+    steady.push_back(l);
+    steady.push_back(n);
+    wait_kind(a0, 1, 1000, "named flow installed in the followed tree");
+    core_wait(400);
+    steady.delete();
+    hold_live[2] = 0;
+
+    note("cim: the downstream root times out");
+    congest(2, u_tm.MODE_FREE);
+    wait_kind(a0, 0, 6000, "named flow after ROOT_TIMEOUT", 16);
+    wait_trees_free(6000, "root timeout");
+
+    note("cim: repeated isolate CIMs renew the root");
+    root = {5'h1A, 7'd17};
+    cim_inject[2].push_back(isolate_cim(root, a0));
+    wait_kind(a0, 1, 1000, "named flow");
+    hold_live[2] = 1;
+    steady.push_back(a0);
+    steady_gap = 16;
+    for (int k = 0; k < 4; k++) begin
+      core_wait(1000);
+      cim_inject[2].push_back(isolate_cim(root, a0));
+    end
+    steady.delete();
+    steady_gap = 4;
+    hold_live[2] = 0;
+    wait_kind(a0, 0, 6000, "named flow once the CIMs stopped", 16);
+    wait_trees_free(6000, "renewed root");
+
+    note("cim: invalid kinds are dropped and counted");
+    read_counter(REG_CIM_DROPS, drops_before);
+    ft.flows[a0].must_normal = 1;
+    cim_inject[2].push_back(cim_pack(0, {5'h1A, 7'd21}, ft.flows[a0].set, ft.flows[a0].sig));
+    cim_inject[2].push_back(cim_pack(3, {5'h1A, 7'd22}, ft.flows[a0].set, ft.flows[a0].sig));
+    for (int k = 0; k < 30; k++) begin
+      send(a0);
+      core_wait(8);
+    end
+    read_counter(REG_CIM_DROPS, drops);
+    if (drops < drops_before + 2) fail($sformatf("CIM_DROPS went from %0d to %0d after two invalid CIMs", drops_before, drops));
+    read_status(s);
+    if (status_live_trees(s) != 0) fail($sformatf("STATUS %h: an invalid CIM made a tree", s));
+    ft.flows[a0].must_normal = 0;
+
+    note("cim: a MAC that is not ready fills the transmit queue");
+    strict_cim = 0;
+    mac_ready_pct[1] = 0;
+    start_tree(0, "port 0");
+    congest(0, u_tm.MODE_HOLD, 6144);
+    read_counter(REG_CIM_DROPS, drops_before);
+    for (int k = 0; k < 60; k++) begin
+      int id;
+      id = new_flow(1, k % 2, 0, k % 8);
+      send(id, 3);
+      core_wait(6);
+    end
+    core_wait(400);
+    read_counter(REG_CIM_DROPS, drops);
+    if (drops <= drops_before) fail("CIMs to a MAC that is not ready were not dropped and counted");
+    mac_ready_pct[1] = 40;
+    core_wait(600);
+    mac_ready_pct[1] = 100;
+    congest(0, u_tm.MODE_FREE);
+    wait_trees_free(4000, "tree with dropped CIMs");
+
+    note("cim: nothing is sent with CONTROL.cim clear");
+    c.cim = 0;
+    commit_cfg(c);
+    start_tree(3, "port 3");
+    l = new_flow(0, 0, 3, 1);
+    wait_kind(l, 1, 600, "flow learned with CIMs off");
+    core_wait(300);
+    congest(3, u_tm.MODE_FREE);
+    wait_trees_free(4000, "tree with CIMs off");
+    drain_all("cim");
+  endtask
+
+
+  // ---------------------------------------------------------------------
+  // Start
+
+  initial begin
+    period_core = 1.176;
+    period_fab = 2.5;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    trace_ahb = $test$plusargs("trace_ahb");
+    trace_markers = $test$plusargs("trace_markers");
+    if (!$value$plusargs("trace_flow=%d", trace_flow)) trace_flow = -1;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
+    if (!$value$plusargs("period_ns=%f", period_core)) period_core = 1.176;
+    rng = new(seed);
+    u_tm.seed(seed);
+
+    clk_core = 0;
+    clk_fab = 0;
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    cyc = 0;
+    fcyc = 0;
+    errors = 0;
+    finished = 0;
+    noise = 0;
+    rules = new(1000);
+    ft = new();
+    bus = new();
+    qgens = new();
+    regs = new();
+
+    desc_valid = 0;
+    cim_tx_ready = 0;
+    cim_rx_valid = 0;
+    noise_dep_valid = 0;
+    noise_dep_data = 0;
+    noise_drn_valid = 0;
+    noise_drn_data = 0;
+    m_addr = 9'h100;
+    m_trans = 0;
+    m_write = 0;
+    m_size = 3'd2;
+    m_burst = 0;
+    m_prot = 0;
+    m_wdata = 0;
+    data_phase_owner = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_data[i] = 0;
+      gen_on[i] = 0;
+      gen_valid_pct[i] = 100;
+      gen_new_pct[i] = 20;
+      gen_egress[i] = 4'hF;
+      cur_flow[i] = -1;
+      cur_seq[i] = 0;
+      accepted_now[i] = 0;
+      ready_history[i] = 0;
+    end
+    gen_pool_max = 48;
+    lat_uncontended_max = 0;
+    lat_uncontended_count = 0;
+    lat_max = 0;
+    slots_off = 0;
+    measuring = 0;
+    measure_start = 0;
+    measure_cycles = 0;
+    for (int s = 0; s < PORTS; s++) begin
+      cim_rx_word[s] = 0;
+      rx_accepted[s] = 0;
+      mac_ready_pct[s] = 100;
+      tx_was_waiting[s] = 0;
+      tx_last_word[s] = 0;
+      cim_tx_count[s] = 0;
+      port_accepts[s] = 0;
+      hold_live[s] = 0;
+    end
+    cim_tx_isolates = 0;
+    cim_tx_releases = 0;
+    for (int k = 0; k < 4096; k++) root_injected[k] = 0;
+    for (int k = 0; k < 128; k++) tree_branch[k] = 0;
+    cim_allowed = 1;
+    cim_off_since = 0;
+    strict_cim = 0;
+    probe_flow = -1;
+    probe_sid = -1;
+    probe_tree = -1;
+    core_cfg = cfg_reset();
+    core_settled();
+    set_switch_ids(0, 0, 0);
+    learn_slack = 300;
+    learn_on_last = 0;
+    core_epoch = 0;
+    watch_core = 0;
+    watch_fab = 0;
+    core_reset_edges = 0;
+    core_live = 0;
+    core_release_cyc = -1;
+    purge_phase = 0;
+    engine_ready_cyc = -1;
+    engine_ready_events = 0;
+    marker_next = 0;
+    for (int s = 0; s < PORTS; s++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int g = 0; g < 4; g++) drain_back_epoch[s][q][g] = -1;
+    expect_full_drain = 1;
+    group_limit = 400;
+    stale_expected = 0;
+    markers_sent = 0;
+    markers_back = 0;
+    finals_sent = 0;
+    ahb_waits_ok = 0;
+    ahb_dut_waits = 0;
+    ahb_done = 0;
+    ahb_active = 0;
+    steady_gap = 4;
+    accepts_total = 0;
+    drain_markers_sent = 0;
+    for (int t = 0; t < 128; t++) tree_allocs[t] = 0;
+    core_reset_begin();
+
+    fork
+      forever #(period_core / 2.0) clk_core = ~clk_core;
+      begin
+        #0.37;
+        forever #(period_fab / 2.0) clk_fab = ~clk_fab;
+      end
+    join_none
+
+    note($sformatf("test %s, seed %0d, clk_core %.3f ns, clk_fab %.3f ns", test, seed, period_core, period_fab));
+    case (test)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "resets":    test_resets();
+      "snapshot":  test_snapshot();
+      "release":   test_release();
+      "hazards":   test_hazards();
+      "reuse":     test_reuse();
+      "markers":   test_markers();
+      "cim":       test_cim();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %.0f us", limit_us));
+    finished = 1;
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
