@@ -77,6 +77,7 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=resets +seed=3",
+      "+test=resets +seed=7",
       "+test=snapshot",
       "+test=release",
       "+test=hazards",
