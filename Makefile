@@ -5,24 +5,32 @@ LEVELS := cie_slice cie_tm cie_top
 NUM_THREADS ?= 8
 CI_OUT := build/ci
 
-.PHONY: all ci model signoff bench early help
+.PHONY: all help ci bench early mutants signoff
 
 all: help
 
 help:
-	@echo "make ci        checks that run on every landing"
-	@echo "make model     Murphi models of the release protocol and the slice pipeline"
-	@echo "make signoff   every level from RTL to GDS, then the sign-off runs"
+	@echo "make ci             checks that run on every landing"
+	@echo "make model          Murphi models of the release protocol and the slice pipeline"
+	@echo "make <level>-place  one level through placement (cie_slice, cie_tm, cie_top)"
+	@echo "make checks         the project's own checks on the final databases"
 
 -include formal/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
-# Sign-off runs of the function checks at every level
+# Function checks of the sign-off command at every level
 bench:
 	@for level in $(LEVELS); do \
 	  echo "== signoff lock,design,bench: $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/$$level-bench || exit 1; \
 	done
 
-ci: bench
+# Constraints and taps before routing: the slice on its placed database, the others on their netlists
+early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top/synth/synth.v
+	signoff run signoff/cie_slice.toml --early build/cie_slice/global_place.odb -j $(NUM_THREADS) --out $(CI_OUT)/cie_slice-early
+	signoff run signoff/cie_tm.toml --early build/cie_tm/synth/synth.v -j $(NUM_THREADS) --out $(CI_OUT)/cie_tm-early
+	signoff run signoff/cie_top.toml --early build/cie_top/synth/synth.v -j $(NUM_THREADS) --out $(CI_OUT)/cie_top-early
+
+ci: bench ci-flow early cie_slice-check check-floorplan-selftest
 	@echo "== ci done"

@@ -83,7 +83,7 @@ if {[llength $loose]} {
     puts "PASS: every supply pin is connected"
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         fail "$net grid: $message"
     } else {
         puts "PASS: $net grid is connected"

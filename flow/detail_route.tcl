@@ -5,7 +5,6 @@ source [file dirname [info script]]/open.tcl
 open_stage global_route
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 save_stage detail_route

@@ -48,7 +48,7 @@ TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
 define run_openroad
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "== $(1): $(2)"
-	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) \
+	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) QT_QPA_PLATFORM=offscreen \
 	SYNTH=$(BUILD_DIR)/$(1)/synth/synth.v SYNC_FLOPS=$(BUILD_DIR)/$(1)/synth/sync_flops.txt \
 	SDC=constraints/$(1).func.sdc \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \

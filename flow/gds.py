@@ -1,6 +1,4 @@
 # GDS from the final DEF
-#
-# Run as: klayout -zz -r flow/gds.py -rd level=cie_slice -rd build=build -rd partitions=""
 
 import os
 

@@ -4,7 +4,6 @@ source [file dirname [info script]]/open.tcl
 source $flow_dir/reports.tcl
 
 open_stage cts
-set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25

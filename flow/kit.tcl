@@ -48,3 +48,7 @@ proc cell_libs {corner} {
 
 # Cells that neither synthesis nor repair may use
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Typical supply, and the SRAM power that the drop analysis assumes
+set supply_volts 0.70
+set macro_power_mw {fakeram_256x64 3.0 fakeram7_128x64 2.0}

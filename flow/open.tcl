@@ -71,7 +71,13 @@ proc open_stage {stage {corners {ss ff}}} {
     global out
     read_corners $corners
     read_db $out/$stage.odb
+    if {$stage in {cts global_route detail_route fill}} {
+        set ::clock_tree_built 1
+    }
     read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_parasitics
     set_dont_use $::dont_use_repair
 }

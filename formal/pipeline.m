@@ -70,7 +70,6 @@ type
   tree_state_t : enum { FREE, ACTIVE, DRAINING };
   scrub_t : enum { SCRUB_IDLE, SCRUB_DUE, SCRUB_BUSY };
   input_t : enum { IDLE, FLOW_0, FLOW_1 };
-  command_t : enum { NO_COMMAND, ACTIVATE, DRAIN, CHECK, INSTALL_0, INSTALL_1 };
 
 var
   sram : array [way_t] of entry_t;
@@ -274,29 +273,11 @@ begin
   return SlotRequested() & since_slot = SLOT_GAP - 1;
 end;
 
-function CommandAllowed(c : command_t) : boolean;
-begin
-  switch c
-  case NO_COMMAND:
-    return true;
-  case ACTIVATE:
-    return !install_busy & tree = FREE & passes = 2;
-  case DRAIN:
-    return !install_busy & tree = ACTIVE;
-  case CHECK:
-    return !install_busy & tree = DRAINING;
-  else
-    return !install_busy & tree = ACTIVE;
-  end;
-end;
-
 -- One clock cycle
 
-ruleset lane0 : input_t; lane1 : input_t; command : command_t; scrub_request : boolean do
+ruleset lane0 : input_t; lane1 : input_t do
   rule "cycle"
-    CommandAllowed(command)
-    & (SlotNow() -> lane0 = IDLE & lane1 = IDLE)
-    & (scrub_request -> scrub = SCRUB_IDLE)
+    SlotNow() -> lane0 = IDLE & lane1 = IDLE
   ==>
   var w : array [lane_t] of write_t;
       clearing : array [way_t] of write_t;
@@ -583,9 +564,6 @@ ruleset lane0 : input_t; lane1 : input_t; command : command_t; scrub_request : b
         end;
       end;
     end;
-    if scrub_request then
-      scrub := SCRUB_DUE;
-    end;
 
     -- Limiters
     if slot then
@@ -610,42 +588,71 @@ ruleset lane0 : input_t; lane1 : input_t; command : command_t; scrub_request : b
     if use_install then
       install_due := false;
     end;
+  end;
+end;
 
-    -- Commands take effect at the edge, and a tree-state command is always accepted
-    switch command
-    case ACTIVATE:
-      -- The generation that the index reuses must hold no entry. Older copies
-      -- that a newer buffer entry hides do not count.
-      for i : way_t do
-        e := Logical(i);
-        assert !(e.valid & e.tgen = TGENS - 1) "reused generation still in the table";
-        Shift(sram[i]);
-      end;
-      for i : index_t do
-        if i < buffer.count then
-          Shift(buffer.slot[i].data);
-        end;
-      end;
-      for l : lane_t do
-        if decide_stage[l].valid then
-          for i : way_t do
-            assert !(decide_stage[l].view[i].valid & decide_stage[l].view[i].tgen = TGENS - 1) "reused generation still in the pipeline";
-            Shift(decide_stage[l].view[i]);
-          end;
-        end;
-      end;
-      tree := ACTIVE;
-    case DRAIN:
-      tree := DRAINING;
-    case CHECK:
-      tree := FREE;
-      passes := 0;
-    case INSTALL_0, INSTALL_1:
-      install_due := true;
-      install_busy := true;
-      install_flow := (command = INSTALL_1 ? 1 : 0);
+-- Commands and the scrub timer act at a clock edge. A tree-state command is
+-- accepted whatever the buffer holds and acknowledged in the next cycle.
+
+rule "activate"
+  !install_busy & tree = FREE & passes = 2
+==>
+var e : entry_t;
+begin
+  -- The generation that the index reuses must hold no entry. Older copies
+  -- that a newer buffer entry hides do not count.
+  for i : way_t do
+    e := Logical(i);
+    assert !(e.valid & e.tgen = TGENS - 1) "reused generation still in the table";
+    Shift(sram[i]);
+  end;
+  for i : index_t do
+    if i < buffer.count then
+      Shift(buffer.slot[i].data);
     end;
   end;
+  for l : lane_t do
+    if decide_stage[l].valid then
+      for i : way_t do
+        assert !(decide_stage[l].view[i].valid & decide_stage[l].view[i].tgen = TGENS - 1) "reused generation still in the pipeline";
+        Shift(decide_stage[l].view[i]);
+      end;
+    end;
+  end;
+  tree := ACTIVE;
+end;
+
+rule "drain"
+  !install_busy & tree = ACTIVE
+==>
+begin
+  tree := DRAINING;
+end;
+
+rule "check"
+  !install_busy & tree = DRAINING
+==>
+begin
+  tree := FREE;
+  passes := 0;
+end;
+
+ruleset f : flow_t do
+  rule "install"
+    !install_busy & tree = ACTIVE
+  ==>
+  begin
+    install_due := true;
+    install_busy := true;
+    install_flow := f;
+  end;
+end;
+
+rule "scrub timer expires"
+  scrub = SCRUB_IDLE
+==>
+begin
+  scrub := SCRUB_DUE;
 end;
 
 -- Properties

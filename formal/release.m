@@ -697,17 +697,14 @@ ruleset s : slice_t do
         end;
       case INSTALL:
         assert t.state = ACTIVE & t.gen = c.tgen "install for a tree that is not active";
-        -- Flows of other slices never reach this one
-        if c.flow = s & !Live(s) then
+        if !Live(s) then
           slice[s].entry.valid := true;
           slice[s].entry.tree := c.tree;
           slice[s].entry.tgen := c.tgen;
           slice[s].entry.queue := c.queue;
           SendAck(s, INSTALL, c.tree, 0);
-        elsif c.flow = s then
-          SendAck(s, INSTALL, c.tree, 1);
         else
-          SendAck(s, INSTALL, c.tree, 0);
+          SendAck(s, INSTALL, c.tree, 1);
         end;
       else
         error "command with an unknown op";
@@ -840,10 +837,12 @@ ruleset t : tree_t do
   end;
 end;
 
+-- A flow enters at one port, so only its own slice is modelled taking the
+-- install. The CIM that asks for it names a flow that the tree does not hold yet.
 ruleset t : tree_t; f : slice_t do
   rule "tree manager installs a flow"
     !in_reset & !unit.busy & tm_tree[t].valid & !tm_tree[t].local
-    & tm_queue[tm_tree[t].queue].state = Q_ACTIVE
+    & tm_queue[tm_tree[t].queue].state = Q_ACTIVE & !(Live(f) & slice[f].entry.tree = t)
   ==>
   var c : command_t;
   begin
@@ -852,7 +851,7 @@ ruleset t : tree_t; f : slice_t do
     c.tgen := 0;
     c.queue := tm_tree[t].queue;
     c.flow := f;
-    Issue(c, 0, true);
+    Issue(c, f, false);
   end;
 end;
 
