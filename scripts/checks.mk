@@ -1,0 +1,160 @@
+# Project checks beyond the sign-off command
+
+BUILD_DIR ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+STA ?= sta
+CHECK_OUT ?= $(BUILD_DIR)/h_checks
+CHECK_THREADS ?= 4
+CHECK_LEVELS := cie_slice cie_tm cie_top
+CHECK_PARTITIONS := cie_slice cie_tm
+
+# Stage that the database checks read: final for sign-off, an earlier one while the flow runs
+CHECK_STAGE ?= final
+
+SLVT_LIMIT_PCT := 25
+CHANNEL_LIMIT_UM := 12
+
+# Start utilization: 52% within one point, the row step. A changed slice outline may reach 56%.
+UTILIZATION_TARGET_PCT := 52
+UTILIZATION_TOLERANCE_PCT := 1
+UTILIZATION_CEILING_cie_slice ?= 53
+UTILIZATION_CEILING_cie_tm ?= 53
+
+# Flat timing inputs, as the flow writes them
+FLAT_NETLIST = $(BUILD_DIR)/$(1)/final.v
+FLAT_SPEF = $(BUILD_DIR)/$(1)/final.spef
+FLAT_RUNS := func-ss func-ff shift-ss shift-ff
+
+# Scan shift: the levels and their stitched netlists, the top's with the partitions' below it
+SCAN_LEVELS ?= cie_slice cie_tm cie_top
+SCAN_NETLIST = $(BUILD_DIR)/$(1)/final.v
+SCAN_BELOW_cie_top = --partition $(call SCAN_NETLIST,cie_slice) $(call SCAN_NETLIST,cie_tm)
+
+OPENROAD_CHECK = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: checks checks-selftest xcheck xcheck-selftest slvt-share slvt-share-selftest \
+	utilization utilization-selftest channels channels-selftest clock-path-slew clock-path-slew-selftest \
+	flat-timing flat-timing-placed flat-timing-selftest scan-shift scan-shift-selftest \
+	$(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix scan-shift-,$(CHECK_LEVELS))
+
+checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift
+
+checks-selftest: xcheck-selftest slvt-share-selftest utilization-selftest channels-selftest \
+	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest
+
+# Four-state simulation of the top
+xcheck:
+	$(PYTHON) scripts/xcheck.py --out $(CHECK_OUT)/xcheck
+
+xcheck-selftest:
+	$(PYTHON) scripts/bad_inputs.py south-port rtl/cie_south_port.v $(CHECK_OUT)/selftest/xcheck/cie_south_port.v
+	$(PYTHON) scripts/expect_failure.py --expect "UNKNOWN qa_valid" --log $(CHECK_OUT)/selftest/xcheck/check.log -- \
+		$(PYTHON) scripts/xcheck.py --replace $(CHECK_OUT)/selftest/xcheck/cie_south_port.v \
+		--out $(CHECK_OUT)/selftest/xcheck --cycles 600
+
+# SLVT share of every level
+slvt-share:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  INPUT=$(BUILD_DIR)/$$level/$(CHECK_STAGE).odb LIMIT=$(SLVT_LIMIT_PCT) \
+	  $(OPENROAD_CHECK) scripts/slvt_share.tcl || status=1; \
+	done; exit $$status
+
+slvt-share-selftest:
+	$(PYTHON) scripts/bad_inputs.py slvt-netlist $(CHECK_OUT)/selftest/slvt/slvt_heavy.v
+	INPUT=$(CHECK_OUT)/selftest/slvt/slvt_heavy.v TOP=slvt_heavy LIMIT=$(SLVT_LIMIT_PCT) \
+	$(PYTHON) scripts/expect_failure.py --expect "SLVT FAIL: 50.0%" --log $(CHECK_OUT)/selftest/slvt/check.log -- \
+		$(OPENROAD_CHECK) scripts/slvt_share.tcl
+
+# Partition utilization at the start
+utilization:
+	@status=0; for level in $(CHECK_PARTITIONS); do \
+	  LEVEL=$$level START_DB=$(BUILD_DIR)/$$level/floorplan.odb STAGE_DB=$(BUILD_DIR)/$$level/$(CHECK_STAGE).odb \
+	  TARGET=$(UTILIZATION_TARGET_PCT) TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) \
+	  CEILING=$$(if [ $$level = cie_slice ]; then echo $(UTILIZATION_CEILING_cie_slice); else echo $(UTILIZATION_CEILING_cie_tm); fi) \
+	  $(OPENROAD_CHECK) scripts/utilization.tcl || status=1; \
+	done; exit $$status
+
+utilization-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest/utilization
+	DB=$(BUILD_DIR)/cie_tm/floorplan.odb OUT_DB=$(CHECK_OUT)/selftest/utilization/spoiled.odb KIND=utilization \
+		$(OPENROAD_CHECK) scripts/spoil_database.tcl > $(CHECK_OUT)/selftest/utilization/spoil.log 2>&1
+	LEVEL=cie_tm START_DB=$(CHECK_OUT)/selftest/utilization/spoiled.odb TARGET=$(UTILIZATION_TARGET_PCT) \
+	TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) CEILING=$(UTILIZATION_CEILING_cie_tm) \
+	$(PYTHON) scripts/expect_failure.py --expect "UTILIZATION FAIL: cie_tm starts at" \
+		--log $(CHECK_OUT)/selftest/utilization/check.log -- $(OPENROAD_CHECK) scripts/utilization.tcl
+
+# Channels between the top's partitions
+channels:
+	@DB=$(BUILD_DIR)/cie_top/$(CHECK_STAGE).odb LIMIT=$(CHANNEL_LIMIT_UM) \
+	$(OPENROAD_CHECK) scripts/channels.tcl
+
+channels-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest/channels
+	DB=$(BUILD_DIR)/cie_top/$(CHECK_STAGE).odb OUT_DB=$(CHECK_OUT)/selftest/channels/spoiled.odb KIND=channels \
+		$(OPENROAD_CHECK) scripts/spoil_database.tcl > $(CHECK_OUT)/selftest/channels/spoil.log 2>&1
+	DB=$(CHECK_OUT)/selftest/channels/spoiled.odb LIMIT=$(CHANNEL_LIMIT_UM) \
+	$(PYTHON) scripts/expect_failure.py --expect "CHANNELS FAIL: 1 of" --log $(CHECK_OUT)/selftest/channels/check.log -- \
+		$(OPENROAD_CHECK) scripts/channels.tcl
+
+# Clock-path slew limits, which would need a clock-tree measurement
+clock-path-slew:
+	$(PYTHON) scripts/clock_path_slew.py constraints/*.sdc
+
+clock-path-slew-selftest:
+	$(PYTHON) scripts/bad_inputs.py clock-slew-sdc $(CHECK_OUT)/selftest/clock_slew/limit.sdc
+	$(PYTHON) scripts/expect_failure.py --expect "CLOCK SLEW FAIL: set_max_transition -clock_path" \
+		--log $(CHECK_OUT)/selftest/clock_slew/check.log -- \
+		$(PYTHON) scripts/clock_path_slew.py $(CHECK_OUT)/selftest/clock_slew/limit.sdc
+
+# Flat timing of every mode and corner on the routed levels
+define flat_timing_run
+	@mkdir -p $(CHECK_OUT)/flat/$(2)
+	MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) OUT=$(CHECK_OUT)/flat/$(2) PARASITICS=$(3) \
+	NETLIST_cie_slice=$(4) NETLIST_cie_tm=$(5) NETLIST_cie_top=$(6) \
+	SPEF_cie_slice=$(call FLAT_SPEF,cie_slice) SPEF_cie_tm=$(call FLAT_SPEF,cie_tm) SPEF_cie_top=$(call FLAT_SPEF,cie_top) \
+	$(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat/$(2)/$(1).log 2>&1; \
+	status=$$?; grep -E "^FLAT TIMING" $(CHECK_OUT)/flat/$(2)/$(1).log; exit $$status
+endef
+
+flat-timing:
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-$$run || status=1; done; exit $$status
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	$(call flat_timing_run,$*,routed,spef,$(call FLAT_NETLIST,cie_slice),$(call FLAT_NETLIST,cie_tm),$(call FLAT_NETLIST,cie_top))
+
+# Test run on the placed netlists, without parasitics or clock trees. It never passes.
+$(CHECK_OUT)/flat/placed/cie_top.v: $(BUILD_DIR)/cie_top/repair.odb
+	@mkdir -p $(@D)
+	echo "read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@" > $(@D)/write_top.tcl
+	$(OPENROAD_CHECK) $(@D)/write_top.tcl > $(@D)/write_top.log 2>&1
+
+flat-timing-placed: $(CHECK_OUT)/flat/placed/cie_top.v
+	@for run in $(FLAT_RUNS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-placed-$$run || true; done
+	@echo "FLAT TIMING: placed netlists without parasitics, a test of the script and no sign-off figure"; exit 1
+
+$(addprefix flat-timing-placed-,$(FLAT_RUNS)): flat-timing-placed-%:
+	$(call flat_timing_run,$*,placed,none,$(BUILD_DIR)/cie_slice/views/cie_slice.v,$(BUILD_DIR)/cie_tm/views/cie_tm.v,$(CHECK_OUT)/flat/placed/cie_top.v)
+
+flat-timing-selftest: $(CHECK_OUT)/flat/placed/cie_top.v
+	$(PYTHON) scripts/bad_inputs.py stub-netlist $(CHECK_OUT)/selftest/flat/cie_tm_missing.v
+	MODE=func CORNER=ss OUT=$(CHECK_OUT)/selftest/flat PARASITICS=none \
+	NETLIST_cie_slice=$(BUILD_DIR)/cie_slice/views/cie_slice.v NETLIST_cie_tm=$(CHECK_OUT)/selftest/flat/cie_tm_missing.v \
+	NETLIST_cie_top=$(CHECK_OUT)/flat/placed/cie_top.v \
+	$(PYTHON) scripts/expect_failure.py --expect "FLAT TIMING FAIL: the netlists do not link" \
+		--log $(CHECK_OUT)/selftest/flat/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
+
+# Scan shift through every chain of each level's stitched netlist
+scan-shift:
+	@status=0; for level in $(SCAN_LEVELS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift-$$level || status=1; \
+	done; exit $$status
+
+$(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
+	$(PYTHON) scripts/scan_shift.py --netlist $(call SCAN_NETLIST,$*) $(SCAN_BELOW_$*) --top $* --out $(CHECK_OUT)/scan/$*
+
+scan-shift-selftest:
+	$(PYTHON) scripts/bad_inputs.py scan-enable $(call SCAN_NETLIST,cie_slice) $(CHECK_OUT)/selftest/scan/cie_slice.v
+	$(PYTHON) scripts/expect_failure.py --expect "BREAK" --log $(CHECK_OUT)/selftest/scan/check.log -- \
+		$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_OUT)/selftest/scan/cie_slice.v --top cie_slice \
+		--out $(CHECK_OUT)/selftest/scan/run
