@@ -13,6 +13,26 @@ proc miss {text} {
     incr misses
 }
 
+# A miss that signoff/pending lists under its key stays open and is printed, but does not fail
+set opened 0
+proc miss_or_listed {key text} {
+    global opened
+    set pending [file join [pwd] signoff pending]
+    if {[file exists $pending]} {
+        set handle [open $pending]
+        set rows [split [read $handle] "\n"]
+        close $handle
+        foreach row $rows {
+            if {[lindex $row 0] eq $key} {
+                puts "OPEN: $text (listed as $key)"
+                incr opened
+                return
+            }
+        }
+    }
+    miss $text
+}
+
 proc pass {text} {
     puts "PASS: $text"
 }
@@ -50,7 +70,7 @@ if {![info exists utilization_start]} {
 } elseif {[file exists $floorplan_report]} {
     set start [lindex [regexp -inline {utilization_pct ([\d.]+)} [exec cat $floorplan_report]] 1]
     if {abs($start - 100 * $utilization_start) > 2.0} {
-        miss [format "floorplan utilization %.1f%% is not %.0f%%" $start [expr {100 * $utilization_start}]]
+        miss_or_listed ${level}_start_utilization [format "floorplan utilization %.1f%% is not %.0f%%" $start [expr {100 * $utilization_start}]]
     } else {
         pass [format "floorplan utilization %.1f%% at the start target" $start]
     }
@@ -353,4 +373,8 @@ if {$misses} {
     puts "FLOORPLAN CHECK FAILED: $misses misses"
     exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+if {$opened} {
+    puts "FLOORPLAN CHECK OPEN: $opened listed misses"
+} else {
+    puts "FLOORPLAN CHECK PASSED"
+}

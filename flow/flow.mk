@@ -27,7 +27,7 @@ $(STAMP_DIR)/%.sha: % FORCE
 
 FORCE:
 
-.SECONDARY:
+.PRECIOUS: $(STAMP_DIR)/%.sha
 .DELETE_ON_ERROR:
 
 # RTL read by each level, found from its module instances

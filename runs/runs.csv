@@ -1,0 +1,5 @@
+run,date,rtl,level,stage_reached,wns_ss_ps,tns_ss_ps,hold_ff_ps,overflow,drc,core_area_um2,cells,note
+trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,repair (placed),49.9,0.0,-9.9,not run,not run,10306.3,20881,ideal clocks; hold repaired after the tree
+trial-1,2026-12-24,372bc04,cie_tm,repair (placed),158.6,0.0,-12.0,not run,not run,4898.9,15330,ideal clocks
+trial-1,2026-12-24,4db8e07,cie_top,repair (placed),-174.9,-174.9,-9.7,not run,not run,75136.2,13395,one endpoint: rst_fab_n to ahb_hreadyout
+trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,global route,7.3,0.0,5.3,see record,not run,10306.3,24514,after the clock tree; detailed route started
