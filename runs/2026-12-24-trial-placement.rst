@@ -72,6 +72,26 @@ The worst register paths of the slice run through the install command into
 the buffer's one-hot select (16 logic levels, +48 ps) and from the
 synchronous reset input into the buffer pointers.
 
+Second run at ``PUB_DEPTH`` 17
+------------------------------
+
+All three levels were built again from commit 849e946 (``PUB_DEPTH`` 17,
+the slice's final-marker fix and the top's tied constant fields), with 4
+threads per run. Excerpts are in ``runs/excerpts/``.
+
+==============  ===========  ==========  ============  =============  ======
+Level           WNS SS (ps)  TNS SS      Hold FF (ps)  Utilization    Cells
+==============  ===========  ==========  ============  =============  ======
+``cie_slice``   +16.1        0           -9.9          55.5% start    21,561
+``cie_tm``      +158.6       0           -12.0         52.1% start    15,330
+``cie_top``     -178.2       -178.2      -5.8          65.3%          13,431
+==============  ===========  ==========  ============  =============  ======
+
+The slice lost 34 ps against the first run. Its worst paths still run from
+the install command into the buffer's one-hot select. The top's worst
+endpoint is still the reset path to ``ahb_hreadyout``, and its next worst
+is +11.8 ps.
+
 What is not met
 ---------------
 

@@ -3,3 +3,6 @@ trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,repair (placed),49.9,
 trial-1,2026-12-24,372bc04,cie_tm,repair (placed),158.6,0.0,-12.0,not run,not run,4898.9,15330,ideal clocks
 trial-1,2026-12-24,4db8e07,cie_top,repair (placed),-174.9,-174.9,-9.7,not run,not run,75136.2,13395,one endpoint: rst_fab_n to ahb_hreadyout
 trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,global route,7.3,0.0,5.3,see record,not run,10306.3,24514,after the clock tree; detailed route started
+trial-2,2026-12-24,849e946,cie_slice,repair (placed),16.1,0.0,-9.9,not run,not run,10306.3,21561,PUB_DEPTH 17; ideal clocks
+trial-2,2026-12-24,849e946,cie_tm,repair (placed),158.6,0.0,-12.0,not run,not run,4898.9,15330,same netlist as trial-1
+trial-2,2026-12-24,849e946,cie_top,repair (placed),-178.2,-178.2,-5.8,not run,not run,75136.2,13431,one endpoint: rst_fab_n to ahb_hreadyout; next worst +11.8
