@@ -6,3 +6,4 @@ trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,global route,7.3,0.0,
 trial-2,2026-12-24,849e946,cie_slice,repair (placed),16.1,0.0,-9.9,not run,not run,10306.3,21561,PUB_DEPTH 17; ideal clocks
 trial-2,2026-12-24,849e946,cie_tm,repair (placed),158.6,0.0,-12.0,not run,not run,4898.9,15330,same netlist as trial-1
 trial-2,2026-12-24,849e946,cie_top,repair (placed),-178.2,-178.2,-5.8,not run,not run,75136.2,13431,one endpoint: rst_fab_n to ahb_hreadyout; next worst +11.8
+trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,detailed route,not read,not read,not read,0 (global route),0 router violations,10306.3,24514,211555 um of wire and 313604 vias; no extraction or sign-off yet
