@@ -19,7 +19,7 @@ slices and the tree manager as blocks (run trial-2, commit 849e946,
 ## Status
 
 This is the trial netlist: every level is synthesized at full size and
-placed. Nothing is routed and nothing is signed off yet.
+placed. Only the slice is routed, and nothing is signed off yet.
 
 | item | state |
 | --- | --- |
@@ -30,7 +30,7 @@ placed. Nothing is routed and nothing is signed off yet.
 | `signoff run --only lock,design,bench` | OPEN at every level (the workload run) |
 | Mutants, coverage | not run: mutants wait for a bench that passes in every run |
 | Placement | every level placed; the top misses its timing target on one reset path |
-| Routing, GDS, sign-off | not done; the slice has reached global route |
+| Routing, GDS, sign-off | the slice (its first netlist, `PUB_DEPTH` 16) is detail-routed with no router violation; no GDS, extraction or sign-off run yet |
 
 ## Targets and measured results
 
