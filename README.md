@@ -109,6 +109,6 @@ its figure and cause in `signoff/pending`.
   write after the first fabric reset, because it is cleared only in the
   first cycle of a reset seen with the slave ready. Found by the four-state
   check's probe; not fixed.
-- Nothing is routed, so clock trees, IR drop, DRC, LVS and the whole
-  sign-off runs are still to come, as are the hand-off views from routed
+- Only the slice's first netlist is routed, so clock trees at the other
+  levels, IR drop, DRC, LVS and the whole sign-off runs are still to come, as are the hand-off views from routed
   partitions and the second outline revision.
