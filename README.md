@@ -68,7 +68,7 @@ models need `rumur` (Debian package) and run outside CI.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench` at every level, `cie_slice` through placement with the constraint checks, `signoff run --early` at every level, the floorplan check and its self-test |
-| `make model` | both Murphi models |
+| `make model` | both Murphi models (the make rule has not landed yet; the models are in `formal/`) |
 | `make cie_slice-place` (also `cie_tm`, `cie_top`) | one level through placement, a database per stage under `build/LEVEL/` |
 | `make checks` | the project's own checks on the final databases |
 
