@@ -201,3 +201,65 @@ Second review
        transfer is performed after release with ``ahb_hreadyout`` low
        until then.
      - run ``test=fab_reset``
+
+Faults found by the protocol models
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A purge marker from before a core reset completes a later purge,
+       and a drain marker behind it is taken as current.
+     - high
+     - Purge completes only on a marker sent after its command; core reset
+       again only after core ready.
+     - ``tests/cases/release_reset_during_purge.txt``; RTL not yet changed
+   * - M2
+     - Four timeouts wrap the 2-bit queue generation onto a marker still in
+       the queue.
+     - high
+     - Count outstanding markers per generation; never move onto one with
+       markers outstanding.
+     - ``tests/cases/release_generation_wrap.txt``; RTL not yet changed
+   * - M3
+     - Drain sent again to a slice that already freed the tree.
+     - medium
+     - A drain on a freed tree sets it draining again.
+     - ``tests/cases/release_drain_after_final.txt``
+   * - M4
+     - An install moves a flow to a second isolation queue, whose packets
+       leave ahead of older ones behind a final marker.
+     - high
+     - The final-marker hold covers every later packet of that slice to
+       that port.
+     - ``tests/cases/release_install_behind_final.txt``; run
+       ``test=workload`` fails on it
+   * - M5
+     - A timeout while a check is outstanding makes its final marker stale.
+     - medium
+     - A timeout acts only with no command outstanding for the queue.
+     - ``tests/cases/release_overdue_during_check.txt``
+   * - M6
+     - An install overwrites a flow learned after its lookup.
+     - high
+     - An install looks its set up again after any newer entry of its set.
+     - ``tests/cases/pipeline_install_overwrites_learn.txt``
+   * - M7
+     - Lane 1 learns a flow that an install just wrote into the other way,
+       giving two live entries.
+     - high
+     - A learn is dropped after any newer entry of its set, whatever the way.
+     - ``tests/cases/pipeline_learn_duplicate.txt``; RTL not yet changed
+   * - M8
+     - An entry enters and leaves the buffer before a later lookup checks
+       against it, and that lookup's write overwrites it.
+     - high
+     - An entry is written no earlier than two cycles after it enters.
+     - ``tests/cases/pipeline_write_slot_in_window.txt``; RTL not yet changed

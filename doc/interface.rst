@@ -542,6 +542,33 @@ isolation queue ahead of an earlier packet of the same ingress port,
 egress port and traffic class that is still in a normal queue. At the end
 of isolation it keeps the final-marker rule of the release above.
 
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the release protocol and the slice pipeline (see the
+model record) found the cases behind these rules. They are not yet all in
+the RTL; the model record lists which tests in ``tests/cases/`` show each.
+
+- The tree manager counts, per queue and generation, the markers it has
+  asked for and not yet seen. A timeout never moves the generation onto a
+  value with markers outstanding, and a free queue goes to a new tree only
+  when none is outstanding.
+- A purge completes only on a purge marker that returns after its purge
+  command was sent. Drain and final markers that return during a purge
+  are stale.
+- ``rst_core_n`` may be asserted again only after ``STATUS.core ready`` has
+  risen, or while no isolation queue holds a marker of the engine (as at
+  power-up), because no generation value can tell an old purge marker from
+  a new one. This is a rule for chip integration.
+- The final-marker hold of the traffic manager covers every later packet of
+  that slice to that egress port, also in another isolation queue.
+- A marker timeout acts only while no command for the queue is
+  outstanding.
+- A learn is dropped when any entry of its set entered the buffer after its
+  search, whatever the way.
+- An entry that enters the buffer at edge e is written into the SRAMs no
+  earlier than cycle e+2.
+
 Command and acknowledge crossbar
 --------------------------------
 

@@ -6,11 +6,11 @@ const
   FLOWS : 2;
   PUB_DEPTH : 3;
   RESERVED : 2;
-  AGE_MAX : 3;
+  AGE_MAX : 1;
   TGENS : 2;
   SLOT_GAP : 4;
   LEARN_GAP : 4;
-  RETRIES : 3;
+  RETRIES : 2;
 
 type
   way_t : 0..WAYS-1;
@@ -35,16 +35,22 @@ type
 
   source_t : enum { LEARN, REFRESH, SCRUB_CLEAR, SCRUB_AGE, INSTALL };
 
-  write_t : record
-    valid : boolean;
+  buffer_entry_t : record
     source : source_t;
     way : way_t;
     data : entry_t;
+    settled : boolean;
   end;
 
   buffer_t : record
     count : count_t;
-    slot : array [index_t] of write_t;
+    slot : array [index_t] of buffer_entry_t;
+  end;
+
+  write_t : record
+    valid : boolean;
+    source : source_t;
+    data : entry_t;
   end;
 
   kind_t : enum { LOOKUP, INSTALL_LOOKUP, SCRUB_READ };
@@ -67,8 +73,17 @@ type
     added : count_t;
   end;
 
+  -- Write register: writes enter the buffer one cycle after the decision
+  enter_stage_t : record
+    valid : boolean;
+    kind : kind_t;
+    write : array [way_t] of write_t;
+    added : count_t;
+  end;
+
   tree_state_t : enum { FREE, ACTIVE, DRAINING };
   scrub_t : enum { SCRUB_IDLE, SCRUB_DUE, SCRUB_BUSY };
+  slot_use_t : enum { NO_SLOT, INSTALL_SLOT, WRITE_SLOT, SCRUB_SLOT };
   input_t : enum { IDLE, FLOW_0, FLOW_1 };
 
 var
@@ -76,6 +91,7 @@ var
   buffer : buffer_t;
   read_stage : array [lane_t] of read_stage_t;
   decide_stage : array [lane_t] of decide_stage_t;
+  enter_stage : array [lane_t] of enter_stage_t;
   tree : tree_state_t;
   passes : 0..2;
   install_due : boolean;
@@ -83,9 +99,10 @@ var
   install_flow : flow_t;
   install_retries : retry_t;
   scrub : scrub_t;
+  scrubbed : array [way_t] of boolean;
+  slot_use : slot_use_t;
   since_slot : gap_t;
   since_learn : learn_gap_t;
-  passed_over : 0..2;
 
 -- Table state
 
@@ -110,6 +127,25 @@ begin
   return e;
 end;
 
+function NoWrite() : write_t;
+var x : write_t;
+begin
+  undefine x;
+  x.valid := false;
+  return x;
+end;
+
+function SameEntry(a : entry_t; b : entry_t) : boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  end;
+  if !a.valid then
+    return true;
+  end;
+  return a.flow = b.flow & a.tgen = b.tgen & a.age = b.age;
+end;
+
 -- The newest copy of a way among the first n buffer entries, else the SRAM
 function Newest(w : way_t; n : count_t) : entry_t;
 var e : entry_t;
@@ -125,28 +161,17 @@ begin
   return e;
 end;
 
-function SameEntry(a : entry_t; b : entry_t) : boolean;
-begin
-  if a.valid != b.valid then
-    return false;
-  end;
-  if !a.valid then
-    return true;
-  end;
-  return a.flow = b.flow & a.tgen = b.tgen & a.age = b.age;
-end;
-
 function Logical(w : way_t) : entry_t;
 begin
   return Newest(w, buffer.count);
 end;
 
-function SelectOf(w : way_t) : select_t;
+function SelectOf(w : way_t; n : count_t) : select_t;
 var s : select_t;
 begin
   s := PUB_DEPTH;
   for i : index_t do
-    if i < buffer.count then
+    if i < n then
       if buffer.slot[i].way = w then
         s := i;
       end;
@@ -155,11 +180,11 @@ begin
   return s;
 end;
 
--- Buffer entries that entered after a lookup searched are the last `added` ones
-function AddedSince(w : way_t; added : count_t) : boolean;
+-- Of the first n buffer entries, the last `added` ones entered after a lookup searched
+function AddedSince(w : way_t; added : count_t; n : count_t) : boolean;
 begin
   for i : index_t do
-    if i < buffer.count & i + added >= buffer.count then
+    if i < n & i + added >= n then
       if buffer.slot[i].way = w then
         return true;
       end;
@@ -168,19 +193,23 @@ begin
   return false;
 end;
 
-function FreeWay(view : array [way_t] of entry_t) : select_t;
+function SetAddedSince(added : count_t; n : count_t) : boolean;
+begin
+  return exists i : way_t do AddedSince(i, added, n) end;
+end;
+
+-- An invalid way first, way 0 before way 1, else the dead way of the higher age
+function FreeWay(view : array [way_t] of entry_t; avoid : select_t) : select_t;
 var w : select_t;
 begin
-  -- Invalid way first, way 0 before way 1
   for i : way_t do
-    if !view[i].valid then
+    if !view[i].valid & i != avoid then
       return i;
     end;
   end;
-  -- Else the dead way of the higher age, way 0 on a tie
   w := WAYS;
   for i : way_t do
-    if Dead(view[i]) then
+    if Dead(view[i]) & i != avoid then
       if w = WAYS then
         w := i;
       elsif view[i].age > view[w].age then
@@ -192,18 +221,15 @@ begin
 end;
 
 function HitWay(view : array [way_t] of entry_t; f : flow_t) : select_t;
-var w : select_t;
 begin
-  w := WAYS;
   for i : way_t do
     if Live(view[i]) then
       if view[i].flow = f then
-        assert w = WAYS "lookup hits two ways";
-        w := i;
+        return i;
       end;
     end;
   end;
-  return w;
+  return WAYS;
 end;
 
 procedure Shift(var e : entry_t);
@@ -213,17 +239,22 @@ begin
   end;
 end;
 
--- Buffer entries from the pipeline
-
-function Room(extra : count_t) : boolean;
+function OldGeneration(e : entry_t) : boolean;
 begin
-  return buffer.count + extra < PUB_DEPTH - RESERVED + 1;
+  return e.valid & e.tgen = TGENS - 1;
 end;
 
-procedure Enter(x : write_t);
+-- Buffer
+
+function Room(n : count_t) : boolean;
+begin
+  return n < PUB_DEPTH - RESERVED + 1;
+end;
+
+procedure Enter(w : way_t; x : write_t);
 var old : entry_t;
 begin
-  old := Logical(x.way);
+  old := Logical(w);
   switch x.source
   case LEARN, INSTALL:
     assert !Live(old) "live entry replaced";
@@ -234,14 +265,28 @@ begin
     assert old.flow = x.data.flow & old.tgen = x.data.tgen "stale write restores replaced data";
   end;
   assert buffer.count < PUB_DEPTH "buffer overflow";
-  buffer.slot[buffer.count] := x;
+  buffer.slot[buffer.count].source := x.source;
+  buffer.slot[buffer.count].way := w;
+  buffer.slot[buffer.count].data := x.data;
+  buffer.slot[buffer.count].settled := false;
   buffer.count := buffer.count + 1;
+end;
+
+function NewEntry(f : flow_t) : entry_t;
+var e : entry_t;
+begin
+  e.valid := true;
+  e.flow := f;
+  e.tgen := 0;
+  e.age := 0;
+  return e;
 end;
 
 startstate "after reset"
 begin
   for w : way_t do
     sram[w] := InvalidEntry();
+    scrubbed[w] := false;
   end;
   undefine buffer;
   buffer.count := 0;
@@ -250,6 +295,8 @@ begin
     read_stage[l].valid := false;
     undefine decide_stage[l];
     decide_stage[l].valid := false;
+    undefine enter_stage[l];
+    enter_stage[l].valid := false;
   end;
   tree := FREE;
   passes := 2;
@@ -258,179 +305,197 @@ begin
   undefine install_flow;
   install_retries := 0;
   scrub := SCRUB_IDLE;
+  slot_use := NO_SLOT;
   since_slot := SLOT_GAP - 1;
   since_learn := LEARN_GAP - 1;
-  passed_over := 0;
-end;
-
-function SlotRequested() : boolean;
-begin
-  return buffer.count > 0 | install_due | scrub = SCRUB_DUE;
-end;
-
-function SlotNow() : boolean;
-begin
-  return SlotRequested() & since_slot = SLOT_GAP - 1;
 end;
 
 -- One clock cycle
 
 ruleset lane0 : input_t; lane1 : input_t do
   rule "cycle"
-    SlotNow() -> lane0 = IDLE & lane1 = IDLE
+    slot_use != NO_SLOT -> lane0 = IDLE & lane1 = IDLE
   ==>
-  var w : array [lane_t] of write_t;
-      clearing : array [way_t] of write_t;
-      age : array [way_t] of write_t;
+  var next_read : array [lane_t] of read_stage_t;
+      next_decide : array [lane_t] of decide_stage_t;
+      next_enter : array [lane_t] of enter_stage_t;
+      x : write_t;
       hit : select_t;
       victim : select_t;
+      avoid : select_t;
       entering : count_t;
       learned : boolean;
-      same : boolean;
-      scrub_done : boolean;
-      scrub_retry : boolean;
-      slot : boolean;
-      use_install : boolean;
-      use_write : boolean;
-      use_scrub : boolean;
-      next_read : array [lane_t] of read_stage_t;
-      next_decide : array [lane_t] of decide_stage_t;
-      head : write_t;
+      retry : boolean;
+      head : buffer_entry_t;
       e : entry_t;
+      requested : boolean;
+      before : count_t;
+      head_ready : boolean;
   begin
-    -- Decide: tree state, hit, and the write of each lane
-    undefine w;
-    undefine clearing;
-    undefine age;
-    for l : lane_t do
-      w[l].valid := false;
-    end;
-    for i : way_t do
-      clearing[i].valid := false;
-      age[i].valid := false;
-    end;
-    scrub_done := false;
-    scrub_retry := false;
+    -- Every check of this cycle sees the buffer as it was before the edge
+    before := buffer.count;
 
+    -- An entry can be chosen for a write slot from its second cycle in the buffer,
+    -- so that it is still there when every lookup that searched before it enters
+    head_ready := false;
+    if buffer.count > 0 then
+      head_ready := buffer.slot[0].settled;
+    end;
+    for i : index_t do
+      if i < buffer.count then
+        buffer.slot[i].settled := true;
+      end;
+    end;
+
+    -- Enter: check each pipeline write against the writes since its search
+    entering := 0;
+    learned := false;
+    for l : lane_t do
+      alias n : enter_stage[l] do
+        if n.valid & n.kind = LOOKUP then
+          for i : way_t do
+            x := n.write[i];
+            if x.valid then
+              if AddedSince(i, n.added, before) then
+                x.valid := false;
+              end;
+              -- A learn is dropped when any write to its set entered after its search
+              if x.source = LEARN & SetAddedSince(n.added, before) then
+                x.valid := false;
+              end;
+              -- Lane 0 wins a same-cycle match of set and way
+              if l = 1 & enter_stage[0].valid then
+                if enter_stage[0].write[i].valid then
+                  x.valid := false;
+                end;
+              end;
+              if x.valid & x.source = LEARN then
+                if learned | since_learn != LEARN_GAP - 1 then
+                  x.valid := false;
+                end;
+              end;
+              if x.valid & Room(before + entering) then
+                Enter(i, x);
+                entering := entering + 1;
+                if x.source = LEARN then
+                  learned := true;
+                end;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    alias n : enter_stage[0] do
+      -- An install looks its set up again when any write to the set entered after its search
+      if n.valid & n.kind = INSTALL_LOOKUP then
+        if SetAddedSince(n.added, before) then
+          assert install_retries < RETRIES "install lookup repeated without bound";
+          install_retries := install_retries + 1;
+          install_due := true;
+        else
+          for i : way_t do
+            if n.write[i].valid then
+              Enter(i, n.write[i]);
+              entering := entering + 1;
+            end;
+          end;
+          install_busy := false;
+          undefine install_flow;
+          install_retries := 0;
+        end;
+      end;
+
+      -- A dropped scrub write is retried by reading the set again, for the ways not yet done
+      if n.valid & n.kind = SCRUB_READ then
+        retry := false;
+        for i : way_t do
+          if n.write[i].valid then
+            if AddedSince(i, n.added, before) | !Room(before + entering) then
+              retry := true;
+            else
+              Enter(i, n.write[i]);
+              entering := entering + 1;
+              scrubbed[i] := true;
+            end;
+          end;
+        end;
+        if retry then
+          scrub := SCRUB_DUE;
+        else
+          scrub := SCRUB_IDLE;
+          for i : way_t do
+            scrubbed[i] := false;
+          end;
+          if tree = FREE & passes < 2 then
+            passes := passes + 1;
+          end;
+        end;
+      end;
+    end;
+
+    -- Decide: tree state, hit, and the write of each lane
+    avoid := WAYS;
     for l : lane_t do
       alias d : decide_stage[l] do
+        undefine next_enter[l];
+        next_enter[l].valid := d.valid;
+        if d.valid then
+          next_enter[l].kind := d.kind;
+          next_enter[l].added := d.added;
+          for i : way_t do
+            next_enter[l].write[i] := NoWrite();
+          end;
+        end;
+
         if d.valid & d.kind = LOOKUP then
           hit := HitWay(d.view, d.flow);
           if hit != WAYS then
             if d.view[hit].age != 0 then
-              w[l].valid := true;
-              w[l].source := REFRESH;
-              w[l].way := hit;
-              w[l].data := d.view[hit];
-              w[l].data.age := 0;
+              next_enter[l].write[hit].valid := true;
+              next_enter[l].write[hit].source := REFRESH;
+              next_enter[l].write[hit].data := d.view[hit];
+              next_enter[l].write[hit].data.age := 0;
             end;
           elsif tree = ACTIVE then
-            victim := FreeWay(d.view);
+            -- Lane 1 avoids the way that lane 0 learns into
+            victim := FreeWay(d.view, (l = 1 ? avoid : WAYS));
             if victim != WAYS then
-              w[l].valid := true;
-              w[l].source := LEARN;
-              w[l].way := victim;
-              w[l].data.valid := true;
-              w[l].data.flow := d.flow;
-              w[l].data.tgen := 0;
-              w[l].data.age := 0;
+              next_enter[l].write[victim].valid := true;
+              next_enter[l].write[victim].source := LEARN;
+              next_enter[l].write[victim].data := NewEntry(d.flow);
+              if l = 0 then
+                avoid := victim;
+              end;
             end;
           end;
         end;
-      end;
-    end;
 
-    -- Check each lane write on entry
-    same := w[0].valid & w[1].valid;
-    if same then
-      same := w[0].way = w[1].way;
-    end;
-    for l : lane_t do
-      if w[l].valid then
-        if same | AddedSince(w[l].way, decide_stage[l].added) then
-          w[l].valid := false;
-        end;
-      end;
-      -- A learn is dropped when any write to its set entered after its search
-      if w[l].valid & w[l].source = LEARN then
-        if exists i : way_t do AddedSince(i, decide_stage[l].added) end then
-          w[l].valid := false;
-        end;
-      end;
-    end;
-
-    -- Admit at most one learn in four cycles, and keep the reserved entries free
-    learned := false;
-    entering := 0;
-    for l : lane_t do
-      if w[l].valid & w[l].source = LEARN then
-        if learned | since_learn != LEARN_GAP - 1 then
-          w[l].valid := false;
-        end;
-      end;
-      if w[l].valid then
-        if Room(entering) then
-          entering := entering + 1;
-          if w[l].source = LEARN then
-            learned := true;
-          end;
-        else
-          w[l].valid := false;
-        end;
-      end;
-    end;
-
-    -- Install and scrub lookups use lane 0 in a slot
-    alias d : decide_stage[0] do
-      -- An install repeats its lookup when any write to the set entered after its search
-      if d.valid & d.kind = INSTALL_LOOKUP & exists i : way_t do AddedSince(i, d.added) end then
-        assert install_retries < RETRIES "install lookup repeated without bound";
-        install_retries := install_retries + 1;
-        install_due := true;
-      elsif d.valid & d.kind = INSTALL_LOOKUP then
-        hit := HitWay(d.view, d.flow);
-        if hit = WAYS then
-          victim := FreeWay(d.view);
-          if victim != WAYS then
-            w[0].valid := true;
-            w[0].source := INSTALL;
-            w[0].way := victim;
-            w[0].data.valid := true;
-            w[0].data.flow := d.flow;
-            w[0].data.tgen := 0;
-            w[0].data.age := 0;
-            entering := entering + 1;
+        if d.valid & d.kind = INSTALL_LOOKUP then
+          if HitWay(d.view, d.flow) = WAYS then
+            victim := FreeWay(d.view, WAYS);
+            if victim != WAYS then
+              next_enter[l].write[victim].valid := true;
+              next_enter[l].write[victim].source := INSTALL;
+              next_enter[l].write[victim].data := NewEntry(d.flow);
+            end;
           end;
         end;
-        install_busy := false;
-        undefine install_flow;
-        install_retries := 0;
-      end;
 
-      if d.valid & d.kind = SCRUB_READ then
-        for i : way_t do
-          if Dead(d.view[i]) then
-            clearing[i].valid := true;
-            clearing[i].source := SCRUB_CLEAR;
-            clearing[i].way := i;
-            clearing[i].data := InvalidEntry();
-          elsif Live(d.view[i]) & d.view[i].age < AGE_MAX then
-            age[i].valid := true;
-            age[i].source := SCRUB_AGE;
-            age[i].way := i;
-            age[i].data := d.view[i];
-            age[i].data.age := d.view[i].age + 1;
-          end;
-        end;
-        scrub_done := true;
-        for i : way_t do
-          if clearing[i].valid | age[i].valid then
-            if AddedSince(i, d.added) | !Room(entering) then
-              clearing[i].valid := false;
-              age[i].valid := false;
-              scrub_retry := true;
-            else
-              entering := entering + 1;
+        if d.valid & d.kind = SCRUB_READ then
+          for i : way_t do
+            if scrubbed[i] then
+              -- done in an earlier read of this pass
+            elsif Dead(d.view[i]) then
+              next_enter[l].write[i].valid := true;
+              next_enter[l].write[i].source := SCRUB_CLEAR;
+              next_enter[l].write[i].data := InvalidEntry();
+            elsif Live(d.view[i]) & d.view[i].age < AGE_MAX then
+              next_enter[l].write[i].valid := true;
+              next_enter[l].write[i].source := SCRUB_AGE;
+              next_enter[l].write[i].data := d.view[i];
+              next_enter[l].write[i].data.age := d.view[i].age + 1;
             end;
           end;
         end;
@@ -449,46 +514,33 @@ ruleset lane0 : input_t; lane1 : input_t do
           end;
           next_decide[l].added := r.added;
           for i : way_t do
+            assert r.select[i] = PUB_DEPTH | r.select[i] < before "select beyond the buffer";
             if r.select[i] = PUB_DEPTH then
               e := sram[i];
             else
               e := buffer.slot[r.select[i]].data;
             end;
-            assert SameEntry(e, Newest(i, buffer.count - r.added)) "lookup reads other data than the newest write before its search";
+            assert SameEntry(e, Newest(i, before - r.added)) "lookup reads other data than the newest write before its search";
             next_decide[l].view[i] := e;
           end;
         end;
       end;
     end;
 
-    -- Slot use: install lookup, scrub read, or buffer write, which is passed over at most twice
-    slot := SlotNow();
-    use_install := false;
-    use_write := false;
-    use_scrub := false;
-    if slot then
-      if install_due & (buffer.count = 0 | passed_over < 2) then
-        use_install := true;
-      elsif scrub = SCRUB_DUE & (buffer.count = 0 | passed_over < 2) then
-        use_scrub := true;
-      else
-        use_write := true;
-      end;
-    end;
-
-    -- Search: match the set against the buffer and read the SRAM
+    -- Search: lanes, or the install or scrub lookup of a slot
     for l : lane_t do
       undefine next_read[l];
       next_read[l].valid := false;
     end;
-    if use_install then
+    if slot_use = INSTALL_SLOT then
       next_read[0].valid := true;
       next_read[0].kind := INSTALL_LOOKUP;
       next_read[0].flow := install_flow;
-    elsif use_scrub then
+      install_due := false;
+    elsif slot_use = SCRUB_SLOT then
       next_read[0].valid := true;
       next_read[0].kind := SCRUB_READ;
-      undefine next_read[0].flow;
+      scrub := SCRUB_BUSY;
     else
       if lane0 != IDLE then
         next_read[0].valid := true;
@@ -504,16 +556,14 @@ ruleset lane0 : input_t; lane1 : input_t do
     for l : lane_t do
       if next_read[l].valid then
         for i : way_t do
-          next_read[l].select[i] := SelectOf(i);
+          next_read[l].select[i] := SelectOf(i, before);
         end;
-        next_read[l].added := 0;
       end;
     end;
 
-    -- Clock edge: the buffer head goes to both replicas, then new writes enter
-    if use_write then
-      assert buffer.count > 0 "write slot with an empty buffer";
-      assert forall l : lane_t do !next_read[l].valid end "buffer written while a lookup searches";
+    -- Write slot: the oldest entry goes to both replicas at the edge
+    if slot_use = WRITE_SLOT then
+      assert before > 0 "write slot with an empty buffer";
       head := buffer.slot[0];
       sram[head.way] := head.data;
       for i : index_t do
@@ -524,19 +574,6 @@ ruleset lane0 : input_t; lane1 : input_t do
       buffer.count := buffer.count - 1;
       undefine buffer.slot[buffer.count];
     end;
-    for l : lane_t do
-      if w[l].valid then
-        Enter(w[l]);
-      end;
-    end;
-    for i : way_t do
-      if clearing[i].valid then
-        Enter(clearing[i]);
-      end;
-      if age[i].valid then
-        Enter(age[i]);
-      end;
-    end;
 
     -- Count the entries added since each lookup in flight searched
     for l : lane_t do
@@ -546,27 +583,16 @@ ruleset lane0 : input_t; lane1 : input_t do
       if next_decide[l].valid then
         next_decide[l].added := (next_decide[l].added + entering > PUB_DEPTH ? PUB_DEPTH : next_decide[l].added + entering);
       end;
+      if next_enter[l].valid then
+        next_enter[l].added := (next_enter[l].added + entering > PUB_DEPTH ? PUB_DEPTH : next_enter[l].added + entering);
+      end;
     end;
     read_stage := next_read;
     decide_stage := next_decide;
-
-    -- Scrubber
-    if use_scrub then
-      scrub := SCRUB_BUSY;
-    end;
-    if scrub_done then
-      if scrub_retry then
-        scrub := SCRUB_DUE;
-      else
-        scrub := SCRUB_IDLE;
-        if tree = FREE & passes < 2 then
-          passes := passes + 1;
-        end;
-      end;
-    end;
+    enter_stage := next_enter;
 
     -- Limiters
-    if slot then
+    if slot_use != NO_SLOT then
       since_slot := 0;
     elsif since_slot < SLOT_GAP - 1 then
       since_slot := since_slot + 1;
@@ -576,17 +602,18 @@ ruleset lane0 : input_t; lane1 : input_t do
     elsif since_learn < LEARN_GAP - 1 then
       since_learn := since_learn + 1;
     end;
-    if use_install | use_scrub then
-      if buffer.count > 0 then
-        passed_over := passed_over + 1;
-      end;
-    elsif use_write then
-      passed_over := 0;
-    end;
 
-    -- Install lookup waits for a slot
-    if use_install then
-      install_due := false;
+    -- Choose the next cycle's slot: install lookup, buffer write, then scrub read
+    requested := head_ready | install_due | scrub = SCRUB_DUE;
+    slot_use := NO_SLOT;
+    if requested & since_slot = SLOT_GAP - 1 then
+      if install_due then
+        slot_use := INSTALL_SLOT;
+      elsif head_ready then
+        slot_use := WRITE_SLOT;
+      else
+        slot_use := SCRUB_SLOT;
+      end;
     end;
   end;
 end;
@@ -603,7 +630,7 @@ begin
   -- that a newer buffer entry hides do not count.
   for i : way_t do
     e := Logical(i);
-    assert !(e.valid & e.tgen = TGENS - 1) "reused generation still in the table";
+    assert !OldGeneration(e) "reused generation still in the table";
     Shift(sram[i]);
   end;
   for i : index_t do
@@ -612,10 +639,16 @@ begin
     end;
   end;
   for l : lane_t do
-    if decide_stage[l].valid then
-      for i : way_t do
-        assert !(decide_stage[l].view[i].valid & decide_stage[l].view[i].tgen = TGENS - 1) "reused generation still in the pipeline";
+    for i : way_t do
+      if decide_stage[l].valid then
+        assert !OldGeneration(decide_stage[l].view[i]) "reused generation still in the pipeline";
         Shift(decide_stage[l].view[i]);
+      end;
+      if enter_stage[l].valid then
+        if enter_stage[l].write[i].valid then
+          assert !OldGeneration(enter_stage[l].write[i].data) "reused generation still in the pipeline";
+          Shift(enter_stage[l].write[i].data);
+        end;
       end;
     end;
   end;

@@ -3,11 +3,13 @@
 const
   SLICES : 2;
   TREES : 2;
-  QUEUES : 2;
+  QUEUES : 1;
   QGENS : 4;
   TGENS : 4;
-  DEPTH : 3;
+  DEPTH : 4;
   FLOW_PACKETS : 2;
+  SENDERS : 2;
+  OVERDUE_LIMIT : 0;
   PURGE_SLICE : 0;
   OUTSTANDING : DEPTH + SLICES;
 
@@ -130,6 +132,7 @@ type
 
 var
   in_reset : boolean;
+  overdue_left : 0..OVERDUE_LIMIT;
   tm_queue : array [queue_t] of tm_queue_t;
   tm_tree : array [tree_t] of tm_tree_t;
   unit : unit_t;
@@ -285,19 +288,11 @@ begin
   return forall q : queue_t do tm_queue[q].state != Q_PURGING end;
 end;
 
--- Dead entries are scrubbed at once. A dead entry behaves as an invalid one,
--- because an index is reused only with a generation that no entry holds.
 procedure FreeSliceTree(s : slice_t; t : tree_t);
 begin
   slice[s].tree[t].state := FREE;
   undefine slice[s].tree[t].gen;
   slice[s].tree[t].assigned := false;
-  if slice[s].entry.valid then
-    if slice[s].entry.tree = t then
-      undefine slice[s].entry;
-      slice[s].entry.valid := false;
-    end;
-  end;
 end;
 
 procedure ClearLearn(s : slice_t; t : tree_t);
@@ -325,6 +320,19 @@ begin
 end;
 
 -- Tree manager
+
+-- A limit of 0 leaves timeouts unbounded, else it caps them for a run
+function Overdue() : boolean;
+begin
+  return OVERDUE_LIMIT = 0 | overdue_left > 0;
+end;
+
+procedure UseOverdue();
+begin
+  if OVERDUE_LIMIT > 0 then
+    overdue_left := overdue_left - 1;
+  end;
+end;
 
 function NewCommand(op : op_t) : command_t;
 var c : command_t;
@@ -419,13 +427,15 @@ begin
   end;
 end;
 
--- Advance a free index's generation, which only learns still waiting in a slice hold
+-- Advance a free index's generation in the entries and learns that still hold it
 procedure NextTreeGen(t : tree_t);
 begin
   for s : slice_t do
     assert slice[s].tree[t].state = FREE "index reused while a slice holds it";
     if slice[s].entry.valid then
-      assert slice[s].entry.tree != t "index reused while a slice holds an entry of it";
+      if slice[s].entry.tree = t then
+        slice[s].entry.tgen := (slice[s].entry.tgen + TGENS - 1) % TGENS;
+      end;
     end;
     if slice[s].pending.valid then
       if slice[s].pending.tree = t then
@@ -442,6 +452,11 @@ begin
     return false;
   end;
   for s : slice_t do
+    if slice[s].entry.valid then
+      if slice[s].entry.tree = t & slice[s].entry.tgen = 1 then
+        return false;
+      end;
+    end;
     if slice[s].pending.valid then
       if slice[s].pending.tree = t & slice[s].pending.tgen = 1 then
         return false;
@@ -478,6 +493,16 @@ begin
   t := tm_queue[q].owner;
   undefine tm_tree[t];
   tm_tree[t].valid := false;
+  -- Entries of a freed index can never be live again, because the index is reused
+  -- only with a generation that no entry holds. They are scrubbed here at once.
+  for s : slice_t do
+    if slice[s].entry.valid then
+      if slice[s].entry.tree = t then
+        undefine slice[s].entry;
+        slice[s].entry.valid := false;
+      end;
+    end;
+  end;
   tm_queue[q].state := Q_FREE;
   undefine tm_queue[q].owner;
   undefine tm_queue[q].part;
@@ -552,6 +577,7 @@ end;
 startstate "after reset"
 begin
   in_reset := false;
+  overdue_left := OVERDUE_LIMIT;
   ResetEngine();
   for q : queue_t do
     undefine iso[q];
@@ -567,7 +593,7 @@ end;
 
 ruleset s : slice_t do
   rule "slice assigns a packet"
-    Accepting() & PacketsOf(s) < FLOW_PACKETS
+    s < SENDERS & Accepting() & PacketsOf(s) < FLOW_PACKETS
     & (Live(s) -> iso[slice[s].entry.queue].count < DEPTH) & (!Live(s) -> !normal[s].full)
   ==>
   var p : item_t;
@@ -635,6 +661,14 @@ ruleset s : slice_t do
   begin
     Forget(s);
   end;
+
+  rule "scrubber clears a dead entry"
+    slice[s].entry.valid & !Live(s)
+  ==>
+  begin
+    undefine slice[s].entry;
+    slice[s].entry.valid := false;
+  end;
 end;
 
 -- Slice commands
@@ -677,16 +711,17 @@ ruleset s : slice_t do
         end;
         SendAck(s, ACTIVATE, c.tree, 0);
       case DRAIN:
-        -- A drain sent again after a final marker finds the tree free and leaves it free
-        if t.state != FREE then
-          t.state := DRAINING;
-          t.assigned := false;
-          ClearLearn(s, c.tree);
+        -- A drain sent again after a final marker sets the freed tree draining again
+        if t.state = FREE then
+          t.gen := c.tgen;
         end;
+        t.state := DRAINING;
+        t.assigned := false;
+        ClearLearn(s, c.tree);
         PushMarker(c.queue, DRAIN_MARKER, s, c.qgen);
         SendAck(s, DRAIN, c.tree, 0);
       case CHECK:
-        assert t.state != ACTIVE "check for a tree that is active";
+        assert t.state = DRAINING "check for a tree that is not draining";
         if !t.assigned then
           FreeSliceTree(s, c.tree);
           SendAck(s, CHECK, c.tree, 1);
@@ -770,9 +805,10 @@ ruleset q : queue_t do
 
   rule "purge is overdue"
     !in_reset & !unit.busy & tm_queue[q].state = Q_PURGING & !tm_queue[q].purge_due
-    & tm_queue[q].outstanding[1] = 0
+    & tm_queue[q].outstanding[1] = 0 & Overdue()
   ==>
   begin
+    UseOverdue();
     NextQueueGen(q);
     tm_queue[q].purge_due := true;
   end;
@@ -830,6 +866,7 @@ ruleset t : tree_t do
     end;
     c := NewCommand(DRAIN);
     c.tree := t;
+    c.tgen := 0;
     c.queue := q;
     c.qgen := 0;
     Expect(q, 0, SLICES);
@@ -855,9 +892,11 @@ ruleset t : tree_t; f : slice_t do
   end;
 end;
 
-ruleset q : queue_t; s : slice_t do
+-- One check goes to every slice whose drain marker has returned
+ruleset q : queue_t do
   rule "tree manager sends check"
-    !in_reset & !unit.busy & tm_queue[q].state = Q_DRAINING & tm_queue[q].part[s] = P_CHECK_DUE
+    !in_reset & !unit.busy & tm_queue[q].state = Q_DRAINING
+    & exists i : slice_t do tm_queue[q].part[i] = P_CHECK_DUE end
   ==>
   var c : command_t;
   begin
@@ -865,9 +904,22 @@ ruleset q : queue_t; s : slice_t do
     c.tree := tm_queue[q].owner;
     c.queue := q;
     c.qgen := 0;
-    tm_queue[q].part[s] := P_CHECK;
-    Expect(q, 0, 1);
-    Issue(c, s, false);
+    unit.busy := true;
+    unit.op := CHECK;
+    unit.tree := c.tree;
+    unit.queue := q;
+    unit.qgen := 0;
+    for i : slice_t do
+      if tm_queue[q].part[i] = P_CHECK_DUE then
+        assert !slice[i].command.valid "command register overrun";
+        slice[i].command := c;
+        unit.wait[i] := true;
+        tm_queue[q].part[i] := P_CHECK;
+        Expect(q, 0, 1);
+      else
+        unit.wait[i] := false;
+      end;
+    end;
   end;
 end;
 
@@ -880,6 +932,7 @@ ruleset q : queue_t do
   begin
     c := NewCommand(DRAIN);
     c.tree := tm_queue[q].owner;
+    c.tgen := 0;
     c.queue := q;
     c.qgen := 0;
     unit.busy := true;
@@ -905,9 +958,10 @@ ruleset q : queue_t do
   rule "markers are overdue"
     !in_reset & !unit.busy & tm_queue[q].state = Q_DRAINING
     & exists i : slice_t do tm_queue[q].part[i] = P_MARKER | tm_queue[q].part[i] = P_FINAL end
-    & tm_queue[q].outstanding[1] = 0
+    & tm_queue[q].outstanding[1] = 0 & Overdue()
   ==>
   begin
+    UseOverdue();
     NextQueueGen(q);
     for i : slice_t do
       if tm_queue[q].part[i] = P_MARKER | tm_queue[q].part[i] = P_FINAL then

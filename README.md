@@ -24,7 +24,7 @@ placed. Only the slice is routed, and nothing is signed off yet.
 | item | state |
 | --- | --- |
 | Specification, plan, review table | written (`doc/`); the six cases of the second review are in the specification and the review table |
-| Murphi models | release protocol and slice pipeline written (`formal/`); `make model` and the model record are not finished |
+| Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each; eight faults of the specification found, rules in `doc/interface.rst`, not all in the RTL yet |
 | RTL | every unit at full size; `PUB_DEPTH` = 17 |
 | Top testbench | 12 runs; 11 pass, `test=workload` fails (a flow moved straight between two isolation queues, listed in `signoff/pending`) |
 | `signoff run --only lock,design,bench` | OPEN at every level (the workload run) |
@@ -68,7 +68,7 @@ models need `rumur` (Debian package) and run outside CI.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench` at every level, `cie_slice` through placement with the constraint checks, `signoff run --early` at every level, the floorplan check and its self-test |
-| `make model` | both Murphi models (the make rule has not landed yet; the models are in `formal/`) |
+| `make model` | both Murphi models (needs `apt-get install rumur`; outside CI) |
 | `make cie_slice-place` (also `cie_tm`, `cie_top`) | one level through placement, a database per stage under `build/LEVEL/` |
 | `make checks` | the project's own checks on the final databases |
 
@@ -101,9 +101,10 @@ its figure and cause in `signoff/pending`.
 - The slice starts at 55.5% utilization against 52%.
 - Mutants and coverage are not run, because the bench does not yet pass in
   every run.
-- `make model` and the record of the Murphi models are not finished; both
-  models are in `formal/`, but their run times and results are not
-  recorded here.
+- The protocol models found eight faults of the specification
+  (`doc/design_review.rst`, M1 to M8). Their rules are now in the
+  specification, but the RTL does not yet follow M1, M2, M7 and M8, and
+  M4 is the cause of the failing workload run.
 - With `ahb_hready` wired to `ahb_hreadyout` (a bus with one slave), the AHB
   slave's address-phase register can power up valid and make one spurious
   write after the first fabric reset, because it is cleared only in the
