@@ -21,7 +21,11 @@ report_clock_skew > $out/reports/cts_skew.rpt
 
 # Repair setup and hold at both corners, legalizing after each
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization [expr {$utilization_max * 100 + 10}]
-repair_timing -hold -hold_margin 10 -max_utilization [expr {$utilization_max * 100 + 12}]
+# Hold repair may use the kit's delay cells, which the general list bars. The shift paths, timed
+# here because scan_en is left free, need a buffer or two at most flops.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_utilization 85
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $out/reports/cts_check.rpt

@@ -4,8 +4,14 @@ source [file dirname [info script]]/open.tcl
 
 read_db $out/detail_route.odb
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill each gap with the flavor of its neighbors, decaps first
+set fillers {}
+foreach vt $vts {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $out/reports/fill_check.rpt
 

@@ -41,11 +41,12 @@ for path in sources:
         filled.add(cell.name)
     print(f"Merged {path}")
 
-# Every instantiated cell but the SRAMs, which the kit ships without layout, must have one now
+# Every instantiated cell but the DEF's vias and the SRAMs, which the kit ships without layout,
+# must have one now
 missing = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if cell.name not in filled and not cell.name.startswith("fakeram"):
+    if cell.name not in filled and not cell.name.startswith(("fakeram", "VIA_")):
         missing.append(cell.name)
 if missing:
     raise RuntimeError("cells without layout: " + " ".join(sorted(missing)))

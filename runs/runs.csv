@@ -7,3 +7,5 @@ trial-2,2026-12-24,849e946,cie_slice,repair (placed),16.1,0.0,-9.9,not run,not r
 trial-2,2026-12-24,849e946,cie_tm,repair (placed),158.6,0.0,-12.0,not run,not run,4898.9,15330,same netlist as trial-1
 trial-2,2026-12-24,849e946,cie_top,repair (placed),-178.2,-178.2,-5.8,not run,not run,75136.2,13431,one endpoint: rst_fab_n to ahb_hreadyout; next worst +11.8
 trial-1,2026-12-24,PUB_DEPTH 16 (before 44fa9c2),cie_slice,detailed route,not read,not read,not read,0 (global route),0 router violations,10306.3,24514,211555 um of wire and 313604 vias; no extraction or sign-off yet
+route-1,2026-12-24,RTL of about 20:10 (PUB_DEPTH 16),cie_slice,GDS,6.7,0.0,4.1,0,0 router violations,10306.3,24514,extracted; static drop 1.29%/1.21%; skew 188 ps; no signoff run
+route-1,2026-12-24,RTL of about 22:15,cie_tm,GDS,86.0,0.0,5.8,0,0 router violations,4898.9,,extracted; static drop 1.57%/1.53% over the 1.5% limit; no signoff run
