@@ -3,7 +3,7 @@ include = "signoff/cie_slice.limits.toml"
 design = "designs/cie_slice.json"
 
 [files]
-synth = "build/cie_slice/synth.v"
+synth = "build/cie_slice/synth/synth.v"
 odb = "build/cie_slice/final.odb"
 gds = "build/cie_slice/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/cie_tm.limits.toml"
 design = "designs/cie_tm.json"
 
 [files]
-synth = "build/cie_tm/synth.v"
+synth = "build/cie_tm/synth/synth.v"
 odb = "build/cie_tm/final.odb"
 gds = "build/cie_tm/final.gds"
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/cie_top/synth.v"
+synth = "build/cie_top/synth/synth.v"
 odb = "build/cie_top/final.odb"
 gds = "build/cie_top/final.gds"
 
