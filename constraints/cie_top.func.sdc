@@ -88,7 +88,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # Asynchronous resets
-# Bound each reset pin to one core period. Assertion is asynchronous and must reach every synchronizer and ready gate in one cycle.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+# Bound each reset pin to one core period at its synchronizer's clear pins, the only place it reaches with test_mode low.
+# The ready gates are timed from the synchronizer like from any register. The bypass straight to them exists only with
+# test_mode high and is timed in the shift mode. Bounding it here would take the outputs' outside share off the bound.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to [all_registers -async_pins]
 # Drop hold from the reset pins. Release is resynchronized by two flops in each domain, so removal against the pin is not needed.
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]

@@ -71,3 +71,8 @@ set_input_delay {*}$fab -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fab -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fab -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[7]}]
+
+# Reset synchronizers
+# Drop hold from the reset pins to their own synchronizers. These take the release at any time by design,
+# and test_mode selects the pins around them, so removal against the tester's edge is not needed here.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to [get_cells {u_core_reset.u_sync.stage*_reg u_fab_reset.u_sync.stage*_reg}]

@@ -110,25 +110,53 @@ four slices.
 Crossing bound
 ~~~~~~~~~~~~~~
 
-In the functional mode every path between ``clk_core`` and ``clk_fab``,
-and every path from ``rst_core_n`` and ``rst_fab_n``, is bounded to one
-core period (1176 ps) with ``set_max_delay -ignore_clock_latency``, and
-its hold check is removed. A path between the clocks is either the first
-stage of a two-flop synchronizer or a word (the configuration snapshot
-or the status) that is held from its request until its acknowledgment.
-The receiving side loads such a word at least two of its own cycles
-after the request was launched, because the request must pass both
-synchronizer stages first. One core period is at most one cycle of
-either clock, which leaves at least one cycle of margin and keeps the
-bits of a word within one cycle of each other. The bound ignores clock
-latency because the two trees have no common reference.
-
-For the reset pins the bound makes the asynchronous assertion reach
-every synchronizer and every ready gate within one core cycle, as the
-ready outputs must fall in the cycle in which the reset pin falls. The
-release is resynchronized in each domain, so removal against the pin is
-not checked. No path has a full false path or a clock group, because
+In the functional mode every path between ``clk_core`` and ``clk_fab``
+is bounded to one core period (1176 ps) with ``set_max_delay
+-ignore_clock_latency``, and its hold check is removed. A path between
+the clocks is either the first stage of a two-flop synchronizer or a
+word (the configuration snapshot or the status) that is held from its
+request until its acknowledgment. The receiving side loads such a word
+at least two of its own cycles after the request was launched, because
+the request must pass both synchronizer stages first. One core period is
+at most one cycle of either clock, which leaves at least one cycle of
+margin and keeps the bits of a word within one cycle of each other. The
+bound ignores clock latency because the two trees have no common
+reference. No path has a full false path or a clock group, because
 either would leave the crossing without a bound.
+
+Reset pins
+~~~~~~~~~~
+
+With ``test_mode`` at 0, each reset pin reaches only the clear pins of
+the two flops of its synchronizer. The functional mode bounds these
+paths to one core period (``-to [all_registers -async_pins]``) and
+removes their hold check, because the release is resynchronized in each
+domain. From the synchronizer on, the asserted reset is a signal of its
+own clock. The ready gates and the logic are timed from the
+synchronizer's second flop like from any other register. The timer does
+not follow a flop's clear-to-output arc, and the clock-to-output path of
+the same flop stands in for it. A ready output therefore falls within
+about 1176 ps plus the inside share of its port after the pin (1215 ps
+for ``ahb_hreadyout``, 611 ps for ``desc_ready`` and 501 ps for
+``cim_rx_ready``).
+
+The bound stops short of the ready outputs on purpose. The outside share
+of an output budget is subtracted from every path to the port, also from
+one that starts at a pin with no clock. For ``ahb_hreadyout`` that share
+(1250 ps) is longer than the bound, so no path could meet it. The only
+direct path from a reset pin to a port is the ``test_mode`` bypass
+around the synchronizer. It exists only with ``test_mode`` at 1 and is
+timed in the shift mode. If you read the functional SDC with the test
+controls free, as the flow does for its repair, the bypass shows as an
+unclocked path and is not timed.
+
+In the shift mode the tester drives the reset pins on the shift clock,
+and they are timed as inputs like every other port, through the bypass
+to the logic and the ready outputs. Hold is not checked from the pins to
+their own synchronizers, because a synchronizer takes its release at any
+time and ``test_mode`` selects the pin around it. With ``test_mode`` at
+1 the timer finds no path from either synchronizer to another register
+or a port.
 
 Exceptions
 ~~~~~~~~~~
@@ -147,11 +175,14 @@ top         func   ``set_max_delay 1176 -ignore_clock_latency``  Synchronizer in
 top         func   ``set_false_path -hold`` between the          The synchronizers resolve any sampling, and a held
                    clocks, each way                              word is stable when it is captured.
 top         func   ``set_max_delay 1176 -ignore_clock_latency``  Reset assertion is asynchronous and must reach
-                   from ``rst_core_n`` and ``rst_fab_n``         every synchronizer and ready gate in one cycle.
+                   from ``rst_core_n`` and ``rst_fab_n`` to      both flops of the synchronizer in one core
+                   the clear pins                                period. The pins reach nothing else.
 top         func   ``set_false_path -hold`` from                 Release is resynchronized by two flops in each
                    ``rst_core_n`` and ``rst_fab_n``              domain.
 top         shift  ``set_case_analysis 1`` on ``test_mode``      The resets follow their pins and every clock gate
                                                                  is open while the chains shift.
+top         shift  ``set_false_path -hold`` from ``rst_core_n``  A synchronizer takes its release at any time,
+                   and ``rst_fab_n`` to their synchronizers      and ``test_mode`` selects the pin around it.
 partitions  func   ``set_case_analysis 0`` on ``test_mode``      Every clock gate follows its enable.
 partitions  func   ``set_case_analysis 0`` on ``scan_en``        Every scan flop captures its functional data.
 partitions  shift  ``set_case_analysis 1`` on ``test_mode``      Every clock gate is open while the chain shifts.

@@ -196,10 +196,13 @@ Second review
        with ``ahb_hready`` high from another slave, is completed with OKAY
        but never performed.
      - medium
-     - The address-phase register is cleared only when the reset starts,
-       captures selected transfers whenever ``ahb_hready`` is high, and the
-       transfer is performed after release with ``ahb_hreadyout`` low
-       until then.
+     - The address-phase register captures selected transfers whenever
+       ``ahb_hready`` is high, and a transfer captured from the first edge
+       after the pin rises is performed after release with
+       ``ahb_hreadyout`` low until then. While in reset, a cycle with
+       ``ahb_hready`` low clears the register unless the edge before loaded
+       it, which also removes its value at power-up (a probe showed a
+       spurious write from that value on a single-slave bus).
      - run ``test=fab_reset``
 
 Faults found by the protocol models

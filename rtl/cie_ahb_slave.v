@@ -20,12 +20,12 @@ module cie_ahb_slave (
 
     reg        ready_reg;
     reg        phase_valid;
+    reg        phase_loaded;
     reg        phase_write;
     reg [5:0]  phase_address;
     reg [31:0] read_reg;
 
     wire selected = ahb_hsel & ahb_htrans[1];
-    wire reset_start = ~logic_reset_n & ready_reg;
     wire read_now = logic_reset_n & ahb_hready & selected & ~ahb_hwrite;
     wire read_waiting = logic_reset_n & ~ready_reg & phase_valid & ~phase_write;
 
@@ -35,15 +35,21 @@ module cie_ahb_slave (
     end
 
     // Capture the address phase
-    // The capture runs during reset too. Only a transfer whose data phase the
-    // reset cuts is dropped, and a transfer taken in reset is performed after
-    // the release.
+    // The register has no reset, so that a transfer addressed late in a reset is
+    // performed after the release. While the synchronized reset is asserted, a
+    // cycle with ahb_hready low clears it unless the edge before loaded it. This
+    // drops a cut data phase and the power-up value, and keeps a transfer taken
+    // from the first edge after the pin rises.
+    always @(posedge clk) begin
+        phase_loaded <= ahb_hready;
+    end
+
     always @(posedge clk) begin
         if (ahb_hready) begin
             phase_valid <= selected;
             phase_write <= ahb_hwrite;
             phase_address <= ahb_haddr[7:2];
-        end else if (reset_start) begin
+        end else if (!reset_n & !phase_loaded) begin
             phase_valid <= 1'b0;
         end
     end
