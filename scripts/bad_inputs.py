@@ -78,6 +78,68 @@ def stub_netlist(args):
     print(f"bad_inputs: {args.output} defines cie_tm_stub and no cie_tm")
 
 
+# Raise the wire resistance in front of the clock pin of one register that captures an input port
+def port_clock_delay(args):
+    text = Path(args.netlist).read_text()
+    inputs = []
+    for match in re.finditer(r"^\s*input\s+(\[(\d+):(\d+)\]\s*)?([\w\\]\S*)\s*;", text, re.M):
+        name = match.group(4)
+        if match.group(1):
+            high, low = int(match.group(2)), int(match.group(3))
+            inputs += [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+        else:
+            inputs.append(name)
+    loads = {}
+    for cell in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(3)))
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((cell.group(1), cell.group(2).lstrip("\\"), pin, pins))
+
+    # Follow each data input through buffers to the first flop that captures it
+    register = None
+    for port in inputs:
+        if port.startswith(("clk", "scan", "test")):
+            continue
+        nets = [port]
+        for _ in range(4):
+            following = []
+            for net in nets:
+                for cell, name, pin, pins in loads.get(net, []):
+                    if cell.startswith("SDF") and pin == "D":
+                        register = name
+                    elif cell.startswith(("BUF", "HB")) and pin == "A" and "Y" in pins:
+                        following.append(pins["Y"])
+            if register or not following:
+                break
+            nets = following
+        if register:
+            break
+    if not register:
+        stop(f"no flop captures an input port of {args.netlist}")
+
+    # Find the register in the name map and the resistor that ends at its clock pin
+    spef = Path(args.spef).read_text()
+    escaped = re.sub(r"([\[\]./])", r"\\\1", register)
+    index = re.search(r"^(\*\d+) " + re.escape(escaped) + r"$", spef, re.M)
+    if not index:
+        stop(f"{register} is not in the name map of {args.spef}")
+    clock_pin = index.group(1) + ":CLK"
+    connection = re.search(r"^\*I " + re.escape(clock_pin) + r" ", spef, re.M)
+    if not connection:
+        stop(f"{register}/CLK is on no net of {args.spef}")
+    start = spef.index("*RES", connection.end())
+    end = spef.index("*END", start)
+    resistors = re.finditer(r"^(\d+ \S+ \S+ )(\S+)\s*$", spef[start:end], re.M)
+    touching = [line for line in resistors if clock_pin in line.group(1).split()]
+    if len(touching) != 1:
+        stop(f"{len(touching)} resistors end at {register}/CLK")
+    line = touching[0]
+    spef = spef[:start + line.start(2)] + str(args.ohms) + spef[start + line.end(2):]
+    Path(args.output).write_text(spef)
+    Path(args.output + ".register").write_text(re.escape(register) + "\n")
+    print(f"bad_inputs: {args.output} has {args.ohms} ohm in front of {register}/CLK, was {line.group(2)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="kind", required=True)
@@ -89,6 +151,12 @@ def main():
             command.add_argument("source")
         command.add_argument("output")
         command.set_defaults(action=action)
+    command = commands.add_parser("port-clock-delay")
+    command.add_argument("netlist")
+    command.add_argument("spef")
+    command.add_argument("output")
+    command.add_argument("--ohms", type=float, default=400000.0)
+    command.set_defaults(action=port_clock_delay)
     args = parser.parse_args()
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     args.action(args)

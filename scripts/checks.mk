@@ -38,10 +38,10 @@ OPENROAD_CHECK = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 	flat-timing flat-timing-placed flat-timing-selftest scan-shift scan-shift-selftest \
 	$(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix scan-shift-,$(CHECK_LEVELS))
 
-checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift
+checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift clock-skew
 
 checks-selftest: xcheck-selftest slvt-share-selftest utilization-selftest channels-selftest \
-	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest
+	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest
 
 # Four-state simulation of the top
 xcheck:
@@ -158,3 +158,40 @@ scan-shift-selftest:
 	$(PYTHON) scripts/expect_failure.py --expect "BREAK" --log $(CHECK_OUT)/selftest/scan/check.log -- \
 		$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_OUT)/selftest/scan/cie_slice.v --top cie_slice \
 		--out $(CHECK_OUT)/selftest/scan/run
+
+# Clock arrival at the port registers of each level and corner, and across the levels at the top,
+# against the rule for ASAP7 (5% of the period or 30 ps)
+SKEW_CORNERS := ss tt ff
+SKEW_RUNS := $(foreach level,$(CHECK_LEVELS),$(addprefix $(level)-,$(SKEW_CORNERS)))
+SKEW_LIMIT_PCT := 5
+SKEW_LIMIT_PS := 30
+
+.PHONY: clock-skew clock-skew-selftest $(addprefix clock-skew-,$(SKEW_RUNS))
+
+# A partition's view is dated against the content stamp of its database where the flow keeps one,
+# because a database rewritten with the same content leaves its views in place.
+SKEW_DATABASE = $(firstword $(wildcard $(BUILD_DIR)/stamps/$(BUILD_DIR)/$(1)/final.odb.sha) $(BUILD_DIR)/$(1)/final.odb)
+
+define clock_skew_run
+	LEVEL=$(1) CORNER=$(2) OUT=$(3) NETLIST=$(BUILD_DIR)/$(1)/final.v SPEF=$(4) SDC=constraints/$(1).func.sdc \
+	LIMIT_PCT=$(SKEW_LIMIT_PCT) LIMIT_PS=$(SKEW_LIMIT_PS) \
+	$(foreach partition,$(CHECK_PARTITIONS),VIEW_$(partition)=$(BUILD_DIR)/$(partition)/views/$(partition)_$(2).lib \
+	DB_$(partition)=$(call SKEW_DATABASE,$(partition)))
+endef
+
+clock-skew:
+	@status=0; for run in $(SKEW_RUNS); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory clock-skew-$$run || status=1; done; exit $$status
+
+$(addprefix clock-skew-,$(SKEW_RUNS)): clock-skew-%:
+	@mkdir -p $(CHECK_OUT)/skew
+	@$(call clock_skew_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(CHECK_OUT)/skew,$(BUILD_DIR)/$(firstword $(subst -, ,$*))/final.spef) \
+	$(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl > $(CHECK_OUT)/skew/$*.log 2>&1; \
+	status=$$?; grep -E "^CLOCK SKEW" $(CHECK_OUT)/skew/$*.log; exit $$status
+
+clock-skew-selftest:
+	$(PYTHON) scripts/bad_inputs.py port-clock-delay $(BUILD_DIR)/cie_tm/final.v $(BUILD_DIR)/cie_tm/final.spef \
+		$(CHECK_OUT)/selftest/skew/cie_tm.spef
+	$(call clock_skew_run,cie_tm,tt,$(CHECK_OUT)/selftest/skew,$(CHECK_OUT)/selftest/skew/cie_tm.spef) \
+	$(PYTHON) scripts/expect_failure.py \
+		--expect "CLOCK SKEW FAIL: cie_tm tt clk_core [0-9]+ of [0-9]+ port registers beyond .* at $$(cat $(CHECK_OUT)/selftest/skew/cie_tm.spef.register)/CLK" \
+		--log $(CHECK_OUT)/selftest/skew/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl
