@@ -259,10 +259,10 @@ Faults found by the protocol models
        giving two live entries.
      - high
      - A learn is dropped after any newer entry of its set, whatever the way.
-     - ``tests/cases/pipeline_learn_duplicate.txt``; RTL not yet changed
+     - ``tests/cases/pipeline_learn_duplicate.txt``; slice bench ``test_learn_beside_install``
    * - M8
      - An entry enters and leaves the buffer before a later lookup checks
        against it, and that lookup's write overwrites it.
      - high
      - An entry is written no earlier than two cycles after it enters.
-     - ``tests/cases/pipeline_write_slot_in_window.txt``; RTL not yet changed
+     - ``tests/cases/pipeline_write_slot_in_window.txt``; not visible at the ports, no bench test

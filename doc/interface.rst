@@ -105,7 +105,7 @@ and a read's data is selected into the read-data register in the same
 cycle, so that reads need no wait state. Every ready output
 (``desc_ready``, ``cim_rx_ready``, ``ahb_hreadyout``) is the AND of its
 register with the asynchronously asserted reset of its clock domain, so it
-falls in the cycle in which the reset pin falls.
+falls when the reset pin falls, without waiting for a clock edge.
 
 Scan chain ``k`` of ``scan_in`` and ``scan_out``: 0 to 3 are slices 0 to
 3, 4 is the tree manager, 5 and 6 are the top's ``clk_core`` registers and
@@ -376,8 +376,11 @@ Further rules of the slice
   decision.
 - Writes enter the buffer one cycle after the decision stage, so the
   window of "entered after its own search" is three cycles. The use of each
-  slot and the oldest entry are chosen in the cycle before the slot, and an
-  entry pushed in that cycle waits for the next slot.
+  slot and the oldest entry are chosen in the cycle before the slot, from
+  the entries that were in the buffer before the last edge, so an entry
+  that enters at edge e is written no earlier than cycle e+2. Lookups
+  check against a record of the entries that entered in the last three
+  edges, not against the buffer itself.
 - On a same-cycle match of set and way, lane 0's write enters and lane 1's
   is dropped. Lane 1 avoids lane 0's way whenever lane 0 tries to learn into
   the same set with a free way.
@@ -502,9 +505,10 @@ and ignored. When a queue's awaited markers are overdue by
 sent again to the slices whose part has not ended.
 
 After a final marker the slice assigns the flows to their normal queues.
-The traffic manager must hold each later normal-queue packet from that
-slice to that egress port until the final marker has left the isolation
-queue.
+The traffic manager must hold each later packet from that slice to that
+egress port, in a normal queue or in another isolation queue, until the
+final marker has left the isolation queue. A flow can reach another
+isolation queue straight away when an install puts it into a second tree.
 
 Further rules of the release:
 
@@ -676,12 +680,18 @@ status                 about 15 ns later.
 While ``rst_fab_n`` is low and until its synchronized release, the slave
 holds ``ahb_hreadyout`` low. This departs from the AHB-Lite rule that a
 slave drives HREADYOUT high in reset, so that no transfer is completed
-that the slave cannot perform. At the first reset edge the address-phase
-register drops a data phase that the reset cut (it is completed after the
-release with no effect and reads 0). Afterwards it captures a selected
-transfer in every cycle in which ``ahb_hready`` is high, also while the
-slave is still in reset. Such a transfer is performed after the release,
-and ``ahb_hreadyout`` rises one cycle after the release.
+that the slave cannot perform. The address-phase
+register captures a selected transfer in every cycle in which
+``ahb_hready`` is high, also while the slave is in reset. While the
+synchronized reset is asserted (until the second ``clk_fab`` edge after the
+pin rises), a cycle with ``ahb_hready`` low clears the register unless the
+edge before loaded it. This drops a data phase that the reset cut, and the
+value at power-up (such a data phase is completed after the release with no
+effect and reads 0). A transfer captured at the first edge after the pin
+rises, or later, is performed after the release, and ``ahb_hreadyout``
+rises one cycle after the release. A transfer captured while the pin is low
+is dropped in the same way, because no state of the slave can tell it from
+the value at power-up.
 
 A commit written while a transfer is busy copies the registers as they are
 when its own transfer starts. ``COMMIT`` busy and ``STATUS.commit busy``

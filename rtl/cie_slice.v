@@ -125,6 +125,7 @@ module cie_slice #(
   wire        head_way;
   wire [58:0] head_entry;
   wire        buffer_busy;
+  wire        buffer_settled;
   wire        buffer_not_full;
   wire        room_one;
   wire        room_two;
@@ -154,6 +155,7 @@ module cie_slice #(
     .head_way        (head_way),
     .head_entry      (head_entry),
     .busy            (buffer_busy),
+    .settled         (buffer_settled),
     .not_full        (buffer_not_full),
     .room_one        (room_one),
     .room_two        (room_two)
@@ -550,6 +552,7 @@ module cie_slice #(
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .buffer_busy    (buffer_busy),
+    .buffer_settled (buffer_settled),
     .install_wait   (install_wait & buffer_not_full),
     .scrub_request  (scrub_request),
     .scrub_due_next (scrub_due_next),

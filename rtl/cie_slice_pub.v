@@ -34,6 +34,7 @@ module cie_slice_pub #(
 
   // occupancy
   output wire        busy,
+  output wire        settled,
   output wire        not_full,
   output wire        room_one,
   output wire        room_two
@@ -235,7 +236,23 @@ module cie_slice_pub #(
   assign head_way = head_way_q;
   assign head_entry = head_entry_q;
 
+  // Flag a head entry that entered before the last edge. Only such an entry
+  // is chosen for a slot, so it reaches the SRAMs no earlier than two cycles
+  // after it entered, when every lookup that searched before it has been
+  // checked against it.
+  reg settled_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      settled_q <= 1'b0;
+    end
+    else begin
+      settled_q <= used > {{(COUNT_BITS-1){1'b0}}, pop};
+    end
+  end
+
   assign busy = used != {COUNT_BITS{1'b0}};
+  assign settled = settled_q;
   assign not_full = used != FULL;
   assign room_one = used <= ROOM_ONE;
   assign room_two = used <= ROOM_TWO;

@@ -5,6 +5,7 @@ module cie_slice_slots (
 
   // slot requests
   input  wire       buffer_busy,
+  input  wire       buffer_settled,
   input  wire       install_wait,
   input  wire       scrub_request,
   input  wire       scrub_due_next,
@@ -77,14 +78,15 @@ module cie_slice_slots (
   // Choose the use of each slot in the cycle before it: an install lookup,
   // a buffer write or a scrub read. The choice is registered because it
   // steers the lookup address. A buffer write is passed over at most twice
-  // in a row.
+  // in a row, and it waits for a slot when its entry entered at the last
+  // edge.
   reg [1:0] passed;
   reg       install_q;
   reg       write_q;
   reg       scrub_q;
   wire      pick_install;
 
-  assign pick_install = install_wait & ~(buffer_busy & (passed == 2'd2));
+  assign pick_install = install_wait & ~(buffer_settled & (passed == 2'd2));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -94,8 +96,8 @@ module cie_slice_slots (
     end
     else begin
       install_q <= announced & pick_install;
-      write_q <= announced & ~pick_install & buffer_busy;
-      scrub_q <= announced & ~pick_install & ~buffer_busy & scrub_due_next;
+      write_q <= announced & ~pick_install & buffer_settled;
+      scrub_q <= announced & ~pick_install & ~buffer_settled & scrub_due_next;
     end
   end
 
@@ -106,7 +108,7 @@ module cie_slice_slots (
     else if (write_q) begin
       passed <= 2'd0;
     end
-    else if (install_q && buffer_busy) begin
+    else if (install_q && buffer_settled) begin
       passed <= passed + 2'd1;
     end
   end

@@ -144,16 +144,18 @@ module cie_slice_update (
     end
   endfunction
 
-  // Drop a write that meets a newer entry of its set and way. Lane 1 also
-  // gives way to lane 0 on the same set and way. An install meeting any
-  // newer entry of its set looks the set up again.
+  // Drop a refresh or scrub write that meets a newer entry of its set and
+  // way, and a learn that meets a newer entry of its set in either way, since
+  // that entry can hold the same flow. Lane 1 also gives way to lane 0 on the
+  // same set and way. An install meeting any newer entry of its set looks the
+  // set up again.
   wire conflict_a;
   wire conflict_b;
   wire retry;
 
-  assign conflict_a = newer(set_a, way_a, 1'b0, recent_a, recent_a_set, recent_a_way,
+  assign conflict_a = newer(set_a, way_a, learn_a, recent_a, recent_a_set, recent_a_way,
                             recent_b, recent_b_set, recent_b_way);
-  assign conflict_b = newer(set_b, way_b, 1'b0, recent_a, recent_a_set, recent_a_way,
+  assign conflict_b = newer(set_b, way_b, learn_b, recent_a, recent_a_set, recent_a_way,
                             recent_b, recent_b_set, recent_b_way)
                     | (request_a & (set_a == set_b) & (way_a == way_b));
   assign retry = install_q & newer(set_a, 1'b0, 1'b1, recent_a, recent_a_set, recent_a_way,
