@@ -5,7 +5,7 @@ LEVELS := cie_slice cie_tm cie_top
 NUM_THREADS ?= 8
 CI_OUT := build/ci
 
-.PHONY: all help ci bench early mutants signoff
+.PHONY: all help ci bench early coverage signoff
 
 all: help
 
@@ -14,6 +14,7 @@ help:
 	@echo "make model          Murphi models of the release protocol and the slice pipeline"
 	@echo "make <level>-place  one level through placement (cie_slice, cie_tm, cie_top)"
 	@echo "make checks         the project's own checks on the final databases"
+	@echo "make signoff        every level to GDS, the sign-off command at every level, then the own checks"
 
 -include formal/model.mk
 -include flow/flow.mk
@@ -34,3 +35,15 @@ early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top
 
 ci: bench ci-flow early cie_slice-check check-floorplan-selftest
 	@echo "== ci done"
+
+# Every level from a clean checkout to GDS, then sign-off at every level and the own checks.
+# The partitions' sign-off runs go where the top's check of the levels looks for them.
+signoff:
+	$(MAKE) cie_slice-gds cie_tm-gds
+	$(MAKE) cie_slice-views cie_tm-views
+	$(MAKE) cie_top-gds
+	@status=0; for level in $(LEVELS); do \
+	  echo "== signoff: $$level"; \
+	  signoff run signoff/$$level.toml -j $(NUM_THREADS) --record --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) checks || status=1; exit $$status

@@ -30,7 +30,7 @@ set max_layer M6
 set clock_min_layer M4
 
 # Power grid: rails, straps and supply pins
-set strap_pitch 10.8
+set strap_pitch 5.4
 set supply_pin_layer M6
 
 # Placement

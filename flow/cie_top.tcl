@@ -3,11 +3,11 @@
 set partitions {cie_slice cie_tm}
 
 # L-shaped outline in um: the north-east corner is notched by 0.35 W and 0.45 H
-set die {0 0 349.92 257.04}
-set notch {227.448 141.48}
-set die_polygon {0 0 349.92 0 349.92 141.48 227.448 141.48 227.448 257.04 0 257.04}
+set die {0 0 349.92 271.08}
+set notch {227.448 149.04}
+set die_polygon {0 0 349.92 0 349.92 149.04 227.448 149.04 227.448 271.08 0 271.08}
 set core_inset 0.54
-set core_polygon {0.54 0.54 349.38 0.54 349.38 140.94 226.908 140.94 226.908 256.5 0.54 256.5}
+set core_polygon {0.54 0.54 349.38 0.54 349.38 148.5 226.908 148.5 226.908 270.54 0.54 270.54}
 set utilization_max 0.70
 set utilization_placed_max 0.75
 
@@ -16,16 +16,16 @@ set edges {
     west        {x 0 1}
     east        {x 349.92 -1}
     south       {y 0 1}
-    north       {y 257.04 -1}
+    north       {y 271.08 -1}
     notch_east  {x 227.448 -1}
-    notch_north {y 141.48 -1}
+    notch_north {y 149.04 -1}
 }
 
 # Pins by edge: side, ports, span along the edge in um and layers. Ports 2 and 3 of the
 # descriptors enter at the south end of the west edge on M4 and M6 and run east in the
 # south margin.
 set pin_groups {
-    {west        {desc_valid[0:1] desc_ready[0:1] desc_data[0:255]} 143.0 241.0 {M4}}
+    {west        {desc_valid[0:1] desc_ready[0:1] desc_data[0:255]} 149.5 248.0 {M4}}
     {west        {desc_valid[2:3] desc_ready[2:3] desc_data[256:511]} 28.0 126.0 {M4}}
     {west        {desc_valid[4:7] desc_ready[4:7] desc_data[512:1023]} 0.6 25.4 {M4 M6}}
     {south       {qa_valid[2:3] qa_queue[32:63]} 14.0 60.0 {M5}}
@@ -33,8 +33,8 @@ set pin_groups {
     {south       {qa_valid[4:5] qa_queue[64:95]} 131.0 175.0 {M5}}
     {south       {qa_valid[6:7] qa_queue[96:127]} 243.0 290.0 {M5}}
     {north       {cim_tx_valid* cim_tx_ready* cim_tx_data* cim_rx_valid* cim_rx_ready* cim_rx_data*} 8.0 196.0 {M5}}
-    {notch_east  {dep_valid* dep_data* drn_valid* drn_data*} 143.0 200.0 {M4}}
-    {notch_east  {ahb_* clk_fab rst_fab_n} 201.0 255.0 {M4}}
+    {notch_east  {dep_valid* dep_data* drn_valid* drn_data*} 151.0 208.0 {M4}}
+    {notch_east  {ahb_* clk_fab rst_fab_n} 209.0 263.0 {M4}}
     {notch_north {clk_core rst_core_n} 228.5 230.5 {M5}}
     {east        {scan_en test_mode scan_in* scan_out*} 30.0 110.0 {M4}}
 }
@@ -47,8 +47,8 @@ set tree_manager_clearance 12.0
 # Partitions: lower-left corner and orientation. Slice 0 and the tree manager form the north
 # row, slices 1 to 3 the south row, with the band channel between.
 set partition_places {
-    u_slice0 {10.044 140.4 R0}
-    u_tm     {124.632 140.4 R0}
+    u_slice0 {10.044 147.42 R0}
+    u_tm     {124.632 147.42 R0}
     u_slice1 {10.044 25.92 R0}
     u_slice2 {124.632 25.92 R0}
     u_slice3 {239.22 25.92 R0}
@@ -57,9 +57,9 @@ set macro_halo 1.0
 
 # Channels between partitions where the placer would crowd cells: lower-left and upper-right corners
 set channel_blockages {
-    {112.644 25.92 124.632 128.52}
-    {227.232 25.92 239.22 128.52}
-    {112.644 140.4 124.632 243.0}
+    {112.644 25.92 124.632 135.54}
+    {227.232 25.92 239.22 135.54}
+    {112.644 147.42 124.632 257.04}
 }
 
 # Layers

@@ -12,8 +12,8 @@ CLOCK_PERIOD_PS := 1176
 LEVELS := cie_slice cie_tm cie_top
 PARTITIONS := cie_slice cie_tm
 
-# Stage that the partitions' views come from: placed now, final once routed
-VIEW_STAGE ?= repair
+# Stage that the partitions' views come from: the routed partitions
+VIEW_STAGE ?= final
 
 # Content stamps. A stamp is rewritten only when the content of its file changes,
 # so a stage reruns when its inputs change and not when they are merely touched.
