@@ -223,14 +223,14 @@ Faults found by the protocol models
      - high
      - Purge completes only on a marker sent after its command; core reset
        again only after core ready.
-     - ``tests/cases/release_reset_during_purge.txt``; RTL not yet changed
+     - ``tests/cases/release_reset_during_purge.txt``; no bench test yet
    * - M2
      - Four timeouts wrap the 2-bit queue generation onto a marker still in
        the queue.
      - high
      - Count outstanding markers per generation; never move onto one with
        markers outstanding.
-     - ``tests/cases/release_generation_wrap.txt``; RTL not yet changed
+     - ``tests/cases/release_generation_wrap.txt``; no bench test yet
    * - M3
      - Drain sent again to a slice that already freed the tree.
      - medium
@@ -247,8 +247,10 @@ Faults found by the protocol models
    * - M5
      - A timeout while a check is outstanding makes its final marker stale.
      - medium
-     - A timeout acts only with no command outstanding for the queue.
-     - ``tests/cases/release_overdue_during_check.txt``
+     - A timeout acts only with no command outstanding for the queue. The
+       RTL did not gate its retry so for a ``MARKER_TIMEOUT`` of 0 or 1,
+       where the timer can fire one cycle after a command; it now does.
+     - ``tests/cases/release_overdue_during_check.txt``; no bench test yet
    * - M6
      - An install overwrites a flow learned after its lookup.
      - high

@@ -25,7 +25,7 @@ set edges {
 # descriptors enter at the south end of the west edge on M4 and M6 and run east in the
 # south margin.
 set pin_groups {
-    {west        {desc_valid[0:1] desc_ready[0:1] desc_data[0:255]} 149.5 248.0 {M4}}
+    {west        {desc_valid[0:1] desc_ready[0:1] desc_data[0:255]} 148.9 247.5 {M4}}
     {west        {desc_valid[2:3] desc_ready[2:3] desc_data[256:511]} 28.0 126.0 {M4}}
     {west        {desc_valid[4:7] desc_ready[4:7] desc_data[512:1023]} 0.6 25.4 {M4 M6}}
     {south       {qa_valid[2:3] qa_queue[32:63]} 14.0 60.0 {M5}}
@@ -44,22 +44,23 @@ set north_limit 0.57
 set tree_manager_instance u_tm
 set tree_manager_clearance 12.0
 
-# Partitions: lower-left corner and orientation. Slice 0 and the tree manager form the north
-# row, slices 1 to 3 the south row, with the band channel between.
+# Partitions: lower-left corner and orientation. Slice 0 and the tree manager form the north row, slices
+# 1 to 3 the south row, with the band channel between. Corners sit on multiples of 0.432 um in x and
+# 2.16 um in y, so that the partitions' pins fall on the top's M3 to M5 tracks and its rows.
 set partition_places {
-    u_slice0 {10.044 147.42 R0}
-    u_tm     {124.632 147.42 R0}
-    u_slice1 {10.044 25.92 R0}
-    u_slice2 {124.632 25.92 R0}
-    u_slice3 {239.22 25.92 R0}
+    u_slice0 {9.936 146.88 R0}
+    u_tm     {124.416 146.88 R0}
+    u_slice1 {9.936 25.92 R0}
+    u_slice2 {124.416 25.92 R0}
+    u_slice3 {238.896 25.92 R0}
 }
 set macro_halo 1.0
 
 # Channels between partitions where the placer would crowd cells: lower-left and upper-right corners
 set channel_blockages {
-    {112.644 25.92 124.632 135.54}
-    {227.232 25.92 239.22 135.54}
-    {112.644 147.42 124.632 257.04}
+    {112.536 25.92 124.416 135.54}
+    {227.016 25.92 238.896 135.54}
+    {112.536 146.88 124.416 256.5}
 }
 
 # Layers

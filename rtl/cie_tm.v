@@ -71,6 +71,7 @@ module cie_tm (
     wire [15:0]  queue_local;
     wire [191:0] queue_name;
     wire [191:0] queue_part;
+    wire [15:0]  queue_quiet;
     wire [15:0]  free_due;
     wire [15:0]  command_due;
     wire [15:0]  retry_due;
@@ -86,6 +87,8 @@ module cie_tm (
     wire         act_check;
     wire [63:0]  marker_accept;
     wire [7:0]   marker_code;
+    wire [63:0]  marker_return;
+    wire [7:0]   marker_gen;
     wire [3:0]   check_queue;
     wire [3:0]   check_ack;
     wire [3:0]   check_clear;
@@ -192,6 +195,7 @@ module cie_tm (
         .queue_local      (queue_local),
         .queue_name       (queue_name),
         .queue_part       (queue_part),
+        .queue_quiet      (queue_quiet),
         .free_due         (free_due),
         .command_due      (command_due),
         .retry_due        (retry_due),
@@ -241,6 +245,8 @@ module cie_tm (
         .act_check          (act_check),
         .marker_accept      (marker_accept),
         .marker_code        (marker_code),
+        .marker_return      (marker_return),
+        .marker_gen         (marker_gen),
         .check_queue        (check_queue),
         .check_ack          (check_ack),
         .check_clear        (check_clear),
@@ -251,6 +257,7 @@ module cie_tm (
         .queue_local        (queue_local),
         .queue_name         (queue_name),
         .queue_part         (queue_part),
+        .queue_quiet        (queue_quiet),
         .free_due           (free_due),
         .command_due        (command_due),
         .retry_due          (retry_due),
@@ -272,6 +279,8 @@ module cie_tm (
         .retry_queue       (act_queue),
         .marker_accept     (marker_accept),
         .marker_code       (marker_code),
+        .marker_return     (marker_return),
+        .marker_gen        (marker_gen),
         .stat_stale_marker (stat_stale_marker)
     );
 

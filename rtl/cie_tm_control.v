@@ -27,6 +27,7 @@ module cie_tm_control (
     input  wire [15:0]  queue_local,
     input  wire [191:0] queue_name,
     input  wire [191:0] queue_part,
+    input  wire [15:0]  queue_quiet,
     input  wire [15:0]  free_due,
     input  wire [15:0]  command_due,
     input  wire [15:0]  retry_due,
@@ -209,7 +210,7 @@ module cie_tm_control (
     // Search the queues of the job's port
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            port_free[i] = queue_state[8*job_port+2*i +: 2] == Q_FREE;
+            port_free[i] = (queue_state[8*job_port+2*i +: 2] == Q_FREE) & queue_quiet[4*job_port+i];
             port_local[i] = (queue_state[8*job_port+2*i +: 2] == Q_ACTIVE) & queue_local[4*job_port+i];
             port_match[i] = (queue_state[8*job_port+2*i +: 2] == Q_ACTIVE) & ~queue_local[4*job_port+i]
                           & (queue_name[48*job_port+12*i +: 12] == job_name);
@@ -224,8 +225,10 @@ module cie_tm_control (
     wire [1:0]  detect_pick = lowest4(changed);
 
     // Choose the next job, queue work first. The due vectors are registered, so
-    // every job ends with a settle cycle that lets them see its own action.
-    wire        take_retry = |retry_due;
+    // every job ends with a settle cycle that lets them see its own action. A
+    // timeout waits for the outstanding command, whose final marker would
+    // otherwise carry the old generation.
+    wire        take_retry = issue_idle & (|retry_due);
     wire        take_free = ~take_retry & (|free_due);
     wire        take_command = ~take_retry & ~take_free & issue_idle & (|command_due);
     wire        queue_work = take_retry | take_free | take_command | (|root_due);

@@ -12,6 +12,8 @@ module cie_tm_drain (
     input  wire [3:0]   retry_queue,
     output wire [63:0]  marker_accept,
     output wire [7:0]   marker_code,
+    output wire [63:0]  marker_return,
+    output wire [7:0]   marker_gen,
     output reg          stat_stale_marker
 );
 
@@ -98,6 +100,8 @@ module cie_tm_drain (
             end
 
             assign marker_code[2*port +: 2] = purge ? M_PURGE : (last ? M_FINAL : M_DRAIN);
+            assign marker_return[16*port +: 16] = target;
+            assign marker_gen[2*port +: 2] = gen;
 
             // Flag a marker that no part took
             always @(posedge clk_core) begin

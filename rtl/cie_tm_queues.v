@@ -16,6 +16,8 @@ module cie_tm_queues (
     input  wire         act_check,
     input  wire [63:0]  marker_accept,
     input  wire [7:0]   marker_code,
+    input  wire [63:0]  marker_return,
+    input  wire [7:0]   marker_gen,
     input  wire [3:0]   check_queue,
     input  wire [3:0]   check_ack,
     input  wire [3:0]   check_clear,
@@ -26,6 +28,7 @@ module cie_tm_queues (
     output wire [15:0]  queue_local,
     output wire [191:0] queue_name,
     output wire [191:0] queue_part,
+    output wire [15:0]  queue_quiet,
     output wire [15:0]  free_due,
     output wire [15:0]  command_due,
     output wire [15:0]  retry_due,
@@ -91,6 +94,7 @@ module cie_tm_queues (
             reg [11:0] name;
             reg [15:0] timer;
             reg [11:0] parts;
+            reg [15:0] outstanding;
             reg        retry;
             reg        root;
             reg        free_ready;
@@ -101,6 +105,7 @@ module cie_tm_queues (
             reg [2:0]  part;
             reg        awaiting;
             integer    s;
+            integer    g;
 
             wire       hit = act_valid & (act_queue == QUEUE);
             wire [3:0] marker_from = marker_accept[4*q +: 4];
@@ -110,6 +115,17 @@ module cie_tm_queues (
             wire       draining = (state == Q_DRAINING) | (state == Q_PURGING);
             wire       downstream = (state == Q_ACTIVE) & ~local_root;
             wire       tick = (draining & awaiting & marker_tick) | (downstream & root_tick);
+
+            // Track the markers asked for and not yet back, a bit per generation and slice.
+            // Drain and final markers that return during a purge were asked for before
+            // the core reset, so they clear nothing.
+            wire [3:0] asked = {4{hit & (act_kind == A_ISSUE)}} & act_mask;
+            wire [3:0] returned = marker_return[4*q +: 4]
+                                & {4{(state != Q_PURGING) | (marker_kind == M_PURGE)}};
+            wire [1:0] returned_gen = marker_gen[2*PORT +: 2];
+            wire [3:0] given_back = {4{check_hit}} & check_ack & check_clear;
+            wire [1:0] next_gen = gen + 2'd1;
+            wire       next_quiet = outstanding[4*next_gen +: 4] == 4'd0;
 
             // Advance each slice's part of the drain
             always @(*) begin
@@ -174,6 +190,7 @@ module cie_tm_queues (
                     parts <= {9'd0, P_DRAIN_DUE} << (3*PORT);
                     local_root <= 1'b1;
                     timer <= 16'd0;
+                    outstanding <= 16'd0;
                     retry <= 1'b0;
                     root <= 1'b0;
                     free_ready <= 1'b0;
@@ -205,7 +222,13 @@ module cie_tm_queues (
                     end else if (tick && (timer != 16'hffff)) begin
                         timer <= timer + 16'd1;
                     end
-                    retry <= ~hit & draining & awaiting & (timer != 16'd0) & (timer >= cfg_marker_timeout);
+                    for (g = 0; g < 4; g = g + 1) begin
+                        outstanding[4*g +: 4] <= (outstanding[4*g +: 4]
+                                                  & ~(returned & {4{returned_gen == g[1:0]}})
+                                                  & ~(given_back & {4{gen == g[1:0]}}))
+                                               | (asked & {4{gen == g[1:0]}});
+                    end
+                    retry <= ~hit & draining & awaiting & next_quiet & (timer != 16'd0) & (timer >= cfg_marker_timeout);
                     root <= ~hit & downstream & (timer != 16'd0) & (timer >= cfg_root_timeout);
                 end
             end
@@ -228,6 +251,7 @@ module cie_tm_queues (
             assign queue_local[q] = local_root;
             assign queue_name[12*q +: 12] = name;
             assign queue_part[12*q +: 12] = parts;
+            assign queue_quiet[q] = outstanding == 16'd0;
             assign free_due[q] = free_ready;
             assign command_due[q] = command_ready;
             assign retry_due[q] = retry;
