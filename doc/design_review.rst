@@ -223,19 +223,19 @@ Faults found by the protocol models
      - high
      - Purge completes only on a marker sent after its command; core reset
        again only after core ready.
-     - ``tests/cases/release_reset_during_purge.txt``; no bench test yet
+     - ``tests/cases/release_reset_during_purge.txt``; tree-manager bench ``purge``, run ``test=markers`` (the old RTL passes them too)
    * - M2
      - Four timeouts wrap the 2-bit queue generation onto a marker still in
        the queue.
      - high
      - Count outstanding markers per generation; never move onto one with
        markers outstanding.
-     - ``tests/cases/release_generation_wrap.txt``; no bench test yet
+     - ``tests/cases/release_generation_wrap.txt``; tree-manager bench ``release``, run ``test=markers``
    * - M3
      - Drain sent again to a slice that already freed the tree.
      - medium
      - A drain on a freed tree sets it draining again.
-     - ``tests/cases/release_drain_after_final.txt``
+     - ``tests/cases/release_drain_after_final.txt``; slice bench ``directed``
    * - M4
      - An install moves a flow to a second isolation queue, whose packets
        leave ahead of older ones behind a final marker.
@@ -243,28 +243,28 @@ Faults found by the protocol models
      - The final-marker hold covers every later packet of that slice to
        that port.
      - ``tests/cases/release_install_behind_final.txt``; run
-       ``test=workload`` fails on it
+       ``test=release``
    * - M5
      - A timeout while a check is outstanding makes its final marker stale.
      - medium
      - A timeout acts only with no command outstanding for the queue. The
        RTL did not gate its retry so for a ``MARKER_TIMEOUT`` of 0 or 1,
        where the timer can fire one cycle after a command; it now does.
-     - ``tests/cases/release_overdue_during_check.txt``; no bench test yet
+     - ``tests/cases/release_overdue_during_check.txt``; tree-manager bench at ``MARKER_TIMEOUT`` 0 and 1
    * - M6
      - An install overwrites a flow learned after its lookup.
      - high
      - An install looks its set up again after any newer entry of its set.
-     - ``tests/cases/pipeline_install_overwrites_learn.txt``
+     - ``tests/cases/pipeline_install_overwrites_learn.txt``; slice bench ``directed``
    * - M7
      - Lane 1 learns a flow that an install just wrote into the other way,
        giving two live entries.
      - high
      - A learn is dropped after any newer entry of its set, whatever the way.
-     - ``tests/cases/pipeline_learn_duplicate.txt``; slice bench ``test_learn_beside_install``
+     - ``tests/cases/pipeline_learn_duplicate.txt``; slice bench ``directed``
    * - M8
      - An entry enters and leaves the buffer before a later lookup checks
        against it, and that lookup's write overwrites it.
      - high
      - An entry is written no earlier than two cycles after it enters.
-     - ``tests/cases/pipeline_write_slot_in_window.txt``; not visible at the ports, no bench test
+     - ``tests/cases/pipeline_write_slot_in_window.txt``; slice bench ``directed`` (the write time itself is not visible at the ports)

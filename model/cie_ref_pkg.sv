@@ -370,11 +370,13 @@ package cie_ref_pkg;
   // an entry is made only by a learn (a miss while the egress port has an
   // active locally rooted tree) or an install. So a flow can start a run of
   // isolated assignments only after a miss that could learn, or an install,
-  // since its last return to the normal queue, and keeps one queue until it
-  // misses again.
+  // since its last return to the normal queue. It keeps one queue until it
+  // misses again, unless an install moves it straight into a second tree
+  // once its entry in the first has died.
   typedef struct {
     int last_kind;
     longint run_start;
+    longint queue_start;
     longint learn_grant;
     longint install_grant;
     int iq;
@@ -385,15 +387,18 @@ package cie_ref_pkg;
   class cie_flow_rules;
     flow_rule_t st[int];
     longint install_window;
+    int moves;
 
     function new(longint window = 1000);
       install_window = window;
+      moves = 0;
     endfunction
 
     function void clear_flow(int id, longint cyc);
       flow_rule_t r;
       r.last_kind = -1;
       r.run_start = cyc;
+      r.queue_start = cyc;
       r.learn_grant = -1;
       r.install_grant = -1;
       r.iq = -1;
@@ -429,9 +434,17 @@ package cie_ref_pkg;
         return msg;
       end
       if (st[id].last_kind == 1) begin
-        if (iq != st[id].iq || qgen != st[id].qgen)
-          msg = $sformatf("isolated flow moved from iq %0d gen %0d to iq %0d gen %0d without a miss",
+        if (iq == st[id].iq && qgen == st[id].qgen) return msg;
+        if (st[id].install_grant >= 0 && st[id].install_grant >= st[id].queue_start - install_window) begin
+          moves++;
+          st[id].by_learn = 0;
+          st[id].queue_start = accepted;
+          st[id].iq = iq;
+          st[id].qgen = qgen;
+        end else begin
+          msg = $sformatf("isolated flow moved from iq %0d gen %0d to iq %0d gen %0d without a miss or an install",
                           st[id].iq, st[id].qgen, iq, qgen);
+        end
         return msg;
       end
       if (st[id].last_kind == 0 && st[id].learn_grant >= st[id].run_start) begin
@@ -444,6 +457,7 @@ package cie_ref_pkg;
             : "isolated without a learn or install since its last miss";
       end
       st[id].last_kind = 1;
+      st[id].queue_start = accepted;
       st[id].iq = iq;
       st[id].qgen = qgen;
       return msg;
@@ -517,14 +531,16 @@ package cie_ref_pkg;
 
   // Scheduling rules of the traffic manager. An isolated packet may not
   // leave ahead of an older packet of its ingress port, egress port and
-  // traffic class that is still in a normal queue. A normal-queue packet
-  // that arrived after a final marker of its ingress slice for its egress
-  // port waits until that marker has left its isolation queue.
+  // traffic class that is still in a normal queue. A packet that arrived
+  // after a final marker of its ingress slice for its egress port, in a
+  // normal queue or in any isolation queue, waits until that marker has
+  // left its isolation queue. The barrier is the newest final marker
+  // waiting when the packet arrived, and markers are numbered in order.
   function automatic bit tm_isolated_may_leave(longint stamp, bit older_normal, longint older_stamp);
     return !older_normal || older_stamp > stamp;
   endfunction
 
-  function automatic bit tm_normal_may_leave(int barrier, bit final_waiting, int oldest_final);
+  function automatic bit tm_past_final(int barrier, bit final_waiting, int oldest_final);
     return !final_waiting || oldest_final > barrier;
   endfunction
 

@@ -44,3 +44,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[extra_bench]]
+top = "cie_slice_tb"
+files = ["tb/cie_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=5"]
+
+[[mutants.keep]]
+module = "cie_slice_commands"
+reason = "Yosys writes the marker store's variable-index writes as part-selects that start below bit 0, and Verilator reads those as zero, so the module's Yosys form does not simulate as its RTL; the module is simulated as written"
+
+[[mutants.keep]]
+module = "cie_slice_reports"
+reason = "Yosys writes the report queue's variable-index write as a part-select that starts below bit 0, and Verilator reads that as zero, so the module's Yosys form does not simulate as its RTL; the module is simulated as written"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "desc_data[237]", "desc_data[238]", "desc_data[239]", "desc_data[240]", "desc_data[241]", "desc_data[242]", "desc_data[243]", "desc_data[244]", "desc_data[245]", "desc_data[246]", "desc_data[247]", "desc_data[248]", "desc_data[249]", "desc_data[250]", "desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
+reason = "bits 52:48 of the command word, zero by format, and bits of the descriptor that the specification leaves unused"
+
+[[allow]]
+what = "constant_output"
+names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[5]", "qa_queue[0]", "qa_queue[1]", "qa_queue[2]", "qa_queue[3]", "qa_queue[4]", "qa_queue[5]", "qa_queue[6]", "qa_queue[7]", "qa_queue[15]", "qa_queue[16]", "qa_queue[17]", "qa_queue[18]", "qa_queue[19]", "qa_queue[20]"]
+reason = "bits that the queue-assignment format fixes at 0 (bits 4:0 of both lanes, and lane 0's sender, final and upper kind bits, since markers leave on lane 1 alone), and acknowledgment bits 2:0 (zero by format) and 5, the high bit of a status that never exceeds 2"

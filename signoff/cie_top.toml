@@ -98,3 +98,11 @@ reason = "status word, loaded a cycle before the request rises and held until th
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test controls that the tester sets before the clocks run and holds through each mode"
+
+[[mutants.keep]]
+module = "cie_slice_commands"
+reason = "Yosys writes the marker store's variable-index writes as part-selects that start below bit 0, and Verilator reads those as zero, so the module's Yosys form does not simulate as its RTL; the module is simulated as written"
+
+[[mutants.keep]]
+module = "cie_slice_reports"
+reason = "Yosys writes the report queue's variable-index write as a part-select that starts below bit 0, and Verilator reads that as zero, so the module's Yosys form does not simulate as its RTL; the module is simulated as written"

@@ -143,6 +143,7 @@ module cie_slice_tb;
   integer drops;
   integer acks;
   reg [15:0] last_ack;
+  reg [15:0] ack_log [0:255];
   integer    last_ack_cycle;
   integer    command_cycle;
   integer    last_slot;
@@ -392,6 +393,7 @@ module cie_slice_tb;
       if (ack_valid) begin
         acks = acks + 1;
         last_ack = ack_data;
+        ack_log[acks % 256] = ack_data;
         last_ack_cycle = cyc;
         if (random_mode) random_ack(ack_data);
       end
@@ -1128,6 +1130,385 @@ module cie_slice_tb;
     end
   endtask
 
+  // Learns of one flow around its own install, at every offset: the lanes
+  // search before the install's entry enters and check after it
+  task automatic test_learn_beside_install();
+    reg [103:0] flow;
+    reg [103:0] other;
+    reg [15:0]  got;
+    reg [2:0]   status;
+    integer     pattern;
+    integer     offset;
+    integer     id0;
+    integer     id1;
+    integer     prior;
+    integer     misses;
+    integer     learned;
+    integer     lined_up;
+    integer     lined_up_beside;
+    integer     id2;
+    reg [103:0] dead;
+    reg [103:0] live;
+    reg [103:0] beside;
+    begin
+      $display("cycle %0d: test learns of a flow beside its own install", cyc);
+      lined_up_beside = 0;
+      reset_slice(8);
+      activate(7'd110, 2'd2, 1'b1, 2'd3, 2'd1, 2'd2);
+      lined_up = 0;
+      for (pattern = 0; pattern < 3; pattern = pattern + 1) begin
+        for (offset = 0; offset < 16; offset = offset + 1) begin
+          tuple_in_set(8'h20 + 16 * pattern + offset, flow);
+          tuple_in_set(8'h20 + 16 * pattern + offset, other);
+
+          // Pattern 2 sends a flow of another set on lane 1, whose way 0 is
+          // dead and way 1 live
+          if (pattern == 2) begin
+            tuple_in_set(8'h80 + offset, dead);
+            tuple_in_set(8'h80 + offset, live);
+            tuple_in_set(8'h80 + offset, beside);
+            activate(7'd111, 2'd1, 1'b1, 2'd2, 2'd0, 2'd1);
+            learn_flow(dead, 2'd2, isolation_queue(2'd2, 2'd0, 2'd1));
+            learn_flow(live, 2'd3, isolation_queue(2'd3, 2'd1, 2'd2));
+            tree_op(OP_DRAIN, 7'd111, 2'd2, 2'd0, 2'd1, status);
+            tree_op(OP_CHECK, 7'd111, 2'd2, 2'd0, 2'd1, status);
+            idle(10);
+          end
+          prior = drops;
+          id0 = -1;
+          id2 = -1;
+          fork
+            install(7'd110, 2'd2, 2'd3, 2'd1, 2'd2, flow, status);
+            begin
+              idle(offset);
+              if (pattern != 1) begin
+                push_desc(0, flow, 2'd3, 3'd0, -1, id0);
+              end
+              if (pattern == 2) begin
+                push_desc(1, beside, 2'd3, 3'd0, -1, id2);
+                wait_id(id2);
+              end
+              else begin
+                push_desc(1, flow, 2'd3, 3'd0, -1, id1);
+                wait_id(id1);
+              end
+            end
+          join
+          idle(10);
+
+          // Lane 1 takes the dead way of its own set whenever lane 0's learn
+          // does not enter
+          if (pattern == 2) begin
+            if (d_result[id2][15:14] == 2'd0 && reports_of(beside) != 1 - reports_of(flow)) begin
+              errors = errors + 1;
+              $display("ERROR cycle %0d: offset %0d: lane 1 learn beside a lane 0 learn of another set: %0d and %0d reports",
+                       cyc, offset, reports_of(flow), reports_of(beside));
+            end
+            if (d_result[id2][15:14] == 2'd0 && reports_of(flow) == 0 && d_result[id0][15:14] == 2'd0) lined_up_beside = lined_up_beside + 1;
+            if (d_result[id2][15:14] == 2'd0) prior = prior + 1 - reports_of(beside);
+            id1 = id0;
+            id0 = -1;
+          end
+
+          // Every miss learns once or is dropped and counted
+          misses = 0;
+          if (id0 >= 0 && d_result[id0][15:14] == 2'd0) misses = misses + 1;
+          if (d_result[id1][15:14] == 2'd0) misses = misses + 1;
+          learned = reports_of(flow);
+          if (status == 3'd0 && learned != 0) begin
+            errors = errors + 1;
+            $display("ERROR cycle %0d: offset %0d, pattern %0d: a learn entered beside the install that wrote the flow, two live entries",
+                     cyc, offset, pattern);
+          end
+          if (status == 3'd1 && learned != 1) fail("install found the flow hitting, but no learn entered");
+          if (status == 3'd2) fail("install into a set with a free way refused");
+          if (drops - prior != misses - learned) begin
+            errors = errors + 1;
+            $display("ERROR cycle %0d: offset %0d: %0d misses, %0d learns, %0d drops counted", cyc, offset,
+                     misses, learned, drops - prior);
+          end
+          if (status == 3'd0 && misses > 0) lined_up = lined_up + 1;
+
+          // The flow holds one way, so another flow of the set learns
+          lookup(pattern % 2, flow, 2'd3, 3'd0, got);
+          expect_queue(got, isolation_queue(2'd3, 2'd1, 2'd2), "flow after its install");
+          learn_flow(other, 2'd3, isolation_queue(2'd3, 2'd1, 2'd2));
+        end
+      end
+      $display("cycle %0d: %0d of 48 offsets had a lane miss beside an install that wrote, %0d a lane 1 learn beside a dropped lane 0 learn",
+               cyc, lined_up, lined_up_beside);
+      if (lined_up == 0) fail("no lookup searched beside an install");
+      if (lined_up_beside == 0) fail("no lane 1 learn beside a dropped lane 0 learn");
+    end
+  endtask
+
+  // Drain sent again to a slice that freed the tree after a final marker
+  task automatic test_drain_after_final();
+    reg [103:0] flow;
+    reg [15:0]  got;
+    reg [2:0]   status;
+    integer     prior;
+    begin
+      $display("cycle %0d: test drain of a tree that the slice has freed", cyc);
+      reset_slice(8);
+      activate(7'd44, 2'd2, 1'b1, 2'd1, 2'd2, 2'd0);
+      flow = random_tuple();
+      learn_flow(flow, 2'd1, isolation_queue(2'd1, 2'd2, 2'd0));
+      prior = markers;
+      tree_op(OP_DRAIN, 7'd44, 2'd1, 2'd2, 2'd0, status);
+      wait_marker(prior, {2'd2, 2'd1, 2'd2, 2'd0, PORT, 1'b0, 5'd0}, "first drain marker");
+      lookup(1, flow, 2'd1, 3'd5, got);
+      expect_queue(got, isolation_queue(2'd1, 2'd2, 2'd0), "flow of the draining tree");
+      prior = markers;
+      tree_op(OP_CHECK, 7'd44, 2'd1, 2'd2, 2'd0, status);
+      if (status != 3'd2) fail("check after an isolated assignment");
+      wait_marker(prior, {2'd2, 2'd1, 2'd2, 2'd0, PORT, 1'b1, 5'd0}, "final marker");
+      lookup(0, flow, 2'd1, 3'd5, got);
+      expect_queue(got, normal_queue(2'd1, 3'd5), "flow of the freed tree");
+
+      // The drain comes again with the next queue generation
+      prior = markers;
+      command(OP_DRAIN, 1'b0, 7'd44, 2'd2, 2'd1, 2'd2, 2'd1, 104'd0, status);
+      if (status != 3'd0) fail("drain of a freed tree");
+      wait_marker(prior, {2'd2, 2'd1, 2'd2, 2'd1, PORT, 1'b0, 5'd0}, "drain marker of a freed tree");
+      lookup(0, flow, 2'd1, 3'd5, got);
+      expect_queue(got, isolation_queue(2'd1, 2'd2, 2'd0), "entry live again in the draining tree");
+      idle(8);
+      if (reports_of(flow) != 1) fail("flow learned again while its tree drains");
+      prior = markers;
+      tree_op(OP_CHECK, 7'd44, 2'd1, 2'd2, 2'd1, status);
+      if (status != 3'd2) fail("check after an assignment to the drained tree");
+      wait_marker(prior, {2'd2, 2'd1, 2'd2, 2'd1, PORT, 1'b1, 5'd0}, "final marker of the new generation");
+      lookup(1, flow, 2'd1, 3'd5, got);
+      expect_queue(got, normal_queue(2'd1, 3'd5), "flow after the second check");
+    end
+  endtask
+
+  // A tree-state command in the cycles around an install's acknowledgment
+  task automatic test_command_beside_install();
+    reg [103:0] flow;
+    reg [15:0]  got;
+    integer     offset;
+    integer     prior;
+    integer     sent;
+    integer     guard;
+    integer     n;
+    reg [47:0]  hash;
+    reg         seen_install;
+    reg         seen_activate;
+    begin
+      $display("cycle %0d: test tree-state commands beside an install", cyc);
+      reset_slice(8);
+      activate(7'd112, 2'd1, 1'b0, 2'd0, 2'd3, 2'd1);
+      for (offset = 1; offset < 14; offset = offset + 1) begin
+        flow = random_tuple();
+        hash = flow_hash(flow);
+        prior = acks;
+        @(negedge clk);
+        cmd_valid = 1'b1;
+        cmd_data = {OP_INSTALL, 1'b0, 7'd112, 2'd1, 2'd0, 2'd3, 2'd1, 5'd0, hash[7:0], hash[47:8]};
+        @(negedge clk);
+        cmd_valid = 1'b0;
+        cmd_data = 72'd0;
+        idle(offset - 1);
+        cmd_valid = 1'b1;
+        cmd_data = {OP_ACTIVATE, 1'b0, 7'd113, 2'd3, 2'd2, 2'd0, 2'd0, 53'd0};
+        @(negedge clk);
+        sent = command_cycle;
+        cmd_valid = 1'b0;
+        cmd_data = 72'd0;
+        guard = 0;
+        while (acks < prior + 2 && guard < 100) begin
+          @(negedge clk);
+          guard = guard + 1;
+        end
+        idle(4);
+        if (acks != prior + 2) begin
+          errors = errors + 1;
+          $display("ERROR cycle %0d: offset %0d: %0d acknowledgments for an install and an activate", cyc, offset, acks - prior);
+        end
+        seen_install = 1'b0;
+        seen_activate = 1'b0;
+        for (n = prior + 1; n <= acks && n <= prior + 2; n = n + 1) begin
+          if (ack_log[n % 256] == {OP_INSTALL, 7'd112, 3'd0, 3'd0}) seen_install = 1'b1;
+          if (ack_log[n % 256] == {OP_ACTIVATE, 7'd113, 3'd0, 3'd0}) seen_activate = 1'b1;
+        end
+        if (!seen_install || !seen_activate) begin
+          errors = errors + 1;
+          $display("ERROR cycle %0d: offset %0d: acknowledgments %h %h", cyc, offset, ack_log[(prior + 1) % 256], ack_log[(prior + 2) % 256]);
+        end
+        lookup(offset % 2, flow, 2'd0, 3'd0, got);
+        expect_queue(got, isolation_queue(2'd0, 2'd3, 2'd1), "flow installed beside an activate");
+      end
+    end
+  endtask
+
+  // The scrub gap counts up to its largest value and stays there
+  task automatic test_scrub_gap_limit();
+    integer slots_before;
+    integer guard;
+    begin
+      $display("cycle %0d: test scrub after a long pause", cyc);
+      reset_slice(8);
+      cfg_scrub = 1'b0;
+      cfg_scrub_gap = 16'hffff;
+      idle(65600);
+      slots_before = slots;
+      cfg_scrub = 1'b1;
+      guard = 0;
+      while (slots == slots_before && guard < 40) begin
+        @(negedge clk);
+        guard = guard + 1;
+      end
+      if (slots == slots_before) fail("no scrub read after a pause longer than SCRUB_GAP");
+      idle(200);
+      if (slots != slots_before + 1) fail("a second scrub read within SCRUB_GAP");
+      cfg_scrub = 1'b0;
+      cfg_scrub_gap = 16'd0;
+    end
+  endtask
+
+  // A tree index used again while the scrub clear of its last set waits in
+  // the buffer: the lookup takes the buffer copy, never the old SRAM copy
+  task automatic test_reuse_with_pending_clear();
+    reg [103:0] a;
+    reg [103:0] b;
+    reg [15:0]  got;
+    reg [2:0]   status;
+    integer     start;
+    integer     id;
+    integer     guard;
+    begin
+      $display("cycle %0d: test tree reuse while a scrub clear is pending", cyc);
+      reset_slice(8);
+      activate(7'd120, 2'd1, 1'b1, 2'd0, 2'd1, 2'd2);
+      tuple_in_set(8'hff, a);
+      tuple_in_set(8'hff, b);
+      learn_flow(a, 2'd0, isolation_queue(2'd0, 2'd1, 2'd2));
+      learn_flow(b, 2'd0, isolation_queue(2'd0, 2'd1, 2'd2));
+      tree_op(OP_DRAIN, 7'd120, 2'd0, 2'd1, 2'd2, status);
+      tree_op(OP_CHECK, 7'd120, 2'd0, 2'd1, 2'd2, status);
+      if (status != 3'd1) fail("check after an idle drain");
+
+      // Activate the index again, with its old generation, as the pass ends
+      cfg_scrub_gap = 16'd0;
+      cfg_scrub = 1'b1;
+      start = passes;
+      guard = 0;
+      while (passes == start && guard < 4000) begin
+        @(negedge clk);
+        guard = guard + 1;
+      end
+      cfg_scrub = 1'b0;
+      if (passes == start) fail("scrub pass not reported");
+      push_desc(0, b, 2'd0, 3'd6, -1, id);
+      activate(7'd120, 2'd1, 1'b1, 2'd0, 2'd1, 2'd2);
+      wait_id(id);
+      expect_queue(d_result[id], normal_queue(2'd0, 3'd6), "entry cleared by the scrubber, beside the activate");
+      lookup(1, a, 2'd0, 3'd6, got);
+      expect_queue(got, normal_queue(2'd0, 3'd6), "entry cleared by the scrubber");
+      idle(8);
+      lookup(0, a, 2'd0, 3'd6, got);
+      expect_queue(got, isolation_queue(2'd0, 2'd1, 2'd2), "flow learned again after the index returned");
+    end
+  endtask
+
+  // Every tree index through activate, drain and check, with hits on each
+  // lane and way, so that every state, generation and assignment bit is used
+  task automatic test_every_tree();
+    reg [103:0] a;
+    reg [103:0] b;
+    reg [15:0]  got;
+    reg [15:0]  queue;
+    reg [2:0]   status;
+    reg [1:0]   e;
+    reg [1:0]   g;
+    reg [1:0]   q;
+    reg [1:0]   qg;
+    integer     t;
+    integer     c;
+    integer     prior;
+    begin
+      $display("cycle %0d: test every tree index", cyc);
+      reset_slice(8);
+      for (t = 0; t < 128; t = t + 1) begin
+        e = t % 4;
+        g = (t / 4) % 4;
+        q = (t / 16) % 4;
+        qg = (t / 64) + 2 * (t % 2);
+        queue = isolation_queue(e, q, qg);
+        activate(t, g, 1'b1, e, q, qg);
+        tuple_in_set(t, a);
+        tuple_in_set(t, b);
+        learn_flow(a, e, queue);
+        learn_flow(b, e, queue);
+        lookup(1, a, e, 3'd0, got);
+        expect_queue(got, queue, "way 0 on lane 1, active tree");
+        lookup(1, b, e, 3'd0, got);
+        expect_queue(got, queue, "way 1 on lane 1, active tree");
+
+        // Hit one lane and way while the tree drains, or none at last
+        for (c = 0; c < 5; c = c + 1) begin
+          prior = markers;
+          tree_op(OP_DRAIN, t, e, q, qg, status);
+          wait_marker(prior, {2'd2, e, q, qg, PORT, 1'b0, 5'd0}, "drain marker");
+          if (c < 4) begin
+            lookup(c / 2, (c % 2) ? b : a, e, 3'd1, got);
+            expect_queue(got, queue, "flow of a draining tree");
+          end
+          prior = markers;
+          tree_op(OP_CHECK, t, e, q, qg, status);
+          if (c < 4) begin
+            if (status != 3'd2) begin
+              errors = errors + 1;
+              $display("ERROR cycle %0d: tree %0d: check after a hit on lane %0d way %0d gave status %0d", cyc, t, c / 2, c % 2, status);
+            end
+            wait_marker(prior, {2'd2, e, q, qg, PORT, 1'b1, 5'd0}, "final marker");
+            idle(2);
+            activate(t, g, 1'b1, e, q, qg);
+          end
+          else if (status != 3'd1) begin
+            errors = errors + 1;
+            $display("ERROR cycle %0d: tree %0d: check with no hit gave status %0d", cyc, t, status);
+          end
+        end
+        lookup(0, b, e, 3'd2, got);
+        expect_queue(got, normal_queue(e, 3'd2), "way 1 on lane 0, freed tree");
+        lookup(1, a, e, 3'd2, got);
+        expect_queue(got, normal_queue(e, 3'd2), "way 0 on lane 1, freed tree");
+      end
+    end
+  endtask
+
+  // An activate of another tree leaves a learn register's generation, and
+  // an activate of its own tree renews it
+  task automatic test_learn_generation();
+    reg [103:0] a;
+    reg [103:0] b;
+    reg [15:0]  got;
+    integer     idle_slots;
+    begin
+      $display("cycle %0d: test learn register generation", cyc);
+      reset_slice(8);
+      activate(7'd5, 2'd1, 1'b1, 2'd2, 2'd1, 2'd0);
+      activate(7'd6, 2'd2, 1'b0, 2'd2, 2'd2, 2'd0);
+      activate(7'd7, 2'd3, 1'b1, 2'd1, 2'd3, 2'd0);
+      a = random_tuple();
+      learn_flow(a, 2'd2, isolation_queue(2'd2, 2'd1, 2'd0));
+      activate(7'd5, 2'd0, 1'b1, 2'd3, 2'd1, 2'd0);
+      b = random_tuple();
+      learn_flow(b, 2'd2, isolation_queue(2'd2, 2'd1, 2'd0));
+      lookup(1, a, 2'd2, 3'd3, got);
+      expect_queue(got, normal_queue(2'd2, 3'd3), "entry of the old generation");
+
+      // The buffer drains and the slots stop once the slice is idle
+      idle(40);
+      idle_slots = slots;
+      idle(100);
+      if (slots != idle_slots) fail("update slots in an idle slice");
+    end
+  endtask
+
   task automatic run_directed();
     test_learn_and_hit();
     test_way_choice();
@@ -1139,6 +1520,13 @@ module cie_slice_tb;
     test_slot_rate();
     test_check_race();
     test_install_race();
+    test_learn_beside_install();
+    test_drain_after_final();
+    test_command_beside_install();
+    test_scrub_gap_limit();
+    test_reuse_with_pending_clear();
+    test_learn_generation();
+    test_every_tree();
     test_reset_mid_traffic();
   endtask
 

@@ -285,6 +285,11 @@ module cie_tb;
   int     marker_next;
   int     drain_back_epoch[PORTS][QUEUES][4];
   int     final_gen[PORTS][QUEUES];
+  longint drain_sent_at[PORTS][QUEUES];
+  int     drains_of[QUEUES];
+  int     marker_gen[QUEUES];
+  int     queued_gen[QUEUES][4];
+  longint final_sent_at[PORTS][QUEUES];
   group_t groups[longint];
   longint group_keys[$];
   bit     expect_full_drain;
@@ -443,6 +448,10 @@ module cie_tb;
     end
     for (int s = 0; s < PORTS; s++)
       for (int q = 0; q < QUEUES; q++) final_gen[s][q] = -1;
+    for (int q = 0; q < QUEUES; q++) begin
+      marker_gen[q] = -1;
+      for (int g = 0; g < 4; g++) queued_gen[q][g] = 0;
+    end
     for (int e = 0; e < PORTS; e++) begin
       congestion_since[e] = -1;
       learn_until[e] = -1;
@@ -575,12 +584,22 @@ module cie_tb;
     m.sender = port;
     m.sent = cyc;
     m.returned = -1;
-    m.epoch = core_epoch;
+    // A marker taken while the reset pin is low was sent before the reset
+    m.epoch = rst_core_n ? core_epoch : core_epoch - 1;
     id = marker_next;
     marker_next = marker_next + 1;
     markers[id] = m;
     markers_sent++;
     qgens.marker(q, g, cyc);
+
+    // A queue never moves onto a generation that still has markers queued
+    if (m.epoch == core_epoch) begin
+      if (marker_gen[q] >= 0 && g != marker_gen[q] && queued_gen[q][g] > 0)
+        fail($sformatf("marker %h: queue %0d moved from generation %0d to %0d while %0d markers of generation %0d are still queued",
+                       value, q, marker_gen[q], g, queued_gen[q][g], g));
+      marker_gen[q] = g;
+      queued_gen[q][g]++;
+    end
     if (kind == KIND_PURGE) begin
       if (!purge_phase) fail($sformatf("purge marker %h after the purge had completed", value));
       purge_count[q]++;
@@ -588,17 +607,20 @@ module cie_tb;
       purge_back[q] = 0;
     end else if (qa_final(value)) begin
       finals_sent++;
-      if (drain_back_epoch[port][q][g] != core_epoch)
+      if (drain_back_epoch[port][q][g] != m.epoch)
         fail($sformatf("final marker %h of slice %0d before its drain marker of that generation returned", value, port));
-      final_gen[port][q] = g;
+      if (m.epoch == core_epoch) final_gen[port][q] = g;
+      final_sent_at[port][q] = cyc;
     end else begin
       drain_markers_sent++;
-      key = longint'(core_epoch) * 64 + q * 4 + g;
+      drain_sent_at[port][q] = cyc;
+      drains_of[q]++;
+      key = longint'(m.epoch) * 64 + q * 4 + g;
       if (!groups.exists(key)) begin
         group_t gr;
         gr.mask = 0;
         gr.first = cyc;
-        gr.epoch = core_epoch;
+        gr.epoch = m.epoch;
         groups[key] = gr;
         group_keys.push_back(key);
       end
@@ -615,6 +637,7 @@ module cie_tb;
     m = markers[id];
     markers[id].returned = cyc;
     markers_back++;
+    if (m.epoch == core_epoch) queued_gen[qa_queue_index(m.value)][qa_qgen(m.value)]--;
     if (trace_markers) note($sformatf("marker %h of slice %0d returned", m.value, m.sender));
     q = qa_queue_index(m.value);
     g = qa_qgen(m.value);
@@ -1324,6 +1347,8 @@ module cie_tb;
     note($sformatf("summary: %0d flows, %0d packets left egress in order, %0d markers sent, %0d returned, %0d CIMs sent, largest latency %0d",
                    ft.flows.size(), u_tm.departed_packets, markers_sent, markers_back,
                    cim_tx_count[0] + cim_tx_count[1] + cim_tx_count[2] + cim_tx_count[3], lat_max));
+    note($sformatf("summary: %0d flows moved by an install between isolation queues, %0d isolated packets held behind a final marker",
+                   rules.moves, u_tm.held_isolated));
     finished = 1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -1358,7 +1383,8 @@ module cie_tb;
     int worst_port;
     logic [31:0] s;
     int drops;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 24000;
+    int drops_seen;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 38000;
     bring_up();
     c = base_cfg();
     commit_cfg(c);
@@ -1370,6 +1396,7 @@ module cie_tb;
     end
     traffic_all(1, 100, 25);
     core_wait(200);
+    drops_seen = 0;
     t0 = cyc;
     measuring = 1;
     for (int p = 0; p < PORTS; p++) port_accepts[p] = 0;
@@ -1401,7 +1428,12 @@ module cie_tb;
         end
         last_phase[e] = phase[e];
       end
-      if ((cyc - t0) % 3000 < 10) note($sformatf("workload: %0d descriptors accepted, %0d flows", accepts_total, ft.flows.size()));
+      if ((cyc - t0) % 3000 < 10) begin
+        note($sformatf("workload: %0d descriptors accepted, %0d flows", accepts_total, ft.flows.size()));
+        read_counter(REG_LEARN_DROPS, drops);
+        if (drops < drops_seen) fail($sformatf("LEARN_DROPS fell from %0d to %0d, it must saturate", drops_seen, drops));
+        drops_seen = drops;
+      end
       core_wait(10);
     end
     measuring = 0;
@@ -1428,7 +1460,9 @@ module cie_tb;
     if (status_cmd_ack_max(s) > CMD_TO_ACK_LIMIT)
       fail($sformatf("STATUS.cmd_ack_max %0d under load, limit %0d", status_cmd_ack_max(s), CMD_TO_ACK_LIMIT));
     read_counter(REG_LEARN_DROPS, drops);
-    note($sformatf("learn drops %0d, uncontended descriptors %0d, largest latency %0d", drops, lat_uncontended_count, lat_max));
+    if (drops < drops_seen) fail($sformatf("LEARN_DROPS fell from %0d to %0d, it must saturate", drops_seen, drops));
+    note($sformatf("learn drops %0d%s, uncontended descriptors %0d, largest latency %0d", drops,
+                   drops == 16'hFFFF ? " (saturated)" : "", lat_uncontended_count, lat_max));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1555,6 +1589,13 @@ module cie_tb;
     if (status_cmd_ack_max(s) == 0) fail("STATUS.cmd_ack_max is 0 after tree-state commands");
     if (status_cmd_ack_max(s) > CMD_TO_ACK_LIMIT)
       fail($sformatf("command to fourth acknowledgment %0d cycles, limit %0d", status_cmd_ack_max(s), CMD_TO_ACK_LIMIT));
+
+    note("congestion on every port ends when the depth samples stop");
+    for (int e = 0; e < PORTS; e++) start_tree(e, "without samples");
+    wait_live_trees(4, 4000, "congestion on every port");
+    u_tm.dep_on = 0;
+    wait_trees_free(4000, "ports without depth samples");
+    u_tm.dep_on = 1;
     drain_all("latency");
   endtask
 
@@ -1642,8 +1683,15 @@ module cie_tb;
     rdata = (rd.size() > 0) ? rd[rd.size() - 1] : 32'hDEAD_BEEF;
   endtask
 
+  // Fabric cycles from the release of rst_fab_n to ahb_hreadyout
+  task automatic fab_ready_delay(output int n);
+    for (n = 0; n < 20 && !ahb_hreadyout; n++) @(posedge clk_fab);
+  endtask
+
   task automatic test_fab_reset();
     cfg_t c;
+    int ready_func;
+    int ready_test;
     logic [31:0] v;
     longint accepted_before;
     int sid;
@@ -1685,6 +1733,17 @@ module cie_tb;
     commit_cfg(c);
     probe_switch_id(2, 3, sid, tree);
     if (sid != c.switch_id) fail($sformatf("the core switch id is %0d, %0d was committed after the fabric reset", sid, c.switch_id));
+
+    note("fabric reset: in test mode the reset follows its pin, without the synchronizer");
+    fab_reset_pulse(RESET_MIN_CYCLES);
+    fab_ready_delay(ready_func);
+    test_mode = 1;
+    fab_reset_pulse(RESET_MIN_CYCLES);
+    fab_ready_delay(ready_test);
+    test_mode = 0;
+    note($sformatf("fabric reset: ahb_hreadyout rose %0d fabric cycles after the pin, %0d in test mode", ready_func, ready_test));
+    if (ready_test >= ready_func) fail("in test mode ahb_hreadyout rose no earlier than through the reset synchronizer");
+    reg_expect(REG_ID, ID_VALUE, "ID after a fabric reset in test mode");
     drain_all("fabric reset");
     wait_trees_free(6000, "end of the fabric reset run");
   endtask
@@ -1923,6 +1982,16 @@ module cie_tb;
     core_wait(300);
     steady.delete();
 
+    note("release: a flow learned on each lane of each slice is reported");
+    start_tree(3, "port 3");
+    wait_live_trees(1, 3000, "tree on port 3");
+    for (int i = 0; i < LANES; i++) begin
+      x = new_flow(i / 2, i % 2, 3, i);
+      wait_kind(x, 1, 400, "flow of a lane");
+    end
+    congest(3, u_tm.MODE_FREE);
+    wait_trees_free(3000, "tree on port 3");
+
     note("release: a slice learns just before the release (R3)");
     start_tree(2, "port 2");
     wait_live_trees(1, 3000, "tree on port 2");
@@ -1964,7 +2033,75 @@ module cie_tb;
     if (queued < 16) fail($sformatf("only %0d drain markers for four trees released together", queued));
     for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
     wait_trees_free(3000, "marker burst");
+    release_install_behind_final(c);
     drain_all("release");
+  endtask
+
+  // Flow F of slice 0 is isolated in local tree B when B is released. Its
+  // final marker waits in B's queue behind its packets, and an install puts
+  // F straight into downstream tree A on another queue of the same port.
+  task automatic release_install_behind_final(cfg_t c);
+    int a;
+    int f;
+    int iq_a;
+    int iq_b;
+    int q_b;
+    int moves_before;
+    longint held_before;
+    longint since;
+    logic [11:0] root;
+    note("release: an install moves a flow straight to a second queue behind its final marker (M4)");
+    root = {5'h1A, 7'd30};
+    a = new_flow(2, 0, 0, 1);
+    cim_inject[0].push_back(isolate_cim(root, a));
+    wait_kind(a, 1, 1000, "flow of downstream tree A");
+    iq_a = rules.st[a].iq;
+    start_tree(0, "local tree B on port 0");
+    congest(0, u_tm.MODE_HOLD, 6144);
+    f = new_flow(0, 0, 0, 3);
+    wait_kind(f, 1, 600, "flow F learned into tree B");
+    iq_b = rules.st[f].iq;
+    q_b = 4 * 0 + iq_b;
+    if (iq_a == iq_b) fail($sformatf("trees A and B share isolation queue %0d of port 0", iq_a));
+
+    // Release B with its queue paused while F sends, and stop F a few
+    // packets after the drain markers. Then let the queue run up to the
+    // drain marker of slice 0, so that the check finds F's assignments.
+    moves_before = rules.moves;
+    held_before = u_tm.held_isolated;
+    since = cyc;
+    steady.push_back(f);
+    steady_gap = 4;
+    pause_iq(0, 4'(1 << iq_b));
+    congest(0, u_tm.MODE_FREE);
+    for (int k = 0; k < c.hold + 600 && drain_sent_at[0][q_b] < since; k++) core_wait(1);
+    core_wait(12);
+    steady.delete();
+    wait_quiet();
+    u_tm.pause_behind[0][iq_b] = 0;
+    pause_iq(0, 4'h0);
+    for (int k = 0; k < 600 && final_sent_at[0][q_b] < since; k++) core_wait(1);
+    if (final_sent_at[0][q_b] < since) fail("slice 0 sent no final marker for tree B");
+    if (!u_tm.iq_paused[0][iq_b]) fail("queue of tree B did not pause behind the drain marker of slice 0");
+
+    // Install F into A, then send it again
+    cim_inject[0].push_back(isolate_cim(root, f));
+    core_wait(200);
+    for (int k = 0; k < 6; k++) begin
+      send(f);
+      core_wait(8);
+    end
+    wait_quiet();
+    if (rules.last_kind(f) != 1 || rules.st[f].iq != iq_a)
+      fail($sformatf("flow F did not move to the queue of tree A (last kind %0d, iq %0d)", rules.last_kind(f), rules.st[f].iq));
+    if (rules.moves == moves_before) fail("flow F reached tree A through its normal queue, so the case did not line up");
+    core_wait(100);
+    pause_iq(0, 4'h0);
+    u_tm.pause_behind[0][iq_b] = -1;
+    core_wait(100);
+    if (u_tm.held_isolated == held_before) fail("no packet of tree A waited for the final marker in the queue of tree B");
+    cim_inject[0].push_back(release_cim(root));
+    wait_trees_free(4000, "trees A and B");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1977,6 +2114,7 @@ module cie_tb;
     int a;
     int b;
     int cf;
+    int cf1;
     int d;
     int e2;
     int drops_before;
@@ -2008,9 +2146,12 @@ module cie_tb;
     read_counter(REG_LEARN_DROPS, drops_before);
     cf = new_flow(1, 0, 1, 4, set_a);
     ft.flows[cf].must_normal = 1;
+    cf1 = new_flow(1, 1, 1, 5, set_a);
+    ft.flows[cf1].must_normal = 1;
     steady.push_back(a);
     steady.push_back(b);
     steady.push_back(cf);
+    steady.push_back(cf1);
     steady_gap = 4;
     core_wait(300);
     read_counter(REG_LEARN_DROPS, drops);
@@ -2238,7 +2379,7 @@ module cie_tb;
     congest(1, u_tm.MODE_FREE);
     wait_trees_free(4000, "tree on a purged queue");
 
-    note("markers: drain markers overdue by MARKER_TIMEOUT");
+    note("markers: drain markers overdue by MARKER_TIMEOUT for five periods, so the generation would wrap (M2)");
     start_tree(2, "port 2");
     z = new_flow(0, 0, 2, 5);
     wait_kind(z, 1, 600, "flow of the tree");
@@ -2250,7 +2391,7 @@ module cie_tb;
     drains_before = drain_markers_sent;
     read_counter(REG_STALE_MARKERS, stale_before);
     congest(2, u_tm.MODE_FREE);
-    core_wait(c.hold + 1800);
+    core_wait(c.hold + 2800);
     if (drain_markers_sent < drains_before + 8)
       fail($sformatf("%0d drain markers for a release whose markers stayed overdue, expected them sent again", drain_markers_sent - drains_before));
     hold_live[2] = 0;
@@ -2268,6 +2409,10 @@ module cie_tb;
 
   task automatic test_cim();
     cfg_t c;
+    int stale;
+    int stale_before;
+    int named[20];
+    int drains_before[QUEUES];
     int a0;
     int a3;
     int b;
@@ -2280,6 +2425,7 @@ module cie_tb;
     bring_up();
     c = base_cfg();
     c.root_timeout = 16'd8;
+    c.marker_timeout = 16'd16;
     commit_cfg(c);
     strict_cim = 1;
 
@@ -2367,6 +2513,41 @@ module cie_tb;
     read_status(s);
     if (status_live_trees(s) != 0) fail($sformatf("STATUS %h: an invalid CIM made a tree", s));
     ft.flows[a0].must_normal = 0;
+
+    note("cim: four downstream roots on every port take all 16 queues, and a fifth finds none");
+    read_counter(REG_CIM_DROPS, drops_before);
+    read_counter(REG_STALE_MARKERS, stale_before);
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 5; k++) begin
+        named[5 * e + k] = new_flow(k % 4, 0, e, k);
+        cim_inject[e].push_back(isolate_cim({5'h19, 7'(8 * e + k)}, named[5 * e + k]));
+      end
+    wait_live_trees(16, 2000, "four downstream roots on every port");
+    for (int k = 0; k < 20; k++) if (k % 5 != 4) wait_kind(named[k], 1, 400, "flow named by a downstream root");
+    core_wait(100);
+    read_counter(REG_CIM_DROPS, drops);
+    read_status(s);
+    if (status_live_trees(s) != 16 || status_free_queues(s) != 0)
+      fail($sformatf("STATUS %h after five downstream roots on every port, expected 16 trees", s));
+    if (drops != drops_before + 4) fail($sformatf("CIM_DROPS went from %0d to %0d after four roots found no free queue", drops_before, drops));
+
+    // Hold every queue past MARKER_TIMEOUT as the roots time out, while the
+    // named flows keep sending
+    note("cim: the 16 downstream roots time out with every queue paused and their flows sending");
+    for (int e = 0; e < PORTS; e++) pause_iq(e, 4'hF);
+    for (int q = 0; q < QUEUES; q++) drains_before[q] = drains_of[q];
+    for (int k = 0; k < 20; k++) if (k % 5 != 4) steady.push_back(named[k]);
+    steady_gap = 8;
+    core_wait(c.root_timeout * 256 + 800);
+    for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
+    wait_trees_free(6000, "16 downstream roots");
+    steady.delete();
+    steady_gap = 4;
+    for (int q = 0; q < QUEUES; q++)
+      if (drains_of[q] - drains_before[q] < 8)
+        fail($sformatf("queue %0d: %0d drain markers while its markers were overdue, expected a drain sent again", q, drains_of[q] - drains_before[q]));
+    read_counter(REG_STALE_MARKERS, stale);
+    if (stale <= stale_before) fail("no marker overdue while the queues were paused was counted in STALE_MARKERS");
 
     note("cim: a MAC that is not ready fills the transmit queue");
     strict_cim = 0;
@@ -2505,9 +2686,13 @@ module cie_tb;
     engine_ready_cyc = -1;
     engine_ready_events = 0;
     marker_next = 0;
+    for (int q = 0; q < QUEUES; q++) drains_of[q] = 0;
     for (int s = 0; s < PORTS; s++)
-      for (int q = 0; q < QUEUES; q++)
+      for (int q = 0; q < QUEUES; q++) begin
+        drain_sent_at[s][q] = -1;
+        final_sent_at[s][q] = -1;
         for (int g = 0; g < 4; g++) drain_back_epoch[s][q][g] = -1;
+      end
     expect_full_drain = 1;
     group_limit = 400;
     stale_expected = 0;

@@ -26,6 +26,7 @@ module cie_tb_tm (
     int id;
     int barrier;
     longint arrived;
+    bit held;
   } item_t;
 
   item_t normal_queue[4][8][$];
@@ -36,6 +37,7 @@ module cie_tb_tm (
   int nq_mode[4];
   int nq_target[4];
   bit iq_paused[4][4];
+  int pause_behind[4][4];
   int rate[4];
   int pkt_bytes;
   int dep_gap;
@@ -47,6 +49,7 @@ module cie_tb_tm (
   bit assist[4][8];
   longint departed_packets;
   longint departed_markers;
+  longint held_isolated;
   longint rnd_state;
 
   string errors[$];
@@ -62,6 +65,7 @@ module cie_tb_tm (
     dep_on = 1;
     departed_packets = 0;
     departed_markers = 0;
+    held_isolated = 0;
     rnd_state = 64'h2545_F491_4F6C_DD1D;
     for (int e = 0; e < 4; e++) begin
       nq_mode[e] = MODE_FREE;
@@ -69,7 +73,10 @@ module cie_tb_tm (
       rate[e] = 2;
       rotate[e] = 0;
       nq_count[e] = 0;
-      for (int i = 0; i < 4; i++) iq_paused[e][i] = 0;
+      for (int i = 0; i < 4; i++) begin
+        iq_paused[e][i] = 0;
+        pause_behind[e][i] = -1;
+      end
       for (int t = 0; t < 8; t++) assist[e][t] = 0;
     end
     dep_valid = 0;
@@ -149,10 +156,11 @@ module cie_tb_tm (
     it.value = 0;
     it.id = -1;
     it.arrived = cyc;
+    it.held = 0;
     it.barrier = -1;
+    if (finals_waiting[ingress][egress].size() > 0)
+      it.barrier = finals_waiting[ingress][egress][finals_waiting[ingress][egress].size() - 1];
     if (kind == KIND_NORMAL) begin
-      if (finals_waiting[ingress][egress].size() > 0)
-        it.barrier = finals_waiting[ingress][egress][finals_waiting[ingress][egress].size() - 1];
       normal_queue[egress][tc].push_back(it);
       normal_stamps[egress][tc][ingress].push_back(it.stamp);
       nq_count[egress]++;
@@ -177,6 +185,7 @@ module cie_tb_tm (
     it.value = value;
     it.id = id;
     it.arrived = cyc;
+    it.held = 0;
     it.barrier = -1;
     isolation_queue[e][i].push_back(it);
     if (qa_kind(value) == KIND_DRAIN && qa_final(value)) finals_waiting[ingress][e].push_back(id);
@@ -204,14 +213,20 @@ module cie_tb_tm (
     return s;
   endfunction
 
+  // Hold behind the final markers of the packet's ingress slice
+  function bit past_finals(item_t it, int e);
+    bit waiting;
+    waiting = finals_waiting[it.ingress][e].size() > 0;
+    return tm_past_final(it.barrier, waiting, waiting ? finals_waiting[it.ingress][e][0] : 0);
+  endfunction
+
   function bit normal_ready(int e, int t);
     item_t it;
     if (normal_queue[e][t].size() == 0) return 0;
     if (nq_mode[e] == MODE_PAUSE) return 0;
     if (nq_mode[e] == MODE_HOLD && depth_bytes(e) <= nq_target[e] && !assist[e][t]) return 0;
     it = normal_queue[e][t][0];
-    return tm_normal_may_leave(it.barrier, finals_waiting[it.ingress][e].size() > 0,
-                               finals_waiting[it.ingress][e].size() > 0 ? finals_waiting[it.ingress][e][0] : 0);
+    return past_finals(it, e);
   endfunction
 
   function bit isolated_ready(int e, int i, bit marker_done);
@@ -221,6 +236,10 @@ module cie_tb_tm (
     it = isolation_queue[e][i][0];
     if (it.marker) return !marker_done;
     n = normal_stamps[e][it.tc][it.ingress].size();
+    if (!past_finals(it, e)) begin
+      isolation_queue[e][i][0].held = 1;
+      return 0;
+    end
     return tm_isolated_may_leave(it.stamp, n > 0, n > 0 ? normal_stamps[e][it.tc][it.ingress][0] : 0);
   endfunction
 
@@ -278,6 +297,12 @@ module cie_tb_tm (
               marker_valid[e] = 1;
               marker_value[e] = it.value;
               if (qa_kind(it.value) == KIND_DRAIN && qa_final(it.value)) remove_final(it.ingress, e, it.id);
+              // Pause the queue behind a chosen slice's drain marker, so that
+              // what follows it waits with the final marker
+              if (qa_kind(it.value) == KIND_DRAIN && !qa_final(it.value) && pause_behind[e][sel - 8] == it.ingress) begin
+                iq_paused[e][sel - 8] = 1;
+                pause_behind[e][sel - 8] = -1;
+              end
               r.id = it.id;
               r.value = it.value;
               r.egress = e;
@@ -287,6 +312,7 @@ module cie_tb_tm (
             end else begin
               msg = order.depart(it.flow, it.seq);
               if (msg != "") errors.push_back({msg, " ", where(it, e, sel - 8, 1)});
+              if (it.held) held_isolated++;
               last_from[it.flow] = $sformatf("(from isolation queue %0d of port %0d, arrived in cycle %0d, left in cycle %0d)", sel - 8, e, it.arrived, cyc);
               departed_packets++;
             end

@@ -143,6 +143,8 @@ module cie_tm_tb;
     int  marker_delay[4];
     bit  assign_after_drain[4];
     bit  drop_marker[16][4];
+    bit  park_next[16][4];
+    bit  park_all[16][4];
     bit  hold_port[4];
     int  last_ack_at[4];
 
@@ -153,6 +155,7 @@ module cie_tm_tb;
     } pending_marker_t;
 
     pending_marker_t egress_queue[4][$];
+    pending_marker_t parked[$];
     bit [15:0] inject_queue[4][$];
     int  markers_returned = 0;
     int  last_marker_at = 0;
@@ -174,10 +177,13 @@ module cie_tm_tb;
             hold_port[s] = 1'b0;
             egress_queue[s].delete();
             inject_queue[s].delete();
+            parked.delete();
         end
         for (int q = 0; q < 16; q++) begin
             for (int s = 0; s < 4; s++) begin
                 drop_marker[q][s] = 1'b0;
+                park_next[q][s] = 1'b0;
+                park_all[q][s] = 1'b0;
             end
         end
         outstanding = 0;
@@ -196,6 +202,12 @@ module cie_tm_tb;
         if (drop_marker[q][s]) begin
             drop_marker[q][s] = 1'b0;
             $display("  cycle %0d: marker of queue %0d from slice %0d dropped on purpose", cycle, q, s);
+        end else if (park_next[q][s] || park_all[q][s]) begin
+            park_next[q][s] = 1'b0;
+            item.due = 0;
+            item.marker = make_marker(kind, egress, iq, qgen, s, last);
+            parked.push_back(item);
+            $display("  cycle %0d: marker %h parked", cycle, item.marker);
         end else begin
             item.due = cycle + marker_delay[s];
             item.marker = make_marker(kind, egress, iq, qgen, s, last);
@@ -206,6 +218,23 @@ module cie_tm_tb;
             end
             egress_queue[egress].insert(place, item);
         end
+    endfunction
+
+    // Return the parked markers in the order in which they were sent
+    function automatic void unpark();
+        pending_marker_t item;
+        while (parked.size() != 0) begin
+            item = parked.pop_front();
+            item.due = cycle;
+            egress_queue[item.marker[13:12]].push_back(item);
+        end
+    endfunction
+
+    function automatic void unpark_one();
+        pending_marker_t item;
+        item = parked.pop_front();
+        item.due = cycle;
+        egress_queue[item.marker[13:12]].push_back(item);
     endfunction
 
     // Act on one command in one slice and give its status
@@ -454,12 +483,15 @@ module cie_tm_tb;
         report_queue.delete();
     endtask
 
+    int reset_release = 0;
+
     task automatic reset_device(int length);
         @(posedge clk_core);
         rst_core_n <= 1'b0;
         clear_model();
         run(length);
         rst_core_n <= 1'b1;
+        reset_release = cycle;
         @(posedge clk_core);
     endtask
 
@@ -610,6 +642,9 @@ module cie_tm_tb;
         command_t c;
         int issued_at;
         int stale_before;
+        int purge_at[16];
+        bit [15:0] injected;
+        bit [15:0] seen;
         $display("purge: reset purge of all 16 queues");
         purge_after_reset();
 
@@ -660,10 +695,56 @@ module cie_tm_tb;
         if (stat_ready) fail("ready while port 2 markers are held");
         reset_device(8);
         purge_after_reset();
+
+        // Learn the order of the purges, then return markers ahead of them
+        $display("purge: markers that return before their purge command, and drain markers, are stale (M1)");
+        reset_device(8);
+        for (int n = 0; n < 16; n++) begin
+            expect_command(OP_PURGE, -1, -1, -1, -1, -1, 0, -1, c);
+            purge_at[4 * c.egress + c.iq] = c.at - reset_release;
+        end
+        wait_until_free(16, 300);
+        reset_device(8);
+        for (int p = 0; p < 4; p++) begin
+            hold_port[p] = 1'b1;
+        end
+        injected = 16'd0;
+        for (int q = 0; q < 16; q++) begin
+            if (purge_at[q] >= 20) begin
+                inject_queue[q / 4].push_back(make_marker(3, q / 4, q % 4, 0, q / 4, 1'b0));
+                injected[q] = 1'b1;
+            end
+        end
+        $display("purge: %0d purge markers return ahead of their purge commands", $countones(injected));
+        stale_before = stale_pulses;
+        issued_at = cycle;
+        seen = 16'd0;
+        for (int n = 0; n < 16; n++) begin
+            expect_command(OP_PURGE, -1, -1, -1, -1, -1, 0, -1, c);
+            seen[4 * c.egress + c.iq] = 1'b1;
+            if (injected[4 * c.egress + c.iq] && c.at < issued_at + 8) fail("purge order changed, the case did not line up");
+        end
+        for (int p = 0; p < 4; p++) begin
+            inject_queue[p].push_back(make_marker(2, p, 1, 0, (p + 1) % 4, 1'b0));
+            inject_queue[p].push_back(make_marker(2, p, 2, 0, p, 1'b1));
+        end
+        run(40);
+        if (stale_pulses != stale_before + $countones(injected) + 8) begin
+            fail($sformatf("%0d stale pulses for %0d early purge markers and 8 drain markers", stale_pulses - stale_before,
+                           $countones(injected) + 8));
+        end
+        if (stat_ready || stat_free_queues != 0) fail($sformatf("%0d queues freed by markers that were not theirs", stat_free_queues));
+        for (int p = 0; p < 4; p++) begin
+            hold_port[p] = 1'b0;
+        end
+        wait_until_free(16, 300);
+        if (!stat_ready) fail("not ready after the held purge markers returned");
+        if (stale_pulses != stale_before + $countones(injected) + 8) fail("purge markers of the current purge counted as stale");
     endtask
 
     task automatic test_detect();
         command_t c;
+        int level;
         int last_loud;
         $display("detect: reset purge");
         cfg_on_thr[20 +: 20] = 20'd1000;
@@ -724,6 +805,105 @@ module cie_tm_tb;
         congest(2, 0);
         expect_release(3, 1, 2, 0, 0);
         wait_until_free(16, 200);
+
+        // Both thresholds at one value, so a sample one below it is quiet
+        $display("detect: every threshold bit, at the threshold and one below");
+        cfg_hold = 16'd16;
+        for (int k = 0; k < 2; k++) begin
+            level = k ? 20'haaaaa : 20'h55555;
+            for (int p = 0; p < 4; p++) begin
+                cfg_on_thr[20*p +: 20] = level;
+                cfg_off_thr[20*p +: 20] = level;
+            end
+            for (int p = 0; p < 4; p++) begin
+                congest(p, level - 1);
+                expect_quiet(40);
+                congest(p, level);
+                expect_command(OP_ACTIVATE, 4'hf, -1, -1, p, -1, -1, 1, c);
+                expect_quiet(80);
+                congest(p, level - 1);
+                expect_release(c.tree, c.tgen, p, c.iq, c.qgen);
+                wait_until_free(16, 300);
+            end
+        end
+    endtask
+
+    // Every queue owned by a downstream tree that times out, with one
+    // overdue drain marker each
+    task automatic test_queues();
+        command_t c;
+        int alloc_at[16];
+        int queue_of[16];
+        int gen_of[16];
+        bit [15:0] used;
+        bit [15:0] drained;
+        int retries;
+        int waited;
+        int stale_before;
+        $display("queues: reset purge");
+        cfg_root_timeout = 16'd4;
+        cfg_marker_timeout = 16'd2;
+        reset_device(10);
+        purge_after_reset();
+
+        $display("queues: four downstream roots on every port take all 16 queues");
+        used = 16'd0;
+        for (int n = 0; n < 16; n++) begin
+            send_cim(n % 4, 1, 12'h500 + n, n, 40'h500 + n);
+            expect_command(OP_ACTIVATE, 4'hf, n, 1, n % 4, -1, -1, 0, c);
+            queue_of[n] = 4 * c.egress + c.iq;
+            gen_of[n] = c.qgen;
+            alloc_at[n] = c.at;
+            if (used[queue_of[n]]) fail($sformatf("queue %0d given to a second tree", queue_of[n]));
+            used[queue_of[n]] = 1'b1;
+            expect_command(OP_INSTALL, 4'hf, n, 1, n % 4, c.iq, c.qgen, -1, c);
+        end
+        run(10);
+        if (stat_live_trees != 16 || stat_free_queues != 0) begin
+            fail($sformatf("%0d live trees and %0d free queues with every queue taken", stat_live_trees, stat_free_queues));
+        end
+
+        $display("queues: every tree times out, and one drain marker of every queue is overdue");
+        assign_after_drain[1] = 1'b1;
+        for (int q = 0; q < 16; q++) begin
+            park_next[q][q % 4] = 1'b1;
+        end
+        drained = 16'd0;
+        retries = 0;
+        waited = 0;
+        while ((stat_free_queues != 16 || drained != 16'hffff || commands.size() != 0) && waited < 8000) begin
+            if (commands.size() == 0) begin
+                @(posedge clk_core);
+                waited++;
+            end else begin
+                c = commands.pop_front();
+                if (c.op == OP_DRAIN && c.dest == 4'hf) begin
+                    if (drained[c.tree]) fail($sformatf("tree %0d drained twice", c.tree));
+                    drained[c.tree] = 1'b1;
+                    if (c.at - alloc_at[c.tree] < 3 * 256) begin
+                        fail($sformatf("tree %0d timed out %0d cycles after its allocation", c.tree, c.at - alloc_at[c.tree]));
+                    end
+                    if (4 * c.egress + c.iq != queue_of[c.tree] || c.qgen != gen_of[c.tree]) begin
+                        fail($sformatf("drain of tree %0d names queue %0d gen %0d", c.tree, 4 * c.egress + c.iq, c.qgen));
+                    end
+                end else if (c.op == OP_DRAIN) begin
+                    retries++;
+                    if ($countones(c.dest) != 1 || c.qgen != (gen_of[c.tree] + 1) % 4) begin
+                        fail($sformatf("drain of tree %0d sent again to %b with gen %0d", c.tree, c.dest, c.qgen));
+                    end
+                end else if (c.op != OP_CHECK) begin
+                    fail($sformatf("op %0d while the trees time out", c.op));
+                end
+            end
+        end
+        if (drained != 16'hffff) fail($sformatf("trees %b never timed out", ~drained));
+        if (retries != 16) fail($sformatf("%0d drains sent again for 16 overdue markers", retries));
+        if (stat_free_queues != 16 || stat_live_trees != 0) fail("queues not free after the timeouts");
+        stale_before = stale_pulses;
+        unpark();
+        run(40);
+        if (stale_pulses != stale_before + 16) fail($sformatf("%0d stale pulses for 16 overdue markers", stale_pulses - stale_before));
+        assign_after_drain[1] = 1'b0;
     endtask
 
     task automatic test_alloc();
@@ -780,6 +960,7 @@ module cie_tm_tb;
 
     task automatic test_release();
         command_t c;
+        int gen_now;
         int stale_before;
         int ack_at;
         int free_at;
@@ -856,7 +1037,7 @@ module cie_tm_tb;
         cfg_marker_timeout = 16'd8;
         congest(2, 20'h20000);
         expect_command(OP_ACTIVATE, 4'hf, 3, 1, 2, 0, 3, 1, c);
-        drop_marker[8][2] = 1'b1;
+        park_next[8][2] = 1'b1;
         congest(2, 0);
         expect_command(OP_DRAIN, 4'hf, 3, 1, 2, 0, 3, -1, c);
         expect_command(OP_CHECK, -1, 3, -1, 2, 0, 3, -1, c);
@@ -868,28 +1049,112 @@ module cie_tm_tb;
         expect_command(OP_CHECK, 4'b0100, 3, -1, 2, 0, 0, -1, c);
         wait_until_free(16, 300);
 
-        $display("release: the queue returns with a generation two higher");
+        // The overdue marker is still in the queue, so the queue waits for it
+        $display("release: a queue with a marker still queued goes to no new tree (M2)");
+        for (int n = 0; n < 3; n++) begin
+            send_cim(2, 1, 12'h3a0 + n, 8'h40 + n, 40'h3a0 + n);
+            expect_command(OP_ACTIVATE, 4'hf, 4 + n, 1, 2, -1, -1, 0, c);
+            if (c.iq == 0) fail("queue 8 given to a new tree while its overdue marker is queued");
+            expect_command(OP_INSTALL, 4'hf, 4 + n, 1, 2, c.iq, -1, -1, c);
+        end
         congest(2, 20'h20000);
-        expect_command(OP_ACTIVATE, 4'hf, 4, 1, 2, 0, 1, 1, c);
+        expect_quiet(100);
+        stale_before = stale_pulses;
+        unpark();
+        run(20);
+        if (stale_pulses != stale_before + 1) fail("overdue marker not stale when it returned");
         congest(2, 0);
-        expect_release(4, 1, 2, 0, 1);
+        expect_quiet(60);
+        congest(2, 20'h20000);
+        expect_command(OP_ACTIVATE, 4'hf, 7, 1, 2, 0, 1, 1, c);
+        for (int n = 0; n < 3; n++) begin
+            send_cim(2, 2, 12'h3a0 + n, 0, 40'd0);
+            expect_release(4 + n, 1, 2, -1, -1);
+        end
+        congest(2, 0);
+        expect_release(7, 1, 2, 0, 1);
         wait_until_free(16, 300);
 
-        $display("release: a timeout during an outstanding check redoes only the lost marker");
+        $display("release: a timeout during an outstanding check redoes only the overdue marker");
         congest(2, 20'h20000);
-        expect_command(OP_ACTIVATE, 4'hf, 5, 1, 2, 0, 2, 1, c);
-        drop_marker[8][2] = 1'b1;
+        expect_command(OP_ACTIVATE, 4'hf, 8, 1, 2, 0, 2, 1, c);
+        park_next[8][2] = 1'b1;
         congest(2, 0);
-        expect_command(OP_DRAIN, 4'hf, 5, 1, 2, 0, 2, -1, c);
+        expect_command(OP_DRAIN, 4'hf, 8, 1, 2, 0, 2, -1, c);
         ack_extra[1] = 200;
         while (commands.size() == 0 || commands[0].op == OP_CHECK) begin
             if (commands.size() != 0) void'(commands.pop_front());
             @(posedge clk_core);
         end
         ack_extra[1] = 0;
-        expect_command(OP_DRAIN, 4'b0100, 5, 1, 2, 0, 3, -1, c);
-        expect_command(OP_CHECK, 4'b0100, 5, -1, 2, 0, 3, -1, c);
+        expect_command(OP_DRAIN, 4'b0100, 8, 1, 2, 0, 3, -1, c);
+        expect_command(OP_CHECK, 4'b0100, 8, -1, 2, 0, 3, -1, c);
         wait_until_free(16, 300);
+        stale_before = stale_pulses;
+        unpark();
+        run(20);
+        if (stale_pulses != stale_before + 1) fail("overdue marker not stale when it returned");
+
+        // Slice 1 holds every marker, and timeouts run through the generations
+        $display("release: timeouts never wrap the generation onto a queued marker (M2)");
+        congest(2, 20'h20000);
+        expect_command(OP_ACTIVATE, 4'hf, 9, 1, 2, 0, 0, 1, c);
+        park_all[8][1] = 1'b1;
+        congest(2, 0);
+        expect_command(OP_DRAIN, 4'hf, 9, 1, 2, 0, 0, -1, c);
+        checked = 4'd0;
+        while (checked != 4'b1101 && errors == 0) begin
+            expect_command(OP_CHECK, -1, 9, -1, 2, 0, 0, -1, c);
+            checked |= c.dest;
+        end
+        for (int g = 1; g < 4; g++) begin
+            expect_command(OP_DRAIN, 4'b0010, 9, 1, 2, 0, g, -1, c);
+        end
+        expect_quiet(400);
+
+        // Once the oldest marker is back, its generation can be used again
+        park_all[8][1] = 1'b0;
+        stale_before = stale_pulses;
+        unpark_one();
+        expect_command(OP_DRAIN, 4'b0010, 9, 1, 2, 0, 0, -1, c);
+        expect_command(OP_CHECK, 4'b0010, 9, -1, 2, 0, 0, -1, c);
+        run(20);
+        unpark();
+        run(20);
+        wait_until_free(16, 300);
+        if (stale_pulses != stale_before + 4) fail($sformatf("%0d stale pulses for four old markers", stale_pulses - stale_before));
+        cfg_marker_timeout = 16'h1000;
+
+        // The check to slice 1 is answered after more than 16 cycles, while
+        // its final marker is already back
+        for (int t = 1; t >= 0; t--) begin
+            $display("release: a MARKER_TIMEOUT of %0d waits for an outstanding check (M5)", t);
+            cfg_marker_timeout = t;
+            for (int p = 0; p < 4; p++) begin
+                marker_delay[p] = 1;
+            end
+            congest(2, 20'h20000);
+            expect_command(OP_ACTIVATE, 4'hf, 11 - t, 1, 2, 0, -1, 1, c);
+            gen_now = c.qgen;
+            assign_after_drain[1] = 1'b1;
+            for (int p = 0; p < 4; p++) begin
+                ack_extra[p] = 6;
+            end
+            congest(2, 0);
+            expect_command(OP_DRAIN, 4'hf, 11 - t, 1, 2, 0, gen_now, -1, c);
+            for (int p = 0; p < 4; p++) begin
+                ack_extra[p] = (p == 1) ? 20 : 0;
+            end
+            expect_command(OP_CHECK, 4'hf, 11 - t, -1, 2, 0, gen_now, -1, c);
+            wait_until_free(16, 200);
+            if (cycle < c.at + 20) fail("queue freed before the late check acknowledgment");
+            expect_quiet(60);
+            assign_after_drain[1] = 1'b0;
+            ack_extra[1] = 0;
+            for (int p = 0; p < 4; p++) begin
+                marker_delay[p] = 12;
+            end
+        end
         cfg_marker_timeout = 16'h1000;
 
         $display("release: four trees released together return 16 markers in a burst");
@@ -898,14 +1163,14 @@ module cie_tm_tb;
             marker_delay[p] = 40;
         end
         for (int n = 0; n < 4; n++) begin
-            expect_command(OP_ACTIVATE, 4'hf, 6 + n, 1, n, 0, -1, 1, c);
+            expect_command(OP_ACTIVATE, 4'hf, 12 + n, 1, n, 0, -1, 1, c);
         end
         for (int p = 0; p < 4; p++) begin
             hold_port[p] = 1'b1;
             congest(p, 0);
         end
         for (int n = 0; n < 4; n++) begin
-            expect_command(OP_DRAIN, 4'hf, 6 + n, 1, n, 0, -1, -1, c);
+            expect_command(OP_DRAIN, 4'hf, 12 + n, 1, n, 0, -1, -1, c);
         end
         run(60);
         for (int p = 0; p < 4; p++) begin
@@ -1156,6 +1421,7 @@ module cie_tm_tb;
             "release": test_release();
             "cim": test_cim();
             "report": test_report();
+            "queues": test_queues();
             default: fail({"unknown test ", test_name});
         endcase
         run(20);
