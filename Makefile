@@ -5,12 +5,13 @@ LEVELS := cie_slice cie_tm cie_top
 NUM_THREADS ?= 8
 CI_OUT := build/ci
 
-.PHONY: all help ci bench early coverage signoff
+.PHONY: all help ci function early signoff
 
 all: help
 
 help:
 	@echo "make ci             checks that run on every landing"
+	@echo "make function       bench, coverage and mutants of the sign-off command at every level"
 	@echo "make model          Murphi models of the release protocol and the slice pipeline"
 	@echo "make <level>-place  one level through placement (cie_slice, cie_tm, cie_top)"
 	@echo "make checks         the project's own checks on the final databases"
@@ -20,12 +21,18 @@ help:
 -include flow/flow.mk
 -include scripts/checks.mk
 
-# Function checks of the sign-off command at every level
-bench:
+# Function checks of the sign-off command at every level: bench, coverage and mutants, the levels side by side
+FUNCTION_THREADS ?= 5
+function:
+	@mkdir -p $(CI_OUT)
 	@for level in $(LEVELS); do \
-	  echo "== signoff lock,design,bench: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/$$level-bench || exit 1; \
-	done
+	  echo "== signoff lock,design,bench,coverage,mutants: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) \
+	    --out $(CI_OUT)/$$level-function > $(CI_OUT)/$$level-function.log 2>&1 & \
+	done; \
+	status=0; for level in $(LEVELS); do wait -n || status=1; done; \
+	for level in $(LEVELS); do echo "== $$level"; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |fail |SIGNOFF" $(CI_OUT)/$$level-function.log; done; \
+	exit $$status
 
 # Constraints and taps before routing: the slice on its placed database, the others on their netlists
 early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top/synth/synth.v
@@ -33,7 +40,7 @@ early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top
 	signoff run signoff/cie_tm.toml --early build/cie_tm/synth/synth.v -j $(NUM_THREADS) --out $(CI_OUT)/cie_tm-early
 	signoff run signoff/cie_top.toml --early build/cie_top/synth/synth.v -j $(NUM_THREADS) --out $(CI_OUT)/cie_top-early
 
-ci: bench ci-flow early cie_slice-check check-floorplan-selftest
+ci: function ci-flow early cie_slice-check check-floorplan-selftest
 	@echo "== ci done"
 
 # Every level from a clean checkout to GDS, then sign-off at every level and the own checks.

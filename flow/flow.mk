@@ -121,6 +121,12 @@ $(BUILD_DIR)/$(1)/final.gds: $$(call stamps,$(BUILD_DIR)/$(1)/final.odb $(FLOW_D
 $(BUILD_DIR)/$(1)/images/placed.png: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/image.tcl)
 	$$(call run_openroad,$(1),image)
 
+$(BUILD_DIR)/$(1)/images/routed.png: $$(call stamps,$(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/image.tcl)
+	@mkdir -p $(BUILD_DIR)/$(1)/images
+	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/image.tcl > $(BUILD_DIR)/$(1)/logs/image_final.log 2>&1 \
+		|| (tail -20 $(BUILD_DIR)/$(1)/logs/image_final.log; exit 1)
+
 $(1)-synth: $(BUILD_DIR)/$(1)/synth/synth.v
 $(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD_DIR)/$(1)/pdn.odb
@@ -130,7 +136,7 @@ $(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
 $(1)-route: $(BUILD_DIR)/$(1)/detail_route.odb
 $(1)-final: $(BUILD_DIR)/$(1)/final.odb
 $(1)-gds: $(BUILD_DIR)/$(1)/final.gds
-$(1)-image: $(BUILD_DIR)/$(1)/images/placed.png
+$(1)-image: $(BUILD_DIR)/$(1)/images/placed.png $(BUILD_DIR)/$(1)/images/routed.png
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-image
 
