@@ -550,8 +550,8 @@ Rules from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Murphi models of the release protocol and the slice pipeline (see the
-model record) found the cases behind these rules. They are not yet all in
-the RTL; the model record lists which tests in ``tests/cases/`` show each.
+model record) found the cases behind these rules. The model record lists
+which tests in ``tests/cases/`` show each.
 
 - The tree manager counts, per queue and generation, the markers it has
   asked for and not yet seen. A timeout never moves the generation onto a

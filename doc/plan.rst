@@ -143,7 +143,23 @@ Level          Area at 52% utilization             First outline
                26 (south), 14 (north), 8 (east)
 =============  ==================================  =======================
 
-The first synthesis replaces these figures. Inside a slice the two SRAM
+The first synthesis replaced these figures. With the RTL of the first
+full pass the outlines are:
+
+=============  ====================  ==================  ===================
+Level          Outline (um)          Start utilization   Corner in the top
+=============  ====================  ==================  ===================
+``cie_slice``  102.6 x 109.62        51.9%               x 9.936, 124.416,
+                                                         238.896; y 25.92,
+                                                         146.88
+``cie_tm``     55.08 x 100.17        52.0%               124.416, 146.88
+``cie_top``    349.92 x 271.08, the  partitions as       notch 122.47 x
+               notch cut out          blocks             122.04 um
+=============  ====================  ==================  ===================
+
+The partitions' corners sit on multiples of 0.432 um in x and 2.16 um in y,
+so that their pins fall on the top's M3 to M5 tracks and its rows. Inside
+a slice the two SRAM
 pairs sit with their pin edges (M4, on the macro's west side) facing the
 lookup logic, clear of the west descriptor pins and the south queue pins.
 Every row, however short, gets taps from the project's own tap script.

@@ -8,7 +8,7 @@ read_db $out/$stage.odb
 file mkdir $out/images
 
 # Show cells and macros, without the supply nets
-save_image -width 1600 \
+save_image -width 900 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
     $out/images/$name.png

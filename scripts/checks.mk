@@ -160,7 +160,7 @@ scan-shift-selftest:
 		--out $(CHECK_OUT)/selftest/scan/run
 
 # Clock arrival at the port registers of each level and corner, and across the levels at the top,
-# against the rule for ASAP7 (5% of the period or 30 ps)
+# against the rule for ASAP7 (5% of the period or 30 ps, the larger, as the sign-off command reads it)
 SKEW_CORNERS := ss tt ff
 SKEW_RUNS := $(foreach level,$(CHECK_LEVELS),$(addprefix $(level)-,$(SKEW_CORNERS)))
 SKEW_LIMIT_PCT := 5
