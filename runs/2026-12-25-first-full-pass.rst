@@ -77,7 +77,7 @@ Level           Setup SS    Hold FF     Hold shift   Static drop  Verdict
 ==============  ==========  ==========  ===========  ===========  ===========
 ``cie_slice``   -4.3        -0.8        -26.7 (SS)   1.34%        OPEN
 ``cie_tm``      +78.0       +1.8        -38.0 (SS)   0.36%        OPEN
-``cie_top``     -25.9       -39.6       -331.8 (SS)  not read     FAIL so far
+``cie_top``     -25.9       -39.6       -331.8 (SS)  2.83%/3.04%  FAIL
 ==============  ==========  ==========  ===========  ===========  ===========
 
 The slice passed 25 checks and the tree manager 24, among them equivalence,
@@ -122,6 +122,8 @@ Causes of what is open:
 - The top's slew (0.441 ns against 0.32 ns on 57 pins at SS) and its 34
   input ports without a buffer: the flow buffers no ports, and repair at
   global route left long nets that routing made slower.
+- The top's static drop, 2.83% (VDD) and 3.04% (VSS) against 1.5%, fed
+  over its M7 pins: the M7 straps at a 21.6 um pitch are too sparse.
 - Four M2 spacing markers at the notch's east-facing edge, beside the
   ``dep_`` pins, which the router did not clear in 64 passes:
 
@@ -135,10 +137,9 @@ Causes of what is open:
 What failed or was not run
 --------------------------
 
-- The top's whole sign-off run had not finished its ``ir``, ``drc``,
-  ``mutants``, ``levels`` and ``record`` checks when this record was
-  written. Of the rest it failed ``slack``, ``clocks``, ``electrical``,
-  ``routing`` and ``gatesim`` and passed 19.
+- The top's whole run: FAIL, 21 checks pass (DRC among them); failed
+  ``slack``, ``clocks``, ``electrical``, ``routing``, ``ir`` and
+  ``gatesim``; ``mutants`` and ``levels`` open.
 - No ECO stage, so the slice's -4.3 ps and -0.8 ps stand.
 - The flow fixes above (shift-mode hold repair, the ICG test enable, port
   buffers, the top's tree) are diagnosed but not applied: each needs every

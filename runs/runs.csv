@@ -11,4 +11,4 @@ route-1,2026-12-24,RTL of about 20:10 (PUB_DEPTH 16),cie_slice,GDS,6.7,0.0,4.1,0
 route-1,2026-12-24,RTL of about 22:15,cie_tm,GDS,86.0,0.0,5.8,0,0 router violations,4898.9,,extracted; static drop 1.57%/1.53% over the 1.5% limit; no signoff run
 pass-1,2026-12-25,d739715,cie_slice,GDS,-4.3,-6.7,-0.8,0,0 router violations; signoff drc pass,11019.0,23868,extracted at the final stage; start 51.9% on 102.6 x 109.62 um; flow's static drop 1.59%/1.54% (sign-off's ir passes on the workload's power); skew 232 ps
 pass-1,2026-12-25,d739715,cie_tm,GDS,77.3,0.0,1.8,0,0 router violations; signoff drc pass,5350.9,20947,extracted; start 52.0% on 55.08 x 100.17 um; static drop 0.35% at a 5.4 um strap pitch; skew 185 ps
-pass-1,2026-12-25,d739715,cie_top,GDS,-25.9,-119.3,-39.6,0,4 router markers (M2 spacing at the notch edge),79240.3,19612,sign-off figures (setup SS func; hold FF func); flow final +1.9/-64.5 ps; port-register skew 86.9 ps; flow static drop 1.87%/3.09%; sign-off ir and drc not finished when recorded
+pass-1,2026-12-25,d739715,cie_top,GDS,-25.9,-119.3,-39.6,0,4 router markers (M2 spacing at the notch edge),79240.3,19612,sign-off figures (setup SS func; hold FF func); flow final +1.9/-64.5 ps; port-register skew 86.9 ps; flow static drop 1.87%/3.09%; sign-off drop 2.83%/3.04%; drc pass

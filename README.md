@@ -20,7 +20,7 @@ the tree manager as blocks (run pass-1, commit d739715,
 ## Status
 
 This is the first full pass: every level is clock-tree built, routed, filled,
-extracted and streamed to GDS from one RTL, and signed off whole in both
+extracted and streamed to GDS from one RTL, and run through the whole sign-off in both
 modes. No level is SIGNOFF PASS yet; every miss is listed with its figure
 and cause in `signoff/pending` and below. The RTL is not frozen.
 
@@ -33,7 +33,7 @@ and cause in `signoff/pending` and below. The RTL is not frozen.
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20 (pass); top 26/30 and 12/20, under the 14/20 that control logic needs (open) |
 | Layout | every level routed to GDS from commit d739715 (run pass-1): the partitions with no router violation, the top with four M2 spacing markers at the notch edge |
-| Sign-off | whole `signoff run` in both modes: `cie_slice` OPEN (25 checks pass; slack, gatesim open), `cie_tm` OPEN (24 pass; slack, gatesim, electrical open); `cie_top` FAIL so far in its whole run of pass-1, which had not finished its `ir`, `drc`, `mutants`, `levels` and `record` checks when these figures were written (it failed `slack`, `clocks`, `electrical`, `routing` and `gatesim`, all listed, and passed the other 19 that finished) |
+| Sign-off | whole `signoff run` in both modes: `cie_slice` OPEN (25 checks pass; slack, gatesim open), `cie_tm` OPEN (24 pass; slack, gatesim, electrical open); `cie_top` FAIL (21 pass, DRC among them; failed `slack`, `clocks`, `electrical`, `routing`, `ir` and `gatesim`; `mutants` and `levels` open), every miss now listed |
 
 ## Targets and measured results
 
@@ -52,8 +52,8 @@ views are typical only.
 | Hold slack, FF (func) | at least 0 | slice -0.8 ps, tree manager +1.8 ps, top -39.6 ps | sign-off `slack` |
 | Hold slack, shift mode | at least 0 | slice -26.7 ps, tree manager -38.0 ps, top -331.8 ps (clk_fab against clk_core) | sign-off `slack`, `scan_en` to SE pins |
 | Flat timing, func | at least 0 | SS setup -26.1 ps, SS hold -36.1 ps, FF hold -32.2 ps | `make checks` (flat-timing) |
-| Static IR drop | 1.5% each level | slice 1.34%, tree manager 0.36%, top not yet read (its `ir` check had not finished) | sign-off `ir` (flow estimate at the top 1.87% VDD, 3.09% VSS) |
-| DRC | no class beyond a stock block's | slice and tree manager pass; top not yet read (its `drc` check had not finished) | sign-off `drc` |
+| Static IR drop | 1.5% each level | slice 1.34%, tree manager 0.36%, top 2.83% VDD, 3.04% VSS (open) | sign-off `ir` (flow estimate at the top 1.87% VDD, 3.09% VSS) |
+| DRC | no class beyond a stock block's | slice and tree manager pass; top passes (sampled windows) | sign-off `drc` |
 | Port-register skew | 5% of the period (58.8 ps) | slice 42.3 ps, tree manager 25.7 ps, top 86.9 ps (274 of 2,795 registers over) | sign-off `clocks` |
 | SLVT share | at most 25% | 5.5% slice, 3.5% tree manager, 1.3% top | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
@@ -121,7 +121,9 @@ Each miss of the sign-off command is listed with its figure and cause in
   some leaf groups only, which spreads the port registers, and its shift
   mode misses hold by up to 331.8 ps because clk_fab is not balanced to
   clk_core. Four M2 spacing markers remain at the notch's east-facing edge,
-  and 34 input ports meet logic without a buffer.
+  and 34 input ports meet logic without a buffer. Its static drop is 2.83%
+  (VDD) and 3.04% (VSS) against 1.5%: the M7 straps at a 21.6 um pitch are
+  too sparse.
 - Flat timing of the whole block (`make checks`, every level's netlist and
   SPEF): SS setup -26.1 ps (the CIM inputs into the north receive
   registers) and FF hold -32.2 ps (skid-buffer register pairs of the west
