@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Test controls
-# Hold test_mode high so that every clock gate is open while the chain shifts.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode reaches no logic in the partition. The clock gates take their test enable from scan_en,
+# which is timed here as an input, so every gate opens while the chain shifts.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -6,8 +6,7 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Test controls
-# Hold test_mode low so that every clock gate follows its enable.
-set_case_analysis 0 [get_ports test_mode]
+# test_mode reaches no logic in the partition: the clock gates take their test enable from scan_en.
 # Hold scan_en low so that every scan flop captures its functional data.
 set_case_analysis 0 [get_ports scan_en]
 

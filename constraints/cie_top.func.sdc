@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Hold test_mode low so that the logic takes its resets from the synchronizers and every clock gate follows its enable.
+# Hold test_mode low so that the logic takes its resets from the synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low so that every scan flop captures its functional data.
 set_case_analysis 0 [get_ports scan_en]

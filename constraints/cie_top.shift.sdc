@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Hold test_mode high so that the resets follow their pins and every clock gate is open while the chains shift.
+# Hold test_mode high so that the resets follow their pins. The clock gates open on scan_en, which is timed below as an input.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

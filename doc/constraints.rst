@@ -105,7 +105,9 @@ partition's 4000 ps inside covers its scan-enable tree. ``rst_core_n``
 of a partition is the top's synchronized reset and is timed as an
 ordinary input in both modes. ``port_id`` is tied at the top and is
 timed as an ordinary input too, because its value differs between the
-four slices.
+four slices. A partition's ``test_mode`` port reaches no logic, since its
+clock gates take their test enable from ``scan_en``, so the partitions'
+constraints leave it free in both modes.
 
 Crossing bound
 ~~~~~~~~~~~~~~
@@ -164,8 +166,7 @@ Exceptions
 ==========  =====  ============================================  ==================================================
 Level       Mode   Constraint                                    Reason
 ==========  =====  ============================================  ==================================================
-top         func   ``set_case_analysis 0`` on ``test_mode``      The logic takes its resets from the synchronizers,
-                                                                 and every clock gate follows its enable.
+top         func   ``set_case_analysis 0`` on ``test_mode``      The logic takes its resets from the synchronizers.
 top         func   ``set_case_analysis 0`` on ``scan_en``        Every scan flop captures its functional data.
 top         func   ``set_max_delay 1176 -ignore_clock_latency``  Synchronizer inputs and held status words between
                    from ``clk_core`` to ``clk_fab``              asynchronous clocks must settle within one core
@@ -179,11 +180,9 @@ top         func   ``set_max_delay 1176 -ignore_clock_latency``  Reset assertion
                    the clear pins                                period. The pins reach nothing else.
 top         func   ``set_false_path -hold`` from                 Release is resynchronized by two flops in each
                    ``rst_core_n`` and ``rst_fab_n``              domain.
-top         shift  ``set_case_analysis 1`` on ``test_mode``      The resets follow their pins and every clock gate
-                                                                 is open while the chains shift.
+top         shift  ``set_case_analysis 1`` on ``test_mode``      The resets follow their pins. The clock gates open
+                                                                 on ``scan_en``, which is timed as an input.
 top         shift  ``set_false_path -hold`` from ``rst_core_n``  A synchronizer takes its release at any time,
                    and ``rst_fab_n`` to their synchronizers      and ``test_mode`` selects the pin around it.
-partitions  func   ``set_case_analysis 0`` on ``test_mode``      Every clock gate follows its enable.
 partitions  func   ``set_case_analysis 0`` on ``scan_en``        Every scan flop captures its functional data.
-partitions  shift  ``set_case_analysis 1`` on ``test_mode``      Every clock gate is open while the chain shifts.
 ==========  =====  ============================================  ==================================================

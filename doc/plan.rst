@@ -89,9 +89,11 @@ ASAP7 scan flops have no asynchronous reset. Only the synchronizer flops
 keep an asynchronous reset, and they stay out of the scan chains. In
 ``test_mode`` the synchronized resets follow their pins.
 
-Clock gates are ICG cells inserted by synthesis for registers with a
-common enable, behind the ``cie_clkgate`` wrapper, with the test enable
-tied to ``test_mode`` so that every flop shifts in the ``shift`` mode.
+Clock gates are ICG cells inserted by synthesis (Yosys ``clockgate``) for
+registers with a common enable, with the test enable tied to ``scan_en``:
+every flop shifts while ``scan_en`` is high, and in capture each gated
+register keeps its enable, as in the RTL. The ``cie_clkgate`` wrapper is
+the model of the same cell for a gate written in the RTL.
 
 Scan replaces every flop but the synchronizers. Chains are stitched by
 placement within each level and hold flops of one clock. Each partition

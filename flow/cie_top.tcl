@@ -70,12 +70,22 @@ set clock_min_layer M4
 
 # Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
 set strap_pitch 10.8
-set top_strap_pitch 21.6
+set top_strap_pitch 10.8
 set m7_cut_pitch 0.078
 set supply_pin_layer M7
 
 # Placement
 set place_density 0.60
+
+# Clock tree: built to the pins, then the top's own registers delayed to the partitions' port registers
+set cts_no_insertion_delay 1
+set clock_balance 1
+
+# Repair margins in ps: the routed clock wires and the long top nets take more of them here
+set cts_hold_margin 15
+set shift_hold_margin 20
+set route_hold_margin 15
+set slew_margin 20
 
 # Scan: the top's own chains, and the partitions' chains brought out to their ports
 set scan_chains {

@@ -21,3 +21,13 @@ foreach channel $channel_blockages {
                       [expr {int($ux * $dbu)}] [expr {int($uy * $dbu)}]]
     $blockage setSoft
 }
+
+# Keep M2 and M3 off the strip along the notch's east-facing edge. The detailed router left M2
+# wires to the dep_ pins within spacing of the notch there, and no cell sits in the strip.
+set notch_strip 0.54
+foreach name {M2 M3} {
+    set layer [[$block getTech] findLayer $name]
+    odb::dbObstruction_create $block $layer \
+        [expr {int(round(([lindex $notch 0] - $notch_strip) * $dbu))}] [expr {int(round([lindex $notch 1] * $dbu))}] \
+        [expr {int(round([lindex $notch 0] * $dbu))}] [expr {int(round([lindex $die 3] * $dbu))}]
+}

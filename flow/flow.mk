@@ -44,13 +44,16 @@ OPEN_SCRIPTS = $(FLOW_DIR)/open.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/$(1).tcl
 TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
 	$(BUILD_DIR)/$(p)/views/$(p)_ss.lib $(BUILD_DIR)/$(p)/views/$(p)_ff.lib $(BUILD_DIR)/$(p)/views/$(p)_tt.lib)
 
-# Run one OpenROAD stage of a level: level, script
+# Mean clock arrival at the partitions' port registers at the slow corner, which the top's tree meets
+TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency)
+
+# Run one OpenROAD stage of a level: level, script and, optionally, the constraints' mode (func by default)
 define run_openroad
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "== $(1): $(2)"
 	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) QT_QPA_PLATFORM=offscreen \
 	SYNTH=$(BUILD_DIR)/$(1)/synth/synth.v SYNC_FLOPS=$(BUILD_DIR)/$(1)/synth/sync_flops.txt \
-	SDC=constraints/$(1).func.sdc \
+	SDC=constraints/$(1).$(if $(3),$(3),func).sdc \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
 		|| (tail -20 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1)
 endef
@@ -93,10 +96,15 @@ $(BUILD_DIR)/$(1)/repair.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_place.odb 
 	$$(call run_openroad,$(1),repair)
 
 $(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/cts.tcl \
+		$(if $(filter cie_top,$(1)),$(FLOW_DIR)/clock_balance.tcl $(TOP_LATENCY)) \
 		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),cts)
 
-$(BUILD_DIR)/$(1)/global_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/cts.odb $(FLOW_DIR)/global_route.tcl \
+$(BUILD_DIR)/$(1)/shift_hold.odb: $$(call stamps,$(BUILD_DIR)/$(1)/cts.odb $(FLOW_DIR)/shift_hold.tcl \
+		constraints/$(1).shift.sdc $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),shift_hold,shift)
+
+$(BUILD_DIR)/$(1)/global_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/shift_hold.odb $(FLOW_DIR)/global_route.tcl \
 		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),global_route)
 
@@ -156,7 +164,7 @@ $(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1).v: $$(call stamps,
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/$(1)/logs/views_abstract.log 2>&1 \
 		|| (tail -20 $(BUILD_DIR)/$(1)/logs/views_abstract.log; exit 1)
 
-$(BUILD_DIR)/$(1)/views/$(1)_%.lib: $$(call stamps,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl \
+$(BUILD_DIR)/$(1)/views/$(1)_%.lib $(BUILD_DIR)/$(1)/views/$(1)_%.latency: $$(call stamps,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl \
 		$(call OPEN_SCRIPTS,$(1)))
 	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
 	@echo "== $(1): timing view $$*"

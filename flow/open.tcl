@@ -8,6 +8,21 @@ set out $::env(OUT)
 file mkdir $out/reports $out/logs
 source $flow_dir/$level.tcl
 
+# Repair margins in ps, where the level's settings give none. Hold is repaired past zero, because the
+# routed wires take some of it and a level's hold inside the whole block reads a few ps worse.
+foreach {name value} {
+    cts_setup_margin 10
+    cts_hold_margin 10
+    shift_hold_margin 15
+    route_setup_margin 15
+    route_hold_margin 10
+    slew_margin 10
+} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
 # Edges that take pins: the axis that the edge holds fixed, its place, and the inward sign
 if {![info exists edges]} {
     lassign $die die_lx die_ly die_ux die_uy
@@ -71,7 +86,7 @@ proc open_stage {stage {corners {ss ff}}} {
     global out
     read_corners $corners
     read_db $out/$stage.odb
-    if {$stage in {cts global_route detail_route fill}} {
+    if {$stage in {cts shift_hold global_route detail_route fill}} {
         set ::clock_tree_built 1
     }
     read_constraints

@@ -40,14 +40,16 @@ opt -purge
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -min_net_size 4
 opt_clean
 
-# Tie every ICG's test enable to test_mode, so that scan shifting passes every gate.
-# Yosys would tie it low, which stops the clock of the gated registers in shift.
+# Tie every inferred ICG's test enable to scan_en, so that scan shifting passes every gate while
+# capture keeps each register's enable. Yosys would tie it low, which stops the clock of the gated
+# registers in shift; tied to test_mode, the gated registers would load every cycle in test mode
+# where the RTL holds them, and the gate-level run of the fabric-reset test failed so.
 set gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
 if {[llength $gates] > 0} {
     yosys cd $top
     foreach gate [split [string trim $gates] "\n"] {
         set gate [lindex [split $gate /] end]
-        connect -port $gate SE test_mode
+        connect -port $gate SE scan_en
     }
     yosys cd ..
 }

@@ -9,6 +9,7 @@ module cie_tb;
   localparam int LANES = 8;
   localparam int PORTS = 4;
   localparam int LATENCY_BOUND = 32;
+  localparam int REPORT_SLACK = 1000;
 
   // Clocks and resets
   real  period_core;
@@ -290,6 +291,8 @@ module cie_tb;
   int     marker_gen[QUEUES];
   int     queued_gen[QUEUES][4];
   longint final_sent_at[PORTS][QUEUES];
+  longint drain_back_at[PORTS][QUEUES];
+  longint drain_seen[PORTS][PORTS];
   group_t groups[longint];
   longint group_keys[$];
   bit     expect_full_drain;
@@ -307,6 +310,9 @@ module cie_tb;
   int     tree_allocs[128];
   int     drain_markers_sent;
   bit     hold_live[PORTS];
+  longint hit_from[int];
+  int     cims_since_miss[int];
+  longint normal_after[int];
   bit     ahb_waits_ok;
   longint ahb_dut_waits;
 
@@ -470,6 +476,8 @@ module cie_tb;
     rules.core_reset(cyc);
     qgens.clear();
     for (int id = 0; id < ft.flows.size(); id++) ft.flows[id].iso_after = -1;
+    hit_from.delete();
+    cims_since_miss.delete();
   endfunction
 
   function automatic void check_purge_done();
@@ -550,6 +558,21 @@ module cie_tb;
     end
     if (kind == KIND_ISOLATE && final_gen[port][q] == g)
       fail($sformatf("flow %0d isolated to queue %0d gen %0d after slice %0d sent its final marker", id, q, g, port));
+
+    // A reported flow has a live entry, which nothing replaces before its
+    // tree drains
+    if (kind != KIND_ISOLATE && hit_from.exists(id) && pd.accepted > hit_from[id]
+        && drain_seen[port][ft.flows[id].egress] < hit_from[id]) begin
+      fail($sformatf("flow %0d packet %0d (port %0d lane %0d to %0d) missed, but its learn was reported in cycle %0d and its tree has not drained",
+                     id, pd.seq, port, lane % 2, ft.flows[id].egress, hit_from[id]));
+      hit_from.delete(id);
+    end
+    if (kind != KIND_ISOLATE) cims_since_miss[id] = 0;
+    if (normal_after.exists(id) && pd.accepted >= normal_after[id]) begin
+      if (kind == KIND_ISOLATE)
+        fail($sformatf("flow %0d packet %0d (port %0d to %0d) isolated after its tree was freed", id, pd.seq, port, ft.flows[id].egress));
+      normal_after.delete(id);
+    end
     msg = rules.observe(id, kind, qa_iq(value), g, pd.accepted, may_learn(ft.flows[id].egress, pd.accepted));
     if (msg != "") fail($sformatf("flow %0d packet %0d (port %0d lane %0d to %0d): %s", id, pd.seq, port, lane % 2, ft.flows[id].egress, msg));
     if (kind == KIND_ISOLATE) begin
@@ -614,6 +637,7 @@ module cie_tb;
     end else begin
       drain_markers_sent++;
       drain_sent_at[port][q] = cyc;
+      drain_seen[port][qa_egress(value)] = cyc;
       drains_of[q]++;
       key = longint'(m.epoch) * 64 + q * 4 + g;
       if (!groups.exists(key)) begin
@@ -645,6 +669,7 @@ module cie_tb;
       if (m.epoch == core_epoch && purge_last[q] == id) purge_back[q] = 1;
     end else if (!qa_final(m.value)) begin
       if (m.epoch == core_epoch) drain_back_epoch[m.sender][q][g] = core_epoch;
+      drain_back_at[m.sender][q] = cyc;
     end
     if (m.epoch != core_epoch && qa_kind(m.value) == KIND_DRAIN && rst_core_n && cyc > core_release_cyc + 4)
       stale_expected++;
@@ -680,6 +705,15 @@ module cie_tb;
             named = 1;
             ft.flows[id].reported = cyc;
             ft.flows[id].reported_tree = tree;
+            // Each report comes from one learn, and each learn from a miss
+            if (!cims_since_miss.exists(id)) cims_since_miss[id] = 0;
+            cims_since_miss[id]++;
+            if (cims_since_miss[id] > 1)
+              fail($sformatf("isolate CIM %h on port %0d names flow %0d again, with no miss of the flow since the last one", word, port, id));
+            // A report can wait in the queues while its tree drains, so
+            // only a report well clear of the last drain is taken
+            if (drain_seen[port][ft.flows[id].egress] < rules.st[id].run_start
+                && drain_seen[port][ft.flows[id].egress] < cyc - REPORT_SLACK) hit_from[id] = cyc;
             if (id == probe_flow) begin
               probe_sid = sid;
               probe_tree = tree;
@@ -1480,6 +1514,42 @@ module cie_tb;
     end
   endtask
 
+  // With learning off and an empty table every update slot is a scrub
+  // read. Lane 0 of each port is kept full, so that the slot's lowered
+  // ready reaches desc_ready through the skid buffer.
+  task automatic check_scrub_spacing(int gap, int cycles);
+    longint last[PORTS];
+    int reads[PORTS];
+    int closest[PORTS];
+    bit was_ready[PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      last[p] = -1;
+      reads[p] = 0;
+      closest[p] = cycles;
+      was_ready[p] = 1;
+      traffic(2 * p, 1, 100, 20);
+    end
+    core_wait(20);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++) begin
+        if (was_ready[p] && !desc_ready[2 * p]) begin
+          if (last[p] >= 0 && cyc - last[p] < closest[p]) closest[p] = int'(cyc - last[p]);
+          last[p] = cyc;
+          reads[p]++;
+        end
+        was_ready[p] = desc_ready[2 * p];
+      end
+    end
+    traffic_all(0);
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("scrub: port %0d, %0d slots in %0d cycles, closest %0d cycles apart", p, reads[p], cycles, closest[p]));
+      if (reads[p] < 3) fail($sformatf("port %0d: only %0d update slots in %0d cycles with the scrubber on", p, reads[p], cycles));
+      else if (closest[p] < gap) fail($sformatf("port %0d: scrub reads %0d cycles apart, SCRUB_GAP is %0d", p, closest[p], gap));
+    end
+  endtask
+
   task automatic test_latency();
     cfg_t c;
     logic [31:0] s;
@@ -1487,6 +1557,7 @@ module cie_tb;
     ahb_req_t rq[$];
     logic [31:0] rd[$];
     int k;
+    logic [15:0] gap;
     bring_up();
 
     note("registers: reset values");
@@ -1575,6 +1646,16 @@ module cie_tb;
     if (lat_uncontended_count < 100) fail($sformatf("only %0d descriptors without contention were measured", lat_uncontended_count));
     $display("FIGURE desc_to_qa_cycles %0d", lat_uncontended_max);
     if (lat_uncontended_max > DESC_TO_QA_LIMIT) fail($sformatf("descriptor to assignment %0d cycles, limit %0d", lat_uncontended_max, DESC_TO_QA_LIMIT));
+
+    note("scrub: SCRUB_GAP spaces the reads of an empty table");
+    gap = c.scrub_gap;
+    c.scrub = 1;
+    c.scrub_gap = 16'd64;
+    commit_cfg(c);
+    check_scrub_spacing(c.scrub_gap, 700);
+    c.scrub = 0;
+    c.scrub_gap = gap;
+    commit_cfg(c);
 
     note("command round trip: congestion on and off on port 0");
     congest(0, u_tm.MODE_PAUSE);
@@ -1950,6 +2031,8 @@ module cie_tb;
     int burst[PORTS];
     longint finals_before;
     int queued;
+    int drops;
+    int burst_flows[LANES];
     bring_up();
     c = base_cfg();
     commit_cfg(c);
@@ -1989,6 +2072,19 @@ module cie_tb;
       x = new_flow(i / 2, i % 2, 3, i);
       wait_kind(x, 1, 400, "flow of a lane");
     end
+
+    // Two learns per slice fit the report queues, so none is dropped
+    note("release: a flow on every lane learned at once, each is reported");
+    for (int i = 0; i < LANES; i++) burst_flows[i] = new_flow(i / 2, i % 2, 3, i);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < LANES; i++) send(burst_flows[i]);
+      core_wait(4);
+    end
+    for (int i = 0; i < LANES; i++) wait_kind(burst_flows[i], 1, 400, "flow of a burst of learns");
+    core_wait(400);
+    for (int i = 0; i < LANES; i++)
+      if (ft.flows[burst_flows[i]].reported < 0)
+        fail($sformatf("flow %0d learned on lane %0d in a burst of eight learns was never reported", burst_flows[i], i));
     congest(3, u_tm.MODE_FREE);
     wait_trees_free(3000, "tree on port 3");
 
@@ -2034,6 +2130,9 @@ module cie_tb;
     for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
     wait_trees_free(3000, "marker burst");
     release_install_behind_final(c);
+    read_counter(REG_CIM_DROPS, drops);
+    note($sformatf("release: %0d CIMs sent, CIM_DROPS %0d", cim_tx_count[0] + cim_tx_count[1] + cim_tx_count[2] + cim_tx_count[3], drops));
+    if (drops != 0) fail($sformatf("CIM_DROPS reads %0d, although every MAC took every CIM and every received CIM was valid", drops));
     drain_all("release");
   endtask
 
@@ -2107,6 +2206,98 @@ module cie_tb;
   // ---------------------------------------------------------------------
   // Run 8: pipeline hazards, full sets, incast
 
+  // Slice 1 holds flow A in way 0 and flow B in way 1 of one set, in the
+  // trees of two ports. B ages through scrub passes while A keeps hitting,
+  // then the tree of A is freed. A learn into the set must take the dead way.
+  task automatic hazards_dead_way(cfg_t c, int set_d);
+    cfg_t aging;
+    int fa;
+    int fb;
+    int fc;
+    note("hazards: a learn takes the dead way and never an older live one (case 1)");
+    start_tree(1, "port 1");
+    wait_live_trees(1, 3000, "tree on port 1");
+    congest(1, u_tm.MODE_HOLD, 6144);
+    fa = new_flow(1, 0, 1, 1, set_d);
+    wait_kind(fa, 1, 400, "flow A learned");
+    start_tree(2, "port 2");
+    wait_live_trees(2, 3000, "trees on ports 1 and 2");
+    congest(2, u_tm.MODE_HOLD, 6144);
+    fb = new_flow(1, 0, 2, 2, set_d);
+    wait_kind(fb, 1, 400, "flow B learned");
+
+    // Age B with scrub passes, then stop the scrubber
+    aging = c;
+    aging.scrub = 1;
+    aging.scrub_gap = 16'd1;
+    commit_cfg(aging);
+    steady.push_back(fa);
+    steady_gap = 8;
+    core_wait(2600);
+    aging.scrub = 0;
+    commit_cfg(aging);
+    core_wait(100);
+    steady.delete();
+    steady_gap = 4;
+    wait_quiet();
+
+    // Free the tree of A, then learn C into the set on lane 1
+    congest(1, u_tm.MODE_FREE);
+    wait_live_trees(1, 3000, "release of the tree of flow A");
+    start_tree(3, "port 3");
+    wait_live_trees(2, 3000, "trees on ports 2 and 3");
+    congest(3, u_tm.MODE_HOLD, 6144);
+    fc = new_flow(1, 1, 3, 3, set_d);
+    wait_kind(fc, 1, 400, "flow C learned into the dead way");
+    require_isolated(fb, 0);
+    for (int k = 0; k < 10; k++) begin
+      send(fb);
+      core_wait(8);
+    end
+    wait_quiet();
+    end_isolated(fb, "live flow B beside a learn into its set");
+    congest(2, u_tm.MODE_FREE);
+    congest(3, u_tm.MODE_FREE);
+    wait_trees_free(4000, "trees of the dead-way case");
+    commit_cfg(c);
+  endtask
+
+  // Each round names flow Y of a new set in an isolate CIM of one downstream
+  // root, and flow X of the same set learns on lane 1 of slice 1 a few
+  // cycles later. The offsets sweep the install's lookup, so that some
+  // learns enter between that lookup and the install's entry.
+  task automatic hazards_install_meets_learn();
+    logic [11:0] root;
+    int named;
+    int x[48];
+    note("hazards: installs meet learns of their sets from lane 1 at every offset (R2)");
+    start_tree(3, "port 3");
+    wait_live_trees(1, 3000, "tree on port 3");
+    congest(3, u_tm.MODE_HOLD, 6144);
+    root = {5'h1B, 7'd60};
+    named = new_flow(0, 0, 2, 0);
+    cim_inject[2].push_back(isolate_cim(root, named));
+    wait_kind(named, 1, 1000, "flow of the downstream tree");
+    for (int d = 0; d < 48; d++) begin
+      int set_x;
+      int y;
+      set_x = (int'(ft.flows[named].set) + 1 + 5 * d) % 256;
+      y = new_flow(1, 0, 2, d % 8, set_x);
+      x[d] = new_flow(1, 1, 3, d % 8, set_x);
+      cim_inject[2].push_back(isolate_cim(root, y));
+      core_wait(d);
+      send(x[d]);
+      core_wait(64 - d);
+      wait_kind(x[d], 1, 400, "flow learned beside an install");
+    end
+    core_wait(200);
+    for (int d = 0; d < 48; d++) send(x[d]);
+    wait_quiet();
+    cim_inject[2].push_back(release_cim(root));
+    congest(3, u_tm.MODE_FREE);
+    wait_trees_free(4000, "trees of the installs beside learns");
+  endtask
+
   task automatic test_hazards();
     cfg_t c;
     int set_a;
@@ -2127,6 +2318,7 @@ module cie_tb;
     strict_cim = 1;
     set_a = urand(256);
     set_b = (set_a + 1 + urand(254)) % 256;
+    hazards_dead_way(c, (set_a + 128) % 256 == set_b ? (set_a + 129) % 256 : (set_a + 128) % 256);
 
     note("hazards: both lanes learn into one set in one cycle (R2)");
     start_tree(1, "port 1");
@@ -2225,6 +2417,7 @@ module cie_tb;
       cim_inject[0].push_back(release_cim(root));
       wait_trees_free(4000, "release of the installed flow");
     end
+    hazards_install_meets_learn();
     drain_all("hazards");
   endtask
 
@@ -2244,6 +2437,11 @@ module cie_tb;
     longint limit;
     int trees;
     int sid;
+    int first_tree;
+    longint reported_before;
+    int churn_flows[3][PORTS];
+    bit churn_ready;
+    int churn_round;
     bring_up();
     c = base_cfg();
     c.scrub_gap = 1;
@@ -2256,11 +2454,21 @@ module cie_tb;
     start_tree(2, "port 2");
     f = new_flow(0, 0, 2, 1);
     wait_kind(f, 1, 600, "flow of the first tree");
+    for (int k = 0; k < 100 && ft.flows[f].reported_tree < 0; k++) core_wait(4);
+    first_tree = ft.flows[f].reported_tree;
     congest(2, u_tm.MODE_FREE);
     wait_trees_free(3000, "first tree on port 2");
     wait_kind(f, 0, 600, "flow after its tree was freed");
+    reported_before = ft.flows[f].reported;
     start_tree(2, "port 2 again");
     wait_kind(f, 1, 600, "flow learned again by the next tree");
+    for (int k = 0; k < 100 && ft.flows[f].reported == reported_before; k++) core_wait(4);
+    note($sformatf("reuse: the first two trees after the reset have indices %0d and %0d", first_tree, ft.flows[f].reported_tree));
+    if (first_tree < 0 || ft.flows[f].reported == reported_before)
+      fail("the trees of the first two allocations were not reported");
+    else if (ft.flows[f].reported_tree != (first_tree + 1) % 128)
+      fail($sformatf("tree index %0d allocated after index %0d, which round robin over unused indices does not give",
+                     ft.flows[f].reported_tree, first_tree));
     congest(2, u_tm.MODE_FREE);
     wait_trees_free(3000, "second tree on port 2");
 
@@ -2280,6 +2488,7 @@ module cie_tb;
 
     for (int e = 0; e < 3; e++) state[e] = 0;
     trees = 0;
+    churn_round = 0;
     limit = cyc + 60000;
     while (tx >= 0 && tree_allocs[tx] < allocs_start + 4 && cyc < limit) begin
       for (int e = 0; e < 3; e++) begin
@@ -2288,23 +2497,37 @@ module cie_tb;
             congest(e, u_tm.MODE_PAUSE);
             for (int k = 0; k < 20; k++) send(new_flow((e + k) % 4, 1, e, k % 8));
             churn[e] = new_flow(urand(4), 0, e, urand(8));
+            for (int p = 0; p < PORTS; p++) churn_flows[e][p] = new_flow(p, 0, e, urand(8));
             churn_tree[e] = -1;
             since[e] = cyc;
             state[e] = 1;
           end
           1: begin
             send(churn[e]);
-            if (ft.flows[churn[e]].reported_tree >= 0 && rules.last_kind(churn[e]) == 1) begin
+            churn_ready = ft.flows[churn[e]].reported_tree >= 0 && rules.last_kind(churn[e]) == 1;
+            for (int p = 0; p < PORTS; p++) begin
+              if (churn_round % 2 == 0) send(churn_flows[e][p]);
+              if (ft.flows[churn_flows[e][p]].reported_tree < 0 || rules.last_kind(churn_flows[e][p]) != 1) churn_ready = 0;
+            end
+            if (churn_ready) begin
               churn_tree[e] = ft.flows[churn[e]].reported_tree;
               congest(e, u_tm.MODE_FREE);
               state[e] = 2;
             end
           end
           2: begin
+            // Every slice frees the tree before its release CIMs, so a
+            // packet accepted after them misses
             if (!tree_open[churn_tree[e]]) begin
+              for (int p = 0; p < PORTS; p++) begin
+                normal_after[churn_flows[e][p]] = cyc;
+                send(churn_flows[e][p]);
+              end
               trees++;
               state[e] = 0;
               if (trees % 64 == 0) note($sformatf("reuse: %0d trees, index %0d allocated %0d times", trees, tx, tree_allocs[tx] - allocs_start));
+            end else if (churn_round % 2 == 0) begin
+              for (int p = 0; p < PORTS; p++) send(churn_flows[e][p]);
             end
           end
         endcase
@@ -2314,6 +2537,7 @@ module cie_tb;
         end
       end
       if (trees % 8 == 0) send(f2);
+      churn_round++;
       core_wait(4);
     end
     if (tx >= 0 && tree_allocs[tx] < allocs_start + 4)
@@ -2360,12 +2584,14 @@ module cie_tb;
     held = u_tm.markers_queued();
     note($sformatf("markers: %0d drain markers held", held));
     if (held < 4) fail($sformatf("only %0d drain markers held before the core reset", held));
+    pause_iq(0, 4'hF);
     ready_before = engine_ready_events;
     core_reset_pulse(RESET_MIN_CYCLES);
     core_wait(1400);
     if (engine_ready_events != ready_before) fail("desc_ready rose while purge markers were held");
-    for (int i = 0; i < 4; i++)
-      if (purge_count[4 + i] < 2) fail($sformatf("the overdue purge of queue %0d was not sent again", 4 + i));
+    for (int q = 0; q < 8; q++)
+      if (purge_count[q] < 2) fail($sformatf("the overdue purge of queue %0d was not sent again", q));
+    pause_iq(0, 4'h0);
     pause_iq(1, 4'h0);
     wait_engine_ready();
     core_wait(200);
@@ -2401,7 +2627,52 @@ module cie_tb;
     wait_trees_free(4000, "overdue release");
     read_counter(REG_STALE_MARKERS, stale);
     if (stale <= stale_before) fail("markers of an old generation were not counted in STALE_MARKERS");
+    markers_one_slice_overdue(c);
     drain_all("markers");
+  endtask
+
+  // Lane 1 of slice 1 is kept busy, so that its drain marker leaves after
+  // those of the other slices. The queue pauses with that marker at its head.
+  task automatic markers_one_slice_overdue(cfg_t c);
+    int q;
+    longint held_at;
+    longint sent_before[PORTS];
+    note("markers: the drain marker of slice 1 alone is overdue, drain is sent again to slice 1 only");
+    traffic_all(0);
+    wait_quiet();
+    start_tree(0, "port 0");
+    wait_live_trees(1, 3000, "tree on port 0");
+    traffic(3, 1, 100, 10, 4'b0100);
+    for (int i = 0; i < 4; i++) u_tm.pause_before[0][i] = 1;
+    congest(0, u_tm.MODE_FREE);
+    q = -1;
+    for (int k = 0; k < c.hold + 1000 && q < 0; k++) begin
+      core_wait(1);
+      for (int i = 0; i < 4; i++) if (u_tm.iq_paused[0][i]) q = i;
+    end
+    for (int i = 0; i < 4; i++) u_tm.pause_before[0][i] = -1;
+    if (q < 0) begin
+      fail("the drain marker of slice 1 never reached the head of its queue");
+      traffic(3, 0);
+      return;
+    end
+    held_at = cyc;
+    for (int s = 0; s < PORTS; s++) sent_before[s] = drain_sent_at[s][q];
+    for (int k = 0; k < 16 * c.marker_timeout + 1200 && drain_sent_at[1][q] == sent_before[1]; k++) core_wait(1);
+    note($sformatf("markers: queue %0d held at the drain marker of slice 1, drain sent to it again %0d cycles later",
+                   q, drain_sent_at[1][q] == sent_before[1] ? -1 : drain_sent_at[1][q] - held_at));
+    if (drain_sent_at[1][q] == sent_before[1])
+      fail($sformatf("queue %0d: the overdue drain marker of slice 1 was not asked for again", q));
+    for (int s = 0; s < PORTS; s++) begin
+      if (s == 1) continue;
+      if (drain_back_at[s][q] < sent_before[s] || drain_back_at[s][q] > held_at)
+        fail($sformatf("queue %0d: the drain marker of slice %0d did not return ahead of that of slice 1, so the case did not line up", q, s));
+      else if (drain_sent_at[s][q] != sent_before[s])
+        fail($sformatf("queue %0d: drain sent again to slice %0d, whose marker had returned", q, s));
+    end
+    traffic(3, 0);
+    pause_iq(0, 4'h0);
+    wait_trees_free(4000, "tree with one overdue slice");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2691,8 +2962,11 @@ module cie_tb;
       for (int q = 0; q < QUEUES; q++) begin
         drain_sent_at[s][q] = -1;
         final_sent_at[s][q] = -1;
+        drain_back_at[s][q] = -1;
         for (int g = 0; g < 4; g++) drain_back_epoch[s][q][g] = -1;
       end
+    for (int s = 0; s < PORTS; s++)
+      for (int e = 0; e < PORTS; e++) drain_seen[s][e] = -1;
     expect_full_drain = 1;
     group_limit = 400;
     stale_expected = 0;

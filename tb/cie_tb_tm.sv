@@ -38,6 +38,7 @@ module cie_tb_tm (
   int nq_target[4];
   bit iq_paused[4][4];
   int pause_behind[4][4];
+  int pause_before[4][4];
   int rate[4];
   int pkt_bytes;
   int dep_gap;
@@ -76,6 +77,7 @@ module cie_tb_tm (
       for (int i = 0; i < 4; i++) begin
         iq_paused[e][i] = 0;
         pause_behind[e][i] = -1;
+        pause_before[e][i] = -1;
       end
       for (int t = 0; t < 8; t++) assist[e][t] = 0;
     end
@@ -234,6 +236,13 @@ module cie_tb_tm (
     int n;
     if (isolation_queue[e][i].size() == 0 || iq_paused[e][i]) return 0;
     it = isolation_queue[e][i][0];
+    // Pause the queue with a chosen slice's drain marker at its head, so
+    // that this marker alone stays overdue
+    if (it.marker && qa_kind(it.value) == KIND_DRAIN && !qa_final(it.value) && pause_before[e][i] == it.ingress) begin
+      iq_paused[e][i] = 1;
+      pause_before[e][i] = -1;
+      return 0;
+    end
     if (it.marker) return !marker_done;
     n = normal_stamps[e][it.tc][it.ingress].size();
     if (!past_finals(it, e)) begin

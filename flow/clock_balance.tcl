@@ -1,0 +1,185 @@
+# Clock balance to the partitions
+
+# The tree is built to the pins alone. Each partition's port registers sit a tree's insertion delay
+# behind its clock pin, so the top's own registers, the clock gates' branches, the clk_fab registers
+# and the earlier partitions get delay buffers until they meet the latest partition's port registers
+# at the slow corner. A chain goes as high in the tree as the whole branch below allows, so that one
+# chain serves many registers.
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_tolerance 15.0
+set balance_passes 15
+set balance_count 0
+
+# Read the partitions' mean port-register arrival from their views
+set partition_latency {}
+foreach name $partitions {
+    set file [open $::env(BUILD)/$name/views/${name}_ss.latency]
+    set text [read $file]
+    close $file
+    if {![regexp {mean_arrival_ps ([0-9.]+)} $text -> value]} {
+        error "no mean arrival in the latency file of $name"
+    }
+    dict set partition_latency $name $value
+}
+
+# Return the slow corner's clock arrival at a pin in ps
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+
+# Return the output pin of a cell that passes the clock on, or nothing for a sink
+proc clock_output {cell} {
+    if {[regexp {^(BUF|HB|INV|ICG|CKINV)} [get_property $cell ref_name]]} {
+        return [get_pins -of_objects $cell -filter "direction == output"]
+    }
+    return ""
+}
+
+# Walk the clock network below a net once. Every load pin gets its arrival offset: for a sink, the
+# arrival of the registers behind it, and for a buffer or gate, the latest offset below it. The
+# need of a load is the target less that offset.
+proc walk {net} {
+    global partition_latency loads latest sinks
+    set result {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set output [clock_output $cell]
+        if {$output ne ""} {
+            set below [walk [get_nets -of_objects $output]]
+            if {$below eq ""} continue
+            set time $below
+            dict set loads $pin [get_nets -of_objects $output]
+        } elseif {[dict exists $partition_latency $master]} {
+            set time [expr {[late_arrival $pin] + [dict get $partition_latency $master]}]
+            lappend sinks [list partition [get_full_name $cell] $time]
+        } elseif {[get_property $pin is_clock]} {
+            set time [late_arrival $pin]
+            lappend sinks [list register [get_full_name $pin] $time]
+        } else {
+            continue
+        }
+        dict set latest $pin $time
+        if {$result eq "" || $time > $result} {
+            set result $time
+        }
+    }
+    return $result
+}
+
+# Return the mean placed location of pins in um
+proc centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+
+# Put a chain of buffers in front of some loads of a net, or after its driver for all of them
+proc insert_chain {net pins count} {
+    global balance_cell balance_count
+    set location [centroid $pins]
+    for {set index 0} {$index < $count} {incr index} {
+        incr balance_count
+        set name [format clkbal_%d $balance_count]
+        insert_buffer -buffer_cell $balance_cell -net [get_full_name $net] -load_pins $pins \
+            -location $location -buffer_name $name -net_name ${name}_net
+        # The tool appends a number to the name, so find the new buffer from the net it drives
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+        set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+}
+
+# Delay the loads of a net that arrive at least half a buffer early, together behind one chain as
+# long as the least of them needs, and go down into the others. A chain never passes the target,
+# because its length comes from the latest register below it.
+proc balance_net {net target unit} {
+    global latest loads
+    set early {}
+    set need_least ""
+    set inserted 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![dict exists $latest $pin]} continue
+        set need [expr {$target - [dict get $latest $pin]}]
+        if {$need >= $unit / 2.0} {
+            lappend early $pin
+            if {$need_least eq "" || $need < $need_least} {
+                set need_least $need
+            }
+        } elseif {[dict exists $loads $pin]} {
+            incr inserted [balance_net [dict get $loads $pin] $target $unit]
+        }
+    }
+    if {[llength $early]} {
+        set count [expr {max(1, int(round($need_least / $unit)))}]
+        insert_chain $net $early $count
+        incr inserted $count
+    }
+    return $inserted
+}
+
+# Balance every clock to the latest partition's port registers
+set unit 24.0
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    set loads {}
+    set latest {}
+    set sinks {}
+    set roots {}
+    foreach clock [all_clocks] {
+        set net [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]
+        walk $net
+        lappend roots $net
+    }
+    # Take the target from the first pass only. The partitions' own arrivals shift by some ps as
+    # chains join their nets, and a target that followed them would run away.
+    if {$pass == 1} {
+        set target 0.0
+        foreach sink $sinks {
+            lassign $sink kind name time
+            if {$kind eq "partition"} {
+                set target [expr {max($target, $time)}]
+            }
+        }
+    }
+    set early 0
+    set least ""
+    foreach sink $sinks {
+        set need [expr {$target - [lindex $sink 2]}]
+        if {$need > $balance_tolerance} {
+            incr early
+        }
+        if {$least eq "" || $need < $least} {
+            set least $need
+        }
+    }
+    puts [format "Clock balance: pass %d, target %.1f ps, %d of %d sinks early, latest %.1f ps after it" \
+              $pass $target $early [llength $sinks] [expr {-$least}]]
+    if {!$early} break
+
+    # Undershoot, so that a chain does not overshoot the target when its first buffer drives a heavy load
+    set inserted 0
+    foreach net $roots {
+        incr inserted [balance_net $net $target [expr {1.3 * $unit}]]
+    }
+    puts "Clock balance: pass $pass inserted $inserted buffers"
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+
+# List every sink's arrival against the target
+set listing [open $out/reports/clock_balance.txt w]
+puts $listing [format "target_ps %.1f" $target]
+foreach sink [lsort -index 2 -real $sinks] {
+    lassign $sink kind name time
+    puts $listing [format "%-9s %-70s %8.1f %8.1f" $kind $name $time [expr {$time - $target}]]
+}
+close $listing
