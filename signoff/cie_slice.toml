@@ -61,6 +61,11 @@ reason = "Yosys writes the report queue's variable-index write as a part-select 
 
 [[allow]]
 what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en, so test_mode reaches no logic here; the port keeps the test interface that the top drives into every partition"
+
+[[allow]]
+what = "unread_input"
 names = ["cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]", "desc_data[237]", "desc_data[238]", "desc_data[239]", "desc_data[240]", "desc_data[241]", "desc_data[242]", "desc_data[243]", "desc_data[244]", "desc_data[245]", "desc_data[246]", "desc_data[247]", "desc_data[248]", "desc_data[249]", "desc_data[250]", "desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
 reason = "bits 52:48 of the command word, zero by format, and bits of the descriptor that the specification leaves unused"
 

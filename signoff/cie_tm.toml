@@ -53,6 +53,11 @@ plusargs = ["+test=purge", "+test=detect", "+test=alloc", "+test=release", "+tes
 
 [[allow]]
 what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en, so test_mode reaches no logic here; the port keeps the test interface that the top drives into every partition"
+
+[[allow]]
+what = "unread_input"
 names = ["ack_data[0]", "ack_data[10]", "ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[1]", "ack_data[22]", "ack_data[23]", "ack_data[24]", "ack_data[25]", "ack_data[26]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[2]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]", "ack_data[34]", "ack_data[38]", "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]", "ack_data[48]", "ack_data[49]", "ack_data[50]", "ack_data[54]", "ack_data[55]", "ack_data[56]", "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]", "ack_data[63]", "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[9]"]
 reason = "acknowledgment fields that the tree manager does not need: bits 2:0 are zero by format, and the op and tree repeat the command that it is waiting for, so only the status is read"
 
