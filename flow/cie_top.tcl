@@ -66,12 +66,15 @@ set channel_blockages {
 # Layers
 set min_layer M2
 set max_layer M7
-set clock_min_layer M4
+# Clock wires from M5 up, so that long branches cross the partitions on M7 instead of going round
+# them on M4 and M5 (pass-2: a branch to the south margin took 213 um of M4 and M5, 100 ps late)
+set clock_min_layer M5
 
 # Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
 set strap_pitch 10.8
 set top_strap_pitch 10.8
 set m7_cut_pitch 0.078
+set partition_grid_halo 0.5
 set supply_pin_layer M7
 
 # Placement
@@ -84,8 +87,12 @@ set clock_balance 1
 # Repair margins in ps: the routed clock wires and the long top nets take more of them here
 set cts_hold_margin 15
 set shift_hold_margin 20
-set route_hold_margin 15
-set slew_margin 20
+set shift_hold_scan_only 1
+set route_hold_margin 25
+set slew_margin 35
+
+# Outputs that leave a gate with no register: each ready is the AND of its register and the reset
+set output_buffers {ahb_hreadyout}
 
 # Scan: the top's own chains, and the partitions' chains brought out to their ports
 set scan_chains {

@@ -5,6 +5,14 @@ source $flow_dir/reports.tcl
 
 open_stage shift_hold
 
+# Buffer the outputs that the level lists, which a gate drives straight to the pin
+if {[info exists output_buffers]} {
+    foreach name $output_buffers {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name output_$name
+    }
+    detailed_placement
+}
+
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt

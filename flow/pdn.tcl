@@ -38,9 +38,11 @@ if {![llength $partitions]} {
     # Space the M6 to M7 cuts by the deck's V6 rule, which pdngen's default arrays break
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
-    # Partitions: their M6 supply pins under the M7 straps
+    # Partitions: their M6 supply pins under the M7 straps. The straps stop short of the placement
+    # halo, so that the first rail outside it still gets its cuts to M5 (pass-2: the rail 0.08 um
+    # outside the halo had none over 60 um and dropped 24 mV).
     define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
-        -halo [lrepeat 4 $macro_halo]
+        -halo [lrepeat 4 $partition_grid_halo]
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m7_cut_pitch
 }
 

@@ -9,6 +9,25 @@ source $flow_dir/reports.tcl
 open_stage cts
 estimate_parasitics -placement
 
+# Keep the repair off the scan flops' functional data pins where the level asks for it. Those paths
+# are functional, and their hold is repaired under the functional constraints, which also see their
+# setup; here the 10 ns shift period would let the repair put delay cells on paths that are tight at
+# 1176 ps (top pass-2: four HB4 cells on a descriptor input, -32.6 ps of setup at SS).
+if {[info exists shift_hold_scan_only] && $shift_hold_scan_only} {
+    set data_pins {}
+    foreach cell [get_cells *] {
+        if {[string match SDF* [get_property $cell ref_name]]} {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] eq "D"} {
+                    lappend data_pins $pin
+                }
+            }
+        }
+    }
+    set_false_path -hold -to $data_pins
+    puts "Shift hold: [llength $data_pins] scan-flop data pins left to the functional repair"
+}
+
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 40 -max_utilization 85
 set_dont_use [get_lib_cells HB*]
