@@ -88,7 +88,8 @@ set clock_balance 1
 set cts_hold_margin 15
 set shift_hold_margin 20
 set shift_hold_scan_only 1
-set route_hold_margin 25
+set route_hold_margin 15
+set hold_setup_margin 30
 set slew_margin 35
 
 # Outputs that leave a gate with no register: each ready is the AND of its register and the reset

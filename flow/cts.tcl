@@ -39,7 +39,8 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 \
     -max_utilization [expr {$utilization_max * 100 + 10}]
 # Hold repair may use the kit's delay cells, which the general list bars
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40 -max_utilization 85
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40 -max_utilization 85 \
+    {*}[hold_setup_guard]
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 optimize_mirroring

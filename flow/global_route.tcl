@@ -22,7 +22,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40 -max_utilization 85
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40 -max_utilization 85 \
+    {*}[hold_setup_guard]
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 global_route -start_incremental

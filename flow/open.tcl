@@ -97,6 +97,15 @@ proc open_stage {stage {corners {ss ff}}} {
     set_dont_use $::dont_use_repair
 }
 
+# Return the setup margin that hold repair must leave, where the level sets one. Delay cells are
+# about 2.7 times slower at SS than at FF, so a hold fix at FF on a port path can eat its setup at SS.
+proc hold_setup_guard {} {
+    if {[info exists ::hold_setup_margin]} {
+        return [list -setup_margin $::hold_setup_margin]
+    }
+    return {}
+}
+
 # Return the core area in um2, the polygon's where the outline is not a rectangle
 proc core_area_um2 {} {
     global core_polygon
