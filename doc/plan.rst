@@ -190,8 +190,15 @@ the port's own flop and its buffer. The top's port budgets are the
 specification's (descriptors 530 ps, queue assignments 590 ps, CIM ports
 640 ps, depth samples and markers 470 ps, AHB 1.25 ns on ``clk_fab``) and
 count from the mean clock arrival at the port registers. The partitions'
-clock insertion delay is published with their timing views, and the top's
-tree balances its own registers to the partitions' registers.
+clock insertion delay is published with their timing views, together with
+the mean clock arrival at their port registers. The top's tree is built to
+the pins alone, and chains of buffers are then placed in front of every
+branch that arrives early (the top's own registers, its clock gates'
+branches, ``clk_fab`` and the earlier partitions) until each meets the
+latest partition's port registers at the slow corner. ``clk_fab`` is
+balanced with ``clk_core``, because the shift mode times both as one tester
+clock. The top's clock wires use M5 to M7, so that a branch can cross a
+partition on M7.
 
 SLVT cells are at most 25% of each level's cells. The flow repairs at the
 slow and the fast corner.
