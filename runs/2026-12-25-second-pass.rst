@@ -151,8 +151,11 @@ Flat timing (``make checks``, the three netlists with their SPEF): func SS
 setup +9.5 ps and hold +15.7 ps, func FF hold -11.5 ps, shift SS hold
 -14.8 ps, shift FF hold -25.0 ps. Own checks on the final databases: the
 four-state simulation, SLVT share (5.6%, 3.4%, 1.3%), start utilization,
-channels, scan shift of the partitions and clock skew of the partitions
-pass.
+channels, scan shift of every level (the top's eight chains with the
+partitions' netlists below them) and clock skew of the partitions pass. The
+top's own clock-skew check fails as sign-off does: 193 of 2,794 port
+registers beyond 58.8 ps, worst 100.2 ps at SS, 87.7 ps at TT and 80.4 ps
+at FF, on ``u_west.g_lane[7]``.
 
 What was not run
 ----------------
