@@ -2,7 +2,7 @@ Second pass: shift-mode hold, clock-gate test enable and the top's tree
 ======================================================================
 
 Run ``pass-2`` rebuilt every level from the RTL of commit d739715 with the
-flow of commit 4531295, to remove the causes that pass-1 had found. The
+flow of commit 6790067, to remove the causes that pass-1 had found. The
 partitions were built with ``make cie_slice-gds cie_slice-views`` and
 ``make cie_tm-gds cie_tm-views`` side by side at 7 threads each, then the
 top with ``make cie_top-gds`` at 8 threads, and each level went through a
@@ -71,7 +71,7 @@ after the tree inserted 3,139 buffers, and the shift-mode stage 2,679 more.
 The top's first build
 ---------------------
 
-The first pass-2 top (flow 4531295) reached GDS with no router violation.
+The first pass-2 top (flow 6790067) reached GDS with no router violation.
 Its sign-off run, stopped after the checks below, passed the crossings,
 routing (the notch markers are gone), equivalence, bench, LVS, coverage and
 ``sdc``, and showed:

@@ -12,7 +12,7 @@ route-1,2026-12-24,RTL of about 22:15,cie_tm,GDS,86.0,0.0,5.8,0,0 router violati
 pass-1,2026-12-25,d739715,cie_slice,GDS,-4.3,-6.7,-0.8,0,0 router violations; signoff drc pass,11019.0,23868,extracted at the final stage; start 51.9% on 102.6 x 109.62 um; flow's static drop 1.59%/1.54% (sign-off's ir passes on the workload's power); skew 232 ps
 pass-1,2026-12-25,d739715,cie_tm,GDS,77.3,0.0,1.8,0,0 router violations; signoff drc pass,5350.9,20947,extracted; start 52.0% on 55.08 x 100.17 um; static drop 0.35% at a 5.4 um strap pitch; skew 185 ps
 pass-1,2026-12-25,d739715,cie_top,GDS,-25.9,-119.3,-39.6,0,4 router markers (M2 spacing at the notch edge),79240.3,19612,sign-off figures (setup SS func; hold FF func); flow final +1.9/-64.5 ps; port-register skew 86.9 ps; flow static drop 1.87%/3.09%; sign-off drop 2.83%/3.04%; drc pass
-pass-2,2026-12-25,d739715 (flow 4531295),cie_slice,GDS,12.0,0.0,7.5,0 (no congestion report),0 router violations; signoff drc pass,11019.0,24841,SIGNOFF PASS (27 checks); shift hold +7.5 ps FF; static drop 1.16%; port-register skew 45.3 ps; routed utilization 58.6%
-pass-2,2026-12-25,d739715 (flow 4531295),cie_tm,GDS,26.5,0.0,10.3,0 (no congestion report),0 router violations; signoff drc pass,5350.9,21904,SIGNOFF PASS (27 checks); shift hold +10.3 ps FF; static drop 0.35%; port-register skew 37.0 ps
-pass-2a,2026-12-25,d739715 (flow 4531295),cie_top,GDS,-31.5,-484.4,-17.1,0 (no congestion report),0 router violations; M2 notch markers gone,79240.3,,sign-off run stopped before DRC; port-register skew 103.7 ps; drop 1.63%/3.47%; shift hold -17.1 ps (was -331.8)
+pass-2,2026-12-25,d739715 (flow 6790067),cie_slice,GDS,12.0,0.0,7.5,0 (no congestion report),0 router violations; signoff drc pass,11019.0,24841,SIGNOFF PASS (27 checks); shift hold +7.5 ps FF; static drop 1.16%; port-register skew 45.3 ps; routed utilization 58.6%
+pass-2,2026-12-25,d739715 (flow 6790067),cie_tm,GDS,26.5,0.0,10.3,0 (no congestion report),0 router violations; signoff drc pass,5350.9,21904,SIGNOFF PASS (27 checks); shift hold +10.3 ps FF; static drop 0.35%; port-register skew 37.0 ps
+pass-2a,2026-12-25,d739715 (flow 6790067),cie_top,GDS,-31.5,-484.4,-17.1,0 (no congestion report),0 router violations; M2 notch markers gone,79240.3,,sign-off run stopped before DRC; port-register skew 103.7 ps; drop 1.63%/3.47%; shift hold -17.1 ps (was -331.8)
 pass-2,2026-12-25,d739715 (flow 15ef055),cie_top,GDS,29.3,0.0,-13.9,0 (no congestion report),0 router violations; signoff drc pass,79240.3,21716,SIGNOFF FAIL (22 pass); shift hold -25.0 ps; port-register skew 99.7 ps; drop 1.575%/1.15%; balance 347 buffers; hold buffers 3141+1874+479

@@ -41,7 +41,7 @@ reason from a report, a review or a failing test.
 ## Targets and measured results
 
 Figures come from run pass-2 (RTL d739715; partitions built with the flow
-of 4531295, the top with flow of commit 15ef055), from the sign-off runs recorded in
+of 6790067, the top with flow of commit 15ef055), from the sign-off runs recorded in
 `runs/signoff.csv`, and from `make checks` on the final databases. Paths
 that touch the SRAMs are estimates, since their Liberty views are typical
 only.
