@@ -69,6 +69,13 @@ set max_layer M7
 # Clock wires from M5 up, so that long branches cross the partitions on M7 instead of going round
 # them on M4 and M5 (pass-2: a branch to the south margin took 213 um of M4 and M5, 100 ps late)
 set clock_min_layer M5
+# With M7 as its top layer, the global router gave M7 no room over the partitions: its M7 resource was
+# 706,256 against 1,236,244 with M8 and M9 present, and no route crossed a partition on M7, so the clock
+# branches to the south margin went round slice 2 (pass-2: 227 um of M5 and M6 where 136 um of M7 would
+# do, leaves 100 ps late). The global router gets M8 and M9 with no capacity, and M7 whole; the
+# detailed router stays on M2 to M7.
+set global_route_ceiling_layers {M8 M9}
+set global_route_adjustments {M7 0.0}
 
 # Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
 set strap_pitch 10.8
@@ -79,6 +86,9 @@ set supply_pin_layer M7
 
 # Placement
 set place_density 0.60
+
+# Longest wire that repair leaves unbuffered, in um
+set max_wire_length 150
 
 # Clock tree: built to the pins, then the top's own registers delayed to the partitions' port registers
 set cts_no_insertion_delay 1

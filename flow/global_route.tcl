@@ -13,9 +13,52 @@ if {[info exists output_buffers]} {
     detailed_placement
 }
 
+# Layers. Where the level names layers above its top routing layer for the global router, the router
+# gets them with no capacity, and a guide on one of them stops the stage.
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {[info exists global_route_ceiling_layers]} {
+    lassign $global_route_ceiling_layers ceiling_low ceiling_high
+    set_routing_layers -signal $min_layer-$ceiling_high -clock $clock_min_layer-$max_layer
+    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+    set_global_routing_layer_adjustment $ceiling_low-$ceiling_high 1.0
+}
+if {[info exists global_route_adjustments]} {
+    foreach {layers value} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layers $value
+    }
+}
+
+# Stop if a guide lies on a layer above the top routing layer
+proc check_guide_layers {} {
+    global out global_route_ceiling_layers
+    if {![info exists global_route_ceiling_layers]} {
+        return
+    }
+    set file $out/reports/guides.txt
+    write_guides $file
+    set source [open $file]
+    set count 0
+    set lines 0
+    while {[gets $source line] >= 0} {
+        incr lines
+        if {[lindex [split [string trim $line]] end] in $global_route_ceiling_layers} {
+            incr count
+        }
+    }
+    close $source
+    file delete $file
+    if {!$lines} {
+        error "no guides written"
+    }
+    if {$count} {
+        error "$count guides on $global_route_ceiling_layers, above the top routing layer"
+    }
+    puts "Guides: $lines lines, none on $global_route_ceiling_layers"
+}
+
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt
+check_guide_layers
 
 # Repair on global-route parasitics, then route what repair changed
 estimate_parasitics -global_routing
@@ -28,6 +71,7 @@ set_dont_use [get_lib_cells HB*]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+check_guide_layers
 
 estimate_parasitics -global_routing
 report_stage global_route
