@@ -15,7 +15,7 @@ help:
 	@echo "make model          Murphi models of the release protocol and the slice pipeline"
 	@echo "make <level>-place  one level through placement (cie_slice, cie_tm, cie_top)"
 	@echo "make checks         the project's own checks on the final databases"
-	@echo "make signoff        every level to GDS, the sign-off command at every level, then the own checks"
+	@echo "make signoff        every level and both top revisions to GDS, the sign-off command on each, then the own checks"
 
 -include formal/model.mk
 -include flow/flow.mk
@@ -48,9 +48,12 @@ ci: function ci-flow early cie_slice-check check-floorplan-selftest
 signoff:
 	$(MAKE) cie_slice-gds cie_tm-gds
 	$(MAKE) cie_slice-views cie_tm-views
-	$(MAKE) cie_top-gds
+	$(MAKE) cie_top-gds cie_top_rev2-gds
 	@status=0; for level in $(LEVELS); do \
 	  echo "== signoff: $$level"; \
 	  signoff run signoff/$$level.toml -j $(NUM_THREADS) --record --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) checks || status=1; exit $$status
+	echo "== signoff: cie_top, second revision"; \
+	signoff run signoff/cie_top.toml -D top_build=build/cie_top_rev2 -j $(NUM_THREADS) \
+	  --out build/signoff/cie_top_rev2 || status=1; \
+	$(MAKE) checks checks-rev2 || status=1; exit $$status

@@ -159,6 +159,30 @@ Level          Outline (um)          Start utilization   Corner in the top
                notch cut out          blocks             122.04 um
 =============  ====================  ==================  ===================
 
+Second revision
+~~~~~~~~~~~~~~~
+
+In the second revision the notch's east-facing edge moves west from
+0.65 W (227.448 um) to 199.422 um, which is 0.57 W brought onto the
+0.054 um site grid. The strip ceded is 28.026 um wide (8.01% of W) over
+the notch's full height of 122.04 um, and the top's core shrinks from
+79,240 to 75,820 um2. The partitions, their outlines and netlists, and
+every pin on the other edges stay exactly where they are. The 291 pins of
+the moved edge (``dep_``, ``drn_``, ``ahb_``, ``clk_fab`` and
+``rst_fab_n``) move with it and keep their order and heights. The
+notch-side registers and the AHB block (703 cells of ``u_config``,
+``u_status``, ``u_regs``, ``u_east`` and ``u_ahb`` after placement) fit
+in the 19.9 um gap between the tree manager and the moved edge, north of
+the band channel's south edge, as they sat east of the tree manager in the
+first revision.
+
+The second revision is built by ``make cie_top_rev2-gds`` into
+``build/cie_top_rev2`` from the first revision's netlist and constraints.
+Its settings (``flow/cie_top_rev2.tcl``) change the outline and nothing
+else. ``make pin-match`` writes each revision's pin order, edge by edge,
+to ``views/pins.txt`` in its build folder for the neighbouring blocks, and
+fails if a pin on an unchanged edge differs from the first revision's.
+
 The partitions' corners sit on multiples of 0.432 um in x and 2.16 um in y,
 so that their pins fall on the top's M3 to M5 tracks and its rows. Inside
 a slice the two SRAM

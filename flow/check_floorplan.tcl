@@ -64,7 +64,7 @@ if {$utilization > $utilization_placed_max} {
 } else {
     pass [format "utilization %.1f%% within %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_placed_max}]]
 }
-set floorplan_report $::env(BUILD)/$level/reports/floorplan.txt
+set floorplan_report $out/reports/floorplan.txt
 if {![info exists utilization_start]} {
     puts "NOTE: no start utilization is set for $level"
 } elseif {[file exists $floorplan_report]} {

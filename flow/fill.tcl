@@ -2,7 +2,12 @@
 
 source [file dirname [info script]]/open.tcl
 
-read_db $out/detail_route.odb
+# The routed database, or its ECO where the level has one
+set routed detail_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+    set routed $::env(ROUTED_STAGE)
+}
+read_db $out/$routed.odb
 
 # Fill each gap with the flavor of its neighbors, decaps first
 set fillers {}

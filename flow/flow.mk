@@ -12,6 +12,10 @@ CLOCK_PERIOD_PS := 1176
 LEVELS := cie_slice cie_tm cie_top
 PARTITIONS := cie_slice cie_tm
 
+# The top's second revision builds in a folder of its own from the same netlist and constraints
+REVISIONS := cie_top_rev2
+base_level = $(if $(filter $(REVISIONS),$(1)),cie_top,$(1))
+
 # Stage that the partitions' views come from: the routed partitions
 VIEW_STAGE ?= final
 
@@ -38,7 +42,8 @@ RTL_cie_top = $(shell $(PYTHON) $(FLOW_DIR)/rtl_files.py cie_top --stop $(PARTIT
 BLACKBOX_cie_top := rtl/cie_slice.v rtl/cie_tm.v
 
 # Scripts shared by every OpenROAD stage
-OPEN_SCRIPTS = $(FLOW_DIR)/open.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/$(1).tcl
+OPEN_SCRIPTS = $(FLOW_DIR)/open.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/$(1).tcl \
+	$(if $(filter $(REVISIONS),$(1)),$(FLOW_DIR)/$(call base_level,$(1)).tcl)
 
 # Partition views that the top is placed with
 TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
@@ -47,20 +52,24 @@ TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
 # Mean clock arrival at the partitions' port registers at the slow corner, which the top's tree meets
 TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency)
 
+# Levels whose routed database gets an ECO stage before fill, and the stage that fill starts from
+ECO_LEVELS := cie_top $(REVISIONS)
+routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
+
 # Run one OpenROAD stage of a level: level, script and, optionally, the constraints' mode (func by default)
 define run_openroad
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "== $(1): $(2)"
 	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) QT_QPA_PLATFORM=offscreen \
+	ROUTED_STAGE=$(call routed_stage,$(1)) \
 	SYNTH=$(BUILD_DIR)/$(1)/synth/synth.v SYNC_FLOPS=$(BUILD_DIR)/$(1)/synth/sync_flops.txt \
-	SDC=constraints/$(1).$(if $(3),$(3),func).sdc \
+	SDC=constraints/$(call base_level,$(1)).$(if $(3),$(3),func).sdc \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
 		|| (tail -20 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1)
 endef
 
-# Stages of one level
-define level_rules
-
+# Synthesis of a level
+define level_synth
 $(BUILD_DIR)/$(1)/synth/synth.v: $$(call stamps,$$(RTL_$(1)) $(BLACKBOX_$(1)) $(CLOCK_GATE_CELL) \
 		$(FLOW_DIR)/synth.tcl $(FLOW_DIR)/kit.tcl)
 	@mkdir -p $$(@D)
@@ -68,10 +77,24 @@ $(BUILD_DIR)/$(1)/synth/synth.v: $$(call stamps,$$(RTL_$(1)) $(BLACKBOX_$(1)) $(
 	LEVEL=$(1) OUT=$$(@D) CLOCK_PERIOD=$(CLOCK_PERIOD_PS) \
 	RTL_FILES="$$(RTL_$(1)) $(CLOCK_GATE_CELL)" BLACKBOX_FILES="$(BLACKBOX_$(1))" \
 	$(YOSYS) -c $(FLOW_DIR)/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+endef
 
-$(BUILD_DIR)/$(1)/floorplan.odb: $$(call stamps,$(BUILD_DIR)/$(1)/synth/synth.v constraints/$(1).func.sdc \
-		$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_$(1).tcl $(call OPEN_SCRIPTS,$(1)) \
-		$(if $(filter cie_top,$(1)),$(TOP_VIEWS)))
+# A revision takes its level's netlist, which is frozen
+define revision_synth
+$(BUILD_DIR)/$(1)/synth/synth.v: $(BUILD_DIR)/$(call base_level,$(1))/synth/synth.v
+	@mkdir -p $$(@D)
+	@echo "== $(1): netlist of $(call base_level,$(1))"
+	cp $(BUILD_DIR)/$(call base_level,$(1))/synth/synth.v $(BUILD_DIR)/$(call base_level,$(1))/synth/sync_flops.txt $$(@D)/
+endef
+
+# Stages of one level
+define level_rules
+
+$(if $(filter $(REVISIONS),$(1)),$(call revision_synth,$(1)),$(call level_synth,$(1)))
+
+$(BUILD_DIR)/$(1)/floorplan.odb: $$(call stamps,$(BUILD_DIR)/$(1)/synth/synth.v constraints/$(call base_level,$(1)).func.sdc \
+		$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/floorplan_$(call base_level,$(1)).tcl $(call OPEN_SCRIPTS,$(1)) \
+		$(if $(filter cie_top,$(call base_level,$(1))),$(TOP_VIEWS)))
 	$$(call run_openroad,$(1),floorplan)
 
 $(BUILD_DIR)/$(1)/taps.odb: $$(call stamps,$(BUILD_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/taps.tcl $(call OPEN_SCRIPTS,$(1)))
@@ -96,12 +119,12 @@ $(BUILD_DIR)/$(1)/repair.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_place.odb 
 	$$(call run_openroad,$(1),repair)
 
 $(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/cts.tcl \
-		$(if $(filter cie_top,$(1)),$(FLOW_DIR)/clock_balance.tcl $(TOP_LATENCY)) \
+		$(if $(filter cie_top,$(call base_level,$(1))),$(FLOW_DIR)/clock_balance.tcl $(TOP_LATENCY)) \
 		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),cts)
 
 $(BUILD_DIR)/$(1)/shift_hold.odb: $$(call stamps,$(BUILD_DIR)/$(1)/cts.odb $(FLOW_DIR)/shift_hold.tcl \
-		constraints/$(1).shift.sdc $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+		constraints/$(call base_level,$(1)).shift.sdc $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),shift_hold,shift)
 
 $(BUILD_DIR)/$(1)/global_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/shift_hold.odb $(FLOW_DIR)/global_route.tcl \
@@ -112,7 +135,13 @@ $(BUILD_DIR)/$(1)/detail_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/global_rout
 		$(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),detail_route)
 
-$(BUILD_DIR)/$(1)/fill.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_route.odb $(FLOW_DIR)/fill.tcl $(call OPEN_SCRIPTS,$(1)))
+$(BUILD_DIR)/$(1)/eco.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_route.odb $(FLOW_DIR)/extract.tcl \
+		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+	$$(call run_openroad,$(1),extract)
+	$$(call run_openroad,$(1),eco)
+
+$(BUILD_DIR)/$(1)/fill.odb: $$(call stamps,$(BUILD_DIR)/$(1)/$(call routed_stage,$(1)).odb $(FLOW_DIR)/fill.tcl \
+		$(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),fill)
 
 $(BUILD_DIR)/$(1)/final.odb: $$(call stamps,$(BUILD_DIR)/$(1)/fill.odb $(FLOW_DIR)/final.tcl \
@@ -120,10 +149,10 @@ $(BUILD_DIR)/$(1)/final.odb: $$(call stamps,$(BUILD_DIR)/$(1)/fill.odb $(FLOW_DI
 	$$(call run_openroad,$(1),final)
 
 $(BUILD_DIR)/$(1)/final.gds: $$(call stamps,$(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/gds.py \
-		$(if $(filter cie_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)))
+		$(if $(filter cie_top,$(call base_level,$(1))),$(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/final.gds)))
 	@echo "== $(1): GDS"
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd level=$(1) -rd build=$(BUILD_DIR) \
-		-rd partitions="$(if $(filter cie_top,$(1)),$(PARTITIONS))" \
+		-rd partitions="$(if $(filter cie_top,$(call base_level,$(1))),$(PARTITIONS))" \
 		> $(BUILD_DIR)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/logs/gds.log; exit 1)
 
 $(BUILD_DIR)/$(1)/images/placed.png: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/image.tcl)
@@ -142,15 +171,16 @@ $(1)-global-place: $(BUILD_DIR)/$(1)/global_place.odb
 $(1)-place: $(BUILD_DIR)/$(1)/repair.odb
 $(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
 $(1)-route: $(BUILD_DIR)/$(1)/detail_route.odb
+$(1)-eco: $(BUILD_DIR)/$(1)/eco.odb
 $(1)-final: $(BUILD_DIR)/$(1)/final.odb
 $(1)-gds: $(BUILD_DIR)/$(1)/final.gds
 $(1)-image: $(BUILD_DIR)/$(1)/images/placed.png $(BUILD_DIR)/$(1)/images/routed.png
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-image
 
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS) $(REVISIONS),$(eval $(call level_rules,$(level))))
 
 # Hand-off views of a partition, each corner's timing in a session of its own
 define view_rules

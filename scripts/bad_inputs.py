@@ -140,12 +140,27 @@ def port_clock_delay(args):
     print(f"bad_inputs: {args.output} has {args.ohms} ohm in front of {register}/CLK, was {line.group(2)}")
 
 
+# Move the first pin of the west edge up by one M4 track in a pin list
+def moved_pin(args):
+    lines = Path(args.source).read_text().splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 9 and fields[0] == "west":
+            fields[6] = f"{float(fields[6]) + 0.048:.3f}"
+            fields[8] = f"{float(fields[8]) + 0.048:.3f}"
+            lines[index] = " ".join(fields)
+            Path(args.output).write_text("\n".join(lines) + "\n")
+            print(f"bad_inputs: {args.output} has {fields[3]} one track higher")
+            return
+    stop("no pin on the west edge")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="kind", required=True)
     for name, action, inputs in [("south-port", south_port, True), ("slvt-netlist", slvt_netlist, False),
                                  ("clock-slew-sdc", clock_slew_sdc, False), ("scan-enable", scan_enable, True),
-                                 ("stub-netlist", stub_netlist, False)]:
+                                 ("stub-netlist", stub_netlist, False), ("moved-pin", moved_pin, True)]:
         command = commands.add_parser(name)
         if inputs:
             command.add_argument("source")

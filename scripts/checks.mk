@@ -9,6 +9,10 @@ CHECK_THREADS ?= 4
 CHECK_LEVELS := cie_slice cie_tm cie_top
 CHECK_PARTITIONS := cie_slice cie_tm
 
+# Build folder of the top's revision under check: cie_top, or cie_top_rev2 for the second revision
+TOP_DIR ?= cie_top
+level_dir = $(if $(filter cie_top,$(1)),$(TOP_DIR),$(1))
+
 # Stage that the database checks read: final for sign-off, an earlier one while the flow runs
 CHECK_STAGE ?= final
 
@@ -22,13 +26,13 @@ UTILIZATION_CEILING_cie_slice ?= 53
 UTILIZATION_CEILING_cie_tm ?= 53
 
 # Flat timing inputs, as the flow writes them
-FLAT_NETLIST = $(BUILD_DIR)/$(1)/final.v
-FLAT_SPEF = $(BUILD_DIR)/$(1)/final.spef
+FLAT_NETLIST = $(BUILD_DIR)/$(call level_dir,$(1))/final.v
+FLAT_SPEF = $(BUILD_DIR)/$(call level_dir,$(1))/final.spef
 FLAT_RUNS := func-ss func-ff shift-ss shift-ff
 
 # Scan shift: the levels and their stitched netlists, the top's with the partitions' below it
 SCAN_LEVELS ?= cie_slice cie_tm cie_top
-SCAN_NETLIST = $(BUILD_DIR)/$(1)/final.v
+SCAN_NETLIST = $(BUILD_DIR)/$(call level_dir,$(1))/final.v
 SCAN_BELOW_cie_top = --partition $(call SCAN_NETLIST,cie_slice) $(call SCAN_NETLIST,cie_tm)
 
 OPENROAD_CHECK = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
@@ -38,10 +42,10 @@ OPENROAD_CHECK = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 	flat-timing flat-timing-placed flat-timing-selftest scan-shift scan-shift-selftest \
 	$(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix scan-shift-,$(CHECK_LEVELS))
 
-checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift clock-skew
+checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift clock-skew pin-match
 
 checks-selftest: xcheck-selftest slvt-share-selftest utilization-selftest channels-selftest \
-	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest
+	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest pin-match-selftest
 
 # Four-state simulation of the top
 xcheck:
@@ -55,8 +59,8 @@ xcheck-selftest:
 
 # SLVT share of every level
 slvt-share:
-	@status=0; for level in $(CHECK_LEVELS); do \
-	  INPUT=$(BUILD_DIR)/$$level/$(CHECK_STAGE).odb LIMIT=$(SLVT_LIMIT_PCT) \
+	@status=0; for folder in $(foreach level,$(CHECK_LEVELS),$(call level_dir,$(level))); do \
+	  INPUT=$(BUILD_DIR)/$$folder/$(CHECK_STAGE).odb LIMIT=$(SLVT_LIMIT_PCT) \
 	  $(OPENROAD_CHECK) scripts/slvt_share.tcl || status=1; \
 	done; exit $$status
 
@@ -86,7 +90,7 @@ utilization-selftest:
 
 # Channels between the top's partitions
 channels:
-	@DB=$(BUILD_DIR)/cie_top/$(CHECK_STAGE).odb LIMIT=$(CHANNEL_LIMIT_UM) \
+	@DB=$(BUILD_DIR)/$(TOP_DIR)/$(CHECK_STAGE).odb LIMIT=$(CHANNEL_LIMIT_UM) \
 	$(OPENROAD_CHECK) scripts/channels.tcl
 
 channels-selftest:
@@ -173,7 +177,7 @@ SKEW_LIMIT_PS := 30
 SKEW_DATABASE = $(firstword $(wildcard $(BUILD_DIR)/stamps/$(BUILD_DIR)/$(1)/final.odb.sha) $(BUILD_DIR)/$(1)/final.odb)
 
 define clock_skew_run
-	LEVEL=$(1) CORNER=$(2) OUT=$(3) NETLIST=$(BUILD_DIR)/$(1)/final.v SPEF=$(4) SDC=constraints/$(1).func.sdc \
+	LEVEL=$(1) CORNER=$(2) OUT=$(3) NETLIST=$(BUILD_DIR)/$(call level_dir,$(1))/final.v SPEF=$(4) SDC=constraints/$(1).func.sdc \
 	LIMIT_PCT=$(SKEW_LIMIT_PCT) LIMIT_PS=$(SKEW_LIMIT_PS) \
 	$(foreach partition,$(CHECK_PARTITIONS),VIEW_$(partition)=$(BUILD_DIR)/$(partition)/views/$(partition)_$(2).lib \
 	DB_$(partition)=$(call SKEW_DATABASE,$(partition)))
@@ -184,7 +188,7 @@ clock-skew:
 
 $(addprefix clock-skew-,$(SKEW_RUNS)): clock-skew-%:
 	@mkdir -p $(CHECK_OUT)/skew
-	@$(call clock_skew_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(CHECK_OUT)/skew,$(BUILD_DIR)/$(firstword $(subst -, ,$*))/final.spef) \
+	@$(call clock_skew_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(CHECK_OUT)/skew,$(BUILD_DIR)/$(call level_dir,$(firstword $(subst -, ,$*)))/final.spef) \
 	$(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl > $(CHECK_OUT)/skew/$*.log 2>&1; \
 	status=$$?; grep -E "^CLOCK SKEW" $(CHECK_OUT)/skew/$*.log; exit $$status
 
@@ -195,3 +199,34 @@ clock-skew-selftest:
 	$(PYTHON) scripts/expect_failure.py \
 		--expect "CLOCK SKEW FAIL: cie_tm tt clk_core [0-9]+ of [0-9]+ port registers beyond .* at $$(cat $(CHECK_OUT)/selftest/skew/cie_tm.spef.register)/CLK" \
 		--log $(CHECK_OUT)/selftest/skew/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl
+
+# The checks on the second revision of the top, the partitions' again with it
+checks-rev2:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory TOP_DIR=cie_top_rev2 CHECK_OUT=$(BUILD_DIR)/h_checks_rev2 \
+		slvt-share channels flat-timing scan-shift clock-skew
+
+# Pin orders of both revisions of the top, written for the neighbors, and the second revision's pins
+# held to the first: exact on every edge but the notch's east-facing one, which moves in order
+PIN_BASE := cie_top
+PIN_REVISION := cie_top_rev2
+PIN_MOVED_EDGE := east 227.448 199.422
+PIN_FILE = $(BUILD_DIR)/$(1)/views/pins.txt
+
+.PHONY: checks-rev2 pin-order pin-match pin-match-selftest
+
+pin-order:
+	@status=0; for level in $(PIN_BASE) $(PIN_REVISION); do \
+	  DB=$(BUILD_DIR)/$$level/$(CHECK_STAGE).odb OUT_FILE=$(BUILD_DIR)/$$level/views/pins.txt \
+	  $(OPENROAD_CHECK) scripts/pin_order.tcl 2>&1 | grep -E "^PIN ORDER" || status=1; \
+	  test -s $(BUILD_DIR)/$$level/views/pins.txt || status=1; \
+	done; exit $$status
+
+pin-match: pin-order
+	$(PYTHON) scripts/pin_match.py --base $(call PIN_FILE,$(PIN_BASE)) --revision $(call PIN_FILE,$(PIN_REVISION)) \
+		--moved $(PIN_MOVED_EDGE)
+
+pin-match-selftest: pin-order
+	$(PYTHON) scripts/bad_inputs.py moved-pin $(call PIN_FILE,$(PIN_REVISION)) $(CHECK_OUT)/selftest/pins/pins.txt
+	$(PYTHON) scripts/expect_failure.py --expect "PIN MATCH FAIL: 1 misses" --log $(CHECK_OUT)/selftest/pins/check.log -- \
+		$(PYTHON) scripts/pin_match.py --base $(call PIN_FILE,$(PIN_BASE)) \
+		--revision $(CHECK_OUT)/selftest/pins/pins.txt --moved $(PIN_MOVED_EDGE)

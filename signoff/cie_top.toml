@@ -3,10 +3,15 @@ include = "signoff/cie_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Build folder of the revision: build/cie_top for the first, build/cie_top_rev2 for the second
+# (-D top_build=build/cie_top_rev2)
+[vars]
+top_build = "build/cie_top"
+
 [files]
-synth = "build/cie_top/synth/synth.v"
-odb = "build/cie_top/final.odb"
-gds = "build/cie_top/final.gds"
+synth = "$top_build/synth/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"

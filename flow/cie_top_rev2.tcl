@@ -1,0 +1,11 @@
+# Engine top settings, second revision
+
+source [file dirname [info script]]/cie_top.tcl
+set level cie_top
+
+# The notch's east-facing edge moves west by 8% of the width, from 0.65 W to 0.57 W, over the notch's
+# full height. The edge stays on the site grid, so the strip is 28.026 um (8.009% of W).
+set notch {199.422 149.04}
+set die_polygon {0 0 349.92 0 349.92 149.04 199.422 149.04 199.422 271.08 0 271.08}
+set core_polygon {0.54 0.54 349.38 0.54 349.38 148.5 198.882 148.5 198.882 270.54 0.54 270.54}
+dict set edges notch_east {x 199.422 -1}

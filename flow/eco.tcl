@@ -1,0 +1,174 @@
+# ECO on the routed database
+
+source [file dirname [info script]]/open.tcl
+source $flow_dir/reports.tcl
+
+# Margins in ps, where the level sets none: repair to a hold margin, and start only below the floor
+foreach {name value} {
+    eco_setup_margin 5
+    eco_hold_margin 5
+    eco_hold_floor 0
+} {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+
+# The routed database with the functional constraints at the slow and the fast corner, timed on the
+# parasitics that the extraction stage wrote from it
+open_stage detail_route
+foreach corner [sta::get_scenes] {
+    read_spef -corner $corner $out/detail_route.spef
+}
+
+# The global router's layers and adjustments as the global-route stage set them, so that the nets
+# that the ECO leaves alone keep their guides and wires
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {[info exists global_route_ceiling_layers]} {
+    lassign $global_route_ceiling_layers ceiling_low ceiling_high
+    set_routing_layers -signal $min_layer-$ceiling_high -clock $clock_min_layer-$max_layer
+    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+    set_global_routing_layer_adjustment $ceiling_low-$ceiling_high 1.0
+}
+if {[info exists global_route_adjustments]} {
+    foreach {layers value} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layers $value
+    }
+}
+
+# Return the worst setup and hold slack in ps over the loaded corners
+proc worst_slacks {} {
+    set setup ""
+    set hold ""
+    foreach corner [sta::get_scenes] {
+        set value [lindex [corner_slack $corner max] 0]
+        if {$setup eq "" || $value < $setup} {
+            set setup $value
+        }
+        set value [lindex [corner_slack $corner min] 0]
+        if {$hold eq "" || $value < $hold} {
+            set hold $value
+        }
+    }
+    return [list $setup $hold]
+}
+
+lassign [worst_slacks] setup_before hold_before
+puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set log [open $out/reports/eco.txt w]
+puts $log [format "before setup_ps %.1f hold_ps %.1f" $setup_before $hold_before]
+
+# Read the nets that the detailed router left with violations
+set block [ord::get_db_block]
+set drc_nets {}
+set source [open $out/reports/route_drc.rpt]
+while {[gets $source line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name from the router's report"
+        }
+        dict set drc_nets $name $net
+    }
+}
+close $source
+puts "ECO: [dict size $drc_nets] nets with router violations"
+puts $log "router_violation_nets [dict size $drc_nets] [dict keys $drc_nets]"
+
+if {$setup_before >= 0 && $hold_before >= $eco_hold_floor && ![dict size $drc_nets]} {
+    puts $log "no repair: nothing misses"
+    close $log
+    save_stage eco
+    exit
+}
+
+# Keep every placed cell where it is, so that only the new and resized cells move
+set masters {}
+set locked {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+}
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -max_utilization 85 \
+    {*}[hold_setup_guard]
+set_dont_use [get_lib_cells HB*]
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins are new or resized, so that the router draws them again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+puts "ECO: [llength $changed] cells new or resized"
+
+# Draw the nets with router violations again
+dict for {name net} $drc_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Keep M6 wires 0.3 um off the partitions' side edges while the router works.
+# The top's detailed router left M6 shorts there against the partitions' M6 supply pins, which end
+# at the edge (pass-3: four at the tree manager's east edge and slice 3's west edge).
+set keepouts {}
+if {[llength $partitions]} {
+    set layer_name M6
+    set width 0.3
+    set layer [[$block getTech] findLayer $layer_name]
+    set margin [expr {int(round($width * [$block getDefUnits]))}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} continue
+        set box [$inst getBBox]
+        foreach {x1 x2} [list [expr {[$box xMin] - $margin}] [$box xMin] [$box xMax] [expr {[$box xMax] + $margin}]] {
+            lappend keepouts [odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]]
+        }
+    }
+    puts "ECO: [llength $keepouts] keep-outs of $width um on $layer_name along the partitions' side edges"
+}
+puts $log "cells_new_or_resized [llength $changed]"
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# Every signal net with a driver and a load must have its wires again
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts $log "unrouted_nets [llength $unrouted]"
+close $log
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets without wires after the ECO, first [lindex $unrouted 0]"
+}
+
+save_stage eco

@@ -1,0 +1,11 @@
+# Parasitics of the routed database, for the ECO
+
+source [file dirname [info script]]/open.tcl
+
+# Extract in a session of its own: extraction drops the router's patches from the database in
+# memory, and a detailed route after it in the same session met 256,732 violations in its first pass
+read_db $out/detail_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/detail_route.spef
+puts "Wrote $out/detail_route.spef"
