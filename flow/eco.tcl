@@ -123,6 +123,32 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] cells new or resized"
 
+# Take the wires off the nets of the cells beside each new or resized cell too, whose pins the
+# new cell can leave without access points
+set neighbours 0
+set margin [expr {int(round(1.0 * [$block getDefUnits]))}]
+foreach name $changed {
+    set box [[$block findInst $name] getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set other [$inst getBBox]
+        if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr neighbours
+            }
+        }
+    }
+}
+puts "ECO: wires taken off $neighbours more nets beside the changed cells"
+puts $log "neighbour_nets $neighbours"
+
 # Draw the nets with router violations again
 dict for {name net} $drc_nets {
     if {[$net getWire] ne "NULL"} {
@@ -151,7 +177,35 @@ if {[llength $partitions]} {
 puts $log "cells_new_or_resized [llength $changed]"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Route again. The router can stop on a pin that has lost its access points next to a new cell
+# (pass-3: DRT-1231 on a lane-7 skid register's D pin); that pin's net then loses its wires too,
+# and the routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        break
+    }
+    set stage_log [open $out/logs/eco.log]
+    set text [read $stage_log]
+    close $stage_log
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 3 || ![llength $found]} {
+        error $message
+    }
+    set pin_name [lindex $found end]
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $pin_name]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no net on $pin_name: $message"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: attempt $attempt stopped at $pin_name; routing [$net getName] again"
+    puts $log "route_attempt $attempt stopped at $pin_name"
+}
 foreach obstruction $keepouts {
     odb::dbObstruction_destroy $obstruction
 }
