@@ -16,3 +16,5 @@ pass-2,2026-12-25,d739715 (flow 6790067),cie_slice,GDS,12.0,0.0,7.5,0 (no conges
 pass-2,2026-12-25,d739715 (flow 6790067),cie_tm,GDS,26.5,0.0,10.3,0 (no congestion report),0 router violations; signoff drc pass,5350.9,21904,SIGNOFF PASS (27 checks); shift hold +10.3 ps FF; static drop 0.35%; port-register skew 37.0 ps
 pass-2a,2026-12-25,d739715 (flow 6790067),cie_top,GDS,-31.5,-484.4,-17.1,0 (no congestion report),0 router violations; M2 notch markers gone,79240.3,,sign-off run stopped before DRC; port-register skew 103.7 ps; drop 1.63%/3.47%; shift hold -17.1 ps (was -331.8)
 pass-2,2026-12-25,d739715 (flow 15ef055),cie_top,GDS,29.3,0.0,-13.9,0 (no congestion report),0 router violations; signoff drc pass,79240.3,21716,SIGNOFF FAIL (22 pass); shift hold -25.0 ps; port-register skew 99.7 ps; drop 1.575%/1.15%; balance 347 buffers; hold buffers 3141+1874+479
+pass-3,2026-12-25,d739715 (flow 8b64807),cie_top,GDS (no ECO),40.6,0.0,-2.0,0 (guides none on M8/M9),4 router shorts (M6 at partition edges),79240.3,22168,first revision; SIGNOFF FAIL (25 pass): routing (4 M6 shorts); hold -2.0 ps on two endpoints; port-register skew 69.0 ps; VDD drop 1.486% passes; placed WNS +44.9 ps; ECO stopped twice on DRT-1231
+pass-3,2026-12-25,d739715 (flow 8b64807),cie_top_rev2,GDS (no ECO),12.2,0.0,-1.0,0 (guides none on M8/M9),4 router shorts (M6 at the tree manager's east edge),75820.0,22451,second revision; SIGNOFF FAIL (24 pass): routing and lvs (net4157 short); hold -1.0 ps on one endpoint; VDD drop 1.509%; port-register skew 28.1 ps; placed WNS +45.7 ps; ECO database lost

@@ -32,16 +32,16 @@ cie_tm,wire_length_um,131226
 cie_top,bench_cmd_to_ack_cycles,5
 cie_top,bench_desc_to_qa_cycles,6
 cie_top,bench_port_mdps,1278.3
-cie_top,cell_area_um2,3295.24
+cie_top,cell_area_um2,3395.23
 cie_top,core_area_um2,94186.8
 cie_top,die_area_um2,94856.3
 cie_top,excepted_endpoints,614
 cie_top,exceptions,10
-cie_top,hold_slack_ns,-0.024968
+cie_top,hold_slack_ns,-0.001955
 cie_top,max_delays_ns,1.176
 cie_top,period_ns,1.176
-cie_top,power_mw,145.884
-cie_top,setup_slack_ns,0.029273
+cie_top,power_mw,145.723
+cie_top,setup_slack_ns,0.040596
 cie_top,synth_cells,12806
 cie_top,timed_endpoints,25788
-cie_top,wire_length_um,327387
+cie_top,wire_length_um,327125

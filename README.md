@@ -12,58 +12,65 @@ hardened partitions under the top `cie_top`.
 
 ![Top level after routing](doc/figures/cie_top_routed.png)
 
-The picture shows the L-shaped top after routing, with the four slices and
-the tree manager as blocks (run pass-2, flow of commit 15ef055,
-`runs/2026-12-25-second-pass.rst`; the partitions' pictures are in
-`doc/figures/`).
+The picture shows the L-shaped top after routing (run pass-3, first
+revision, flow of commit 73be7c6), with the four slices and the tree
+manager as blocks; the pink vertical M7 wires now cross the partitions. The
+second revision is in `doc/figures/cie_top_rev2_routed.png`, the
+partitions' pictures in `doc/figures/`.
 
 ## Status
 
-Second pass (run pass-2): every level is rebuilt from the RTL of commit
-d739715 with the flow fixes that the first pass called for, routed, filled,
-extracted, streamed to GDS and run through the whole sign-off in both modes.
-`cie_slice` and `cie_tm` are SIGNOFF PASS (27 checks each). `cie_top` is SIGNOFF FAIL: 22 checks pass (DRC, LVS, equivalence, crossings and mutants among them), and `gatesim`, `routing`, `electrical` and `levels` passed every item but failed on stale rows of the first pass. Hold at FF (-13.9 ps) and in the shift mode (-25.0 ps), the port-register skew (99.7 ps) and the VDD drop (1.575%) are open.
-Every miss is listed with its figure and cause in `signoff/pending` and
-below. The RTL is frozen at commit d739715: from there an RTL change needs a
-reason from a report, a review or a failing test.
+Not signed off. The partitions are SIGNOFF PASS (run pass-2, 27 checks
+each). Both revisions of the top were rebuilt in run pass-3 and are
+SIGNOFF FAIL; every miss is listed with its figure and cause in
+`signoff/pending` and under Open items. The RTL is frozen at commit
+d739715.
+
+Pass-3 closed the top's placed WNS (-85.9 ps to +44.9 ps), and it let the
+clock branches and 7,249 um of signal wire cross the partitions on M7. The
+ECO stage that the flow now has did not finish on either top in this
+session, so both tops were signed off from their routed databases without
+it (see `runs/2026-12-25-third-pass.rst`).
 
 | item | state |
 | --- | --- |
 | Specification, plan, review table | `doc/`; the rules that the protocol models found (M1 to M8) are in the specification and in the RTL |
-| Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each (rerun on 2026-12-25 with the frozen RTL's specification) |
+| Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
 | RTL | every unit at full size; `PUB_DEPTH` = 17; frozen at d739715 |
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and on both netlists of each partition |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 17/20 (all pass) |
-| Layout | every level routed to GDS with no router violation (run pass-2) |
-| Sign-off | `cie_slice` PASS, `cie_tm` PASS, `cie_top` FAIL (22 checks pass; `slack` failed on hold, `clocks` and `ir` open; `gatesim`, `routing`, `electrical` and `levels` failed only on rows of the first pass in `signoff/pending` whose checks now pass, removed since) |
+| Layout | every level and both top revisions routed to GDS (runs pass-2 and pass-3) |
+| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top` FAIL in both revisions (pass-3), see below |
+| Second revision | built (`make cie_top_rev2-gds`), pins of the unchanged edges match the first revision exactly (`make pin-match`) |
 
 ## Targets and measured results
 
-Figures come from run pass-2 (RTL d739715; partitions built with the flow
-of 6790067, the top with flow of commit 15ef055), from the sign-off runs recorded in
-`runs/signoff.csv`, and from `make checks` on the final databases. Paths
-that touch the SRAMs are estimates, since their Liberty views are typical
-only.
+Figures come from runs pass-2 (partitions, flow of 6790067) and pass-3
+(both tops, flow of 73be7c6), all on RTL d739715, from the sign-off runs
+(`runs/signoff.csv` holds the first revision's) and from `make checks`.
+Paths that touch the SRAMs are estimates, since their Liberty views are
+typical only. Where the two top revisions differ, the second revision's
+figure follows the first's after a slash.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | Throughput, worst port | at least 1,190 M/s | 1,278 M/s | bench `test=workload` (`FIGURE port_mdps`) |
 | Descriptor to queue assignment without contention | at most 7 cycles | 6 | bench `test=latency` |
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
-| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 (placed and routed: 24,841, 21,904 and 21,716, with tree, repair and hold buffers; 143,984 in all against about 117,000) | sign-off `size` |
-| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +29.3 ps | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -13.9 ps (33 endpoints, open) | sign-off `slack` |
-| Hold slack, shift mode | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -25.0 ps at FF, -14.8 ps at SS (clk_fab to clk_core, open) | sign-off `slack` |
-| Flat timing | at least 0 | func SS setup +9.5 ps and hold +15.7 ps, func FF setup +184.5 ps and hold -11.5 ps, shift SS hold -14.8 ps, shift FF hold -25.0 ps | `make checks` (flat-timing) |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.575% VDD (open), 1.15% VSS | sign-off `ir` |
-| DRC | no class beyond a stock block's | slice and tree manager pass, top passes (sampled windows) | sign-off `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 45.3 ps, tree manager 37.0 ps, top 99.7 ps (193 of 2,793 registers over, open) | sign-off `clocks` |
-| SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top | `make checks` (slvt-share) |
+| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
+| Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +44.9 / +45.7 ps | flow, repair stage |
+| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +40.6 / +12.2 ps | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -2.0 ps on 2 endpoints / -1.0 ps on one (open; the same in the shift mode) | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top VDD 1.486% / 1.509% (second revision open), VSS 1.34% / 1.35% | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top: 4 M6 shorts against the partitions' side edges in each revision (open); LVS passes / fails on one of them | sign-off `routing`, `lvs` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 45.3 ps, tree manager 37.0 ps, top 69.0 ps (32 of 2,793 over, open) / 28.1 ps (was 99.7 ps in pass-2) | sign-off `clocks` |
+| SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
-| Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels) |
-| North pins west of 0.57 W | every one | all, west of 199.45 um | floorplan check |
-| Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-2 |
+| Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
+| North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
+| Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
+| Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 17 | sign-off `mutants` |
 
@@ -81,8 +88,13 @@ models need `rumur` (Debian package) and run outside CI.
 | `make model` | both Murphi models (needs `apt-get install rumur`; outside CI) |
 | `make cie_slice-place` (also `cie_tm`, `cie_top`) | one level through placement, a database per stage under `build/LEVEL/` |
 | `make cie_slice-gds cie_tm-gds`, then `make cie_slice-views cie_tm-views cie_top-gds` | the partitions to GDS, their views from the final databases (one corner per session), then the top |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` of each level, then `make checks` |
-| `make checks` | the project's own checks on the final databases (four-state simulation, SLVT share, utilization, channels, clock-path slew, flat timing, scan shift, clock skew) |
+| `make cie_top-eco` (also `cie_top_rev2-eco`) | a top's routed database through extraction and the ECO stage |
+| `make cie_top_rev2-gds` | the second revision of the top, from the first revision's netlist, into `build/cie_top_rev2` |
+| `signoff run signoff/cie_top.toml -D top_build=build/cie_top_rev2 --out build/signoff/cie_top_rev2` | sign-off of the second revision |
+| `make signoff` | every level and both top revisions from a clean checkout to GDS, `signoff run` of each, then `make checks checks-rev2` |
+| `make checks` | the project's own checks on the final databases (four-state simulation, SLVT share, utilization, channels, clock-path slew, flat timing, scan shift, clock skew, pin match) |
+| `make checks-rev2` | the own checks on the second revision's top |
+| `make pin-match` | each revision's pin order by edge (`build/cie_top*/views/pins.txt`, for the neighbouring blocks), and the second revision held to the first |
 
 CI runs `bash .ci/run`, which calls `make ci`.
 
@@ -98,40 +110,44 @@ CI runs `bash .ci/run`, which calls `make ci`.
 ## Open items
 
 Each miss of the sign-off command is listed with its figure and cause in
-`signoff/pending`; the causes and fixes are in
-`runs/2026-12-25-second-pass.rst`.
+`signoff/pending`; the causes, fixes and what was not done are in
+`runs/2026-12-25-third-pass.rst`.
 
-- The top's hold at FF (-13.9 ps on 33 endpoints) and its port-register
-  skew (99.7 ps): the clock branches from the band channel to the west
-  lanes in the south margin are routed round slice 2 on M5 and M6 (227 um
-  for `clknet_5_22`) instead of crossing it on M7, which the clock wires
-  were allowed to use, so their leaves come about 120 ps late at FF. The
-  tree's balance reads placement parasitics and does not see this. Next:
-  balance on global-route parasitics, or lead those branches through the
-  channel between the slices.
-- The top's shift-mode hold (-25.0 ps on 318 endpoints, the configuration
-  shadow into `core_config`): the shift-mode repair now leaves the scan
-  flops' D pins to the functional repair (which had put HB4 cells on tight
-  descriptor inputs), but the functional constraints drop hold between
-  the two clocks, so no stage repairs these crossings. Next: keep the
-  exclusion to paths within one clock.
-- The top's VDD drop, 1.575% against 1.5%, at a cluster of 77 buffers (15
-  of them clock-balance buffers) within 10 x 6 um of the south margin.
-- The top's sign-off verdict also counts four rows of `signoff/pending`
-  from the first pass whose checks passed in this run (`gatesim`,
-  `routing`, `electrical`, `levels`); they are removed.
-- The top's tree is balanced at the slow corner on placement parasitics,
-  with a target taken from the partitions' views. Its registers sit about
-  590 ps after the clock pin at SS, so each path between the top and a
-  partition carries the derate of that latency, which hold repair pays for
-  with delay cells (3,141 after the tree, 479 at global route, and 1,874 for
-  the shift mode).
-- Placed and routed cells total 143,984 against the plan's 117,000,
-  mostly clock-tree, repair and hold buffers.
-- No ECO stage is in the flow: a scripted ECO on a routed database in the
-  first pass re-routed every net and was stopped.
-- `make signoff` was not run end to end from a clean checkout; its parts
-  were run one by one in this pass.
+- First revision (SIGNOFF FAIL, 25 checks pass): hold at FF -2.0 ps on two
+  descriptor inputs of west lane 4, in both modes; four M6 shorts where top
+  wires end on the side edges of slice 3 and the tree manager against
+  their M6 obstruction; port-register skew 69.0 ps at lane 3's skid
+  registers, whose cause is not traced yet. Its VDD drop (1.486%) now
+  passes, and the `ir` check failed only on the stale row, since adjusted.
+- Second revision (SIGNOFF FAIL, 24 checks pass): hold at FF -1.0 ps on
+  `cim_rx_data[0]`; four M6 shorts at the tree manager's east edge, one of
+  which (`net4157` to VSS) also fails LVS; VDD drop 1.509% at the
+  clock-balance buffers in the south margin. Its `record` check compares
+  its figures with the first revision's, since both revisions share the
+  level name `cie_top` and `runs/signoff.csv` keeps one record per name.
+- Both revisions share `signoff/pending`, so a row that lists one
+  revision's miss reads as "remove the row" in the other's run.
+
+- The ECO stage (`flow/extract.tcl`, `flow/eco.tcl`) has not completed on
+  either top. On the second revision it repaired 7 cells and routed down to
+  3 router markers, and then failed after writing its database, because the
+  script was edited while it ran (OpenROAD reads a script command by
+  command); make removed the database. On the first revision the router
+  stopped twice on DRT-1231 at the same D pin of a lane-7 skid register,
+  next to a new hold buffer, although that net's wires had been taken off.
+  Both tops' sign-off figures therefore come from their routed databases
+  without the ECO, built by hand with the flow's fill, final and GDS
+  scripts (`ROUTED_STAGE=detail_route`).
+- The ECO repeats the global-route stage's layer settings; they are to
+  become one procedure at the next rebuild, as are the eight hold-repair
+  lines that the shift-hold and tree stages share.
+- The make stamps of this machine's build cache were brought up to date by
+  hand (touched) several times in this session, after flow edits behind
+  top-only settings; `make signoff` was not run end to end from a clean
+  checkout.
+- Hold repair pays for the top's 590 ps clock latency with thousands of
+  hold buffers; placed and routed cells total about 144,000 against the
+  plan's 117,000.
 - Under rule M2 a marker that egress never returns holds its queue until a
   core reset, which takes back part of the overdue-marker recovery of
   review row R6; the specification does not yet say whether that is
@@ -143,10 +159,9 @@ Each miss of the sign-off command is listed with its figure and cause in
   synchronizer keeps its random value until the first clock edge, whereas
   the library flop clears while the pin is low. This was not rerun to
   confirm it.
-- The shift-hold stage and the tree stage share their eight hold-repair
-  lines; they are not yet one procedure.
 - Top mutants 106 and 109 and slice mutant 99 of the top's draw survive with
   no better test yet: 106 needs more than 16 live trees or an epoch wrap,
   109 looks equivalent (the prover timed out), and 99 needs a lane-1 write
   into an install's set in one exact cycle.
-- The second outline revision has not started.
+- The own checks (`make checks`, `make checks-rev2`) were not rerun on the
+  pass-3 tops, except the floorplan check and the pin match.
