@@ -13,7 +13,7 @@ hardened partitions under the top `cie_top`.
 ![Top level after routing](doc/figures/cie_top_routed.png)
 
 The picture shows the L-shaped top after routing (run pass-3, first
-revision, flow of commit 73be7c6), with the four slices and the tree
+revision, flow of commit 8b64807), with the four slices and the tree
 manager as blocks; the pink vertical M7 wires now cross the partitions. The
 second revision is in `doc/figures/cie_top_rev2_routed.png`, the
 partitions' pictures in `doc/figures/`.
@@ -47,7 +47,7 @@ it (see `runs/2026-12-25-third-pass.rst`).
 ## Targets and measured results
 
 Figures come from runs pass-2 (partitions, flow of 6790067) and pass-3
-(both tops, flow of 73be7c6), all on RTL d739715, from the sign-off runs
+(both tops, flow of 8b64807, routed databases without the ECO stage), all on RTL d739715, from the sign-off runs
 (`runs/signoff.csv` holds the first revision's) and from `make checks`.
 Paths that touch the SRAMs are estimates, since their Liberty views are
 typical only. Where the two top revisions differ, the second revision's
