@@ -43,6 +43,9 @@ early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top
 ci: function ci-flow early cie_slice-check check-floorplan-selftest
 	@echo "== ci done"
 
+# Variables of the top's sign-off configuration for the second revision
+REV2_VARS := -D rev=rev2 -D top_build=build/cie_top_rev2 -D frozen_start=build/cie_top/final.v
+
 # Every level from a clean checkout to GDS, then sign-off at every level and the own checks.
 # The partitions' sign-off runs go where the top's check of the levels looks for them.
 signoff:
@@ -54,6 +57,6 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(NUM_THREADS) --record --out build/signoff/$$level || status=1; \
 	done; \
 	echo "== signoff: cie_top, second revision"; \
-	signoff run signoff/cie_top.toml -D top_build=build/cie_top_rev2 -j $(NUM_THREADS) \
+	signoff run signoff/cie_top.toml $(REV2_VARS) -j $(NUM_THREADS) --record \
 	  --out build/signoff/cie_top_rev2 || status=1; \
 	$(MAKE) checks checks-rev2 || status=1; exit $$status

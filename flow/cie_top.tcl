@@ -79,10 +79,16 @@ set global_route_adjustments {M7 0.0}
 
 # Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
 set strap_pitch 10.8
-set top_strap_pitch 10.8
+# M7 straps at half the pitch of the M5 and M6 straps. The south margin's cells are fed along
+# the M7 straps from the die's edge past the slices' own draw, and the drop rose steadily over the
+# margin's 25 um (pass-3: 1.509% at 24.6 um in the second revision, 1.486% in the first)
+set top_strap_pitch 5.4
 set m7_cut_pitch 0.078
 set partition_grid_halo 0.5
 set supply_pin_layer M7
+
+# Keep-out along the partitions' side edges while the detailed router works: layer and width in um
+set partition_keepout {M6 0.3}
 
 # Placement
 set place_density 0.60
@@ -98,7 +104,7 @@ set clock_balance 1
 set cts_hold_margin 15
 set shift_hold_margin 20
 set shift_hold_scan_only 1
-set route_hold_margin 15
+set route_hold_margin 25
 set hold_setup_margin 30
 set slew_margin 35
 

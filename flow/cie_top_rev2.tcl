@@ -9,3 +9,7 @@ set notch {199.422 149.04}
 set die_polygon {0 0 349.92 0 349.92 149.04 199.422 149.04 199.422 271.08 0 271.08}
 set core_polygon {0.54 0.54 349.38 0.54 349.38 148.5 198.882 148.5 198.882 270.54 0.54 270.54}
 dict set edges notch_east {x 199.422 -1}
+
+# The RTL and the partitions are frozen for the outline change, so the scan chains keep the first
+# revision's order, flop for flop
+set scan_order_level cie_top

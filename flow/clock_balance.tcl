@@ -9,6 +9,7 @@ set balance_cell BUFx4_ASAP7_75t_L
 set balance_tolerance 15.0
 set balance_passes 15
 set balance_count 0
+set balance_step 2.0
 
 # Read the partitions' mean port-register arrival from their views
 set partition_latency {}
@@ -84,13 +85,28 @@ proc centroid {pins} {
     return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
 }
 
-# Put a chain of buffers in front of some loads of a net, or after its driver for all of them
+# Put a chain of buffers in front of some loads of a net, or after its driver for all of them.
+# The buffers step from the loads toward the driver, at least a few um apart: chains stacked on one
+# spot made a hot spot of current in the south margin (pass-3: 15 of 77 buffers within 10 x 6 um).
 proc insert_chain {net pins count} {
-    global balance_cell balance_count
-    set location [centroid $pins]
+    global balance_cell balance_count balance_step
+    lassign [centroid $pins] x y
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver]} {
+        lassign [centroid $driver] driver_x driver_y
+    } else {
+        lassign [list $x $y] driver_x driver_y
+    }
+    set dx [expr {($driver_x - $x) / ($count + 1)}]
+    set dy [expr {($driver_y - $y) / ($count + 1)}]
+    if {hypot($dx, $dy) < $balance_step} {
+        set dx [expr {$driver_x >= $x ? $balance_step : -$balance_step}]
+        set dy 0.0
+    }
     for {set index 0} {$index < $count} {incr index} {
         incr balance_count
         set name [format clkbal_%d $balance_count]
+        set location [list [expr {$x + $index * $dx}] [expr {$y + $index * $dy}]]
         insert_buffer -buffer_cell $balance_cell -net [get_full_name $net] -load_pins $pins \
             -location $location -buffer_name $name -net_name ${name}_net
         # The tool appends a number to the name, so find the new buffer from the net it drives
@@ -126,6 +142,14 @@ proc balance_net {net target unit} {
     }
     return $inserted
 }
+
+# Time the clock nets on global routes. The partitions block M2 to M6, and M7 runs north and south
+# only, so a branch that must cross a partition east to west goes round it. Placement's estimate
+# missed such a detour by 64 ps (pass-3: a branch from the channel at x = 114 um to the west margin
+# ran 223 um on M5 and M6 round slice 1, and lane 3's port registers came 69 ps late at sign-off).
+set_global_route_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Balance every clock to the latest partition's port registers
 set unit 24.0
@@ -167,12 +191,15 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 
     # Undershoot, so that a chain does not overshoot the target when its first buffer drives a heavy load
     set inserted 0
+    global_route -start_incremental
     foreach net $roots {
         incr inserted [balance_net $net $target [expr {1.3 * $unit}]]
     }
     puts "Clock balance: pass $pass inserted $inserted buffers"
+    detailed_placement
+    global_route -end_incremental -allow_congestion
     if {!$inserted} break
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
 }
 
 # List every sink's arrival against the target

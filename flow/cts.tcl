@@ -37,11 +37,7 @@ report_clock_skew > $out/reports/cts_skew.rpt
 # Repair setup and hold at both corners, legalizing after each
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 \
     -max_utilization [expr {$utilization_max * 100 + 10}]
-# Hold repair may use the kit's delay cells, which the general list bars
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40 -max_utilization 85 \
-    {*}[hold_setup_guard]
-set_dont_use [get_lib_cells HB*]
+repair_hold $cts_hold_margin 40 {*}[hold_setup_guard]
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $out/reports/cts_check.rpt

@@ -23,19 +23,7 @@ foreach corner [sta::get_scenes] {
 
 # The global router's layers and adjustments as the global-route stage set them, so that the nets
 # that the ECO leaves alone keep their guides and wires
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-if {[info exists global_route_ceiling_layers]} {
-    lassign $global_route_ceiling_layers ceiling_low ceiling_high
-    set_routing_layers -signal $min_layer-$ceiling_high -clock $clock_min_layer-$max_layer
-    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-    set_global_routing_layer_adjustment $ceiling_low-$ceiling_high 1.0
-}
-if {[info exists global_route_adjustments]} {
-    foreach {layers value} $global_route_adjustments {
-        set_global_routing_layer_adjustment $layers $value
-    }
-}
+set_global_route_layers
 
 # Return the worst setup and hold slack in ps over the loaded corners
 proc worst_slacks {} {
@@ -98,10 +86,21 @@ global_route -start_incremental
 if {$setup_before < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 -max_utilization 85 \
-    {*}[hold_setup_guard]
-set_dont_use [get_lib_cells HB*]
+repair_hold $eco_hold_margin 10 {*}[hold_setup_guard]
+
+# Keep a site free on each side of the new and resized cells. A hold buffer placed against a
+# register left its D pin without an access point, and the router stopped on it (pass-3: DRT-1231
+# twice at a lane-7 skid register).
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -156,24 +155,8 @@ dict for {name net} $drc_nets {
     }
 }
 
-# Keep M6 wires 0.3 um off the partitions' side edges while the router works.
-# The top's detailed router left M6 shorts there against the partitions' M6 supply pins, which end
-# at the edge (pass-3: four at the tree manager's east edge and slice 3's west edge).
-set keepouts {}
-if {[llength $partitions]} {
-    set layer_name M6
-    set width 0.3
-    set layer [[$block getTech] findLayer $layer_name]
-    set margin [expr {int(round($width * [$block getDefUnits]))}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} continue
-        set box [$inst getBBox]
-        foreach {x1 x2} [list [expr {[$box xMin] - $margin}] [$box xMin] [$box xMax] [expr {[$box xMax] + $margin}]] {
-            lappend keepouts [odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]]
-        }
-    }
-    puts "ECO: [llength $keepouts] keep-outs of $width um on $layer_name along the partitions' side edges"
-}
+# Keep the top's wires off the partitions' side edges while the router works
+set keepouts [partition_edge_keepouts]
 puts $log "cells_new_or_resized [llength $changed]"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

@@ -56,6 +56,10 @@ TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency
 ECO_LEVELS := cie_top $(REVISIONS)
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
+# The first revision's scan chains, which the second revision stitches in the same order
+$(BUILD_DIR)/cie_top/reports/scan_chains.txt: $(BUILD_DIR)/cie_top/global_place.odb
+	@test -f $@
+
 # Run one OpenROAD stage of a level: level, script and, optionally, the constraints' mode (func by default)
 define run_openroad
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
@@ -107,7 +111,8 @@ $(BUILD_DIR)/$(1)/scan.odb: $$(call stamps,$(BUILD_DIR)/$(1)/pdn.odb $(FLOW_DIR)
 	$$(call run_openroad,$(1),scan_swap)
 
 $(BUILD_DIR)/$(1)/global_place.odb: $$(call stamps,$(BUILD_DIR)/$(1)/scan.odb $(FLOW_DIR)/global_place.tcl \
-		$(FLOW_DIR)/scan_stitch.tcl $(call OPEN_SCRIPTS,$(1)))
+		$(FLOW_DIR)/scan_stitch.tcl $(call OPEN_SCRIPTS,$(1)) \
+		$(if $(filter $(REVISIONS),$(1)),$(BUILD_DIR)/$(call base_level,$(1))/reports/scan_chains.txt))
 	$$(call run_openroad,$(1),global_place)
 
 $(BUILD_DIR)/$(1)/detail_place.odb: $$(call stamps,$(BUILD_DIR)/$(1)/global_place.odb $(FLOW_DIR)/detail_place.tcl \

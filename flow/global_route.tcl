@@ -13,21 +13,8 @@ if {[info exists output_buffers]} {
     detailed_placement
 }
 
-# Layers. Where the level names layers above its top routing layer for the global router, the router
-# gets them with no capacity, and a guide on one of them stops the stage.
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-if {[info exists global_route_ceiling_layers]} {
-    lassign $global_route_ceiling_layers ceiling_low ceiling_high
-    set_routing_layers -signal $min_layer-$ceiling_high -clock $clock_min_layer-$max_layer
-    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-    set_global_routing_layer_adjustment $ceiling_low-$ceiling_high 1.0
-}
-if {[info exists global_route_adjustments]} {
-    foreach {layers value} $global_route_adjustments {
-        set_global_routing_layer_adjustment $layers $value
-    }
-}
+# Layers, with the ceiling layers that the level gives the router
+set_global_route_layers
 
 # Stop if a guide lies on a layer above the top routing layer
 proc check_guide_layers {} {
@@ -64,10 +51,7 @@ check_guide_layers
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40 -max_utilization 85 \
-    {*}[hold_setup_guard]
-set_dont_use [get_lib_cells HB*]
+repair_hold $route_hold_margin 40 {*}[hold_setup_guard]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt

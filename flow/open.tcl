@@ -106,6 +106,57 @@ proc hold_setup_guard {} {
     return {}
 }
 
+# Repair hold with the kit's delay cells, which the general list bars
+proc repair_hold {margin buffer_percent args} {
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -max_utilization 85 {*}$args
+    set_dont_use [get_lib_cells HB*]
+}
+
+# Set the global router's layers and adjustments. Where the level names layers above its top routing
+# layer, the router gets them with no capacity, so that it sees the top layer whole.
+proc set_global_route_layers {} {
+    global min_layer max_layer clock_min_layer global_route_ceiling_layers global_route_adjustments
+    set top $max_layer
+    if {[info exists global_route_ceiling_layers]} {
+        set top [lindex $global_route_ceiling_layers end]
+    }
+    set_routing_layers -signal $min_layer-$top -clock $clock_min_layer-$max_layer
+    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+    if {[info exists global_route_ceiling_layers]} {
+        set_global_routing_layer_adjustment [join $global_route_ceiling_layers -] 1.0
+    }
+    if {[info exists global_route_adjustments]} {
+        foreach {layers value} $global_route_adjustments {
+            set_global_routing_layer_adjustment $layers $value
+        }
+    }
+}
+
+# Keep a layer's wires off the side edges of every partition while the detailed router works, and
+# return the obstructions. Top wires that ended on M6 at a partition's east or west edge shorted to its
+# M6 supply pins, which run out to the edge (pass-3: four shorts in each revision).
+proc partition_edge_keepouts {} {
+    global partitions partition_keepout
+    set keepouts {}
+    if {![llength $partitions] || ![info exists partition_keepout]} {
+        return $keepouts
+    }
+    lassign $partition_keepout layer_name width
+    set block [ord::get_db_block]
+    set layer [[$block getTech] findLayer $layer_name]
+    set margin [expr {int(round($width * [$block getDefUnits]))}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} continue
+        set box [$inst getBBox]
+        foreach {x1 x2} [list [expr {[$box xMin] - $margin}] [$box xMin] [$box xMax] [expr {[$box xMax] + $margin}]] {
+            lappend keepouts [odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]]
+        }
+    }
+    puts "Keep-outs: [llength $keepouts] of $width um on $layer_name along the partitions' side edges"
+    return $keepouts
+}
+
 # Return the core area in um2, the polygon's where the outline is not a rectangle
 proc core_area_um2 {} {
     global core_polygon

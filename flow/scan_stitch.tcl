@@ -101,6 +101,32 @@ proc drive_port {port net near} {
     $buffer setPlacementStatus PLACED
 }
 
+# Read the chains of a level that this one must match flop for flop
+proc read_chain_order {file} {
+    global block
+    set order {}
+    set source [open $file]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^chain (\S+) } $line -> scan_in]} {
+            dict set order $scan_in {}
+        } elseif {[regexp {^  (\S+)$} $line -> name]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "no flop $name from the chain order in $file"
+            }
+            dict lappend order $scan_in $inst
+        }
+    }
+    close $source
+    return $order
+}
+
+set chain_order {}
+if {[info exists scan_order_level]} {
+    set chain_order [read_chain_order $::env(BUILD)/$scan_order_level/reports/scan_chains.txt]
+    puts "Scan: chain order from $scan_order_level"
+}
+
 set chain_report [open $out/reports/scan_chains.txt w]
 set band [expr {int($scan_band * $dbu)}]
 
@@ -111,10 +137,22 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
         error "no scan flop is clocked by $clock"
     }
     set order [serpentine [dict get $flops_by_clock $clock] $band]
+    if {[dict size $chain_order]} {
+        set given 0
+        foreach chain $chains {
+            incr given [llength [dict get $chain_order [lindex $chain 0]]]
+        }
+        if {$given != [llength $order]} {
+            error "the chain order gives $given flops on $clock, the netlist has [llength $order]"
+        }
+    }
     set size [expr {int(ceil(double([llength $order]) / [llength $chains]))}]
     foreach chain $chains index [lsearch -all $chains *] {
         lassign $chain scan_in scan_out
         set flops [lrange $order [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        if {[dict size $chain_order]} {
+            set flops [dict get $chain_order $scan_in]
+        }
 
         # Feed the first flop from the scan input
         set previous [[$block findBTerm $scan_in] getNet]

@@ -40,9 +40,7 @@ if {[info exists shift_hold_scan_only] && $shift_hold_scan_only} {
     puts "Shift hold: $count scan-flop data pins left to the functional repair for paths within their clock"
 }
 
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent 40 -max_utilization 85
-set_dont_use [get_lib_cells HB*]
+repair_hold $shift_hold_margin 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $out/reports/shift_hold_check.rpt

@@ -3,15 +3,27 @@ include = "signoff/cie_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# Build folder of the revision: build/cie_top for the first, build/cie_top_rev2 for the second
-# (-D top_build=build/cie_top_rev2)
+name = "cie_top-$rev"
+
+# Outline revision and its build folder: rev = "base" in build/cie_top for the first, and
+# -D rev=rev2 -D top_build=build/cie_top_rev2 -D frozen_start=build/cie_top/final.v for the second.
+# The frozen start of the first revision is its own routed database before the ECO, which may only
+# add and resize buffers; the second revision starts from the first revision's final netlist, since
+# the RTL and the partitions' netlists are frozen for the outline change.
 [vars]
+rev = "base"
 top_build = "build/cie_top"
+frozen_start = "build/cie_top/detail_route.odb"
 
 [files]
 synth = "$top_build/synth/synth.v"
 odb = "$top_build/final.odb"
 gds = "$top_build/final.gds"
+
+[frozen]
+start = "$frozen_start"
+keep = ["logic"]
+reason = "the ECO stage and the second outline revision change sizes, buffers and places only"
 
 [[mode]]
 name = "func"
