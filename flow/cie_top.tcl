@@ -79,10 +79,12 @@ set global_route_adjustments {M7 0.0}
 
 # Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
 set strap_pitch 10.8
-# M7 straps at half the pitch of the M5 and M6 straps. The south margin's cells are fed along
-# the M7 straps from the die's edge past the slices' own draw, and the drop rose steadily over the
-# margin's 25 um (pass-3: 1.509% at 24.6 um in the second revision, 1.486% in the first)
-set top_strap_pitch 5.4
+set top_strap_pitch 10.8
+# M6 straps at half the pitch in the top's own regions. An M5 strap below a partition reaches M6
+# only at its south end, and the rails along the partition's edge drew their current over 10 um
+# of 0.12 um M5 (pass-3: VDD drop 1.509% at 24.6 um in the south margin, rising from 1.3 mV at the
+# last M6 strap, 14.4 um, in the second revision, and 1.486% in the first)
+set m6_strap_pitch 5.4
 set m7_cut_pitch 0.078
 set partition_grid_halo 0.5
 set supply_pin_layer M7
