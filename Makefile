@@ -46,17 +46,33 @@ ci: function ci-flow early cie_slice-check check-floorplan-selftest
 # Variables of the top's sign-off configuration for the second revision
 REV2_VARS := -D rev=rev2 -D top_build=build/cie_top_rev2 -D frozen_start=build/cie_top/final.v
 
-# Every level from a clean checkout to GDS, then sign-off at every level and the own checks.
-# The partitions' sign-off runs go where the top's check of the levels looks for them.
+# Every level from a clean checkout to GDS, then sign-off at every level and the own checks. Two
+# builds go side by side, and a level's sign-off starts as soon as its GDS is there, so the
+# partitions' runs overlap the tops' flows. The partitions' sign-off runs go where the top's check
+# of the levels looks for them.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_THREADS ?= 4
+SIGNOFF_RUNS := signoff-cie_slice signoff-cie_tm signoff-cie_top signoff-cie_top_rev2
+
+.PHONY: $(SIGNOFF_RUNS)
+
 signoff:
-	$(MAKE) cie_slice-gds cie_tm-gds
-	$(MAKE) cie_slice-views cie_tm-views
-	$(MAKE) cie_top-gds cie_top_rev2-gds
-	@status=0; for level in $(LEVELS); do \
-	  echo "== signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(NUM_THREADS) --record --out build/signoff/$$level || status=1; \
-	done; \
-	echo "== signoff: cie_top, second revision"; \
-	signoff run signoff/cie_top.toml $(REV2_VARS) -j $(NUM_THREADS) --record \
-	  --out build/signoff/cie_top_rev2 || status=1; \
+	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) NUM_THREADS=7 $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) checks checks-rev2 || status=1; exit $$status
+
+signoff-cie_slice: cie_slice-gds cie_slice-views
+	signoff run signoff/cie_slice.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_slice \
+		> build/signoff-cie_slice.log 2>&1; status=$$?; tail -1 build/signoff-cie_slice.log; exit $$status
+
+# After the slice's run, since each run with --record rewrites the record
+signoff-cie_tm: cie_tm-gds cie_tm-views signoff-cie_slice
+	signoff run signoff/cie_tm.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_tm \
+		> build/signoff-cie_tm.log 2>&1; status=$$?; tail -1 build/signoff-cie_tm.log; exit $$status
+
+signoff-cie_top: cie_top-gds signoff-cie_slice signoff-cie_tm
+	signoff run signoff/cie_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_top \
+		> build/signoff-cie_top.log 2>&1; status=$$?; tail -1 build/signoff-cie_top.log; exit $$status
+
+signoff-cie_top_rev2: cie_top_rev2-gds cie_top-gds signoff-cie_slice signoff-cie_tm
+	signoff run signoff/cie_top.toml $(REV2_VARS) -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_top_rev2 \
+		> build/signoff-cie_top_rev2.log 2>&1; status=$$?; tail -1 build/signoff-cie_top_rev2.log; exit $$status
