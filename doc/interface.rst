@@ -502,7 +502,8 @@ Release
 A marker whose generation or kind the queue does not expect is counted
 and ignored. When a queue's awaited markers are overdue by
 ``MARKER_TIMEOUT``, the queue's generation is incremented and drain is
-sent again to the slices whose part has not ended.
+sent again to the slices whose part has not ended, at most three times
+while the late markers stay out (see `Overdue and lost markers`_).
 
 After a final marker the slice assigns the flows to their normal queues.
 The traffic manager must hold each later packet from that slice to that
@@ -534,8 +535,69 @@ Core reset and purge
 After ``rst_core_n`` the 16 queues are purging with generation 0. The tree
 manager sends purge for each isolation queue of port ``p`` to slice ``p``,
 and a queue becomes free when its purge marker of the current generation
-returns. An overdue purge is sent again with the generation incremented.
+returns. An overdue purge is sent again with the generation incremented,
+under the same limit as a drain.
 ``desc_ready`` stays low until every queue has left the purging state.
+
+Overdue and lost markers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree manager cannot tell a marker that egress has lost from one that
+waits in a paused isolation queue, because a lossless port can hold a
+queue for any length of time. It therefore never reuses a queue
+generation, and never gives a queue to a new tree, while a marker of that
+queue may still return. A marker that returned after its queue had been
+given away would free the queue with the new tree's packets inside. This
+hold is intended, and you see it in two forms.
+
+A marker that is only late holds its queue for as long as the queue is
+paused. Drain (or purge) is sent again at each timeout with the next
+generation, at most three times while the late markers stay out, because
+a fourth would bring the generation back onto the oldest one with a marker
+still out. The queue
+then stays draining (or purging) until the late markers return. They are
+stale and counted, and the release ends without a reset. The first late
+marker to return can let the expired timeout act once more, so drain may
+be sent a fifth time and the markers of the fourth generation then also
+return stale.
+
+A marker that egress never returns (for example, one flushed with its
+queue) stays outstanding. The drain sent again at the timeout is answered,
+so the release itself ends: the tree is freed, its flows go back to their
+normal queues and the release CIMs are sent. The queue becomes free but
+goes to no new tree until the next core reset, whose purge starts the
+count again. A lost purge marker acts in the same way: ``STATUS.core
+ready`` rises when the purge sent again returns, and that queue stays out
+of use.
+
+==================  =========================================================
+Case                What you see
+==================  =========================================================
+Marker late         ``STATUS.live trees`` counts the tree and ``STATUS.free
+                    queues`` leaves the queue out until the release ends.
+                    ``STALE_MARKERS`` counts every marker of an older
+                    generation when it returns.
+Marker lost         Nothing when it is lost. ``STATUS.free queues`` counts
+                    the queue, although no tree can have it. An isolate CIM
+                    on that port that finds no other free queue is dropped
+                    and counted in ``CIM_DROPS``, and a congestion start
+                    there is dropped without a count.
+==================  =========================================================
+
+No register names a held queue. With the RTL as frozen, only a core reset
+(``rst_core_n``) gives it back.
+
+Open miss of the RTL: a lost marker must hold its queue no longer than its
+own release. Markers of one slice leave an isolation queue in the order in
+which the slice sent them. When a marker of generation g returns from
+slice ``s``, every marker of an older generation that slice ``s`` sent
+into the same queue has therefore returned or been lost, and the tree
+manager must then clear the outstanding markers of slice ``s`` in those
+older generations. Older is well defined, because the generation never
+wraps onto one with markers out. The RTL frozen at commit d739715 clears
+only the generation that returns, so a lost marker keeps its queue out of
+use until a core reset, and every lost marker of a port takes one of its
+four isolation queues until then.
 
 Scheduling rule for the traffic manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,7 +618,11 @@ which tests in ``tests/cases/`` show each.
 - The tree manager counts, per queue and generation, the markers it has
   asked for and not yet seen. A timeout never moves the generation onto a
   value with markers outstanding, and a free queue goes to a new tree only
-  when none is outstanding.
+  when none is outstanding. A marker that egress never returns therefore
+  keeps its queue from every new tree until a core reset. That is intended
+  while the marker may still return, and an open miss once a later marker
+  of the same slice has come back through the queue (see `Overdue and lost
+  markers`_).
 - A purge completes only on a purge marker that returns after its purge
   command was sent. Drain and final markers that return during a purge
   are stale.
@@ -632,25 +698,39 @@ Each reset pin is synchronized at the top with asynchronous assertion and
 synchronous release, and reaches the logic as a synchronous reset. In
 ``test_mode`` the synchronized resets follow their pins.
 
-=============  =========================================================
-Reset          Effect
-=============  =========================================================
-``rst_core_n`` All core logic: slices, tree manager, crossbar, port
-               registers, the core side of both crossings. The slices
-               then clear their tables for 256 cycles, the snapshot is
-               taken again from the fabric side and the purge completes
-               before ``desc_ready`` rises. ``STATUS.core ready`` is 0
-               until then. The fabric registers keep their values.
-``rst_fab_n``  The AHB slave, the registers (to reset values) and the
-               fabric side of both crossings. The core keeps its last
-               snapshot and keeps running.
-=============  =========================================================
+==============  =========================================================
+Reset           Effect
+==============  =========================================================
+``rst_core_n``  All core logic: slices, tree manager, crossbar, port
+                registers, the core side of both crossings. The slices
+                then clear their tables for 256 cycles, the snapshot is
+                taken again from the fabric side and the purge completes
+                before ``desc_ready`` rises. ``STATUS.core ready`` is 0
+                until then. The fabric registers keep their values.
+``rst_fab_n``   The AHB slave, the registers (to reset values) and the
+                fabric side of both crossings. The core keeps its last
+                snapshot and keeps running.
+==============  =========================================================
 
 The minimum length of each reset is 8 cycles of its own clock, with the
 clock running. Each domain's logic enters reset at the first edge after
 its pin falls and leaves it two cycles after the synchronizer releases.
 The partitions' reset register asserts one cycle later and releases on the
 same edge, so the logic sees at least 10 reset cycles for a pin held 8.
+
+At power-up a pin can be low from the start. The synchronizer's flops
+clear while the pin is low, so every ready output is low from power-up,
+before any clock edge, and no port accepts a transfer. The valid outputs
+``qa_valid`` and ``cim_tx_valid`` come from registers with a synchronous
+reset. They hold their power-up values until the first ``clk_core`` edge
+with the pin low, so you must ignore them at that edge. They are low from
+then until the release.
+
+A pin that is low from time 0 gives a simulator no falling edge, so the
+synchronizer's flops keep their start value until the first clock edge.
+``cie_reset_sync`` therefore also gates its output with the pin, and the
+RTL's readies are low from time 0 as the netlist's are. ``make -C
+tests/reset`` runs both from random start states.
 
 A reset of one domain alone acts on the crossings as follows.
 
