@@ -191,14 +191,16 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 
     # Undershoot, so that a chain does not overshoot the target when its first buffer drives a heavy load
     set inserted 0
-    global_route -start_incremental
     foreach net $roots {
         incr inserted [balance_net $net $target [expr {1.3 * $unit}]]
     }
     puts "Clock balance: pass $pass inserted $inserted buffers"
-    detailed_placement
-    global_route -end_incremental -allow_congestion
     if {!$inserted} break
+
+    # Route again from the start. The incremental router took over 20 minutes on one pass of the
+    # second revision, turning the clock nets' rules off one by one against congestion.
+    detailed_placement
+    global_route -allow_congestion
     estimate_parasitics -global_routing
 }
 
