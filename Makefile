@@ -16,10 +16,12 @@ help:
 	@echo "make <level>-place  one level through placement (cie_slice, cie_tm, cie_top)"
 	@echo "make checks         the project's own checks on the final databases"
 	@echo "make signoff        every level and both top revisions to GDS, the sign-off command on each, then the own checks"
+	@echo "make handoff        views for chip integration from the final databases, under build/handoff"
 
 -include formal/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # Function checks of the sign-off command at every level: bench, coverage and mutants, the levels side by side
 FUNCTION_THREADS ?= 5
@@ -70,9 +72,11 @@ signoff-cie_tm: cie_tm-gds cie_tm-views signoff-cie_slice
 		> build/signoff-cie_tm.log 2>&1; status=$$?; tail -1 build/signoff-cie_tm.log; exit $$status
 
 signoff-cie_top: cie_top-gds signoff-cie_slice signoff-cie_tm
+	$(MAKE) handoff-pins-cie_top-base
 	signoff run signoff/cie_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_top \
 		> build/signoff-cie_top.log 2>&1; status=$$?; tail -1 build/signoff-cie_top.log; exit $$status
 
 signoff-cie_top_rev2: cie_top_rev2-gds cie_top-gds signoff-cie_slice signoff-cie_tm
+	$(MAKE) handoff-pins-cie_top-rev2
 	signoff run signoff/cie_top.toml $(REV2_VARS) -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_top_rev2 \
 		> build/signoff-cie_top_rev2.log 2>&1; status=$$?; tail -1 build/signoff-cie_top_rev2.log; exit $$status

@@ -25,6 +25,11 @@ start = "$frozen_start"
 keep = ["logic"]
 reason = "the ECO stage and the second outline revision change sizes, buffers and places only"
 
+# Pin order of the revision, as the neighbouring blocks read it (make handoff-pins)
+[[rebuilt]]
+committed = "doc/pins/cie_top-$rev.txt"
+built = "$top_build/views/pin_order.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cie_top.func.sdc"]
