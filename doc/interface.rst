@@ -469,6 +469,9 @@ Further rules of the tree manager:
   the last refresh, in units of 256 cycles.
 - The scrub epoch counter is 8 bits and free epochs are compared modulo
   256; after a wrap an index may be refused for up to two more epochs.
+  A core reset starts the counter at 0 and counts every index as freed in
+  epoch 254, so in epochs 254 and 255 an index that was not used since
+  the reset is refused like one freed then.
 - Every flow report of a valid tree sends an isolate CIM, also when the
   slice is already in the branch mask. A report of a tree that is not in
   use is ignored. Flow reports are taken about once in seven cycles,

@@ -2298,6 +2298,57 @@ module cie_tb;
     wait_trees_free(4000, "trees of the installs beside learns");
   endtask
 
+  // With the scrubber off the slots of slice 1 stay quiet, so an install
+  // takes its slot at a fixed delay after its CIM. Each round sends flow X
+  // on lane 1 one cycle later than the last against the install of flow Y
+  // into the same set, so that the learn of X enters in each cycle around
+  // the install's lookup. An install never overwrites a learned flow, so
+  // once the report of X is seen its next packet must hit.
+  task automatic hazards_install_beside_learn(cfg_t c);
+    cfg_t quiet;
+    logic [11:0] root;
+    int named;
+    int learned;
+    note("hazards: an install and a learn of lane 1 meet in one set, one cycle apart (R2)");
+    quiet = c;
+    quiet.scrub = 0;
+    commit_cfg(quiet);
+    u_tm.standing[3] = 8192;
+    wait_live_trees(1, 3000, "tree on port 3");
+    root = {5'h1B, 7'd62};
+    named = new_flow(0, 0, 2, 0);
+    cim_inject[2].push_back(isolate_cim(root, named));
+    wait_kind(named, 1, 1000, "flow of the downstream tree");
+    core_wait(300);
+    learned = 0;
+    for (int d = 0; d < 16; d++) begin
+      int x;
+      int y;
+      int set_x;
+      set_x = (int'(ft.flows[named].set) + 5 * d + 3) % 256;
+      y = new_flow(1, 0, 2, d % 8, set_x);
+      x = new_flow(1, 1, 3, d % 8, set_x);
+      cim_inject[2].push_back(isolate_cim(root, y));
+      core_wait(d);
+      send(x);
+      for (int k = 0; k < 100 && ft.flows[x].reported < 0; k++) core_wait(1);
+      wait_quiet();
+      if (ft.flows[x].reported >= 0) begin
+        learned++;
+        send(x);
+        wait_quiet();
+        if (rules.last_kind(x) != 1)
+          fail($sformatf("flow %0d learned on lane 1 of slice 1 %0d cycles after the CIM of an install into its set, and reported, then missed", x, d));
+      end
+      core_wait(100);
+    end
+    note($sformatf("hazards: %0d of 16 learns beside an install were reported", learned));
+    cim_inject[2].push_back(release_cim(root));
+    u_tm.standing[3] = 0;
+    wait_trees_free(4000, "trees of the installs beside learns, one cycle apart");
+    commit_cfg(c);
+  endtask
+
   task automatic test_hazards();
     cfg_t c;
     int set_a;
@@ -2418,11 +2469,82 @@ module cie_tb;
       wait_trees_free(4000, "release of the installed flow");
     end
     hazards_install_meets_learn();
+    hazards_install_beside_learn(c);
     drain_all("hazards");
   endtask
 
   // ---------------------------------------------------------------------
   // Run 9: tree index reuse and generation wrap
+
+  // After a core reset every tree index counts as freed two scrub epochs
+  // before epoch 0, that is in epoch 254 of the 8-bit count. Indices 0 to 3
+  // are used and freed at once, so in epochs 254 and 255 the round robin
+  // from index 4 passes over 124 indices refused as freed fewer than two
+  // epochs ago before it reaches index 0. The bench cannot see the epochs.
+  // It times 256 update slots of slice 0 and allocates 255.5 such spans
+  // after the scrubber started. A pass reads one set in each slot and may
+  // leave one more slot unused at its end, so an epoch lasts 256 or 257
+  // slots, and either way the allocation falls in epoch 254 or 255.
+  task automatic reuse_epoch_wrap(cfg_t c);
+    cfg_t aging;
+    longint started;
+    longint slots[$];
+    longint span;
+    longint wrap_at;
+    int calib;
+    int probe;
+    note("reuse: allocation in scrub epoch 254, past 124 indices that count as freed in the last two epochs");
+    aging = c;
+    aging.scrub = 1;
+    aging.scrub_gap = 16'd1;
+    aging.hold = 16'd1;
+    commit_cfg(aging);
+    core_reset_pulse(RESET_MIN_CYCLES);
+    wait_engine_ready();
+    started = engine_ready_cyc;
+
+    // Use and free indices 0 to 3
+    for (int e = 0; e < PORTS; e++) u_tm.standing[e] = 8192;
+    wait_live_trees(4, 2000, "four trees after the core reset");
+    for (int e = 0; e < PORTS; e++) u_tm.standing[e] = 0;
+    wait_trees_free(2000, "four trees after the core reset");
+
+    // Time the slots that slice 0 takes while a descriptor waits on lane 0
+    // in every cycle
+    calib = new_flow(0, 0, 0, 0);
+    send(calib, 1400);
+    for (int k = 0; k < 1400 && slots.size() < 300; k++) begin
+      @(negedge clk_core);
+      if (desc_valid[0] && !desc_ready[0]) slots.push_back(cyc);
+    end
+    directed[0].delete();
+    wait_quiet();
+    if (slots.size() < 300) begin
+      fail($sformatf("only %0d update slots of slice 0 in 1400 cycles of scrubbing", slots.size()));
+      return;
+    end
+    span = slots[256] - slots[0];
+    for (int k = 1; k < 44; k++)
+      if (slots[k + 256] - slots[k] != span)
+        fail($sformatf("256 slots of slice 0 take %0d and %0d cycles", span, slots[k + 256] - slots[k]));
+    note($sformatf("reuse: 256 slots of slice 0 take %0d cycles, waiting for epoch 254", span));
+
+    // Allocate a tree in epoch 254 or 255, and learn a flow to name its index
+    wrap_at = started + (span * 511) / 2;
+    if (wrap_at > cyc) core_wait(int'(wrap_at - cyc));
+    u_tm.standing[0] = 8192;
+    wait_live_trees(1, 2000, "tree allocated in epoch 254");
+    probe = new_flow(1, 0, 0, 2);
+    wait_kind(probe, 1, 400, "flow of the tree allocated in epoch 254");
+    for (int k = 0; k < 100 && ft.flows[probe].reported_tree < 0; k++) core_wait(4);
+    note($sformatf("reuse: the tree allocated in epoch 254 has index %0d", ft.flows[probe].reported_tree));
+    if (ft.flows[probe].reported_tree != 0 && ft.flows[probe].reported_tree != 4)
+      fail($sformatf("tree index %0d allocated in epoch 254, round robin from index 4 gives 4, or 0 past the refused indices",
+                     ft.flows[probe].reported_tree));
+    u_tm.standing[0] = 0;
+    wait_trees_free(3000, "tree allocated in epoch 254");
+    commit_cfg(c);
+  endtask
 
   task automatic test_reuse();
     cfg_t c;
@@ -2549,6 +2671,7 @@ module cie_tb;
     end
     drain_all("reuse");
     wait_trees_free(6000, "end of the reuse run");
+    reuse_epoch_wrap(c);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3012,7 +3135,8 @@ module cie_tb;
   // Watchdog
   initial begin
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
+    // The reuse run waits for 255 scrub passes
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = $test$plusargs("test=reuse") ? 800.0 : 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not end within %.0f us", limit_us));
     finished = 1;

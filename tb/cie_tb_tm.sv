@@ -44,6 +44,7 @@ module cie_tb_tm (
   int dep_gap;
   bit dep_on;
   int nq_count[4];
+  int standing[4];
 
   longint stamp;
   int rotate[4];
@@ -74,6 +75,7 @@ module cie_tb_tm (
       rate[e] = 2;
       rotate[e] = 0;
       nq_count[e] = 0;
+      standing[e] = 0;
       for (int i = 0; i < 4; i++) begin
         iq_paused[e][i] = 0;
         pause_behind[e][i] = -1;
@@ -334,7 +336,8 @@ module cie_tb_tm (
     for (int e = 0; e < 4; e++) begin
       logic [31:0] sample;
       int d;
-      d = depth_bytes(e);
+      // Traffic from outside the bench's flows adds its standing depth
+      d = depth_bytes(e) + standing[e];
       if (d > 20'hFFFFF) d = 20'hFFFFF;
       sample = rnd();
       sample[19:0] = 20'(d);
