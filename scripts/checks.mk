@@ -42,10 +42,11 @@ OPENROAD_CHECK = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 	flat-timing flat-timing-placed flat-timing-selftest scan-shift scan-shift-selftest \
 	$(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix scan-shift-,$(CHECK_LEVELS))
 
-checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift clock-skew pin-match
+checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift clock-skew pin-match cell-classes
 
 checks-selftest: xcheck-selftest slvt-share-selftest utilization-selftest channels-selftest \
-	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest pin-match-selftest
+	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest pin-match-selftest \
+	cell-classes-selftest
 
 # Four-state simulation of the top
 xcheck:
@@ -203,7 +204,7 @@ clock-skew-selftest:
 # The checks on the second revision of the top, the partitions' again with it
 checks-rev2:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory TOP_DIR=cie_top_rev2 CHECK_OUT=$(BUILD_DIR)/h_checks_rev2 \
-		slvt-share channels flat-timing scan-shift clock-skew
+		slvt-share channels flat-timing scan-shift clock-skew cell-classes
 
 # Pin orders of both revisions of the top, written for the neighbors, and the second revision's pins
 # held to the first: exact on every edge but the notch's east-facing one, which moves in order
@@ -230,3 +231,46 @@ pin-match-selftest: pin-order
 	$(PYTHON) scripts/expect_failure.py --expect "PIN MATCH FAIL: 1 misses" --log $(CHECK_OUT)/selftest/pins/check.log -- \
 		$(PYTHON) scripts/pin_match.py --base $(call PIN_FILE,$(PIN_BASE)) \
 		--revision $(CHECK_OUT)/selftest/pins/pins.txt --moved $(PIN_MOVED_EDGE)
+
+# Placed cells of every level by class, and the chip's total with the top
+.PHONY: cell-classes cell-classes-selftest
+
+cell-classes:
+	@mkdir -p $(CHECK_OUT)/cells
+	@status=0; for level in $(CHECK_PARTITIONS); do \
+	  DB=$(BUILD_DIR)/$$level/$(CHECK_STAGE).odb SYNTH=$(BUILD_DIR)/$$level/synth/synth.v \
+	  OUT_FILE=$(CHECK_OUT)/cells/$$level.txt \
+	  $(OPENROAD_CHECK) scripts/cell_classes.tcl > $(CHECK_OUT)/cells/$$level.log 2>&1 || status=1; \
+	  grep -E "^(CELL CLASSES|  )" $(CHECK_OUT)/cells/$$level.log; \
+	done; \
+	DB=$(BUILD_DIR)/$(TOP_DIR)/$(CHECK_STAGE).odb SYNTH=$(BUILD_DIR)/$(TOP_DIR)/synth/synth.v \
+	OUT_FILE=$(CHECK_OUT)/cells/$(TOP_DIR).txt \
+	PARTITION_TABLES="$(foreach level,$(CHECK_PARTITIONS),$(CHECK_OUT)/cells/$(level).txt)" \
+	$(OPENROAD_CHECK) scripts/cell_classes.tcl > $(CHECK_OUT)/cells/$(TOP_DIR).log 2>&1 || status=1; \
+	grep -E "^(CELL CLASSES|  )" $(CHECK_OUT)/cells/$(TOP_DIR).log; exit $$status
+
+# A placed cell that no stage names so, and a database that is not there
+cell-classes-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest/cells
+	echo 'read_db $(BUILD_DIR)/cie_tm/$(CHECK_STAGE).odb; set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] stray7]; $$inst setLocation 10800 10800; $$inst setPlacementStatus PLACED; write_db $(CHECK_OUT)/selftest/cells/stray.odb' \
+		> $(CHECK_OUT)/selftest/cells/spoil.tcl
+	$(OPENROAD_CHECK) $(CHECK_OUT)/selftest/cells/spoil.tcl > $(CHECK_OUT)/selftest/cells/spoil.log 2>&1
+	DB=$(CHECK_OUT)/selftest/cells/stray.odb SYNTH=$(BUILD_DIR)/cie_tm/synth/synth.v \
+	$(PYTHON) scripts/expect_failure.py --expect "CELL CLASSES FAIL: cie_tm: 1 cells of no class, first stray7" \
+		--log $(CHECK_OUT)/selftest/cells/stray.log -- $(OPENROAD_CHECK) scripts/cell_classes.tcl
+	DB=$(CHECK_OUT)/selftest/cells/missing.odb SYNTH=$(BUILD_DIR)/cie_tm/synth/synth.v \
+	$(PYTHON) scripts/expect_failure.py --expect "CELL CLASSES FAIL: no database" \
+		--log $(CHECK_OUT)/selftest/cells/missing.log -- $(OPENROAD_CHECK) scripts/cell_classes.tcl
+
+# Where the top's hold buffers sit by path class, at FF on the final parasitics (about 15 minutes)
+.PHONY: hold-paths
+hold-paths:
+	@mkdir -p $(CHECK_OUT)/cells
+	DB=$(BUILD_DIR)/$(TOP_DIR)/$(CHECK_STAGE).odb SPEF=$(BUILD_DIR)/$(TOP_DIR)/$(CHECK_STAGE).spef \
+	SDC=constraints/cie_top.func.sdc CORNER=ff \
+	VIEWS="$(foreach level,$(CHECK_PARTITIONS),$(BUILD_DIR)/$(level)/views/$(level)_ff.lib)" \
+	STAGES="$(foreach stage,cts shift_hold global_route detail_route $(CHECK_STAGE),$(BUILD_DIR)/$(TOP_DIR)/$(stage).odb)" \
+	OUT_FILE=$(CHECK_OUT)/cells/$(TOP_DIR).hold_paths.txt \
+	$(OPENROAD_CHECK) scripts/hold_paths.tcl > $(CHECK_OUT)/cells/$(TOP_DIR).hold_paths.log 2>&1 \
+		|| (tail -20 $(CHECK_OUT)/cells/$(TOP_DIR).hold_paths.log; exit 1)
+	@grep -E "^HOLD PATHS" $(CHECK_OUT)/cells/$(TOP_DIR).hold_paths.log
