@@ -94,7 +94,8 @@ First review
        ``test=markers`` (markers held across a core reset, overdue for
        five periods, one slice overdue)
      - Passes (gatesim) for held and overdue markers. A marker lost for
-       good has no test (row V1).
+       good is case ``markers_lost_for_good`` of ``test=markers`` (row
+       V1), which passes on the RTL.
    * - R7
      - The descriptors of port 3 and the crossbar need more tracks than a
        12 um band channel has.
@@ -365,13 +366,23 @@ Found in verification
      - Specified: the hold is intended while the marker may return. A
        later marker of the same slice through the queue must clear the
        older generations. Open miss of the RTL frozen at d739715, which
-       frees the queue only at a core reset.
-     - No test drops a marker for good. Needed: a top-bench ``markers``
-       case (or tree-manager bench test) that loses one drain marker and
-       checks the release, ``STATUS.free queues``, the skipped queue, the
-       dropped CIM and the return at a core reset. The tree-manager bench
-       ``release`` shows only a queue held by a parked marker.
-     - Unknown: no test.
+       frees the queue only at a core reset. When the release ends, the RTL
+       also moves the queue's generation from 3 back onto 0, the lost
+       marker's, which is harmless only while the queue stays held: a fix
+       of the open miss must not reuse that generation.
+     - Run ``test=markers``, case ``markers_lost_for_good``. Egress loses
+       slice 1's drain marker of queue 8 (generation 0) and pauses the
+       queue at the first drain sent again. The case checks that drain is
+       sent again exactly three times, that the release ends with two
+       stale markers and a release CIM, that ``STATUS`` counts queue 8
+       free, that three isolate CIMs on port 2 take the other queues and
+       the fourth is dropped and counted, that a congestion start there
+       makes no tree, and that queue 8 takes a root after a core reset.
+       It checks the hold as the frozen RTL keeps it, so it must change
+       when the open miss is fixed.
+     - Passes on the RTL (run lost-marker). An RTL copy that gives a free
+       queue with markers outstanding to a new tree fails it. Unknown on
+       the netlists: no gatesim run has simulated this case yet.
    * - V2
      - With ``rst_core_n`` and ``rst_fab_n`` low from time 0, the RTL's
        reset synchronizer keeps its random start value until the first

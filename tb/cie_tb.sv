@@ -2751,6 +2751,7 @@ module cie_tb;
     read_counter(REG_STALE_MARKERS, stale);
     if (stale <= stale_before) fail("markers of an old generation were not counted in STALE_MARKERS");
     markers_one_slice_overdue(c);
+    markers_lost_for_good(c);
     drain_all("markers");
   endtask
 
@@ -2796,6 +2797,140 @@ module cie_tb;
     traffic(3, 0);
     pause_iq(0, 4'h0);
     wait_trees_free(4000, "tree with one overdue slice");
+  endtask
+
+  // Drain markers of slice s through queue q from marker number first on
+  function automatic void drains_of_slice(int s, int q, int first, ref int gens[$]);
+    gens.delete();
+    for (int id = first; id < marker_next; id++) begin
+      if (!markers.exists(id)) continue;
+      if (markers[id].sender != s || qa_kind(markers[id].value) != KIND_DRAIN || qa_final(markers[id].value)) continue;
+      if (qa_queue_index(markers[id].value) == q) gens.push_back(qa_qgen(markers[id].value));
+    end
+  endfunction
+
+  // Four downstream roots on port 2, each naming a new flow of its own slice
+  task automatic markers_four_roots(int sid, output int flows[4], output logic [11:0] roots[4]);
+    for (int k = 0; k < 4; k++) begin
+      flows[k] = new_flow(k, 0, 2, k);
+      roots[k] = {5'(sid), 7'(80 + k)};
+      cim_inject[2].push_back(isolate_cim(roots[k], flows[k]));
+    end
+  endtask
+
+  // Egress loses the drain marker of slice 1 for good, and the queue then
+  // pauses at the first drain marker sent again, so that the timeout acts
+  // three times and no more. The release ends once the late markers return.
+  // The queue counts as free but goes to no new tree until a core reset.
+  task automatic markers_lost_for_good(cfg_t c);
+    int z;
+    int iq;
+    int q;
+    int tree;
+    int first;
+    int gens[$];
+    int named[4];
+    logic [11:0] roots[4];
+    int stale_before;
+    int stale;
+    int drops_before;
+    int drops;
+    bit used;
+    logic [31:0] s;
+    note("markers: egress loses the drain marker of slice 1 for good (V1)");
+    wait_tm_empty();
+    u_tm.standing[2] = 8192;
+    wait_live_trees(1, 3000, "tree on port 2");
+    z = new_flow(1, 0, 2, 6);
+    wait_kind(z, 1, 400, "flow of the tree");
+    for (int k = 0; k < 100 && ft.flows[z].reported_tree < 0; k++) core_wait(4);
+    tree = ft.flows[z].reported_tree;
+    iq = rules.st[z].iq;
+    q = 4 * 2 + iq;
+    read_counter(REG_STALE_MARKERS, stale_before);
+    first = marker_next;
+    u_tm.lose_drain[2] = 1;
+    for (int i = 0; i < 4; i++) u_tm.pause_before[2][i] = 1;
+    u_tm.standing[2] = 0;
+
+    // Wait for the drain sent again three times, and then for one more timeout
+    for (int k = 0; k < c.hold + 64 * c.marker_timeout + 1000; k += 16) begin
+      drains_of_slice(1, q, first, gens);
+      if (gens.size() >= 4) break;
+      core_wait(16);
+    end
+    core_wait(16 * c.marker_timeout + 200);
+    for (int i = 0; i < 4; i++) u_tm.pause_before[2][i] = -1;
+    drains_of_slice(1, q, first, gens);
+    note($sformatf("markers: queue %0d lost marker %h, drain sent to slice 1 %0d times", q, u_tm.lost_value, gens.size()));
+    if (u_tm.lost_markers != 1 || qa_queue_index(u_tm.lost_value) != q)
+      fail($sformatf("queue %0d: the drain marker of slice 1 was not lost (%0d lost, last %h)", q, u_tm.lost_markers, u_tm.lost_value));
+    if (!u_tm.iq_paused[2][iq])
+      fail($sformatf("queue %0d did not pause at a drain marker of slice 1 sent again", q));
+    if (gens.size() != 4)
+      fail($sformatf("queue %0d: drain sent to slice 1 %0d times with a marker lost and the rest late, expected 4 (three times again)", q, gens.size()));
+    for (int k = 1; k < gens.size(); k++)
+      if (gens[k] != (gens[k - 1] + 1) % 4)
+        fail($sformatf("queue %0d: drain sent again with generation %0d after %0d", q, gens[k], gens[k - 1]));
+    read_status(s);
+    if (status_live_trees(s) != 1 || status_free_queues(s) != QUEUES - 1)
+      fail($sformatf("STATUS %h while the markers of queue %0d are late, expected 1 live tree and %0d free queues", s, q, QUEUES - 1));
+
+    // The late markers return, and the drain of the last generation ends the release
+    pause_iq(2, 4'h0);
+    wait_trees_free(4000, "release with a lost marker");
+    wait_kind(z, 0, 400, "flow after a release with a lost marker");
+    core_wait(100);
+    if (tree < 0 || tree_open[tree])
+      fail($sformatf("no release CIM for tree %0d after a release with a lost marker", tree));
+    read_counter(REG_STALE_MARKERS, stale);
+    if (stale != stale_before + 2)
+      fail($sformatf("STALE_MARKERS went from %0d to %0d, expected the two late markers of older generations", stale_before, stale));
+
+    // Three roots take the other queues of port 2, the fourth finds none
+    read_counter(REG_CIM_DROPS, drops_before);
+    markers_four_roots(28, named, roots);
+    ft.flows[named[3]].must_normal = 1;
+    for (int k = 0; k < 3; k++) begin
+      wait_kind(named[k], 1, 1000, "flow of a downstream root beside the held queue");
+      if (rules.st[named[k]].iq == iq)
+        fail($sformatf("queue %0d given to a new tree while its lost marker is outstanding", q));
+    end
+    // The fourth flow stays normal, and a congestion start on port 2 makes no tree
+    u_tm.standing[2] = 8192;
+    for (int k = 0; k < c.hold + 300; k += 8) begin
+      send(named[3]);
+      core_wait(8);
+    end
+    wait_quiet();
+    read_status(s);
+    read_counter(REG_CIM_DROPS, drops);
+    note($sformatf("markers: queue %0d held beside three roots on port 2, STATUS %h, CIM_DROPS %0d", q, s, drops));
+    if (status_live_trees(s) != 3 || status_free_queues(s) != QUEUES - 3)
+      fail($sformatf("STATUS %h with three trees on port 2 beside the held queue, expected 3 live trees and %0d free queues", s, QUEUES - 3));
+    if (drops != drops_before + 1)
+      fail($sformatf("CIM_DROPS went from %0d to %0d, expected the fourth root on port 2 dropped and counted", drops_before, drops));
+    u_tm.standing[2] = 0;
+    ft.flows[named[3]].must_normal = 0;
+    for (int k = 0; k < 3; k++) cim_inject[2].push_back(release_cim(roots[k]));
+    wait_trees_free(4000, "three roots beside the held queue");
+
+    // A core reset gives the queue back
+    core_reset_pulse(RESET_MIN_CYCLES);
+    wait_engine_ready();
+    read_counter(REG_CIM_DROPS, drops_before);
+    markers_four_roots(29, named, roots);
+    used = 0;
+    for (int k = 0; k < 4; k++) begin
+      wait_kind(named[k], 1, 1000, "flow of a downstream root after the core reset");
+      if (rules.st[named[k]].iq == iq) used = 1;
+    end
+    read_counter(REG_CIM_DROPS, drops);
+    note($sformatf("markers: after the core reset queue %0d %s", q, used ? "takes a root again" : "is still held"));
+    if (!used || drops != drops_before)
+      fail($sformatf("queue %0d not given back by the core reset (CIM_DROPS from %0d to %0d)", q, drops_before, drops));
+    for (int k = 0; k < 4; k++) cim_inject[2].push_back(release_cim(roots[k]));
+    wait_trees_free(4000, "four roots after the core reset");
   endtask
 
   // ---------------------------------------------------------------------

@@ -39,6 +39,9 @@ module cie_tb_tm (
   bit iq_paused[4][4];
   int pause_behind[4][4];
   int pause_before[4][4];
+  int lose_drain[4];
+  int lost_markers;
+  logic [15:0] lost_value;
   int rate[4];
   int pkt_bytes;
   int dep_gap;
@@ -69,12 +72,15 @@ module cie_tb_tm (
     departed_markers = 0;
     held_isolated = 0;
     rnd_state = 64'h2545_F491_4F6C_DD1D;
+    lost_markers = 0;
+    lost_value = 0;
     for (int e = 0; e < 4; e++) begin
       nq_mode[e] = MODE_FREE;
       nq_target[e] = 0;
       rate[e] = 2;
       rotate[e] = 0;
       nq_count[e] = 0;
+      lose_drain[e] = -1;
       standing[e] = 0;
       for (int i = 0; i < 4; i++) begin
         iq_paused[e][i] = 0;
@@ -179,6 +185,14 @@ module cie_tb_tm (
     int i;
     e = qa_egress(value);
     i = qa_iq(value);
+    // Lose a chosen slice's next drain marker, as egress does when it
+    // flushes the marker with its queue
+    if (qa_kind(value) == KIND_DRAIN && !qa_final(value) && lose_drain[e] == ingress) begin
+      lose_drain[e] = -1;
+      lost_markers++;
+      lost_value = value;
+      return;
+    end
     it.marker = 1;
     it.flow = -1;
     it.seq = -1;
