@@ -8,6 +8,7 @@
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_tolerance 15.0
 set balance_passes 15
+set balance_rounds 3
 set balance_count 0
 set balance_step 2.0
 
@@ -23,11 +24,17 @@ foreach name $partitions {
     dict set partition_latency $name $value
 }
 
-# Return the slow corner's clock arrival at a pin in ps
+# Return the slow corner's clock arrival at a pin in ps, with the pin's detour where one was measured
+set detours {}
 proc late_arrival {pin} {
+    global detours
     set value [get_property $pin arrival_max_rise]
     if {![string is double -strict $value]} {
         error "no clock arrival at [get_full_name $pin]"
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $detours $name]} {
+        set value [expr {$value + [dict get $detours $name]}]
     }
     return $value
 }
@@ -143,66 +150,116 @@ proc balance_net {net target unit} {
     return $inserted
 }
 
-# Time the clock nets on global routes. The partitions block M2 to M6, and M7 runs north and south
-# only, so a branch that must cross a partition east to west goes round it. Placement's estimate
-# missed such a detour by 64 ps (pass-3: a branch from the channel at x = 114 um to the west margin
-# ran 223 um on M5 and M6 round slice 1, and lane 3's port registers came 69 ps late at sign-off).
-set_global_route_layers
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# Time the clock on placement's estimate plus each sink's detour, its arrival on global routes less
+# its arrival on the estimate. The partitions block M2 to M6, and M7 runs north and south only, so a
+# branch that must cross a partition east to west goes round it, which the estimate misses (pass-3: a
+# branch from the channel at x = 114 um to the west margin ran 223 um on M5 and M6 round slice 1, 64 ps
+# over the estimate, and lane 3's port registers came 69 ps late at sign-off). Routing again after
+# every pass took six minutes a pass on the second revision, so the detours are measured once a round.
 
-# Balance every clock to the latest partition's port registers
-set unit 24.0
-for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-    set loads {}
-    set latest {}
-    set sinks {}
-    set roots {}
+# Return the clock sinks below a net, as walk finds them
+proc clock_sinks {net} {
+    global partition_latency
+    set pins {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set output [clock_output $cell]
+        if {$output ne ""} {
+            lappend pins {*}[clock_sinks [get_nets -of_objects $output]]
+        } elseif {[dict exists $partition_latency [get_property $cell ref_name]] || [get_property $pin is_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Return the slow corner's arrival at every clock sink
+proc sink_arrivals {} {
+    set arrivals {}
     foreach clock [all_clocks] {
-        set net [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]
-        walk $net
-        lappend roots $net
-    }
-    # Take the target from the first pass only. The partitions' own arrivals shift by some ps as
-    # chains join their nets, and a target that followed them would run away.
-    if {$pass == 1} {
-        set target 0.0
-        foreach sink $sinks {
-            lassign $sink kind name time
-            if {$kind eq "partition"} {
-                set target [expr {max($target, $time)}]
-            }
+        foreach pin [clock_sinks [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]] {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
         }
     }
-    set early 0
-    set least ""
-    foreach sink $sinks {
-        set need [expr {$target - [lindex $sink 2]}]
-        if {$need > $balance_tolerance} {
-            incr early
-        }
-        if {$least eq "" || $need < $least} {
-            set least $need
-        }
-    }
-    puts [format "Clock balance: pass %d, target %.1f ps, %d of %d sinks early, latest %.1f ps after it" \
-              $pass $target $early [llength $sinks] [expr {-$least}]]
-    if {!$early} break
+    return $arrivals
+}
 
-    # Undershoot, so that a chain does not overshoot the target when its first buffer drives a heavy load
-    set inserted 0
-    foreach net $roots {
-        incr inserted [balance_net $net $target [expr {1.3 * $unit}]]
-    }
-    puts "Clock balance: pass $pass inserted $inserted buffers"
-    if {!$inserted} break
-
-    # Route again from the start. The incremental router took over 20 minutes on one pass of the
-    # second revision, turning the clock nets' rules off one by one against congestion.
+# Measure every sink's detour on global routes
+proc measure_detours {} {
+    global detours
+    set detours {}
     detailed_placement
+    estimate_parasitics -placement
+    set placed [sink_arrivals]
     global_route -allow_congestion
     estimate_parasitics -global_routing
+    dict for {name value} [sink_arrivals] {
+        if {[dict exists $placed $name]} {
+            dict set detours $name [expr {$value - [dict get $placed $name]}]
+        }
+    }
+    estimate_parasitics -placement
+    set values [lsort -real [dict values $detours]]
+    puts [format "Clock balance: detours of %d sinks, %.1f to %.1f ps" [llength $values] \
+              [lindex $values 0] [lindex $values end]]
 }
+
+# Balance every clock to the latest partition's port registers, in rounds. Each round measures the
+# detours again, since chains change the routes of the nets that they join.
+set_global_route_layers
+set unit 24.0
+set target ""
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    measure_detours
+    for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+        set loads {}
+        set latest {}
+        set sinks {}
+        set roots {}
+        foreach clock [all_clocks] {
+            set net [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]
+            walk $net
+            lappend roots $net
+        }
+        # Take the target from the first pass only. The partitions' own arrivals shift by some ps as
+        # chains join their nets, and a target that followed them would run away.
+        if {$target eq ""} {
+            set target 0.0
+            foreach sink $sinks {
+                lassign $sink kind name time
+                if {$kind eq "partition"} {
+                    set target [expr {max($target, $time)}]
+                }
+            }
+        }
+        set early 0
+        set least ""
+        foreach sink $sinks {
+            set need [expr {$target - [lindex $sink 2]}]
+            if {$need > $balance_tolerance} {
+                incr early
+            }
+            if {$least eq "" || $need < $least} {
+                set least $need
+            }
+        }
+        puts [format "Clock balance: round %d pass %d, target %.1f ps, %d of %d sinks early, latest %.1f ps after it" \
+                  $round $pass $target $early [llength $sinks] [expr {-$least}]]
+        if {!$early} break
+
+        # Undershoot, so that a chain does not overshoot the target when its first buffer drives a
+        # heavy load
+        set inserted 0
+        foreach net $roots {
+            incr inserted [balance_net $net $target [expr {1.3 * $unit}]]
+        }
+        puts "Clock balance: round $round pass $pass inserted $inserted buffers"
+        if {!$inserted} break
+        estimate_parasitics -placement
+    }
+    if {$pass == 1} break
+}
+detailed_placement
 
 # List every sink's arrival against the target
 set listing [open $out/reports/clock_balance.txt w]
