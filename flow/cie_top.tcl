@@ -80,11 +80,14 @@ set global_route_adjustments {M7 0.0}
 # Power grid: straps in the top's own regions, M7 over everything, supply pins on M7
 set strap_pitch 10.8
 set top_strap_pitch 10.8
-# M6 straps at half the pitch in the top's own regions. An M5 strap below a partition reaches M6
-# only at its south end, and the rails along the partition's edge drew their current over 10 um
-# of 0.12 um M5 (pass-3: VDD drop 1.509% at 24.6 um in the south margin, rising from 1.3 mV at the
-# last M6 strap, 14.4 um, in the second revision, and 1.486% in the first)
-set m6_strap_pitch 5.4
+# M6 straps placed so that one runs just outside each row of partitions. An M5 strap below a
+# partition reaches M6 only at its ends, and the rails along the partition's edge drew their current
+# over 10 um of 0.12 um M5 (pass-3: VDD drop 1.509% at 24.6 um in the south margin, rising from
+# 1.3 mV at the last M6 strap, 14.4 um, in the second revision, and 1.486% in the first). At this
+# offset the straps lie 2.9 um below the south row, 6.3 um above it, 5.0 um below the north row and
+# 4.1 um above it. Halving the M6 pitch instead filled M7 with the second revision's detours and left
+# no room there for the clock (run pass-4: a leaf net went 419 um round slice 0, hold -84 ps at FF).
+set m6_strap_offset 0.9
 set m7_cut_pitch 0.078
 set partition_grid_halo 0.5
 set supply_pin_layer M7

@@ -27,13 +27,13 @@ if {![llength $partitions]} {
     add_pdn_connect -grid core -layers {M5 M6}
 } else {
     # Top: M5 and M6 straps in its own regions, M7 straps over everything
-    if {![info exists m6_strap_pitch]} {
-        set m6_strap_pitch $strap_pitch
+    if {![info exists m6_strap_offset]} {
+        set m6_strap_offset [expr {$strap_pitch / 4}]
     }
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
         -offset [expr {$strap_pitch / 4}]
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch \
-        -offset [expr {$strap_pitch / 4}]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+        -offset $m6_strap_offset
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $top_strap_pitch \
         -offset [expr {$top_strap_pitch / 4}] -extend_to_boundary
     add_pdn_connect -grid core -layers {M2 M5}
