@@ -92,8 +92,6 @@ set m7_cut_pitch 0.078
 set partition_grid_halo 0.5
 set supply_pin_layer M7
 
-# Keep-out along the partitions' side edges while the detailed router works: layer and width in um
-set partition_keepout {M6 0.3}
 
 # Placement
 set place_density 0.60

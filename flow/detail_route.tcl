@@ -5,13 +5,6 @@ source [file dirname [info script]]/open.tcl
 open_stage global_route
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# Keep the top's wires off the partitions' side edges while routing
-set keepouts [partition_edge_keepouts]
-
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
-}
 
 save_stage detail_route
