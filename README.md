@@ -20,29 +20,37 @@ partitions' pictures in `doc/figures/`.
 
 ## Status
 
-Not signed off. The partitions are SIGNOFF PASS (run pass-2, 27 checks
-each). Both revisions of the top were rebuilt in run pass-3 and are
-SIGNOFF FAIL; every miss is listed with its figure and cause in
-`signoff/pending` and under Open items. The RTL is frozen at commit
-d739715.
+Not signed off, and release 1.0 is not made. The partitions are SIGNOFF
+PASS (run pass-2, 27 checks each, on the flow of 6790067). Both revisions
+of the top are SIGNOFF FAIL in their last complete sign-off (run pass-3);
+every miss is listed with its figure and cause in `signoff/pending` and
+under Open items. The clean `make signoff` from a fresh clone, which
+rebuilds the partitions on the current flow, has not been run.
 
-Pass-3 closed the top's placed WNS (-85.9 ps to +44.9 ps), and it let the
-clock branches and 7,249 um of signal wire cross the partitions on M7. The
-ECO stage that the flow now has did not finish on either top in this
-session, so both tops were signed off from their routed databases without
-it (see `runs/2026-12-25-third-pass.rst`).
+Run pass-4 (`runs/2026-12-25-fourth-pass.rst`) rebuilt both tops with the
+closure fixes against the pass-2 partitions, as an iteration in a build
+folder of its own. It settled the port-register skew at its cause (the
+clock balance now sees the detours round the partitions), kept hold
+positive through detailed routing in the first revision (+2.9 ps at FF
+before the ECO), and showed two causes that stay open: the routing shorts
+at the partitions' side edges come from partition pins beside the ends of
+the partitions' M6 straps, and the second revision's global route detours
+clock nets round its crowded north half (hold -131 ps at FF after global
+routing). The RTL changed once since d739715, in the reset synchronizer,
+with a failing test as its reason (commit 5b64bf8).
 
 | item | state |
 | --- | --- |
-| Specification, plan, review table | `doc/`; the rules that the protocol models found (M1 to M8) are in the specification and in the RTL |
+| Specification, plan, review table | `doc/`; every review row and model rule names its test and its state on the final netlists |
+| Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
-| RTL | every unit at full size; `PUB_DEPTH` = 17; frozen at d739715 |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and on both netlists of each partition |
-| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top |
-| Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 17/20 (all pass) |
-| Layout | every level and both top revisions routed to GDS (runs pass-2 and pass-3) |
-| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top` FAIL in both revisions (pass-3), see below |
-| Second revision | built (`make cie_top_rev2-gds`), pins of the unchanged edges match the first revision exactly (`make pin-match`) |
+| RTL | every unit at full size; `PUB_DEPTH` = 17; frozen at d739715 but for the reset synchronizer (5b64bf8) |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states |
+| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-3) |
+| Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
+| Layout | every level and both top revisions routed to GDS in run pass-3; run pass-4 of both tops in progress, see Open items |
+| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top-base` and `cie_top-rev2` FAIL (pass-3) |
+| Second revision | built (`make cie_top_rev2-gds`), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order so that its netlist keeps the first's logic |
 
 ## Targets and measured results
 
@@ -89,12 +97,16 @@ models need `rumur` (Debian package) and run outside CI.
 | `make cie_slice-place` (also `cie_tm`, `cie_top`) | one level through placement, a database per stage under `build/LEVEL/` |
 | `make cie_slice-gds cie_tm-gds`, then `make cie_slice-views cie_tm-views cie_top-gds` | the partitions to GDS, their views from the final databases (one corner per session), then the top |
 | `make cie_top-eco` (also `cie_top_rev2-eco`) | a top's routed database through extraction and the ECO stage |
-| `make cie_top_rev2-gds` | the second revision of the top, from the first revision's netlist, into `build/cie_top_rev2` |
-| `signoff run signoff/cie_top.toml -D top_build=build/cie_top_rev2 --out build/signoff/cie_top_rev2` | sign-off of the second revision |
-| `make signoff` | every level and both top revisions from a clean checkout to GDS, `signoff run` of each, then `make checks checks-rev2` |
-| `make checks` | the project's own checks on the final databases (four-state simulation, SLVT share, utilization, channels, clock-path slew, flat timing, scan shift, clock skew, pin match) |
+| `make cie_top_rev2-gds` | the second revision of the top, from the first revision's netlist and scan order, into `build/cie_top_rev2` |
+| `make signoff` | every level and both top revisions from a clean checkout to GDS, `signoff run` of each as soon as its GDS is there (the tops' after the partitions'), then `make checks checks-rev2` |
+| `signoff run signoff/cie_top.toml -D rev=rev2 -D top_build=build/cie_top_rev2 -D frozen_start=build/cie_top/final.v --out build/signoff/cie_top_rev2` | sign-off of the second revision alone (`cie_top-rev2`); without `-D` it is the first (`cie_top-base`) |
+| `make checks` | the project's own checks on the final databases (four-state simulation, SLVT share, utilization, channels, clock-path slew, flat timing, scan shift, clock skew, pin match, cells by class) |
 | `make checks-rev2` | the own checks on the second revision's top |
-| `make pin-match` | each revision's pin order by edge (`build/cie_top*/views/pins.txt`, for the neighbouring blocks), and the second revision held to the first |
+| `make pin-match` | each revision's pin order by edge, and the second revision held to the first |
+| `make handoff` | hand-off views under `build/handoff/NAME/` for `cie_top-base`, `cie_top-rev2`, `cie_slice`, `cie_tm`: GDS, LEF (the top's with its L outline), Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, the top's pin order and a check of each Liberty view against its block (see `doc/integration.rst`) |
+| `make hold-paths` | the top's hold buffers by path class, at FF on the final parasitics (about 15 minutes) |
+| `make mutant-109` | the proof that mutant 109 of the top's draw cannot change the tree manager |
+| `make -C tests/reset` | both resets held low from random power-up states, on the RTL and the final netlists (Verilator and Icarus) |
 
 CI runs `bash .ci/run`, which calls `make ci`.
 
@@ -105,63 +117,68 @@ CI runs `bash .ci/run`, which calls `make ci`.
 - `doc/constraints.rst`: the budgets and every timing exception
 - `doc/models.rst`: the Murphi models of the release protocol and the slice pipeline
 - `doc/design_review.rst`: the review of the plan, with fixes and covering tests
+- `doc/integration.rst`: the guide for the chip integrator (outline, pins, power, clocks, budgets, hand-off views)
+- `doc/pins/`: the pin order of each top revision (generated by `make handoff-pins`)
 - `runs/`: the table of runs, the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something
 
 ## Open items
 
 Each miss of the sign-off command is listed with its figure and cause in
-`signoff/pending`; the causes, fixes and what was not done are in
-`runs/2026-12-25-third-pass.rst`.
+`signoff/pending`. Causes, fixes and what was not done are in
+`runs/2026-12-25-third-pass.rst` and `runs/2026-12-25-fourth-pass.rst`.
 
-- First revision (SIGNOFF FAIL, 25 checks pass): hold at FF -2.0 ps on two
-  descriptor inputs of west lane 4, in both modes; four M6 shorts where top
-  wires end on the side edges of slice 3 and the tree manager against
-  their M6 obstruction; port-register skew 69.0 ps at lane 3's skid
-  registers, whose cause is not traced yet. Its VDD drop (1.486%) now
-  passes, and the `ir` check failed only on the stale row, since adjusted.
-- Second revision (SIGNOFF FAIL, 24 checks pass): hold at FF -1.0 ps on
-  `cim_rx_data[0]`; four M6 shorts at the tree manager's east edge, one of
-  which (`net4157` to VSS) also fails LVS; VDD drop 1.509% at the
-  clock-balance buffers in the south margin. Its `record` check compares
-  its figures with the first revision's, since both revisions share the
-  level name `cie_top` and `runs/signoff.csv` keeps one record per name.
-- Both revisions share `signoff/pending`, so a row that lists one
-  revision's miss reads as "remove the row" in the other's run.
-
-- The ECO stage (`flow/extract.tcl`, `flow/eco.tcl`) has not completed on
-  either top. On the second revision it repaired 7 cells and routed down to
-  3 router markers, and then failed after writing its database, because the
-  script was edited while it ran (OpenROAD reads a script command by
-  command); make removed the database. On the first revision the router
-  stopped twice on DRT-1231 at the same D pin of a lane-7 skid register,
-  next to a new hold buffer, although that net's wires had been taken off.
-  Both tops' sign-off figures therefore come from their routed databases
-  without the ECO, built by hand with the flow's fill, final and GDS
-  scripts (`ROUTED_STAGE=detail_route`).
-- The ECO repeats the global-route stage's layer settings; they are to
-  become one procedure at the next rebuild, as are the eight hold-repair
-  lines that the shift-hold and tree stages share.
-- The make stamps of this machine's build cache were brought up to date by
-  hand (touched) several times in this session, after flow edits behind
-  top-only settings; `make signoff` was not run end to end from a clean
-  checkout.
-- Hold repair pays for the top's 590 ps clock latency with thousands of
-  hold buffers; placed and routed cells total about 144,000 against the
-  plan's 117,000.
-- Under rule M2 a marker that egress never returns holds its queue until a
-  core reset, which takes back part of the overdue-marker recovery of
-  review row R6; the specification does not yet say whether that is
-  intended.
-- From some random starts (`+verilator+rand+reset` seeds beyond sign-off's)
-  the top bench saw `desc_ready` or `ahb_hreadyout` high in the first cycle
-  of reset, on the RTL as well. Reading `cie_reset_sync` gives the cause: a
-  reset pin that starts low gives the simulator no falling edge, so the
-  synchronizer keeps its random value until the first clock edge, whereas
-  the library flop clears while the pin is low. This was not rerun to
-  confirm it.
-- Top mutants 106 and 109 and slice mutant 99 of the top's draw survive with
-  no better test yet: 106 needs more than 16 live trees or an epoch wrap,
-  109 looks equivalent (the prover timed out), and 99 needs a lane-1 write
-  into an install's set in one exact cycle.
-- The own checks (`make checks`, `make checks-rev2`) were not rerun on the
-  pass-3 tops, except the floorplan check and the pin match.
+- The clean `make signoff` has not been run. It rebuilds the partitions on
+  the current flow (they were signed off on the flow of 6790067) and both
+  tops with their ECO stages, and takes about five hours on this machine
+  with two builds side by side. Run pass-4 was an iteration on the tops
+  only, against the pass-2 partitions, and the flow changed between its
+  two revisions' runs (clock balance, grid). So figures of the
+  committed flow do not exist yet, and release 1.0 waits for that run.
+- Routing shorts at the partitions' side edges (first revision 4 in pass-3,
+  12 in pass-4 before the ECO; second revision 4 in pass-3, one of them an
+  LVS short). They are on the nets of the tree manager's and slice 3's M4
+  pins next to the ends of the partitions' M6 supply straps, which run out
+  to the partition's edge (`-extend_to_boundary`); the router reaches those
+  pins through M5 and M6 inside the partition's obstruction. M6 keep-outs
+  along the side edges made it worse and were taken out. The fix belongs
+  in the partitions (straps that stop at the core edge, or pins kept off
+  the strap rows) and needs a partition rebuild; it was not tried.
+- Second revision, clock detours. Its global-route stage fills M7 with
+  signal detours (13,415 to 14,173 um against 6,101 in the first revision)
+  and leaves the clock 16 to 23 um of M7, so leaf nets in the north half
+  go round slice 0 (one ran 419 um for a 24 x 87 um box). The capture
+  clocks of north port 2's receive registers then come 100 to 150 ps late,
+  hold reads -84 to -131 ps at FF after global routing, and hold repair
+  stops because setup is tight on the same paths. The clock balance cannot
+  remove a late sink. Open: the stage's congestion north of the band
+  channel, and a clock that keeps its routes there.
+- First revision's ECO stopped once on DRT-1231 at `u_status.hold[21]_reg/SI`,
+  a pin that no change touched, and is routing again (run pass-4).
+- The own checks (`make checks`, `make checks-rev2`) have not been run on
+  the tops of runs pass-3 or pass-4, apart from the floorplan check and the
+  pin match.
+- Mutant 109 of the top's draw is proved equivalent by the project's own
+  proof (`make mutant-109`), which the sign-off command does not read, so
+  its `mutants` check still lists it as surviving (19 of 20 control
+  mutants caught).
+- The bench takes 44 s on the RTL (over the 40 s that keeps `gatesim` and
+  `mutants` quick), since the scrub-epoch test of mutant 106 runs 255 scrub
+  passes.
+- Rule M2: a drain marker lost for good keeps its queue from every new tree
+  until a core reset. The specification calls this intended while the
+  marker may return and an open miss of the RTL once a later marker of the
+  same slice has come back; the bench case `markers_lost_for_good` checks
+  the RTL as it is. The RTL also moves such a queue's generation back onto
+  that of the lost marker when its release ends.
+- The Liberty views of every level read optimistic against their routed
+  blocks (by 8 to 63 ps on input checks at SS, since they leave out the 5%
+  derate, and up to 279 ps on the hold of the ready outputs, since each
+  view keeps only the longest arc); `doc/integration.rst` gives the figures.
+  The top is timed in sign-off with the partitions' views, so its
+  cross-boundary hold carries the same optimism; flat timing (`make
+  checks`) is the check on it and was not run on pass-3 or pass-4.
+- Hold buffers: 17,499 on the chip (pass-2 and pass-3), most of them on
+  scan inputs within the top and on port paths, because two top registers
+  share only 32 to 47 ps of a 300 ps clock latency. A common delay above
+  the split of the top's register tree and chains stitched within clock
+  leaves would remove most of them; neither was tried.
