@@ -133,7 +133,7 @@ First review
        ``make -C tests/reset`` for pins low from power-up
      - Passes (gatesim). With the pins low from time 0 the three netlists
        together keep every ready low in 20 of 20 random starts and in
-       Icarus (run reset-start); the RTL did not until its fix (row V2).
+       Icarus (run reset-start); the RTL does not (row V2).
    * - R11
      - Holding ``scan_en`` in both modes leaves it untimed. A chain hop from
        a ``clk_fab`` flop to a ``clk_core`` flop misses hold and is never
@@ -390,10 +390,13 @@ Found in verification
        were high at the first edge in 13 of 20 Verilator starts, with 78
        transfers accepted, and unknown in Icarus (run reset-start).
      - low
-     - The synchronizer's output is ANDed with its pin, so that the RTL
-       clears at once as the cells do. The netlists were already right.
+     - A simulation artifact of the RTL, specified as such; the cells
+       clear while the pin is low. Gating the synchronizer's output with
+       its pin cured the RTL runs (20 of 20 and Icarus, run reset-fix), but
+       the pin then reached the logic past the two flops, and sign-off's
+       ``crossings`` failed on ``rst_core_n`` (run pass-4), so the fix was
+       taken back out.
      - ``make -C tests/reset``
      - Passes on the netlists of runs pass-2 and pass-3: every ready low
        from time 0 in 20 of 20 random starts and in Icarus (run
-       reset-start). The fixed RTL passes 20 of 20 and Icarus (run
-       reset-fix); the netlists with the fix are not yet simulated.
+       reset-start). The RTL runs fail, as stated; a listed miss.

@@ -729,11 +729,17 @@ reset. They hold their power-up values until the first ``clk_core`` edge
 with the pin low, so you must ignore them at that edge. They are low from
 then until the release.
 
-A pin that is low from time 0 gives a simulator no falling edge, so the
-synchronizer's flops keep their start value until the first clock edge.
-``cie_reset_sync`` therefore also gates its output with the pin, and the
-RTL's readies are low from time 0 as the netlist's are. ``make -C
-tests/reset`` runs both from random start states.
+In simulation of the RTL, a pin that is low from time 0 gives the
+simulator no falling edge, so ``cie_reset_sync``'s flops keep their start
+value until the first edge of their clock, and the RTL's ``desc_ready``,
+``cim_rx_ready`` and ``ahb_hreadyout`` can be high (or unknown in a
+four-state simulator) until that edge. The netlist's cells clear on the
+level of the pin and are low from time 0. Start an RTL simulation with the
+pins high and drop them after time 0, as the top testbench does. ``make -C
+tests/reset`` shows both cases from random start states, and its RTL runs
+fail. Gating the synchronizer's output with the pin cures the RTL model,
+but the pin then reaches the logic past the two flops, which the reset
+crossing must not do, so the RTL keeps the synchronizer as it is.
 
 A reset of one domain alone acts on the crossings as follows.
 

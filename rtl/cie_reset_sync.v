@@ -21,9 +21,7 @@ module cie_reset_sync (
         end
     end
 
-    // Follow the pin in test mode. The pin also gates the output directly: a pin held low from
-    // power-up gives the flops no falling edge, so without it the output kept its power-up value
-    // until the first clock edge, where the library flop clears on the level of its pin.
-    assign reset_n = test_mode ? reset_pin_n : (stage2 & reset_pin_n);
+    // Follow the pin in test mode
+    assign reset_n = test_mode ? reset_pin_n : stage2;
 
 endmodule
