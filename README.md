@@ -36,16 +36,18 @@ before the ECO), and showed two causes that stay open: the routing shorts
 at the partitions' side edges come from partition pins beside the ends of
 the partitions' M6 straps, and the second revision's global route detours
 clock nets round its crowded north half (hold -131 ps at FF after global
-routing). The RTL changed once since d739715, in the reset synchronizer,
-with a failing test as its reason (commit 5b64bf8).
+routing). The RTL is as frozen at d739715: a change to the reset
+synchronizer (5b64bf8), made for a failing power-up test, broke the reset
+crossing in sign-off and was taken back (c8f57bb); run pass-4's tops
+carry it.
 
 | item | state |
 | --- | --- |
 | Specification, plan, review table | `doc/`; every review row and model rule names its test and its state on the final netlists |
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
-| RTL | every unit at full size; `PUB_DEPTH` = 17; frozen at d739715 but for the reset synchronizer (5b64bf8) |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states |
+| RTL | every unit at full size; `PUB_DEPTH` = 17; as frozen at d739715 |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-3) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
 | Layout | every level and both top revisions routed to GDS in run pass-3; run pass-4 of both tops in progress, see Open items |
@@ -157,6 +159,12 @@ Each miss of the sign-off command is listed with its figure and cause in
 - The own checks (`make checks`, `make checks-rev2`) have not been run on
   the tops of runs pass-3 or pass-4, apart from the floorplan check and the
   pin match.
+- `make -C tests/reset`: with both reset pins low from time 0, the RTL's
+  readies are high up to the first clock edge in 13 of 20 random starts,
+  since a pin low from the start gives the simulator no falling edge; the
+  netlists keep them low. Gating the synchronizer's output with the pin
+  cured the RTL runs but failed sign-off's reset crossing, so it was taken
+  back, and the RTL runs stay a listed miss.
 - Mutant 109 of the top's draw is proved equivalent by the project's own
   proof (`make mutant-109`), which the sign-off command does not read, so
   its `mutants` check still lists it as surviving (19 of 20 control
