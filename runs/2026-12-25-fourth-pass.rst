@@ -2,8 +2,8 @@ Fourth pass: closure fixes on both tops, against the pass-2 partitions
 ======================================================================
 
 Run ``pass-4`` took both top revisions from the floorplan to GDS with the
-closure fixes of commits a2f9847 to 39900d2 and the RTL fix of 5b64bf8, in a
-build folder of its own, against the partitions of run pass-2 (their views,
+closure fixes of commits a2f9847 to 39900d2 and the reset synchronizer of
+5b64bf8 (since taken back), in a build folder of its own, against the partitions of run pass-2 (their views,
 GDS and sign-off runs unchanged; make was told to hold them old). It is an
 iteration on the tops, not the clean ``make signoff`` run: the flow changed
 between the two revisions' runs, as listed below, and the partitions were
@@ -121,7 +121,7 @@ Global route, setup SS          -15.4 ps            -1.9 ps             -0.8 ps
 Global route, hold FF           +25.0 ps            -84.1 ps            -131.0 ps
 Clock wire on M7 (guides)       462 um              16 um               23 um
 Signal wire on M7 (guides)      6,101 um            13,415 um           14,173 um
-Detailed route, markers         12 shorts           stopped             in progress
+Detailed route, markers         12 shorts           stopped             stopped
 Routed, setup / hold (flow)     +55.7 / +2.9 ps     -                   -
 ==============================  ==================  ==================  ==================
 
@@ -165,9 +165,48 @@ database (two threads, 25 minutes) left the estimate within -11 to +4 ps
 of a global route taken after it, and the top's registers within 30.3 ps
 of their mean.
 
+First revision's sign-off
+-------------------------
+
+The first revision's ECO stopped on ``DRT-1231`` at
+``u_status.hold[21]_reg/SI`` in its router's third pass, a pin that no
+change touched, took that net's wires off and routed again; after an hour
+and a half it was still routing. Its routed database was therefore taken
+to GDS without the ECO, with the flow's fill, final and GDS scripts, and
+signed off (``signoff run signoff/cie_top.toml -D top_build=... -j 5``).
+
+==============================  ==================  ==================
+Figure                          pass-3              pass-4
+==============================  ==================  ==================
+Port-register skew, SS          69.0 ps             31.2 ps
+VDD / VSS drop                  1.486% / 1.34%      1.00% / 0.98%
+Hold, func and shift FF         -2.0 ps (two)       -0.6 ps (one)
+Routing shorts                  4                   12
+LVS                             pass                2 shorts
+Flat timing, four runs          not run             pass
+Scan shift, every chain         not run             pass
+==============================  ==================  ==================
+
+The skew is the own check's worst port register from the mean at SS
+(``CLOCK SKEW: cie_top ss clk_core 2800 port registers mean 553.3 min
+534.6 max 584.5``); sign-off's ``clocks`` check passes, and asks for the
+pending skew row to go. The drop is with the top's M6 straps at 5.4 um,
+which the flow no longer uses (see the grid above); the committed offset
+was not signed off. ``crossings`` fails on ``rst_core_n``: the reset
+synchronizer's new gate let the pin reach the logic past the two flops,
+so that change was taken back (c8f57bb). ``rebuilt`` fails only because
+the pin file's header names this run's build folder. ``mutants`` passes
+with 19 of 20 control mutants caught (the survivor is 109, proved
+equivalent by ``make mutant-109``).
+
 Not run or not done
 -------------------
 
 - The partitions were not rebuilt, and ``make signoff`` was not run from a
   clean checkout.
-- The own checks were not run on these tops.
+- The own checks ran on the first revision without its ECO: flat timing
+  (four runs), scan shift (every chain), clock skew at every corner,
+  channels and SLVT share pass. Utilization and the pin match failed only
+  because this build folder lacks the partitions' floorplans and the
+  second revision's final database.
+- The second revision did not reach GDS in this run.

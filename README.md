@@ -10,13 +10,12 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_routed.png)
+![Top level after routing](doc/figures/cie_top_pass4_routed.png)
 
-The picture shows the L-shaped top after routing (run pass-3, first
-revision, flow of commit 8b64807), with the four slices and the tree
-manager as blocks; the pink vertical M7 wires now cross the partitions. The
-second revision is in `doc/figures/cie_top_rev2_routed.png`, the
-partitions' pictures in `doc/figures/`.
+The picture shows the L-shaped top after routing (run pass-4, first
+revision, routed database taken to GDS without the ECO), with the four
+slices and the tree manager as blocks. The pass-3 pictures of both
+revisions and the partitions' pictures are in `doc/figures/`.
 
 ## Status
 
@@ -29,17 +28,21 @@ rebuilds the partitions on the current flow, has not been run.
 
 Run pass-4 (`runs/2026-12-25-fourth-pass.rst`) rebuilt both tops with the
 closure fixes against the pass-2 partitions, as an iteration in a build
-folder of its own. It settled the port-register skew at its cause (the
-clock balance now sees the detours round the partitions), kept hold
-positive through detailed routing in the first revision (+2.9 ps at FF
-before the ECO), and showed two causes that stay open: the routing shorts
-at the partitions' side edges come from partition pins beside the ends of
+folder of its own. Its first revision, signed off from its routed database
+(the ECO was still routing), settled the port-register skew (69.0 to
+31.2 ps at SS, the clock balance now sees the detours round the
+partitions), the VDD drop (1.486% to 1.00%, with the top's M6 straps at
+half the pitch) and nearly hold (-0.6 ps at FF on one endpoint, from
+-2.0 ps on two), and passed flat timing in both modes and the scan shift
+through every chain. Two causes stay open: the routing shorts at the
+partitions' side edges (12) come from partition pins beside the ends of
 the partitions' M6 straps, and the second revision's global route detours
 clock nets round its crowded north half (hold -131 ps at FF after global
-routing). The RTL is as frozen at d739715: a change to the reset
-synchronizer (5b64bf8), made for a failing power-up test, broke the reset
-crossing in sign-off and was taken back (c8f57bb); run pass-4's tops
-carry it.
+routing; that run did not reach GDS). The flow's grid now uses an M6
+offset in place of the half pitch, which no sign-off has seen yet.
+The RTL is as frozen at d739715: a change to the reset synchronizer
+(5b64bf8), made for a failing power-up test, broke the reset crossing in
+sign-off and was taken back (c8f57bb); run pass-4's tops carry it.
 
 | item | state |
 | --- | --- |
@@ -50,15 +53,17 @@ carry it.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-3) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | every level and both top revisions routed to GDS in run pass-3; run pass-4 of both tops in progress, see Open items |
-| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top-base` and `cie_top-rev2` FAIL (pass-3) |
+| Layout | every level and both top revisions routed to GDS in run pass-3; the first revision again in run pass-4 |
+| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top-base` FAIL (pass-4, without its ECO), `cie_top-rev2` FAIL (pass-3) |
 | Second revision | built (`make cie_top_rev2-gds`), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order so that its netlist keeps the first's logic |
 
 ## Targets and measured results
 
-Figures come from runs pass-2 (partitions, flow of 6790067) and pass-3
-(both tops, flow of 8b64807, routed databases without the ECO stage), all on RTL d739715, from the sign-off runs
-(`runs/signoff.csv` holds the first revision's) and from `make checks`.
+Figures come from runs pass-2 (partitions, flow of 6790067), pass-3 (both
+tops, flow of 8b64807) and pass-4 (the first revision of the top, flow of
+366e97e with the M6 straps at half the pitch of 80a38d5), all routed
+databases taken to GDS without the ECO stage, from the sign-off runs
+(`runs/signoff.csv` holds pass-3's first revision) and from `make checks`.
 Paths that touch the SRAMs are estimates, since their Liberty views are
 typical only. Where the two top revisions differ, the second revision's
 figure follows the first's after a slash.
@@ -70,11 +75,11 @@ figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +44.9 / +45.7 ps | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +40.6 / +12.2 ps | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -2.0 ps on 2 endpoints / -1.0 ps on one (open; the same in the shift mode) | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top VDD 1.486% / 1.509% (second revision open), VSS 1.34% / 1.35% | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top: 4 M6 shorts against the partitions' side edges in each revision (open); LVS passes / fails on one of them | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 45.3 ps, tree manager 37.0 ps, top 69.0 ps (32 of 2,793 over, open) / 28.1 ps (was 99.7 ps in pass-2) | sign-off `clocks` |
+| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +57.9 ps (pass-4) / +12.2 ps (pass-3) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -0.6 ps on one endpoint (pass-4, open) / -1.0 ps on one (pass-3, open); the same in the shift mode | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top VDD 1.00% (pass-4) / 1.509% (pass-3, open), VSS 0.98% / 1.35% | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top: 12 shorts at partition pins beside the partitions' M6 strap ends (pass-4, open), LVS 2 supply shorts / 4 and one LVS short (pass-3, open) | sign-off `routing`, `lvs` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 45.3 ps, tree manager 37.0 ps, top 31.2 ps (pass-4; 69.0 ps in pass-3) / 28.1 ps (pass-3) | sign-off `clocks`, `make checks` (clock-skew) |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -82,7 +87,8 @@ figure follows the first's after a slash.
 | Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 17 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (pass-4; the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
+| Placed cells | about 117,000 | 144,183 without fill, taps and macros, 18,312 of them hold buffers (pass-2 partitions, pass-4 top) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -154,11 +160,17 @@ Each miss of the sign-off command is listed with its figure and cause in
   stops because setup is tight on the same paths. The clock balance cannot
   remove a late sink. Open: the stage's congestion north of the band
   channel, and a clock that keeps its routes there.
-- First revision's ECO stopped once on DRT-1231 at `u_status.hold[21]_reg/SI`,
-  a pin that no change touched, and is routing again (run pass-4).
-- The own checks (`make checks`, `make checks-rev2`) have not been run on
-  the tops of runs pass-3 or pass-4, apart from the floorplan check and the
-  pin match.
+- The ECO stage has not completed on a top. In run pass-4 the first
+  revision's router stopped on DRT-1231 at `u_status.hold[21]_reg/SI`, a
+  pin that no change touched, in its third pass; the stage took that net's
+  wires off and routed again, and was still routing an hour and a half
+  later, when the routed database was taken to GDS without it.
+- The own checks ran on pass-4's first revision only: four-state
+  simulation, flat timing in both modes at SS and FF, the scan shift
+  through every chain, clock skew at every corner, channels, SLVT share and
+  cells by class pass; utilization and the pin match could not run there
+  (that build folder has no partition floorplans and no second revision),
+  so they fail. `make checks-rev2` was not run.
 - `make -C tests/reset`: with both reset pins low from time 0, the RTL's
   readies are high up to the first clock edge in 13 of 20 random starts,
   since a pin low from the start gives the simulator no falling edge; the
