@@ -178,7 +178,7 @@ signed off (``signoff run signoff/cie_top.toml -D top_build=... -j 5``).
 ==============================  ==================  ==================
 Figure                          pass-3              pass-4
 ==============================  ==================  ==================
-Port-register skew, SS          69.0 ps             31.2 ps
+Port-register skew, SS          69.0 ps             30.3 ps
 VDD / VSS drop                  1.486% / 1.34%      1.00% / 0.98%
 Hold, func and shift FF         -2.0 ps (two)       -0.6 ps (one)
 Routing shorts                  4                   12
@@ -187,10 +187,13 @@ Flat timing, four runs          not run             pass
 Scan shift, every chain         not run             pass
 ==============================  ==================  ==================
 
-The skew is the own check's worst port register from the mean at SS
-(``CLOCK SKEW: cie_top ss clk_core 2800 port registers mean 553.3 min
-534.6 max 584.5``); sign-off's ``clocks`` check passes, and asks for the
-pending skew row to go. The drop is with the top's M6 straps at 5.4 um,
+The skew is sign-off's ``port_skew_ns`` (0.0303); the own check reads
+31.2 ps (``CLOCK SKEW: cie_top ss clk_core 2800 port registers mean 553.3
+min 534.6 max 584.5``). Sign-off's ``clocks`` check passes on every item
+and asks for the pending skew row to go. The verdict is SIGNOFF FAIL with
+25 checks passing; besides routing, LVS and crossings, ``record`` failed,
+since ``runs/signoff.csv`` has no row for the name ``cie_top-base`` yet,
+and setup is +57.9 ps at SS. The drop is with the top's M6 straps at 5.4 um,
 which the flow no longer uses (see the grid above); the committed offset
 was not signed off. ``crossings`` fails on ``rst_core_n``: the reset
 synchronizer's new gate let the pin reach the logic past the two flops,

@@ -30,7 +30,7 @@ Run pass-4 (`runs/2026-12-25-fourth-pass.rst`) rebuilt both tops with the
 closure fixes against the pass-2 partitions, as an iteration in a build
 folder of its own. Its first revision, signed off from its routed database
 (the ECO was still routing), settled the port-register skew (69.0 to
-31.2 ps at SS, the clock balance now sees the detours round the
+30.3 ps at SS, the clock balance now sees the detours round the
 partitions), the VDD drop (1.486% to 1.00%, with the top's M6 straps at
 half the pitch) and nearly hold (-0.6 ps at FF on one endpoint, from
 -2.0 ps on two), and passed flat timing in both modes and the scan shift
@@ -54,7 +54,7 @@ sign-off and was taken back (c8f57bb); run pass-4's tops carry it.
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-3) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
 | Layout | every level and both top revisions routed to GDS in run pass-3; the first revision again in run pass-4 |
-| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top-base` FAIL (pass-4, without its ECO), `cie_top-rev2` FAIL (pass-3) |
+| Sign-off | `cie_slice` PASS, `cie_tm` PASS (pass-2); `cie_top-base` FAIL, 25 checks pass (pass-4, without its ECO: routing, LVS, crossings, hold, and `rebuilt` and `record`, which need the real build folder and a recorded row); `cie_top-rev2` FAIL (pass-3) |
 | Second revision | built (`make cie_top_rev2-gds`), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order so that its netlist keeps the first's logic |
 
 ## Targets and measured results
@@ -79,7 +79,7 @@ figure follows the first's after a slash.
 | Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -0.6 ps on one endpoint (pass-4, open) / -1.0 ps on one (pass-3, open); the same in the shift mode | sign-off `slack` |
 | Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top VDD 1.00% (pass-4) / 1.509% (pass-3, open), VSS 0.98% / 1.35% | sign-off `ir` |
 | Routing and LVS | no violation, clean | partitions clean; top: 12 shorts at partition pins beside the partitions' M6 strap ends (pass-4, open), LVS 2 supply shorts / 4 and one LVS short (pass-3, open) | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 45.3 ps, tree manager 37.0 ps, top 31.2 ps (pass-4; 69.0 ps in pass-3) / 28.1 ps (pass-3) | sign-off `clocks`, `make checks` (clock-skew) |
+| Port-register skew | 5% of the period (58.8 ps) | slice 45.3 ps, tree manager 37.0 ps, top 30.3 ps (pass-4; 69.0 ps in pass-3) / 28.1 ps (pass-3) | sign-off `clocks`, `make checks` (clock-skew) |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
