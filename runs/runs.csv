@@ -18,3 +18,5 @@ pass-2a,2026-12-25,d739715 (flow 6790067),cie_top,GDS,-31.5,-484.4,-17.1,0 (no c
 pass-2,2026-12-25,d739715 (flow 15ef055),cie_top,GDS,29.3,0.0,-13.9,0 (no congestion report),0 router violations; signoff drc pass,79240.3,21716,SIGNOFF FAIL (22 pass); shift hold -25.0 ps; port-register skew 99.7 ps; drop 1.575%/1.15%; balance 347 buffers; hold buffers 3141+1874+479
 pass-3,2026-12-25,d739715 (flow 8b64807),cie_top,GDS (no ECO),40.6,0.0,-2.0,0 (guides none on M8/M9),4 router shorts (M6 at partition edges),79240.3,22168,first revision; SIGNOFF FAIL (25 pass): routing (4 M6 shorts); hold -2.0 ps on two endpoints; port-register skew 69.0 ps; VDD drop 1.486% passes; placed WNS +44.9 ps; ECO stopped twice on DRT-1231
 pass-3,2026-12-25,d739715 (flow 8b64807),cie_top_rev2,GDS (no ECO),12.2,0.0,-1.0,0 (guides none on M8/M9),4 router shorts (M6 at the tree manager's east edge),75820.0,22451,second revision; SIGNOFF FAIL (24 pass): routing and lvs (net4157 short); hold -1.0 ps on one endpoint; VDD drop 1.509%; port-register skew 28.1 ps; placed WNS +45.7 ps; ECO database lost
+pass-4,2026-12-25,d739715 with the reset gate of 5b64bf8 (flow 366e97e; M6 at half pitch 80a38d5),cie_top,GDS (no ECO),57.9,0.0,-0.6,0 (guides none on M8/M9),12 router shorts at partition pins beside their M6 strap ends,79240.3,22915,first revision against the pass-2 partitions; SIGNOFF FAIL (25 pass): routing and lvs (2 supply shorts); crossings (reset gate; taken back); hold -0.6 ps on one endpoint; port-register skew 30.3 ps; VDD drop 1.00%; flat timing and scan shift pass; ECO stopped on DRT-1231 and was still routing
+pass-4,2026-12-25,d739715 with the reset gate of 5b64bf8 (flow 39900d2),cie_top_rev2,detailed route (stopped),-0.8,-0.8,-131.0,0 (guides none on M8/M9),not reached,75820.0,23809,second revision with the M6 offset; global route put 14173 um of signal and 23 um of clock on M7 and detoured north port 2's clock leaves; hold -131.0 ps at FF after global routing (global-route stage figures)
