@@ -155,8 +155,6 @@ dict for {name net} $drc_nets {
     }
 }
 
-# Keep the top's wires off the partitions' side edges while the router works
-set keepouts [partition_edge_keepouts]
 puts $log "cells_new_or_resized [llength $changed]"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -189,8 +187,21 @@ for {set attempt 1} {1} {incr attempt} {
     puts "ECO: attempt $attempt stopped at $pin_name; routing [$net getName] again"
     puts $log "route_attempt $attempt stopped at $pin_name"
 }
-foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
+
+# Stop rather than pass on a database that routes worse than the one the stage started from
+# (pass-4: the first revision's ECO ended with 344 router markers against 12)
+proc router_markers {file} {
+    set source [open $file]
+    set count [regexp -all {violation type:} [read $source]]
+    close $source
+    return $count
+}
+set markers_before [router_markers $out/reports/route_drc.rpt]
+set markers_after [router_markers $out/reports/eco_drc.rpt]
+puts $log "router_markers $markers_before before, $markers_after after"
+if {$markers_after > $markers_before} {
+    close $log
+    error "the ECO's routing left $markers_after router markers, against $markers_before before it"
 }
 
 # Every signal net with a driver and a load must have its wires again

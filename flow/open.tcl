@@ -133,30 +133,6 @@ proc set_global_route_layers {} {
     }
 }
 
-# Keep a layer's wires off the side edges of every partition while the detailed router works, and
-# return the obstructions. Top wires that ended on M6 at a partition's east or west edge shorted to its
-# M6 supply pins, which run out to the edge (pass-3: four shorts in each revision).
-proc partition_edge_keepouts {} {
-    global partitions partition_keepout
-    set keepouts {}
-    if {![llength $partitions] || ![info exists partition_keepout]} {
-        return $keepouts
-    }
-    lassign $partition_keepout layer_name width
-    set block [ord::get_db_block]
-    set layer [[$block getTech] findLayer $layer_name]
-    set margin [expr {int(round($width * [$block getDefUnits]))}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} continue
-        set box [$inst getBBox]
-        foreach {x1 x2} [list [expr {[$box xMin] - $margin}] [$box xMin] [$box xMax] [expr {[$box xMax] + $margin}]] {
-            lappend keepouts [odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]]
-        }
-    }
-    puts "Keep-outs: [llength $keepouts] of $width um on $layer_name along the partitions' side edges"
-    return $keepouts
-}
-
 # Return the core area in um2, the polygon's where the outline is not a rectangle
 proc core_area_um2 {} {
     global core_polygon
