@@ -170,9 +170,11 @@ First revision's sign-off
 
 The first revision's ECO stopped on ``DRT-1231`` at
 ``u_status.hold[21]_reg/SI`` in its router's third pass, a pin that no
-change touched, took that net's wires off and routed again; after an hour
-and a half it was still routing. Its routed database was therefore taken
-to GDS without the ECO, with the flow's fill, final and GDS scripts, and
+change touched, took that net's wires off and routed again, and ended
+after 64 passes with 344 router markers against the detailed route's 12
+(309 M1 spacing markers, most of them east of the tree manager and around
+clock-balance buffers; not traced). The ECO now stops in that case. The
+routed database was therefore taken to GDS without the ECO, with the flow's fill, final and GDS scripts, and
 signed off (``signoff run signoff/cie_top.toml -D top_build=... -j 5``).
 
 ==============================  ==================  ==================

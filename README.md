@@ -163,8 +163,12 @@ Each miss of the sign-off command is listed with its figure and cause in
 - The ECO stage has not completed on a top. In run pass-4 the first
   revision's router stopped on DRT-1231 at `u_status.hold[21]_reg/SI`, a
   pin that no change touched, in its third pass; the stage took that net's
-  wires off and routed again, and was still routing an hour and a half
-  later, when the routed database was taken to GDS without it.
+  wires off and routed again, and ended with 344 router markers (309 of
+  them M1 spacing east of the tree manager and around clock-balance
+  buffers) against the detailed route's 12. The routed database was taken
+  to GDS without it, and the stage now stops when its routing ends worse
+  than it started. Why a second full route of a routed database leaves so
+  many markers was not traced.
 - The own checks ran on pass-4's first revision only: four-state
   simulation, flat timing in both modes at SS and FF, the scan shift
   through every chain, clock skew at every corner, channels, SLVT share and
