@@ -183,8 +183,9 @@ south over the whole block, the partitions included, and stop at the
 notch. A strap is 0.544 um wide, with 0.192 um between VDD and VSS, and
 the pairs repeat every 10.8 um (33 straps of each net, VSS at
 x = 3.24 + 10.8 k um and VDD 0.736 um east of it). Below them, the top's
-M6 straps repeat every 5.4 um in its own regions (10.8 um in run pass-3)
-and its M5 straps every 10.8 um.
+M5 and M6 straps repeat every 10.8 um in its own regions, with the M6
+straps placed to run 2.9 um below the south row of partitions (run
+pass-3 had them 10 um away there).
 
 Feed the block from your M8 straps, crossing the M7 straps of both nets,
 with V7 cuts at the crossings. Both drop analyses of run pass-3 held every
