@@ -103,11 +103,12 @@ set max_wire_length 150
 set cts_no_insertion_delay 1
 set clock_balance 1
 
-# Repair margins in ps: the routed clock wires and the long top nets take more of them here
+# Repair margins in ps: the routed clock wires and the long top nets take more of them here. The
+# route margin of 25 ps left +2.9 ps at FF on the routed database and -0.6 ps at sign-off (pass-4)
 set cts_hold_margin 15
 set shift_hold_margin 20
 set shift_hold_scan_only 1
-set route_hold_margin 25
+set route_hold_margin 30
 set hold_setup_margin 30
 set slew_margin 35
 

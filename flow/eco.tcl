@@ -158,6 +158,20 @@ dict for {name net} $drc_nets {
 puts $log "cells_new_or_resized [llength $changed]"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+# Where the ECO's routing can't finish clean, the stage passes the routed database on unchanged and
+# says so in its report, so that the build goes on to sign-off, which judges the misses that stay
+# (pass-4: the first revision's ECO stopped once on DRT-1231 and, routed again, ended with 344 router
+# markers against 12)
+proc keep_routed {reason} {
+    global out log
+    puts "ECO: not applied, $reason; the routed database goes on unchanged"
+    puts $log "eco_applied no: $reason"
+    close $log
+    file copy -force $out/detail_route.odb $out/eco.odb
+    puts "Wrote $out/eco.odb as a copy of $out/detail_route.odb"
+    exit
+}
+
 # Route again. The router can stop on a pin that has lost its access points next to a new cell
 # (pass-3: DRT-1231 on a lane-7 skid register's D pin); that pin's net then loses its wires too,
 # and the routing starts again.
@@ -170,7 +184,7 @@ for {set attempt 1} {1} {incr attempt} {
     close $stage_log
     set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
     if {$attempt >= 3 || ![llength $found]} {
-        error $message
+        keep_routed "detailed_route stopped: [string map {\n { }} $message]"
     }
     set pin_name [lindex $found end]
     set iterm [$block findITerm [string map {\\ {}} $pin_name]]
@@ -178,7 +192,7 @@ for {set attempt 1} {1} {incr attempt} {
         set iterm [$block findITerm $pin_name]
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "no net on $pin_name: $message"
+        keep_routed "detailed_route stopped at $pin_name, which has no net"
     }
     set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
@@ -188,8 +202,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts $log "route_attempt $attempt stopped at $pin_name"
 }
 
-# Stop rather than pass on a database that routes worse than the one the stage started from
-# (pass-4: the first revision's ECO ended with 344 router markers against 12)
+# Pass on the routed database rather than one that routes worse than it
 proc router_markers {file} {
     set source [open $file]
     set count [regexp -all {violation type:} [read $source]]
@@ -200,8 +213,7 @@ set markers_before [router_markers $out/reports/route_drc.rpt]
 set markers_after [router_markers $out/reports/eco_drc.rpt]
 puts $log "router_markers $markers_before before, $markers_after after"
 if {$markers_after > $markers_before} {
-    close $log
-    error "the ECO's routing left $markers_after router markers, against $markers_before before it"
+    keep_routed "its routing left $markers_after router markers, against $markers_before before it"
 }
 
 # Every signal net with a driver and a load must have its wires again
@@ -214,9 +226,10 @@ foreach net [$block getNets] {
     }
 }
 puts $log "unrouted_nets [llength $unrouted]"
-close $log
 if {[llength $unrouted]} {
-    error "[llength $unrouted] nets without wires after the ECO, first [lindex $unrouted 0]"
+    keep_routed "[llength $unrouted] nets without wires after its routing, first [lindex $unrouted 0]"
 }
+puts $log "eco_applied yes"
+close $log
 
 save_stage eco

@@ -18,11 +18,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 if {![llength $partitions]} {
-    # Partition: M5 and M6 straps, the M6 straps are the supply pins
+    # Partition: M5 and M6 straps, the M6 straps are the supply pins. They end at the core's edge,
+    # inside the outline: drawn out to the outline, the top's M6-to-M7 cuts at their ends stood
+    # beside the partitions' edge pins, and the top's wires to those pins shorted to them (pass-4:
+    # 12 shorts at the tree manager's and slice 3's east edges).
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
         -offset [expr {$strap_pitch / 4}]
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
-        -offset [expr {$strap_pitch / 4}] -extend_to_boundary
+        -offset [expr {$strap_pitch / 4}]
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 } else {
