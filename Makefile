@@ -67,6 +67,25 @@ signoff:
 	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) NUM_THREADS=7 $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) checks checks-rev2 || status=1; exit $$status
 
+# Release bars (nothing may be open) on what `make signoff` built, each level in a folder of its own
+RELEASE_RUNS := release-cie_slice release-cie_tm release-cie_top release-cie_top_rev2
+.PHONY: release $(RELEASE_RUNS)
+
+release:
+	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) $(RELEASE_RUNS) || status=1; exit $$status
+
+release-cie_slice release-cie_tm:
+	signoff run signoff/$(@:release-%=%).toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$@ \
+		> build/$@.log 2>&1; status=$$?; tail -1 build/$@.log; exit $$status
+
+release-cie_top:
+	signoff run signoff/cie_top.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$@ \
+		> build/$@.log 2>&1; status=$$?; tail -1 build/$@.log; exit $$status
+
+release-cie_top_rev2:
+	signoff run signoff/cie_top.toml $(REV2_VARS) --release -j $(SIGNOFF_THREADS) --out build/signoff/$@ \
+		> build/$@.log 2>&1; status=$$?; tail -1 build/$@.log; exit $$status
+
 signoff-cie_slice: cie_slice-gds cie_slice-views
 	signoff run signoff/cie_slice.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/cie_slice \
 		> build/signoff-cie_slice.log 2>&1; status=$$?; tail -1 build/signoff-cie_slice.log; exit $$status
