@@ -13,3 +13,11 @@ dict set edges notch_east {x 199.422 -1}
 # The RTL and the partitions are frozen for the outline change, so the scan chains keep the first
 # revision's order, flop for flop
 set scan_order_level cie_top
+
+# One round of detour measurement in the clock balance. With three, the second revision's measured
+# detours grew from round to round (run pass-5: 171, 230 and 212 ps at most; the first revision's fell
+# from 151 to 50 and 55), since the chains of each round lengthened the routes of the nets that they
+# joined in the crowded north margin, and its global-route stage read -193.7 ps of setup at SS and
+# -128.3 ps of hold at FF. With one round it read +3.6 and +30.0 ps (probe against the pass-2
+# partitions).
+set balance_rounds 1

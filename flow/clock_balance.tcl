@@ -8,7 +8,10 @@
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_tolerance 15.0
 set balance_passes 15
-set balance_rounds 3
+# Rounds of detour measurement, where the level sets none
+if {![info exists balance_rounds]} {
+    set balance_rounds 3
+}
 set balance_count 0
 set balance_step 2.0
 
