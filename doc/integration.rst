@@ -12,9 +12,10 @@ specification.
 
 The figures in this guide come from run pass-2 for the partitions and from
 run pass-3 for both tops, whose routed databases were taken to GDS without
-the ECO stage. Each figure names its run, in its table or beside it. They
-are the figures of a block that is not yet signed off (see Caveats), and
-the figures of the closure run will replace them.
+the ECO stage, unless a figure names run pass-5, the clean ``make
+signoff`` of the partitions and the first revision. Each figure names its
+run, in its table or beside it. They are the figures of a block that is
+not yet signed off (see Caveats).
 
 The block
 ---------
@@ -550,21 +551,24 @@ The views leave out:
   traced the metal to the cells' pins without extracting devices, and
   took the partitions as blocks.
 
-The top is timed with the partitions' Liberty views, not flat. In run
-pass-3 the ECO stage did not complete on either top, ``make signoff`` was
-not run from a clean checkout, the partitions were not rebuilt, and the
-own checks (flat timing, the scan shift simulation, the four-state
-simulation, clock-path slew) were not run on the new tops, apart from the
-floorplan check and the pin match. No fault coverage was measured.
+The top is timed with the partitions' Liberty views, not flat; the
+project's own flat timing of the routed netlists (``make checks``) is the
+check across the hierarchy. No fault coverage was measured.
 
-Run pass-3 left these misses open:
+Run pass-5 (the clean ``make signoff``, partitions and first revision)
+signed off both partitions and left these misses open in the first
+revision:
 
-- In the first revision, hold at FF of -2.0 ps on two descriptor inputs
-  of west lane 4 in both modes, four M6 shorts against the partitions'
-  side edges, and the ``clk_core`` port-register skew of 69.0 ps.
-- In the second revision, hold at FF of -1.0 ps on ``cim_rx_data[0]``,
-  four M6 shorts at the tree manager's east edge (one of which, to VSS,
-  also fails LVS), and the VDD drop of 1.509%.
+- Hold at FF of -0.3 ps on ``desc_data[617]`` into west lane 4's skid
+  register, in both modes.
+- Static drop of 2.29% of VDD and 2.25% of VSS at slice 3's node in the
+  sign-off's analysis, against 1.5%; the top's own cells read 1.33%.
+
+Its routing, DRC and LVS are clean, and the ``clk_core`` port-register
+skew is 43.3 ps at SS. The second revision was not signed off on the
+current flow; its last sign-off (run pass-3) left hold at FF of -1.0 ps on
+``cim_rx_data[0]``, four M6 shorts at the tree manager's east edge (one of
+which, to VSS, also fails LVS), and a VDD drop of 1.509%.
 
 Liberty views against the routed blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,3 +20,8 @@ pass-3,2026-12-25,d739715 (flow 8b64807),cie_top,GDS (no ECO),40.6,0.0,-2.0,0 (g
 pass-3,2026-12-25,d739715 (flow 8b64807),cie_top_rev2,GDS (no ECO),12.2,0.0,-1.0,0 (guides none on M8/M9),4 router shorts (M6 at the tree manager's east edge),75820.0,22451,second revision; SIGNOFF FAIL (24 pass): routing and lvs (net4157 short); hold -1.0 ps on one endpoint; VDD drop 1.509%; port-register skew 28.1 ps; placed WNS +45.7 ps; ECO database lost
 pass-4,2026-12-25,d739715 with the reset gate of 5b64bf8 (flow 366e97e; M6 at half pitch 80a38d5),cie_top,GDS (no ECO),57.9,0.0,-0.6,0 (guides none on M8/M9),12 router shorts at partition pins beside their M6 strap ends,79240.3,22915,first revision against the pass-2 partitions; SIGNOFF FAIL (25 pass): routing and lvs (2 supply shorts); crossings (reset gate; taken back); hold -0.6 ps on one endpoint; port-register skew 30.3 ps; VDD drop 1.00%; flat timing and scan shift pass; ECO stopped on DRT-1231 and was still routing
 pass-4,2026-12-25,d739715 with the reset gate of 5b64bf8 (flow 39900d2),cie_top_rev2,detailed route (stopped),-0.8,-0.8,-131.0,0 (guides none on M8/M9),not reached,75820.0,23809,second revision with the M6 offset; global route put 14173 um of signal and 23 um of clock on M7 and detoured north port 2's clock leaves; hold -131.0 ps at FF after global routing (global-route stage figures)
+pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_slice,GDS,12.0,0.0,7.5,0 (guides none on M8/M9),0,11019.0,24841,fresh clone and empty build folder; M6 supply straps end at the core edge; SIGNOFF PASS (27 pass); drop VDD 1.00% VSS 1.16%; figures equal pass-2
+pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_tm,GDS,26.5,0.0,10.3,0 (guides none on M8/M9),0,5350.9,21904,fresh clone and empty build folder; M6 supply straps end at the core edge; SIGNOFF PASS (27 pass); drop 0.35%; figures equal pass-2
+pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_top,GDS (ECO: nothing to repair),32.9,0.0,-0.3,0 (guides none on M8/M9),0,79240.3,23789,first revision; SIGNOFF FAIL (28 pass): hold -0.3 ps on one endpoint (desc_data[617]); drop VDD 2.29% VSS 2.25% at slice 3's node; routing LVS DRC crossings frozen rebuilt clocks pass; port-register skew 43.3 ps; placed WNS +45.1 ps; global route +18.7 / +30.0 ps
+pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_top_rev2,detailed route (stopped),-193.7,-482.1,-128.3,0 (guides none on M8/M9),not reached,75820.0,-,second revision; clock balance detours 171.4 230.4 212.4 ps over three rounds; global-route stage figures; stopped at 04:25 in detailed route
+probe-r1,2026-12-26,d739715 (flow e554380 with one balance round),cie_top_rev2,global route,3.6,0.0,30.0,0 (guides none on M8/M9),not reached,75820.0,-,second revision against the pass-2 partitions with one round of detour measurement; global-route stage figures
