@@ -192,7 +192,7 @@ That make had no ``-k``, so it stopped at the first failing check, flat
 timing, and the scan shift, clock skew, cells by class, pin match and
 ``checks-rev2`` did not run in it (``make signoff`` now passes ``-k``).
 The rest were then run by hand in the same build folder with ``make -k
-scan-shift clock-skew cell-classes pin-match``.
+scan-shift clock-skew cell-classes pin-match``, on the same databases.
 
 ============================  =======================================================
 Check                         Result
@@ -206,10 +206,11 @@ Flat timing at SS             pass in both modes: setup +9.2 ps (func), hold +15
 Flat timing at FF             fail in both modes: hold -0.18 ps on
                               ``u_west.g_lane[0].u_skid.main_data[14]_reg`` to
                               ``u_slice0/in_lane0[14]_reg``
-Scan shift                    pass for the slice and the tree manager; the top's was still running
-                              when this record was written
-Clock skew                    not yet run when this record was written
-Cells by class                not yet run when this record was written
+Scan shift                    pass: every chain shifts as traced (slice 1, tree manager 1,
+                              top 8, 145,074 cells)
+Clock skew                    pass at SS, TT and FF at every level; top ``clk_core``
+                              43.9 ps from the mean at SS (2,794 port registers)
+Cells by class                table below
 Pin match                     fails: the build folder of pass-5 has no second revision
 ``checks-rev2``               not run in pass-5 (no second revision there)
 ============================  =======================================================
@@ -219,3 +220,32 @@ through the slice's Liberty view and passes; it is 0.18 ps, within the
 4 to 6 ps by which hold inside a block reads worse in flat timing than
 alone (``signoff help closing``), and the top's own margin at this path
 did not cover it.
+
+Cells by class
+--------------
+
+``make cell-classes`` on pass-5's final databases (cells placed, without
+taps, fill and macros; the chip is four slices, the tree manager and the
+first revision's top):
+
+==========================  ===============  ===============  ===============  ===============
+Class (cells / um2)         Slice            Tree manager     Top (first)      Chip
+==========================  ===============  ===============  ===============  ===============
+Logic of synthesis          16,166 / 1,680   12,304 / 1,149   7,452 / 582      84,420 / 8,451
+Flops                       3,534 / 1,288    4,038 / 1,472    4,230 / 1,542    22,404 / 8,167
+Clock gates                 25 / 7           66 / 17          20 / 5           186 / 49
+Clock tree                  944 / 182        1,057 / 200      1,059 / 175      5,892 / 1,102
+Clock balance               0                0                389 / 40         389 / 40
+Hold buffers                2,171 / 222      3,126 / 319      7,247 / 737      19,057 / 1,943
+Other repair cells          1,963 / 174      1,300 / 143      3,068 / 463      12,220 / 1,301
+Ties                        38 / 2           13 / 1           324 / 14         489 / 21
+Total                       24,841 / 3,554   21,904 / 3,300   23,789 / 3,559   145,057 / 21,074
+==========================  ===============  ===============  ===============  ===============
+
+The partitions' rows equal pass-4's record. The top placed 7,247 hold
+buffers (5,689 in pass-3), since the route stage now repairs hold to
+30 ps; the causes and the path classes of the top's hold buffers are as in
+``runs/2026-12-25-fourth-pass.rst`` (two top registers share 32 to 47 ps
+of about 300 ps of clock latency), and ``make hold-paths`` was not run on
+pass-5. The plan's 117,000 placed cells stay exceeded by 28,057, of which
+the hold buffers are 19,057.

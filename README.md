@@ -92,7 +92,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
-| Placed cells | about 117,000 | 144,183 without fill, taps and macros, 18,312 of them hold buffers (pass-2 partitions, pass-4 top) | `make checks` (cell-classes) |
+| Placed cells | about 117,000 | 145,057 without fill, taps and macros, 19,057 of them hold buffers (pass-5, first revision) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -180,12 +180,13 @@ records, the last one `runs/2026-12-26-fifth-pass.rst`.
   0.18 ps in both modes on a top-to-partition path
   (`u_west.g_lane[0].u_skid.main_data[14]_reg` to
   `u_slice0/in_lane0[14]_reg`), which sign-off times through the slice's
-  view and passes; the four-state simulation, SLVT share, utilization,
-  channels and flat timing at SS pass; the scan shift passes for the slice
-  and the tree manager (the top's was running when this was written);
-  the pin match cannot run without a second revision in that build folder,
-  and `checks-rev2` was not run. `make signoff` ran its checks without
-  `-k` and stopped at the first failing one; it now passes `-k`.
+  view and passes. The four-state simulation, SLVT share, utilization,
+  channels, flat timing at SS, the scan shift through every chain of every
+  level and the clock skew at every corner pass. The pin match cannot run
+  without a second revision in that build folder, and `checks-rev2` was
+  not run. `make signoff` ran its checks without `-k` and stopped at the
+  first failing one; it now passes `-k`, and the rest were run by hand on
+  the same databases.
 - `make -C tests/reset`: with both reset pins low from time 0, the RTL's
   readies are high up to the first clock edge in 13 of 20 random starts,
   since a pin low from the start gives the simulator no falling edge; the
@@ -212,7 +213,7 @@ records, the last one `runs/2026-12-26-fifth-pass.rst`.
   The top is timed in sign-off with the partitions' views, so its
   cross-boundary hold carries the same optimism; flat timing (`make
   checks`) is the check on it.
-- Hold buffers: 17,499 on the chip (pass-2 and pass-3), most of them on
+- Hold buffers: 19,057 on the chip (pass-5; 17,499 in pass-2 and pass-3), most of them on
   scan inputs within the top and on port paths, because two top registers
   share only 32 to 47 ps of a 300 ps clock latency. A common delay above
   the split of the top's register tree and chains stitched within clock
