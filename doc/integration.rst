@@ -565,10 +565,13 @@ revision:
   sign-off's analysis, against 1.5%; the top's own cells read 1.33%.
 
 Its routing, DRC and LVS are clean, and the ``clk_core`` port-register
-skew is 43.3 ps at SS. The second revision was not signed off on the
-current flow; its last sign-off (run pass-3) left hold at FF of -1.0 ps on
-``cim_rx_data[0]``, four M6 shorts at the tree manager's east edge (one of
-which, to VSS, also fails LVS), and a VDD drop of 1.509%.
+skew is 43.3 ps at SS. The second revision, rebuilt on the current flow
+in run pass-5b and signed off without its ECO stage, fails setup by
+42.0 ps on north port 3's receive registers, hold by 5.5 ps at FF on west
+lane 1's skid registers, whose clock arrives 76.6 ps after the mean at FF
+through a leaf net routed round slice 0, and the same drop at the
+partitions' nodes; its routing, DRC and LVS are clean and its pins match
+the first revision's.
 
 Liberty views against the routed blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -148,10 +148,51 @@ Global route, hold FF           -128.3 ps           +30.0 ps            +27.8 ps
 
 Pass-5b's detailed route ended with 0 markers (7,062 after its first
 pass). On the flow's own extraction the routed database read -32.1 ps of
-setup at SS and -17.4 ps of hold at FF, so its ECO stage repaired both
-(58 cells new or resized, the wires of 863 neighbouring nets taken off);
-that stage was still routing when this record was written, and the
-second revision has not been signed off on the current flow.
+setup at SS and -17.4 ps of hold at FF, so its ECO stage set out to repair
+both (58 cells new or resized, the wires of 863 neighbouring nets taken
+off). Its router's first pass ended with 977 markers, as in pass-4's ECO
+(368), and the stage was stopped at 07:40 to give the sign-off run the
+cores. The routed database was taken to GDS without the ECO, with the
+flow's fill, final and GDS scripts (``ROUTED_STAGE=detail_route``), in a
+folder that links pass-5's partitions and first revision, and signed off
+there (``signoff run signoff/cie_top.toml -D rev=rev2 ... -j 4``, without
+``--record``, so that ``record`` fails: a database that skipped its ECO
+stage is not the one to record).
+
+``make checks-rev2`` on the same databases: SLVT share (1.7% at the top)
+and channels pass; the scan shift passes on every chain of every level;
+flat timing fails setup at SS (-221.1 ps) and hold at FF (-7.9 ps) in the
+functional mode and hold at FF in the shift mode; the clock skew fails at
+FF (76.6 ps on west lane 1, and slice 0's registers 71.8 ps from the top
+registers that talk to them) and passes at SS and TT.
+
+=============================  ==================
+Figure (sign-off)              pass-5b, no ECO
+=============================  ==================
+Setup, func, SS                -42.0 ps, 8 endpoints (north port 3's receive registers)
+Hold, func and shift, FF       -5.5 ps, 50 endpoints (west lane 1's skid registers)
+Port-register skew, SS / FF    50.0 ps / 76.6 ps, 50 of 2,793 registers over at FF (west lane 1)
+Clock slew (electrical)        0.529 ns at ``wire4873/A`` against 0.32, 5 pins
+Drop VDD / VSS                 2.29% / 2.25% (slice 3's node, as the first revision)
+Routing, LVS                   clean (the edge shorts are gone here too)
+Crossings, frozen, rebuilt     pass
+Pin match (``make``)           pass against pass-5's first revision: 1,724 pins on the
+                               unchanged edges match exactly, 291 moved with the east edge
+DRC (258 rules)                clean
+Verdict                        SIGNOFF FAIL, 26 pass; slack, electrical, clocks, ir, record fail
+=============================  ==================
+
+The late branch is the one the probe found: ``wire4873`` hangs on the
+leaf net of ``clkbuf_5_10__f_clk_core`` in the channel between slice 0 and
+the tree manager, whose detailed route runs round slice 0; its input slew
+of 0.53 ns makes west lane 1's skid registers capture 77 ps after the mean
+at FF, which fails their port skew and their hold from the west
+descriptor inputs. One round of detour measurement cured the global
+route's reading of it (+27.8 ps of hold), not the route itself. The fix
+belongs in the tree: no leaf net of the north-west registers may start in
+the channel; for example a clock buffer placed in the north-west margin
+for them, or the tree built with the partitions' blockages in its
+clustering.
 
 Static drop at the partitions
 -----------------------------

@@ -25,3 +25,4 @@ pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_tm,GDS,26.5,0.0,10
 pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_top,GDS (ECO: nothing to repair),32.9,0.0,-0.3,0 (guides none on M8/M9),0,79240.3,23789,first revision; SIGNOFF FAIL (28 pass): hold -0.3 ps on one endpoint (desc_data[617]); drop VDD 2.29% VSS 2.25% at slice 3's node; routing LVS DRC crossings frozen rebuilt clocks pass; port-register skew 43.3 ps; placed WNS +45.1 ps; global route +18.7 / +30.0 ps
 pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_top_rev2,detailed route (stopped),-193.7,-482.1,-128.3,0 (guides none on M8/M9),not reached,75820.0,-,second revision; clock balance detours 171.4 230.4 212.4 ps over three rounds; global-route stage figures; stopped at 04:25 in detailed route
 probe-r1,2026-12-26,d739715 (flow e554380 with one balance round),cie_top_rev2,global route,3.6,0.0,30.0,0 (guides none on M8/M9),not reached,75820.0,-,second revision against the pass-2 partitions with one round of detour measurement; global-route stage figures
+pass-5b,2026-12-26,d739715 (flow 3836e36),cie_top_rev2,GDS (ECO stopped; routed database taken to GDS),-42.0,-154.7,-5.5,0 (guides none on M8/M9),0,75820.0,24975,second revision with one round of detour measurement against pass-5's partitions and first revision; global route -6.6 / +27.8 ps; SIGNOFF FAIL (26 pass): setup on 8 endpoints; hold on 50; clock slew 0.53 ns at wire4873/A; port skew 76.6 ps at FF; drop 2.29%; record (not recorded); routing LVS DRC crossings frozen rebuilt pin-match pass

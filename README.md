@@ -38,13 +38,17 @@ closure needs, on this machine's `signoff` 1.6d:
   (measured detours of 171, 230 and 212 ps over three rounds), its global
   route read -193.7 ps of setup and -128.3 ps of hold, and the run was
   stopped in its detailed route. Commit 3836e36 gives it one round of
-  detour measurement; run pass-5b rebuilds it with that fix against
-  pass-5's partitions and first revision (global route: -6.6 ps of setup
-  at SS, +27.8 ps of hold at FF).
-  Pass-5b's detailed route ended clean (0 markers); on the flow's own
-  timing the routed database read -32.1 ps of setup at SS and -17.4 ps of
-  hold at FF, and its ECO stage was repairing that when this was written.
-  The second revision has no sign-off on the current flow.
+  detour measurement, and run pass-5b rebuilt it with that fix against
+  pass-5's partitions and first revision: global route -6.6 ps of setup
+  and +27.8 ps of hold, detailed route 0 markers. Its ECO stage was
+  stopped after its router's first pass (977 markers), and the routed
+  database, taken to GDS without it, is SIGNOFF FAIL (26 checks pass;
+  `slack`, `electrical`, `clocks`, `ir` and `record` fail): setup -42.0 ps at SS,
+  hold -5.5 ps at FF, clock slew 0.53 ns and port-register skew 76.6 ps at
+  FF on west lane 1 (one clock leaf net still routed round slice 0), and
+  the same partition-node drop as the first revision (2.29%); `record`
+  fails since that run, without its ECO, was not recorded. Routing, LVS,
+  DRC, crossings, `[frozen]`, the pin order and the pin match pass.
 
 Every miss is listed with its figure and cause in `signoff/pending` and
 under Open items. The RTL is as frozen at d739715.
@@ -60,7 +64,7 @@ under Open items. The RTL is as frozen at d739715.
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
 | Layout | both partitions and the first revision routed to GDS in run pass-5 (the clean `make signoff`); the second revision in run pass-3, and again in pass-5b |
 | Sign-off | `cie_slice` PASS, `cie_tm` PASS, `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass (all pass-5); `cie_top-rev2` not signed off on the current flow (pass-5 stopped it after global route; pass-5b below) |
-| Second revision | built (`make cie_top_rev2-gds`), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order so that its netlist keeps the first's logic |
+| Second revision | built on the current flow in run pass-5b (`make cie_top_rev2-gds`, the ECO stage stopped), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order, `[frozen]` logic passes against the first revision's final netlist |
 
 ## Targets and measured results
 
@@ -79,11 +83,11 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +32.9 ps / +12.2 ps (pass-3) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -0.3 ps on one endpoint (open) / -1.0 ps on one (pass-3, open); the same in the shift mode | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.00% VDD and 1.16% VSS, tree manager 0.35%, top VDD 2.29% and VSS 2.25% at slice 3's node (open; the top's own cells 1.33%) / 1.509% (pass-3, open) | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / 4 shorts and one LVS short (pass-3, open) | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | at SS in the functional mode: slice 45.3 ps, tree manager 13.0 ps, top 43.3 ps / 28.1 ps (pass-3) | sign-off `clocks`, `make checks` (clock-skew) |
+| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +32.9 ps / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -0.3 ps on one endpoint (open) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.00% VDD and 1.16% VSS, tree manager 0.35%, top VDD 2.29% and VSS 2.25% at slice 3's node (open; the top's own cells 1.33%) / the same (pass-5b, open) | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / clean (pass-5b) | sign-off `routing`, `lvs` |
+| Port-register skew | 5% of the period (58.8 ps) | in the functional mode at SS: slice 45.3 ps, tree manager 13.0 ps, top 43.3 ps / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -163,19 +167,24 @@ records, the last one `runs/2026-12-26-fifth-pass.rst`.
   routed database, so the ECO stage, which starts below 0 ps, did not run.
   The gap between the flow's and sign-off's timing of these input-port
   paths (3.5 ps in pass-4, at least 14 ps here) was not traced.
-- Second revision, clock balance. With three rounds of detour measurement
-  its measured detours grew (171, 230, 212 ps) and its global route read
-  -193.7 ps of setup at SS and -128.3 ps of hold at FF (pass-5). With one
-  round (3836e36) it read -6.6 and +27.8 ps there (pass-5b, against
-  pass-5's partitions).Its routed
-  database read -32.1 ps of setup and -17.4 ps of hold on the flow's
-  timing, and its ECO stage was repairing them when this was written; no
-  sign-off of it on the current flow exists.
+- Second revision, clock tree (pass-5b): the leaf net of
+  `clkbuf_5_10__f_clk_core` starts in the channel between slice 0 and
+  the tree manager and is routed round slice 0 to the north-west
+  registers, so `wire4873` sees a 0.53 ns slew (limit 0.32 ns) and west
+  lane 1's skid registers capture 77 ps after the mean at FF: port skew,
+  hold (-5.5 ps on 50 endpoints) and clock slew fail. Setup misses by
+  42.0 ps on 8 of north port 3's receive registers. One round of detour
+  measurement (3836e36) cured the divergence of the balance, not the
+  route. Next: a tree whose north-west leaves start in the north-west
+  margin.
 - The ECO stage has not repaired anything on a top yet. In pass-5 it had
-  nothing to repair; in pass-4 its routing stopped on DRT-1231 at a pin
-  that no change touched and then ended with 344 router markers against
-  12, which was not traced. The stage now passes the routed database on
-  unchanged, with the reason in its report, when its routing ends worse.
+  nothing to repair on the first revision. On the second revision
+  (pass-5b) and in pass-4 its router's first pass over a routed database
+  with a few dozen new cells ended with 977 and 368 markers, and pass-4's
+  later passes stopped on DRT-1231 at a pin no change touched; why a
+  second route of a routed database leaves so many markers was not traced.
+  The stage passes the routed database on unchanged, with the reason in
+  its report, when its routing ends worse.
 - Own checks of pass-5 (first revision): flat timing at FF misses hold by
   0.18 ps in both modes on a top-to-partition path
   (`u_west.g_lane[0].u_skid.main_data[14]_reg` to
