@@ -63,7 +63,7 @@ under Open items. The RTL is as frozen at d739715.
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
 | Layout | both partitions and the first revision routed to GDS in run pass-5 (the clean `make signoff`); the second revision in run pass-3, and again in pass-5b |
-| Sign-off | `cie_slice` PASS, `cie_tm` PASS, `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass (all pass-5); `cie_top-rev2` not signed off on the current flow (pass-5 stopped it after global route; pass-5b below) |
+| Sign-off | `cie_slice` PASS, `cie_tm` PASS, `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass (all pass-5); `cie_top-rev2` FAIL, 26 checks pass (pass-5b, without its ECO; pass-5 stopped it after global route) |
 | Second revision | built on the current flow in run pass-5b (`make cie_top_rev2-gds`, the ECO stage stopped), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order, `[frozen]` logic passes against the first revision's final netlist |
 
 ## Targets and measured results
@@ -191,11 +191,13 @@ records, the last one `runs/2026-12-26-fifth-pass.rst`.
   `u_slice0/in_lane0[14]_reg`), which sign-off times through the slice's
   view and passes. The four-state simulation, SLVT share, utilization,
   channels, flat timing at SS, the scan shift through every chain of every
-  level and the clock skew at every corner pass. The pin match cannot run
-  without a second revision in that build folder, and `checks-rev2` was
-  not run. `make signoff` ran its checks without `-k` and stopped at the
-  first failing one; it now passes `-k`, and the rest were run by hand on
-  the same databases.
+  level and the clock skew at every corner pass. `make signoff` ran its
+  checks without `-k` and stopped at the first failing one; it now passes
+  `-k`, and the rest were run by hand on the same databases. On pass-5b's
+  second revision, `make checks-rev2` fails flat timing (setup -221.1 ps
+  at SS and hold -7.9 ps at FF) and the clock skew at FF (76.6 ps), and
+  passes the scan shift, SLVT share and channels; `make pin-match` passes
+  against pass-5's first revision.
 - `make -C tests/reset`: with both reset pins low from time 0, the RTL's
   readies are high up to the first clock edge in 13 of 20 random starts,
   since a pin low from the start gives the simulator no falling edge; the
