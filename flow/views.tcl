@@ -6,9 +6,57 @@ set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
 file mkdir $out/views
 
+# Supply pins of the abstract: beside each M6 strap, a shape over each of its cuts down to the
+# level's M5 straps of the same net, which is where the level's current leaves the strap. A static-drop
+# analysis of the top that spreads a block's current over the shapes of its supply pins then loads each
+# strap along its length, as the cells below it do, and not at its middle alone (run pass-5: 4.3 mA at
+# the middle of each of slice 3's straps, 5.4 um from the nearest M7 strap of the top, read 2.29%).
+# The shapes lie on metal that the strap already has; the database keeps one shape a strap.
+proc add_supply_pin_cuts {} {
+    set block [ord::get_db_block]
+    set total 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set verticals {}
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+                lappend verticals [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+        set pieces {}
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[$layer getName] ne "M6"} continue
+                    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+                    foreach strap $verticals {
+                        lassign $strap sx0 sy0 sx1 sy1
+                        if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+                            dict set pieces [list $bpin $sx0 $y0 $sx1 $y1] $layer
+                        }
+                    }
+                }
+            }
+        }
+        dict for {key layer} $pieces {
+            lassign $key bpin px0 py0 px1 py1
+            odb::dbBox_create $bpin $layer $px0 $py0 $px1 $py1
+        }
+        puts "Supply pin $name: [dict size $pieces] shapes over its cuts to M5"
+        if {![dict size $pieces]} {
+            error "supply pin $name: no M5 strap of the net crosses its M6 shapes"
+        }
+        incr total [dict size $pieces]
+    }
+    return $total
+}
+
 if {$view eq "abstract"} {
     # Abstract and netlist
     read_db $out/$stage.odb
+    add_supply_pin_cuts
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/views/$level.v
     puts "Wrote $out/views/$level.lef and $level.v from $stage"
