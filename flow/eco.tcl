@@ -20,6 +20,7 @@ open_stage detail_route
 foreach corner [sta::get_scenes] {
     read_spef -corner $corner $out/detail_route.spef
 }
+add_corner_port_references
 
 # The global router's layers and adjustments as the global-route stage set them, so that the nets
 # that the ECO leaves alone keep their guides and wires

@@ -18,6 +18,7 @@ write_spef $out/final.spef
 foreach corner {ss ff tt} {
     read_spef -corner $corner $out/final.spef
 }
+add_corner_port_references
 report_stage final
 report_clock_skew > $out/reports/final_skew.rpt
 

@@ -74,6 +74,69 @@ proc read_constraints {} {
     }
 }
 
+# Reference the port budgets as sign-off does at each corner. The constraints reference each port's
+# delay to the register nearest the mean clock arrival at all loaded corners at once; sign-off loads one
+# corner a session, and references the register nearest that corner's mean. A second delay on each such
+# port, its -min referenced to the register nearest the fast corner's mean and its -max to the one
+# nearest the slow corner's, makes the flow time the port paths at least as strictly as sign-off does
+# (pass-5: the flow read +13.7 ps of hold at FF on desc_data[617] and sign-off -0.3 ps; one session
+# with the fast corner alone read -8.8 ps). Call it once a session, after the parasitics are set and
+# after the last read_constraints, since the constraints can't be read again over it.
+proc add_corner_port_references {} {
+    global out
+    if {[info exists ::corner_port_references]} {
+        return $::corner_port_references
+    }
+    set ::corner_port_references 0
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return 0
+    }
+    set corners [sta::get_scenes]
+    set picks {}
+    foreach {side corner} {min ff max ss} {
+        if {$corner ni $corners} continue
+        foreach clock [all_clocks] {
+            lassign [::clock_arrival::measure $clock] name pins means
+            if {![dict exists $means $corner]} continue
+            set best ""
+            dict for {pin times} $pins {
+                set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {![dict exists $rising $name $corner]} continue
+                set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+                if {$best eq "" || $off < [lindex $best 0]} {
+                    set best [list $off [sta::get_full_name $pin]]
+                }
+            }
+            if {$best eq ""} {
+                error "no rising register of $name to reference the port budgets to at $corner"
+            }
+            dict set picks $side $name [lindex $best 1]
+        }
+    }
+    set file $out/logs/port_references.sdc
+    write_sdc -no_timestamp $file
+    set source [open $file]
+    set lines [split [read $source] "\n"]
+    close $source
+    set added 0
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay } $line] || ![string match "*-reference_pin*" $line]} continue
+        if {![regexp {^(set_\w+_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)-(min|max) -add_delay -reference_pin \[get_pins \{(.+?)\}\] (\[get_ports .*\])$} \
+                  $line -> command value clock options side reference ports]} {
+            error "unread port delay in the written constraints: $line"
+        }
+        if {![dict exists $picks $side $clock]} continue
+        set pick [dict get $picks $side $clock]
+        if {$pick eq $reference} continue
+        $command $value -clock [get_clocks $clock] {*}$options -$side -add_delay \
+            -reference_pin [get_pins $pick] [subst $ports]
+        incr added
+    }
+    set ::corner_port_references $added
+    puts "Port budgets: $added delays referenced again, at the corners' own mean registers: $picks"
+    return $added
+}
+
 # Set wire parasitics from the kit, with clock wires on M5
 proc set_parasitics {} {
     global kit
@@ -108,6 +171,7 @@ proc hold_setup_guard {} {
 
 # Repair hold with the kit's delay cells, which the general list bars
 proc repair_hold {margin buffer_percent args} {
+    add_corner_port_references
     unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -max_utilization 85 {*}$args
     set_dont_use [get_lib_cells HB*]
