@@ -21,3 +21,12 @@ set scan_order_level cie_top
 # -128.3 ps of hold at FF. With one round it read +3.6 and +30.0 ps (probe against the pass-2
 # partitions).
 set balance_rounds 1
+
+# Slice 0's clock pin, on its north edge, joins the leaf net of slice 1's clock pin after the tree is
+# built. That net runs in the band channel straight south of it, and the wire between them crosses
+# slice 0 north and south on M7. Left to the tree builder, the pin got a buffer in the channel east of
+# slice 0, whose net must cross it east and west, where no layer is free (run pass-5b: routed 334 um
+# round slice 0's south and west sides, clock slew 0.53 ns, 50 port registers 77 ps late at FF; with
+# the channels closed to the tree's buffers, run pass-6a, the north margin's registers were fed from
+# the band channel and came 141 ps late).
+set clock_pin_donors {u_slice0 u_slice1}

@@ -12,9 +12,32 @@ set cts_args {}
 if {[info exists cts_no_insertion_delay] && $cts_no_insertion_delay} {
     lappend cts_args -no_insertion_delay
 }
+# Clock pins that the level feeds from another pin's leaf net instead of the tree: they stay off the
+# clock net while the tree is built, and join the donor pin's net after it
+set block [ord::get_db_block]
+set donated {}
+if {[info exists clock_pin_donors]} {
+    foreach {name donor} $clock_pin_donors {
+        set pin [[$block findInst $name] findITerm clk_core]
+        set donor_pin [[$block findInst $donor] findITerm clk_core]
+        if {$pin eq "NULL" || $donor_pin eq "NULL"} {
+            error "no clock pin on $name or $donor"
+        }
+        $pin disconnect
+        lappend donated $pin $donor_pin
+    }
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets {*}$cts_args
+foreach {pin donor_pin} $donated {
+    set net [$donor_pin getNet]
+    $pin connect $net
+    puts "Clock tree: [[$pin getInst] getName]/clk_core joins [$net getName], the net of [[$donor_pin getInst] getName]/clk_core"
+}
+if {[llength $donated]} {
+    repair_clock_nets
+}
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree's mean arrival
