@@ -623,6 +623,16 @@ need only the ``cie_top`` folder of the revision that you place. The
 partitions' folders serve flat timing of the whole block, with each
 level's netlist and SPEF.
 
+A partition's LEF draws each M6 supply strap as one pin shape and, on top
+of it, one shape over each of the strap's cuts down to the partition's M5
+straps, where the partition's current leaves the strap (108 shapes a
+net in the slice, 190 in the tree manager). The extra shapes lie on metal
+that the strap already has. A drop analysis that spreads a block's
+current over the shapes of its supply pins, as the sign-off's does, then
+loads each strap along its length instead of at its middle alone
+(run pass-5 read 2.29% at slice 3's straps with one shape a strap;
+run pass-6a read 0.22% at most with the cut shapes).
+
 How the figures were measured
 -----------------------------
 

@@ -26,3 +26,10 @@ pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_top,GDS (ECO: noth
 pass-5,2026-12-26,d739715 (clean make signoff at e554380),cie_top_rev2,detailed route (stopped),-193.7,-482.1,-128.3,0 (guides none on M8/M9),not reached,75820.0,-,second revision; clock balance detours 171.4 230.4 212.4 ps over three rounds; global-route stage figures; stopped at 04:25 in detailed route
 probe-r1,2026-12-26,d739715 (flow e554380 with one balance round),cie_top_rev2,global route,3.6,0.0,30.0,0 (guides none on M8/M9),not reached,75820.0,-,second revision against the pass-2 partitions with one round of detour measurement; global-route stage figures
 pass-5b,2026-12-26,d739715 (flow 3836e36),cie_top_rev2,GDS (ECO stopped; routed database taken to GDS),-42.0,-154.7,-5.5,0 (guides none on M8/M9),0,75820.0,24975,second revision with one round of detour measurement against pass-5's partitions and first revision; global route -6.6 / +27.8 ps; SIGNOFF FAIL (26 pass): setup on 8 endpoints; hold on 50; clock slew 0.53 ns at wire4873/A; port skew 76.6 ps at FF; drop 2.29%; record (not recorded); routing LVS DRC crossings frozen rebuilt pin-match pass
+pass-6a,2026-12-26,d739715 (flow 5837caa; pass-5 partitions with new abstracts),cie_top,GDS (ECO killed by the out-of-memory killer; routed database taken to GDS),39.7,0.0,-0.7,0 (guides none on M8/M9),not run,79240.3,23674,probe; flow read -3.5 ps of hold at FF after routing; sign-off --only ir slack clocks electrical: drop 1.34% VDD 1.43% VSS (partitions' nodes 0.22% at most); hold -0.68 ps on one endpoint; clocks pass (port skew 52.3 ps)
+pass-6a,2026-12-26,d739715 (flow 5837caa: channels closed to the tree's buffers),cie_top_rev2,global route (stopped),-1.6,-1.6,-113.7,0 (guides none on M8/M9),not reached,75820.0,26526,probe; north margin's registers fed from the band channel; north port 2's receive registers 141 ps after the reference register; change dropped
+pass-6b,2026-12-26,d739715 (flow 27fc60d: slice 0's clock pin on slice 1's leaf net),cie_top_rev2,global route (detailed route stopped),-4.4,-9.3,25.9,0 (guides none on M8/M9),not reached,75820.0,-,probe against pass-5's partitions; detours 54.1 ps at most; balance target 667.8 ps
+pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_slice,GDS,1.7,0.0,7.4,0,clean,11019.0,24856,SIGNOFF FAIL (26 pass): clocks; slew 64.1 ps at TT on 4 pins of one gated-clock leaf net drawn on M2 and M3
+pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); signed off by hand in the same folder since make does not start it after the slice's failure
+pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top,global route,31.2,-,30.0,-,not reached,79240.3,-,global-route stage figures; detailed route running at the time of writing
+pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top_rev2,global route,-33.0,-,25.4,-,not reached,75820.0,-,global-route stage figures (u_slice1/scan_out to scan_out[1]); detours 140.4 ps at most; detailed route running at the time of writing

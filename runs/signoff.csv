@@ -2,33 +2,33 @@ name,figure,value
 cie_slice,bench_cmd_to_ack_cycles,5
 cie_slice,bench_desc_to_qa_cycles,6
 cie_slice,bench_port_mdps,1278.3
-cie_slice,cell_area_um2,3553.6
+cie_slice,cell_area_um2,3554.82
 cie_slice,core_area_um2,11019
 cie_slice,die_area_um2,11247
 cie_slice,excepted_endpoints,0
 cie_slice,exceptions,1
-cie_slice,hold_slack_ns,0.007475
+cie_slice,hold_slack_ns,0.007398
 cie_slice,period_ns,1.176
-cie_slice,power_mw,30.266
-cie_slice,setup_slack_ns,0.011952
+cie_slice,power_mw,30.2766
+cie_slice,setup_slack_ns,0.001718
 cie_slice,synth_cells,22450
 cie_slice,timed_endpoints,18487
-cie_slice,wire_length_um,223345
+cie_slice,wire_length_um,223613
 cie_tm,bench_cmd_to_ack_cycles,5
 cie_tm,bench_desc_to_qa_cycles,6
 cie_tm,bench_port_mdps,1278.3
-cie_tm,cell_area_um2,3300.37
+cie_tm,cell_area_um2,3289.25
 cie_tm,core_area_um2,5350.86
 cie_tm,die_area_um2,5517.36
 cie_tm,excepted_endpoints,0
 cie_tm,exceptions,1
-cie_tm,hold_slack_ns,0.010323
+cie_tm,hold_slack_ns,0.011631
 cie_tm,period_ns,1.176
-cie_tm,power_mw,10.1844
-cie_tm,setup_slack_ns,0.02649
+cie_tm,power_mw,10.1419
+cie_tm,setup_slack_ns,0.062096
 cie_tm,synth_cells,17487
 cie_tm,timed_endpoints,21228
-cie_tm,wire_length_um,131226
+cie_tm,wire_length_um,128961
 cie_top,bench_cmd_to_ack_cycles,5
 cie_top,bench_desc_to_qa_cycles,6
 cie_top,bench_port_mdps,1278.3

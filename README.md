@@ -19,39 +19,53 @@ both revisions and the partitions' pictures are in `doc/figures/`.
 
 ## Status
 
-Not signed off, and release 1.0 is not made.
+Not signed off, and release 1.0 is not made. The latest clean run
+(pass-6, below) fails the slice on one check, so it cannot sign off all
+four names.
 
-Run pass-5 (`runs/2026-12-26-fifth-pass.rst`) is `make signoff` from a
-fresh clone of e554380 in an empty build folder, the clean run that the
-closure needs, on this machine's `signoff` 1.6d:
+Run pass-6 (`runs/2026-12-26-sixth-pass.rst`) is `make signoff` from a
+fresh clone of 27fc60d in an empty build folder (moved to 6172b83, which
+only empties `signoff/pending`, before any sign-off run read it), on this
+machine's `signoff` 1.6d:
 
-- `cie_slice` and `cie_tm`: SIGNOFF PASS, rebuilt on the current flow.
-- `cie_top-base`: SIGNOFF FAIL on two checks (`slack`, `ir`), 28 pass. The routing
-  shorts and the LVS supply shorts at the partitions' side edges are gone
-  (0 router markers), and the reset crossing, the pin order (`rebuilt`),
-  `[frozen]` and the clocks pass. Open: hold -0.3 ps at FF on one input
-  port endpoint in both modes, and the static drop at the partitions'
-  nodes, 2.29% of VDD and 2.25% of VSS against 1.5%, which the fix of the
-  edge shorts (partition straps that end at the core edge) raised from
-  0.78%.
-- `cie_top-rev2`: not signed off in pass-5. Its clock balance diverged
-  (measured detours of 171, 230 and 212 ps over three rounds), its global
-  route read -193.7 ps of setup and -128.3 ps of hold, and the run was
-  stopped in its detailed route. Commit 3836e36 gives it one round of
-  detour measurement, and run pass-5b rebuilt it with that fix against
-  pass-5's partitions and first revision: global route -6.6 ps of setup
-  and +27.8 ps of hold, detailed route 0 markers. Its ECO stage was
-  stopped after its router's first pass (977 markers), and the routed
-  database, taken to GDS without it, is SIGNOFF FAIL (26 checks pass;
-  `slack`, `electrical`, `clocks`, `ir` and `record` fail): setup -42.0 ps at SS,
-  hold -5.5 ps at FF, clock slew 0.53 ns and port-register skew 76.6 ps at
-  FF on west lane 1 (one clock leaf net still routed round slice 0), and
-  the same partition-node drop as the first revision (2.29%); `record`
-  fails since that run, without its ECO, was not recorded. Routing, LVS,
-  DRC, crossings, `[frozen]`, the pin order and the pin match pass.
+- `cie_tm`: SIGNOFF PASS (27 checks).
+- `cie_slice`: SIGNOFF FAIL on `clocks`, 26 checks pass: clock slew
+  64.1 ps at TT against 60 ps on 4 of 3,534 clock pins, at the far end of
+  one leaf of the publication table's gated clock, which the router drew
+  mostly on M2 and M3 (pass-5: 56.8 ps on the same net). Setup +1.7 ps
+  at SS, hold +7.4 ps at FF.
+- Both tops: built on pass-6's partitions; their detailed routes were
+  still running when this README was written, and `make signoff` does
+  not start their sign-off runs once the slice's has failed.
 
-Every miss is listed with its figure and cause in `signoff/pending` and
-under Open items. The RTL is as frozen at d739715.
+Fixes in pass-6, each tried first in a probe against pass-5's
+partitions:
+
+- Static drop at the partitions' nodes (pass-5: 2.29% of VDD): sign-off
+  spreads a partition's current over its supply pin shapes, and with one
+  shape a strap it loaded each strap at its middle, 5.4 um from the top's
+  nearest M7 strap. The partitions' abstracts now carry a shape over each
+  of a strap's cuts to M5. Probe pass-6a (first revision): the
+  partitions' nodes at 0.22% at most; the worst points are the top's own
+  cells at the north edge, 1.34% of VDD and 1.43% of VSS against 1.5%.
+- Hold at FF where the flow read +13.7 ps and sign-off -0.3 ps (pass-5):
+  the flow took each port budget's reference register over all loaded
+  corners at once, and sign-off the one nearest each corner's own mean.
+  The flow now also times every port against those registers. Probe
+  pass-6a: the flow read -3.5 ps on the routed first revision (so its
+  ECO stage starts), sign-off -0.68 ps on one endpoint without the ECO;
+  its clocks pass (port skew 52.3 ps) and setup reads +39.7 ps.
+- Second revision's clock (pass-5b: 0.53 ns of slew, port skew 76.6 ps):
+  slice 0's clock pin now joins slice 1's leaf net in the band channel
+  after the tree is built, instead of a buffer in the channel east of
+  slice 0 whose net the router took 334 um round the partition. Probe
+  pass-6b at global route: detours of at most 54.1 ps (171.4 ps),
+  setup -4.4 ps, hold +25.9 ps. Not yet signed off.
+
+The slice's miss of pass-6 is listed with its figure and cause in
+`signoff/pending`; the tops' misses of pass-5 and pass-5b have fixes in
+the flow that pass-6 has not yet signed off, so no pending row stands for
+them, and Open items says where each stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -62,14 +76,15 @@ under Open items. The RTL is as frozen at d739715.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | both partitions and the first revision routed to GDS in run pass-5 (the clean `make signoff`); the second revision in run pass-3, and again in pass-5b |
-| Sign-off | `cie_slice` PASS, `cie_tm` PASS, `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass (all pass-5); `cie_top-rev2` FAIL, 26 checks pass (pass-5b, without its ECO; pass-5 stopped it after global route) |
+| Layout | both partitions routed to GDS in run pass-6 (the clean `make signoff` at 27fc60d), and both tops in pass-5 and pass-5b; pass-6's tops were in detailed route when this README was written |
+| Sign-off | pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT), 26 checks pass; tops not yet signed off in pass-6. pass-5: `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass; pass-5b: `cie_top-rev2` FAIL, 26 checks pass (without its ECO) |
 | Second revision | built on the current flow in run pass-5b (`make cie_top_rev2-gds`, the ECO stage stopped), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order, `[frozen]` logic passes against the first revision's final netlist |
 
 ## Targets and measured results
 
-Figures of the partitions and of the first revision come from run pass-5,
-the clean `make signoff` at e554380 (sign-off runs with `--record`, whose
+Figures of the partitions come from run pass-6, the clean `make signoff`
+at 27fc60d, and figures of the first revision from run pass-5, the clean
+`make signoff` at e554380 (sign-off runs with `--record`, whose
 figures are in `runs/signoff.csv`, and `make checks`). Figures of the
 second revision come from run pass-3 (flow of 8b64807), the last sign-off
 of it, unless pass-5b is named. Paths that touch the SRAMs are estimates,
@@ -83,11 +98,12 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +12.0 ps, tree manager +26.5 ps, top +32.9 ps / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.5 ps, tree manager +10.3 ps, top -0.3 ps on one endpoint (open) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.00% VDD and 1.16% VSS, tree manager 0.35%, top VDD 2.29% and VSS 2.25% at slice 3's node (open; the top's own cells 1.33%) / the same (pass-5b, open) | sign-off `ir` |
+| Setup slack, SS (func) | at least 0 | slice +1.7 ps, tree manager +62.1 ps (pass-6), top +32.9 ps / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +7.4 ps, tree manager +11.6 ps (pass-6), top -0.3 ps on one endpoint (open) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.01% VDD and 1.18% VSS, tree manager 0.35% (pass-6), top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
 | Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / clean (pass-5b) | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | in the functional mode at SS: slice 45.3 ps, tree manager 13.0 ps, top 43.3 ps / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
+| Port-register skew | 5% of the period (58.8 ps) | slice 46.0 ps, tree manager 36.8 ps (pass-6, sign-off's `port_skew_ns`), top 43.3 ps at SS / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 64.1 ps on 4 of 3,534 pins (pass-6, open; 56.8 ps in pass-5), tree manager 17.9 ps (pass-6), top 37.9 ps (pass-5), 39.6 ps (probe pass-6a) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -140,43 +156,42 @@ CI runs `bash .ci/run`, which calls `make ci`.
 
 ## Open items
 
-Each miss of the sign-off command is listed with its figure and cause in
-`signoff/pending`. Causes, fixes and what was not done are in the run
-records, the last one `runs/2026-12-26-fifth-pass.rst`.
+Each miss of the sign-off command that a run on the current flow showed
+is listed with its figure and cause in `signoff/pending`. Causes, fixes
+and what was not done are in the run records, the last one
+`runs/2026-12-26-sixth-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-5 is the clean run (e554380): both partitions pass, the
-  first revision fails on two checks, and the second revision was stopped
-  after its global route (below). Its fix (3836e36) changes only the
-  second revision's settings and the clock balance's default; the next
-  clean run is at a commit with it and with the fixes of the two misses
-  below, and release 1.0 waits for it.
-- Static drop at the partitions' nodes, first revision: 2.29% of VDD and
-  2.25% of VSS at slice 3 against 1.5% (pass-5). The partitions' M6 supply
-  straps now end at the core edge, which removed the routing and LVS
-  shorts at their side edges (12 and 2 in pass-4, 0 in pass-5), and the
-  sign-off's drop analysis then read the partitions' nodes at 0.92 to
-  2.29%, against 0.42 to 0.78% in pass-3 and pass-4 with the straps out to
-  the outline; the top's own cells read 1.33%. Why the pin extent moves
-  those nodes was not traced. Next: straps out to the outline on the rows
-  that carry no edge pin, or edge pins kept off the strap rows; either
-  rebuilds both partitions and both tops.
-- Hold at FF, first revision: -0.3 ps on `desc_data[617]` into west lane
-  4's skid register, in both modes (pass-5; -0.6 ps on another west port
-  in pass-4). The flow read +13.7 ps at worst on its own extraction of the
-  routed database, so the ECO stage, which starts below 0 ps, did not run.
-  The gap between the flow's and sign-off's timing of these input-port
-  paths (3.5 ps in pass-4, at least 14 ps here) was not traced.
-- Second revision, clock tree (pass-5b): the leaf net of
-  `clkbuf_5_10__f_clk_core` starts in the channel between slice 0 and
-  the tree manager and is routed round slice 0 to the north-west
-  registers, so `wire4873` sees a 0.53 ns slew (limit 0.32 ns) and west
-  lane 1's skid registers capture 77 ps after the mean at FF: port skew,
-  hold (-5.5 ps on 50 endpoints) and clock slew fail. Setup misses by
-  42.0 ps on 8 of north port 3's receive registers. One round of detour
-  measurement (3836e36) cured the divergence of the balance, not the
-  route. Next: a tree whose north-west leaves start in the north-west
-  margin.
+  done. Run pass-6 (27fc60d) passed the tree manager and failed the
+  slice on its clock slew (below), so `make signoff` started neither
+  top's sign-off run; its tops were still being built when this README
+  was written. Release 1.0 waits for a clean run that passes.
+- Slice clock slew (pass-6): 64.1 ps at TT against 60 ps at
+  `pub.entries[870]_reg/CLK` and three other pins of the leaf net
+  `clknet_3_3__leaf__21601_` (8 registers over 34 x 15 um), which the
+  router drew on 51 um of M2 and M3 (pass-5: 35 um, 56.8 ps). The flow
+  does not check routed clock-pin slew against sign-off's limit. Next:
+  the slice's clock wires from M5 up, as the tree's estimate assumes
+  (probe pass-6c), or a smaller leaf span.
+- Slice setup margin: +1.7 ps at SS in pass-6 (+12.0 ps in pass-5), on
+  the same netlist.
+- Static drop, first revision: the partitions' nodes are cured in probe
+  pass-6a (0.22% at most, from 2.29%); the top's own cells at the north
+  edge above the tree manager read 1.43% of VSS against 1.5% (1.42% in
+  pass-5), a margin of 0.5 mV that no run has widened. The second
+  revision has the same abstracts and was not yet measured.
+- Hold at FF, first revision: the flow now times port paths as sign-off
+  does, read -3.5 ps on pass-6a's routed database, and its ECO stage set
+  out to repair 10 cells; that ECO was killed by the out-of-memory killer
+  beside three other routes, and sign-off read -0.68 ps on one endpoint
+  without it. Whether the ECO closes it is for pass-6 to show.
+- Second revision, clock tree: slice 0's clock pin now joins slice 1's
+  leaf net (probe pass-6b at global route: detours of at most 54.1 ps,
+  setup -4.4 ps, hold +25.9 ps). In pass-6, on the rebuilt partitions,
+  the balance measured detours of up to 140.4 ps, west lane 1's main
+  registers ended 36.7 ps after the balance target, and global route read
+  -33.0 ps of setup on `u_slice1/scan_out` to `scan_out[1]`, whose launch
+  now follows the shared leaf net. Not yet signed off.
 - The ECO stage has not repaired anything on a top yet. In pass-5 it had
   nothing to repair on the first revision. On the second revision
   (pass-5b) and in pass-4 its router's first pass over a routed database
