@@ -184,9 +184,43 @@ Both tops were built on the pass-6 partitions. The first revision's
 global route read +31.2 ps of setup at SS and +30.0 ps of hold at FF; the
 second's -33.0 ps of setup at SS on ``u_slice1/scan_out`` to
 ``scan_out[1]`` (slice 1's clock pin now shares its leaf net with slice
-0's, pass-6b read -4.4 ps there) and +25.4 ps of hold. The second
+0's; pass-6b read -4.4 ps there) and +25.4 ps of hold. The second
 revision's clock balance measured detours of up to 140.4 ps (54.1 ps in
 pass-6b with the pass-5 partitions), and 241 of its registers ended more
 than 20 ps after the balance target at SS (west lane 1's main registers
-36.7 ps after it). Their detailed routes were running at the time of
-writing.
+36.7 ps after it). Its detailed route was stopped at 14:42 in its third
+iteration, to keep the machine's memory for the first revision's ECO and
+the slice probe (42 of 47 GB were in use); the second revision was not
+signed off in pass-6.
+
+The first revision's detailed route ended with 2 markers on one net; the
+flow's timing of it read +19.6 ps of setup at SS and +7.3 ps of hold at
+FF with the new port references, so its ECO stage set out to route that
+net again (0 cells changed). The ECO's router took about 17 GB and went
+194, 194 and 1 markers over its first passes.
+
+Since ``make signoff`` starts no top's sign-off after the slice's
+failure, the routed database (before the ECO) was copied to a folder of
+its own, taken to GDS with the flow's fill, final and GDS scripts, and
+signed off there on a subset of checks (``--only slack, clocks,
+electrical, ir, routing, lvs, crossings, frozen, rebuilt, placement,
+grid, macros, sdc, constrained, exceptions, levels``; not a sign-off):
+
+=============================  ==================  ==================
+Figure (sign-off, first rev.)  pass-5              pass-6, routed, no ECO
+=============================  ==================  ==================
+Setup, func, SS                +32.9 ps            +19.6 ps
+Hold, func and shift, FF       -0.3 ps (one)       +2.7 ps
+Port-register skew             43.3 ps             36.7 ps
+Clock slew, TT                 37.9 ps             34.3 ps
+Drop VDD / VSS                 2.29% / 2.25%       1.33% / 1.37%
+Routing                        clean               1 marker (M6 spacing at
+                                                   slice 3's west edge, the
+                                                   net the ECO reroutes)
+LVS, crossings, frozen         pass                pass
+Levels                         pass                fail (the slice's FAIL)
+=============================  ==================  ==================
+
+So the three fixes hold on the first revision: hold passes at FF in both
+modes, where the flow and sign-off now agree within 5 ps (+7.3 and
++2.7), and the drop is within its limit with 0.13% to spare.

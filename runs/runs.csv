@@ -31,5 +31,5 @@ pass-6a,2026-12-26,d739715 (flow 5837caa: channels closed to the tree's buffers)
 pass-6b,2026-12-26,d739715 (flow 27fc60d: slice 0's clock pin on slice 1's leaf net),cie_top_rev2,global route (detailed route stopped),-4.4,-9.3,25.9,0 (guides none on M8/M9),not reached,75820.0,-,probe against pass-5's partitions; detours 54.1 ps at most; balance target 667.8 ps
 pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_slice,GDS,1.7,0.0,7.4,0,clean,11019.0,24856,SIGNOFF FAIL (26 pass): clocks; slew 64.1 ps at TT on 4 pins of one gated-clock leaf net drawn on M2 and M3
 pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); signed off by hand in the same folder since make does not start it after the slice's failure
-pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top,global route,31.2,-,30.0,-,not reached,79240.3,-,global-route stage figures; detailed route running at the time of writing
-pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top_rev2,global route,-33.0,-,25.4,-,not reached,75820.0,-,global-route stage figures (u_slice1/scan_out to scan_out[1]); detours 140.4 ps at most; detailed route running at the time of writing
+pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top,detailed route (ECO running); routed database taken to GDS in a folder of its own,19.6,0.0,2.7,-,not run,79240.3,-,global route +31.2 / +30.0 ps; flow after routing +19.6 / +7.3 ps; sign-off subset on the routed database (not a sign-off): slack clocks ir electrical lvs crossings frozen pass (drop 1.33% VDD 1.37% VSS; port skew 36.7 ps); routing 1 marker; levels fails on the slice
+pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top_rev2,detailed route (stopped),-33.0,-,25.4,-,not reached,75820.0,-,global-route stage figures (u_slice1/scan_out to scan_out[1]); detours 140.4 ps at most; detailed route stopped at 14:42 to keep memory for the first revision's ECO

@@ -34,9 +34,16 @@ machine's `signoff` 1.6d:
   one leaf of the publication table's gated clock, which the router drew
   mostly on M2 and M3 (pass-5: 56.8 ps on the same net). Setup +1.7 ps
   at SS, hold +7.4 ps at FF.
-- Both tops: built on pass-6's partitions; their detailed routes were
-  still running when this README was written, and `make signoff` does
-  not start their sign-off runs once the slice's has failed.
+- `cie_top-base`: routed on pass-6's partitions; `make signoff` starts
+  no top's sign-off after the slice's failure. Its routed database,
+  before the ECO stage, taken to GDS in a folder of its own and signed
+  off on a subset of checks (not a sign-off): setup +19.6 ps at SS, hold
+  +2.7 ps at FF in both modes, port skew 36.7 ps, clock slew 34.3 ps,
+  drop 1.33% VDD and 1.37% VSS, LVS, crossings and `[frozen]` pass;
+  routing fails on 1 marker (M6 spacing at slice 3's west edge, the net
+  that the ECO stage routes again) and `levels` on the slice's FAIL.
+- `cie_top-rev2`: its pass-6 detailed route was stopped to keep memory
+  for the first revision's ECO; not signed off in pass-6.
 
 Fixes in pass-6, each tried first in a probe against pass-5's
 partitions:
@@ -99,7 +106,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
 | Setup slack, SS (func) | at least 0 | slice +1.7 ps, tree manager +62.1 ps (pass-6), top +32.9 ps / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.4 ps, tree manager +11.6 ps (pass-6), top -0.3 ps on one endpoint (open) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +7.4 ps, tree manager +11.6 ps, top +2.7 ps (pass-6, the top's routed database before its ECO, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
 | Static IR drop | 1.5% each level | slice 1.01% VDD and 1.18% VSS, tree manager 0.35% (pass-6), top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
 | Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / clean (pass-5b) | sign-off `routing`, `lvs` |
 | Port-register skew | 5% of the period (58.8 ps) | slice 46.0 ps, tree manager 36.8 ps (pass-6, sign-off's `port_skew_ns`), top 43.3 ps at SS / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
@@ -175,16 +182,21 @@ and what was not done are in the run records, the last one
   (probe pass-6c), or a smaller leaf span.
 - Slice setup margin: +1.7 ps at SS in pass-6 (+12.0 ps in pass-5), on
   the same netlist.
-- Static drop, first revision: the partitions' nodes are cured in probe
-  pass-6a (0.22% at most, from 2.29%); the top's own cells at the north
-  edge above the tree manager read 1.43% of VSS against 1.5% (1.42% in
-  pass-5), a margin of 0.5 mV that no run has widened. The second
-  revision has the same abstracts and was not yet measured.
-- Hold at FF, first revision: the flow now times port paths as sign-off
-  does, read -3.5 ps on pass-6a's routed database, and its ECO stage set
-  out to repair 10 cells; that ECO was killed by the out-of-memory killer
-  beside three other routes, and sign-off read -0.68 ps on one endpoint
-  without it. Whether the ECO closes it is for pass-6 to show.
+- Static drop: the partitions' nodes are cured (probe pass-6a: 0.22% at
+  most, from 2.29%; pass-6's first revision 1.33% VDD and 1.37% VSS
+  overall). The top's own cells at the north edge above the tree manager
+  are the worst points and read 1.43% of VSS in pass-6a (1.42% in
+  pass-5), a thin margin that no run has widened. The second revision
+  has the same abstracts and was not yet measured.
+- Hold at FF, first revision: closed on pass-6's routed database
+  (+2.7 ps at sign-off, +7.3 ps in the flow, which now times port paths
+  against sign-off's registers). In probe pass-6a the flow read -3.5 ps,
+  its ECO was killed by the out-of-memory killer beside three other
+  routes, and sign-off read -0.68 ps without it.
+- First revision, routing: pass-6's detailed route left 1 marker (M6
+  spacing between slice 3's west edge and a top wire); the ECO stage
+  routes that net again, and its router went 194, 194 and 1 markers over
+  its first passes at the time of writing.
 - Second revision, clock tree: slice 0's clock pin now joins slice 1's
   leaf net (probe pass-6b at global route: detours of at most 54.1 ps,
   setup -4.4 ps, hold +25.9 ps). In pass-6, on the rebuilt partitions,
