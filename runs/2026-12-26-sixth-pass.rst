@@ -224,3 +224,19 @@ Levels                         pass                fail (the slice's FAIL)
 So the three fixes hold on the first revision: hold passes at FF in both
 modes, where the flow and sign-off now agree within 5 ps (+7.3 and
 +2.7), and the drop is within its limit with 0.13% to spare.
+
+The ECO stage then ended with ``eco_applied yes`` and 1 router marker
+(2 before). The final database after it, taken to GDS by ``make
+signoff``, was signed off by hand in pass-6's folder on the same subset
+(``--out build/signoff/p6_base_subset``): setup +22.7 ps at SS, hold
++2.8 ps at FF in both modes, drop 1.33% VDD and 1.37% VSS, port skew
+37.0 ps, clock slew 34.3 ps; slack, clocks, ir, electrical, LVS,
+crossings, ``[frozen]``, ``rebuilt``, placement, grid and macros pass.
+``routing`` fails on one M6 short: the net
+``u_west.g_lane[6].u_skid.main_data[24]`` ends at (238.925, 36.432) um,
+0.03 um inside slice 3's west edge (238.896 um), where the abstract
+obstructs M6 over the whole partition. Before the ECO the same place was
+an M6 spacing and end-of-line marker, 0.003 um outside the edge. The
+top's router reaches the partitions' M4 edge pins there from above, as
+in pass-4's edge shorts; a keep-out for the top's M5 and M6 along the
+partitions' edges is the next fix. ``levels`` fails on the slice's FAIL.

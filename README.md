@@ -10,12 +10,13 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_pass5_routed.png)
+![Top level after routing](doc/figures/cie_top_pass6_routed.png)
 
-The picture shows the L-shaped top after routing (run pass-5, the first
-revision's final database from the clean `make signoff` at e554380), with
-the four slices and the tree manager as blocks. The pass-3 pictures of
-both revisions and the partitions' pictures are in `doc/figures/`.
+The picture shows the L-shaped top after routing (run pass-6, the first
+revision's final database from the clean `make signoff` at 27fc60d,
+written by the flow's `image.tcl`), with the four slices and the tree
+manager as blocks. Pass-5's picture, the pass-3 pictures of both
+revisions and the partitions' pictures are in `doc/figures/`.
 
 ## Status
 
@@ -34,14 +35,14 @@ machine's `signoff` 1.6d:
   one leaf of the publication table's gated clock, which the router drew
   mostly on M2 and M3 (pass-5: 56.8 ps on the same net). Setup +1.7 ps
   at SS, hold +7.4 ps at FF.
-- `cie_top-base`: routed on pass-6's partitions; `make signoff` starts
-  no top's sign-off after the slice's failure. Its routed database,
-  before the ECO stage, taken to GDS in a folder of its own and signed
-  off on a subset of checks (not a sign-off): setup +19.6 ps at SS, hold
-  +2.7 ps at FF in both modes, port skew 36.7 ps, clock slew 34.3 ps,
-  drop 1.33% VDD and 1.37% VSS, LVS, crossings and `[frozen]` pass;
-  routing fails on 1 marker (M6 spacing at slice 3's west edge, the net
-  that the ECO stage routes again) and `levels` on the slice's FAIL.
+- `cie_top-base`: built to GDS with its ECO stage on pass-6's
+  partitions; `make signoff` starts no top's sign-off after the slice's
+  failure, so it was signed off by hand on a subset of checks (not a
+  sign-off): setup +22.7 ps at SS, hold +2.8 ps at FF in both modes,
+  port skew 37.0 ps, clock slew 34.3 ps, drop 1.33% VDD and 1.37% VSS;
+  slack, clocks, ir, electrical, LVS, crossings, `[frozen]` and the pin
+  order pass. `routing` fails on one M6 short, a top wire that ends
+  0.03 um inside slice 3's west edge; `levels` fails on the slice.
 - `cie_top-rev2`: its pass-6 detailed route was stopped to keep memory
   for the first revision's ECO; not signed off in pass-6.
 
@@ -70,9 +71,10 @@ partitions:
   setup -4.4 ps, hold +25.9 ps. Not yet signed off.
 
 The slice's miss of pass-6 is listed with its figure and cause in
-`signoff/pending`; the tops' misses of pass-5 and pass-5b have fixes in
-the flow that pass-6 has not yet signed off, so no pending row stands for
-them, and Open items says where each stands. The RTL is as frozen at d739715.
+`signoff/pending`. The first revision's routing short was found by a
+subset run by hand, and the second revision was not signed off on the
+current flow, so no pending row stands for them; Open items says where
+each stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -83,8 +85,8 @@ them, and Open items says where each stands. The RTL is as frozen at d739715.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | both partitions routed to GDS in run pass-6 (the clean `make signoff` at 27fc60d), and both tops in pass-5 and pass-5b; pass-6's tops were in detailed route when this README was written |
-| Sign-off | pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT), 26 checks pass; tops not yet signed off in pass-6. pass-5: `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass; pass-5b: `cie_top-rev2` FAIL, 26 checks pass (without its ECO) |
+| Layout | both partitions and the first revision routed to GDS in run pass-6 (the clean `make signoff` at 27fc60d); the second revision in pass-5b (pass-6 stopped it in detailed route) |
+| Sign-off | pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT), 26 checks pass; `cie_top-base` on a subset of checks by hand: routing (one short) and levels fail, the other 14 pass. pass-5: `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass; pass-5b: `cie_top-rev2` FAIL, 26 checks pass (without its ECO) |
 | Second revision | built on the current flow in run pass-5b (`make cie_top_rev2-gds`, the ECO stage stopped), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order, `[frozen]` logic passes against the first revision's final netlist |
 
 ## Targets and measured results
@@ -105,12 +107,12 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +1.7 ps, tree manager +62.1 ps (pass-6), top +32.9 ps / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.4 ps, tree manager +11.6 ps, top +2.7 ps (pass-6, the top's routed database before its ECO, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.01% VDD and 1.18% VSS, tree manager 0.35% (pass-6), top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
+| Setup slack, SS (func) | at least 0 | slice +1.7 ps, tree manager +62.1 ps, top +22.7 ps (pass-6; pass-5 +32.9 ps) / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +7.4 ps, tree manager +11.6 ps, top +2.8 ps (pass-6, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.01% VDD and 1.18% VSS, tree manager 0.35%, top 1.33% VDD and 1.37% VSS (pass-6); pass-5 top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
 | Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / clean (pass-5b) | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 46.0 ps, tree manager 36.8 ps (pass-6, sign-off's `port_skew_ns`), top 43.3 ps at SS / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 64.1 ps on 4 of 3,534 pins (pass-6, open; 56.8 ps in pass-5), tree manager 17.9 ps (pass-6), top 37.9 ps (pass-5), 39.6 ps (probe pass-6a) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 46.0 ps, tree manager 36.8 ps, top 37.0 ps (pass-6, sign-off's `port_skew_ns`; pass-5 top 43.3 ps) / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 64.1 ps on 4 of 3,534 pins (pass-6, open; 56.8 ps in pass-5), tree manager 17.9 ps (pass-6), top 34.3 ps (pass-6) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -171,8 +173,10 @@ and what was not done are in the run records, the last one
 - One clean `make signoff` that signs off all four names has not been
   done. Run pass-6 (27fc60d) passed the tree manager and failed the
   slice on its clock slew (below), so `make signoff` started neither
-  top's sign-off run; its tops were still being built when this README
-  was written. Release 1.0 waits for a clean run that passes.
+  top's sign-off run. The first revision was signed off by hand on a
+  subset of checks (routing fails on one short, below); the second
+  revision's route was stopped for memory. Release 1.0 waits for a clean
+  run that passes.
 - Slice clock slew (pass-6): 64.1 ps at TT against 60 ps at
   `pub.entries[870]_reg/CLK` and three other pins of the leaf net
   `clknet_3_3__leaf__21601_` (8 registers over 34 x 15 um), which the
@@ -188,15 +192,18 @@ and what was not done are in the run records, the last one
   are the worst points and read 1.43% of VSS in pass-6a (1.42% in
   pass-5), a thin margin that no run has widened. The second revision
   has the same abstracts and was not yet measured.
-- Hold at FF, first revision: closed on pass-6's routed database
-  (+2.7 ps at sign-off, +7.3 ps in the flow, which now times port paths
-  against sign-off's registers). In probe pass-6a the flow read -3.5 ps,
+- Hold at FF, first revision: closed in pass-6 (+2.8 ps at sign-off
+  after the ECO, +2.7 ps before it, where the flow, which now times port
+  paths against sign-off's registers, read +7.3 ps). In probe pass-6a the flow read -3.5 ps,
   its ECO was killed by the out-of-memory killer beside three other
   routes, and sign-off read -0.68 ps without it.
-- First revision, routing: pass-6's detailed route left 1 marker (M6
-  spacing between slice 3's west edge and a top wire); the ECO stage
-  routes that net again, and its router went 194, 194 and 1 markers over
-  its first passes at the time of writing.
+- First revision, routing (pass-6): one M6 short, where the net
+  `u_west.g_lane[6].u_skid.main_data[24]` ends at (238.925, 36.432) um,
+  0.03 um inside slice 3's west edge, against the abstract's M6
+  obstruction (before the ECO: an M6 spacing marker just outside the
+  edge). The top's router reaches the partitions' M4 edge pins from
+  above, as in pass-4's edge shorts. Next: a keep-out for the top's M5
+  and M6 along the partitions' edges.
 - Second revision, clock tree: slice 0's clock pin now joins slice 1's
   leaf net (probe pass-6b at global route: detours of at most 54.1 ps,
   setup -4.4 ps, hold +25.9 ps). In pass-6, on the rebuilt partitions,
