@@ -240,3 +240,30 @@ an M6 spacing and end-of-line marker, 0.003 um outside the edge. The
 top's router reaches the partitions' M4 edge pins there from above, as
 in pass-4's edge shorts; a keep-out for the top's M5 and M6 along the
 partitions' edges is the next fix. ``levels`` fails on the slice's FAIL.
+
+Own checks (``make checks``, started by ``make signoff`` on pass-6's
+databases; the second revision has none to check)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Four-state simulation, SLVT share (5.3%, 3.4%, 1.1%), utilization
+  (51.9%, 52.0%) and channels pass.
+- Flat timing across the hierarchy on the routed netlists and SPEF: the
+  functional mode at SS fails setup by 1.17 ps on ``cim_rx_data[83]``
+  into ``u_north.g_port[1].u_rx.main_data[19]_reg`` (sign-off, which
+  times the partitions by their views, reads +22.7 ps at worst); FF and
+  the shift mode pass. Flat, the partitions' registers join the mean
+  clock arrival that the port budgets count from, so the reference
+  register differs from sign-off's; that the 24 ps between the two
+  comes from it was not checked.
+- Clock-path slew: the project's check wrote "no clock-path slew limit
+  in 6 files, so no measurement is needed" and measured nothing. It
+  looks for a limit in the SDC and not for sign-off's 60 ps at TT, so it
+  did not see the slice's miss: a weakness of the check, listed.
+- The scan shift passed on the partitions' chains; the top's chains,
+  the clock skew, the pin match and the cell table were still running at
+  the time of writing.
+
+Probe pass-6c (the slice's clock wires from M5 up) was in its detailed
+route at the time of writing (1,228 markers after its third pass); its
+result is not part of this record.
+

@@ -186,6 +186,14 @@ and what was not done are in the run records, the last one
   (probe pass-6c), or a smaller leaf span.
 - Slice setup margin: +1.7 ps at SS in pass-6 (+12.0 ps in pass-5), on
   the same netlist.
+- Own checks of pass-6: flat timing fails setup at SS by 1.17 ps on a
+  north input port path that sign-off passes with +22.7 ps (flat, the
+  partitions' registers join the mean arrival that the budgets count
+  from; not checked further). The clock-path slew check measured nothing
+  ("no clock-path slew limit in 6 files"): it looks for a limit in the
+  SDC, not for sign-off's 60 ps at TT, and so missed the slice's clock
+  slew; a weakness of the check. Four-state simulation, SLVT share,
+  utilization, channels and the partitions' scan shift pass.
 - Static drop: the partitions' nodes are cured (probe pass-6a: 0.22% at
   most, from 2.29%; pass-6's first revision 1.33% VDD and 1.37% VSS
   overall). The top's own cells at the north edge above the tree manager
