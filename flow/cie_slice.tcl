@@ -27,7 +27,10 @@ set macro_halo 1.0
 # Layers
 set min_layer M2
 set max_layer M6
-set clock_min_layer M4
+# Clock wires from M5 up, as the tree's estimate takes them. With M4 the router drew a leaf net of
+# the publication table's gated clock on 51 um of M2 and M3 (run pass-6: 64.1 ps of slew at TT at
+# pub.entries[870]_reg/CLK against 60 ps; pass-5 drew the same net mostly on M5 and M6, 56.8 ps)
+set clock_min_layer M5
 
 # Power grid: rails, straps and supply pins
 set strap_pitch 10.8

@@ -263,7 +263,15 @@ databases; the second revision has none to check)
   the clock skew, the pin match and the cell table were still running at
   the time of writing.
 
-Probe pass-6c (the slice's clock wires from M5 up) was in its detailed
-route at the time of writing (1,228 markers after its third pass); its
-result is not part of this record.
+Probe pass-6c: pass-6's slice from its global-route stage on, with the
+slice's clock wires from M5 up (commit after this record's first
+version), routed to 0 markers and taken to GDS in a folder of its own,
+then signed off on ``--only clocks, slack, electrical, routing`` (not a
+sign-off): all four pass; clock slew 51.1 ps at TT (pass-6: 64.1 ps),
+setup +18.5 ps at SS (+1.7 ps), hold +10.7 ps at FF, port skew 49.3 ps.
+The leaf net ``clknet_3_3__leaf__21601_`` now runs 62.7 um, 25.9 um of it
+on M2 and M3 and 26.2 um on M6. The slice's other checks were not run on
+it. The pending rows of the slice's clock slew stand for pass-6 and are
+to be taken out before the next clean run, since sign-off fails a row
+under which nothing fails.
 

@@ -181,11 +181,15 @@ and what was not done are in the run records, the last one
   `pub.entries[870]_reg/CLK` and three other pins of the leaf net
   `clknet_3_3__leaf__21601_` (8 registers over 34 x 15 um), which the
   router drew on 51 um of M2 and M3 (pass-5: 35 um, 56.8 ps). The flow
-  does not check routed clock-pin slew against sign-off's limit. Next:
-  the slice's clock wires from M5 up, as the tree's estimate assumes
-  (probe pass-6c), or a smaller leaf span.
+  does not check routed clock-pin slew against sign-off's limit. Fixed
+  in the flow since: the slice's clock wires now run from M5 up, as the
+  tree's estimate assumes; probe pass-6c (pass-6's slice routed again
+  from global route) reads 51.1 ps, setup +18.5 ps and hold +10.7 ps,
+  with clocks, slack, electrical and routing passing (a subset, not a
+  sign-off). Its pending rows stand for pass-6 and come out before the
+  next clean run.
 - Slice setup margin: +1.7 ps at SS in pass-6 (+12.0 ps in pass-5), on
-  the same netlist.
+  the same netlist; +18.5 ps in probe pass-6c.
 - Own checks of pass-6: flat timing fails setup at SS by 1.17 ps on a
   north input port path that sign-off passes with +22.7 ps (flat, the
   partitions' registers join the mean arrival that the budgets count
