@@ -259,9 +259,12 @@ databases; the second revision has none to check)
   in 6 files, so no measurement is needed" and measured nothing. It
   looks for a limit in the SDC and not for sign-off's 60 ps at TT, so it
   did not see the slice's miss: a weakness of the check, listed.
-- The scan shift passed on the partitions' chains; the top's chains,
-  the clock skew, the pin match and the cell table were still running at
-  the time of writing.
+- The scan shift passes on every chain (the partitions' and the top's
+  8). The clock skew passes at SS, TT and FF for both partitions and the
+  first revision. The parts that read the second revision fail on a
+  missing input (the pin order: no ``build/cie_top_rev2/final.odb``; the
+  clock skew: no ``build/cie_top_rev2/final.v``), since its route was
+  stopped. The cell table was still running at the time of writing.
 
 Probe pass-6c: pass-6's slice from its global-route stage on, with the
 slice's clock wires from M5 up (commit after this record's first

@@ -197,7 +197,9 @@ and what was not done are in the run records, the last one
   ("no clock-path slew limit in 6 files"): it looks for a limit in the
   SDC, not for sign-off's 60 ps at TT, and so missed the slice's clock
   slew; a weakness of the check. Four-state simulation, SLVT share,
-  utilization, channels and the partitions' scan shift pass.
+  utilization, channels, the scan shift on every chain and the clock
+  skew of both partitions and the first revision at every corner pass;
+  the parts that read the second revision fail on its missing database.
 - Static drop: the partitions' nodes are cured (probe pass-6a: 0.22% at
   most, from 2.29%; pass-6's first revision 1.33% VDD and 1.37% VSS
   overall). The top's own cells at the north edge above the tree manager
