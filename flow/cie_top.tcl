@@ -55,6 +55,8 @@ set partition_places {
     u_slice3 {238.896 25.92 R0}
 }
 set macro_halo 1.0
+# Strip along each partition's west and east edges kept free of the top's M6 and M7 wires, in um
+set partition_edge_keepout {0.2 {M6 M7}}
 
 # Channels between partitions where the placer would crowd cells: lower-left and upper-right corners
 set channel_blockages {

@@ -70,8 +70,12 @@ proc serpentine {insts band} {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
-# Drive a scan output port from a net through the port's buffer, and drop the tie cell that held it
-proc drive_port {port net near} {
+# Drive a scan output port from a net through the port's buffer, and drop the tie cell that held it.
+# The buffer goes at the lower-left corner of the instance that drives the net or, where a pin is
+# given, at the pin: a partition's corner can lie far from its scan output (run pass-6: the buffer of
+# slice 1's chain went to the slice's south-west corner, 103 um west of its scan output, and the second
+# revision's path from that pin to its port at the east edge read -33.0 ps of setup at global route).
+proc drive_port {port net near {pin ""}} {
     global block buffer_master
     set out_net [[$block findBTerm $port] getNet]
     set driver ""
@@ -96,7 +100,28 @@ proc drive_port {port net near} {
     if {[[$buffer findITerm Y] getNet] eq "NULL"} {
         [$buffer findITerm Y] connect $out_net
     }
-    lassign [$near getLocation] x y
+    if {$pin ne ""} {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # Step out of the instance across its nearest edge, 1 um clear of it
+        set bbox [$near getBBox]
+        set clear [expr {int(1.0 * [$block getDefUnits])}]
+        set steps [list \
+            [expr {$x - [$bbox xMin]}] [list [expr {[$bbox xMin] - $clear}] $y] \
+            [expr {[$bbox xMax] - $x}] [list [expr {[$bbox xMax] + $clear}] $y] \
+            [expr {$y - [$bbox yMin]}] [list $x [expr {[$bbox yMin] - $clear}]] \
+            [expr {[$bbox yMax] - $y}] [list $x [expr {[$bbox yMax] + $clear}]]]
+        set best ""
+        foreach {distance point} $steps {
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                lassign $point x y
+            }
+        }
+    } else {
+        lassign [$near getLocation] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
@@ -182,7 +207,7 @@ if {[info exists partition_chains]} {
             set net [odb::dbNet_create $block "${name}_$pin"]
             $iterm connect $net
         }
-        drive_port $port $net $inst
+        drive_port $port $net $inst $iterm
         puts $chain_report "partition $port $name"
         puts "Scan: $port from $name"
     }
