@@ -32,6 +32,9 @@ $(STAMP_DIR)/%.sha: % FORCE
 FORCE:
 
 .PRECIOUS: $(STAMP_DIR)/%.sha
+# A view's latency file comes with its Liberty from one rule and is read only by the top's tree, so make
+# would delete it as an intermediate file after a run that built only the partitions
+.PRECIOUS: $(BUILD_DIR)/%.latency
 .DELETE_ON_ERROR:
 
 # RTL read by each level, found from its module instances
