@@ -59,6 +59,10 @@ TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency
 ECO_LEVELS := cie_top $(REVISIONS)
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
+# Levels whose global-route stage ends with a fresh route of the repaired netlist
+# (global_route_final.tcl says why; the first revision's clock routes need none)
+FRESH_ROUTE_LEVELS := $(REVISIONS)
+
 # The first revision's scan chains, which the second revision stitches in the same order
 $(BUILD_DIR)/cie_top/reports/scan_chains.txt: $(BUILD_DIR)/cie_top/global_place.odb
 	@test -f $@
@@ -136,8 +140,10 @@ $(BUILD_DIR)/$(1)/shift_hold.odb: $$(call stamps,$(BUILD_DIR)/$(1)/cts.odb $(FLO
 	$$(call run_openroad,$(1),shift_hold,shift)
 
 $(BUILD_DIR)/$(1)/global_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/shift_hold.odb $(FLOW_DIR)/global_route.tcl \
-		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)) \
+		$(if $(filter $(1),$(FRESH_ROUTE_LEVELS)),$(FLOW_DIR)/global_route_final.tcl))
 	$$(call run_openroad,$(1),global_route)
+	$(if $(filter $(1),$(FRESH_ROUTE_LEVELS)),$$(call run_openroad,$(1),global_route_final))
 
 $(BUILD_DIR)/$(1)/detail_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/global_route.odb $(FLOW_DIR)/detail_route.tcl \
 		$(call OPEN_SCRIPTS,$(1)))

@@ -1,0 +1,120 @@
+# Global routing once more, from scratch, on the repaired netlist, and repair again with the clock
+# held in place (the top's levels)
+#
+# The global-route stage routes the netlist that it opens, repairs on those routes, and then routes
+# only the nets that repair changed. A net that repair left alone keeps the route of the first pass,
+# taken before repair's buffers existed. In the second revision (probe pass-7) that kept a clock net
+# from a buffer in the band channel to eight leaf buffers above slice 0 on 375 um of M5 and M6, round
+# the slice's west side (slew 474 ps at SS, hold -79.5 ps at FF); a fresh route of the repaired
+# netlist took it straight over the slice on 116 um of M7. The same had happened in pass-6 (363 ps).
+# The fresh route moves signal nets too (the same probe: setup -114.4 ps at SS on north port paths
+# with no repair after it), so repair runs again on it. The clock's buffers and gates are held in
+# place while repair legalizes, so that the incremental route leaves the clock's trunk nets alone.
+
+source [file dirname [info script]]/open.tcl
+source $flow_dir/reports.tcl
+
+open_stage global_route
+set_global_route_layers
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion_final.rpt
+
+# Stop if a guide lies on a layer above the top routing layer
+proc check_guide_layers {} {
+    global out global_route_ceiling_layers
+    if {![info exists global_route_ceiling_layers]} {
+        return
+    }
+    set file $out/reports/guides_final.txt
+    write_guides $file
+    set source [open $file]
+    set count 0
+    set lines 0
+    while {[gets $source line] >= 0} {
+        incr lines
+        if {[lindex [split [string trim $line]] end] in $global_route_ceiling_layers} {
+            incr count
+        }
+    }
+    close $source
+    file delete $file
+    if {!$lines} {
+        error "no guides written"
+    }
+    if {$count} {
+        error "$count guides on $global_route_ceiling_layers, above the top routing layer"
+    }
+    puts "Guides: $lines lines, none on $global_route_ceiling_layers"
+}
+check_guide_layers
+
+# The clock nets whose guides on the clock layers run longest beyond their pins' half-perimeter, for
+# the log (probe pass-7: at most 64.6 um in the first revision, 227.4 um in the second before this)
+proc report_clock_detours {count} {
+    global clock_min_layer max_layer
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set tech [$block getTech]
+    set lowest [[$tech findLayer $clock_min_layer] getRoutingLevel]
+    set highest [[$tech findLayer $max_layer] getRoutingLevel]
+    set excess {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set length 0
+        foreach guide [$net getGuides] {
+            set level [[$guide getLayer] getRoutingLevel]
+            if {$level < $lowest || $level > $highest} continue
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} continue
+        set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lappend excess [list [$net getName] [expr {double($length - $hpwl) / $dbu}] \
+                            [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}]]
+    }
+    foreach item [lrange [lsort -real -decreasing -index 1 $excess] 0 [expr {$count - 1}]] {
+        lassign $item name extra length hpwl
+        puts [format "Clock route: %s %.1f um on %s-%s for a half-perimeter of %.1f um (%.1f um more)" \
+                  $name $length $clock_min_layer $max_layer $hpwl $extra]
+    }
+}
+report_clock_detours 5
+
+# Repair on the fresh routes, as the global-route stage does, with the clock's cells held
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_hold $route_hold_margin 40 {*}[hold_setup_guard]
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+}
+puts "Clock cells held for legalization: [llength $held]"
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/reports/congestion_final_repair.rpt
+check_guide_layers
+
+report_clock_detours 5
+estimate_parasitics -global_routing
+report_stage global_route
+
+save_stage global_route
