@@ -55,8 +55,9 @@ set partition_places {
     u_slice3 {238.896 25.92 R0}
 }
 set macro_halo 1.0
-# Strip along each partition's west and east edges kept free of the top's M6 and M7 wires, in um
-set partition_edge_keepout {0.2 {M6 M7}}
+# Partitions' west and east edges kept free of the top's wires: a strip outside each edge and its
+# layers, then a band inside it and its layers, in um (the global-route stage says why)
+set partition_edge_keepout {0.2 {M6 M7} 0.6 {M7}}
 
 # Channels between partitions where the placer would crowd cells: lower-left and upper-right corners
 set channel_blockages {

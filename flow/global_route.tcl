@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/guides.tcl
 
 open_stage shift_hold
 
@@ -16,60 +17,77 @@ if {[info exists output_buffers]} {
 # Layers, with the ceiling layers that the level gives the router
 set_global_route_layers
 
-# Keep the top's wires on the listed layers a strip's width off the partitions' west and east edges,
-# where the abstract obstructs those layers to the edge and the edge pins are on a layer below. Without
-# it the detailed router reached an edge pin from an M7 track hugging the edge and left an M6 end
-# 0.016 um from the obstruction (run pass-6, first revision: spacing and end-of-line markers at slice
-# 3's west edge, which the ECO's reroute turned into a short; run pass-3: four such shorts in each
-# revision). The strips are routing obstructions in the database only and draw nothing.
-if {[info exists partition_edge_keepout]} {
-    lassign $partition_edge_keepout width layers
+# Keep the top's wires off the partitions' west and east edges, where the abstract obstructs M1 to M6
+# to the edge and the edge pins are M4 shapes reaching 0.3 um inside. The level gives a strip outside
+# each edge with its layers, and a band inside it with its layers, which stops short of the top's own
+# supply straps on those layers. Outside: the detailed router reached an edge pin from an M7 track
+# hugging the edge and left an M6 end 0.016 um from the obstruction (run pass-6, first revision: the
+# markers at slice 3's west edge, which the ECO's reroute turned into a short; run pass-3: four such
+# shorts in each revision). Inside: with only the outside strip, it ran M7 over the tree manager's
+# east-edge pins, just inside the outline, and dropped through the obstructed M6 and M5 to them (run
+# pass-7, first revision: 10 shorts on two nets). The strips are routing obstructions in the database
+# only and draw nothing.
+proc add_edge_keepouts {outside outside_layers inside inside_layers} {
+    global partition_places
     set block [ord::get_db_block]
-    set strip [expr {int(round($width * [$block getDefUnits]))}]
+    set dbu [$block getDefUnits]
+    set tech [$block getTech]
+    set out_width [expr {int(round($outside * $dbu))}]
+    set in_width [expr {int(round($inside * $dbu))}]
+    set clearance [expr {int(round(0.1 * $dbu))}]
+    set count 0
     foreach name [dict keys $partition_places] {
         set bbox [[$block findInst $name] getBBox]
-        foreach layer_name $layers {
-            set layer [[$block getTech] findLayer $layer_name]
-            odb::dbObstruction_create $block $layer [expr {[$bbox xMin] - $strip}] [$bbox yMin] \
-                [$bbox xMin] [$bbox yMax]
-            odb::dbObstruction_create $block $layer [$bbox xMax] [$bbox yMin] \
-                [expr {[$bbox xMax] + $strip}] [$bbox yMax]
+        set ly [$bbox yMin]
+        set uy [$bbox yMax]
+        foreach {edge sign} [list [$bbox xMin] 1 [$bbox xMax] -1] {
+            foreach layer_name $outside_layers {
+                set layer [$tech findLayer $layer_name]
+                set far [expr {$edge - $sign * $out_width}]
+                odb::dbObstruction_create $block $layer [expr {min($edge, $far)}] $ly [expr {max($edge, $far)}] $uy
+                incr count
+            }
+            foreach layer_name $inside_layers {
+                set layer [$tech findLayer $layer_name]
+                # The band's inner side stops short of the nearest supply wire on the layer within it
+                set depth $in_width
+                foreach net [$block getNets] {
+                    if {[$net getSigType] ni {POWER GROUND}} continue
+                    foreach swire [$net getSWires] {
+                        foreach wire [$swire getWires] {
+                            if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+                            if {[$wire yMax] <= $ly || [$wire yMin] >= $uy} continue
+                            set near [expr {$sign > 0 ? [$wire xMin] - $edge : $edge - [$wire xMax]}]
+                            set far [expr {$sign > 0 ? [$wire xMax] - $edge : $edge - [$wire xMin]}]
+                            if {$far > 0 && $near < $depth + $clearance} {
+                                set depth [expr {min($depth, $near - $clearance)}]
+                            }
+                        }
+                    }
+                }
+                if {$depth <= 0} {
+                    puts "Keep-out: no band inside $name at [expr {double($edge) / $dbu}] um on $layer_name, a supply wire there"
+                    continue
+                }
+                set inner [expr {$edge + $sign * $depth}]
+                odb::dbObstruction_create $block $layer [expr {min($edge, $inner)}] $ly [expr {max($edge, $inner)}] $uy
+                if {$depth < $in_width} {
+                    puts [format "Keep-out: band inside %s at %.3f um on %s cut to %.3f um by a supply wire" \
+                              $name [expr {double($edge) / $dbu}] $layer_name [expr {double($depth) / $dbu}]]
+                }
+                incr count
+            }
         }
     }
-    puts "Keep-out: [expr {2 * [dict size $partition_places]}] strips of $width um on $layers at the partitions' side edges"
+    puts "Keep-out: $count strips at the partitions' side edges ($outside um on $outside_layers outside, $inside um on $inside_layers inside)"
+}
+if {[info exists partition_edge_keepout]} {
+    add_edge_keepouts {*}$partition_edge_keepout
 }
 
 # Further edits that the level makes before routing, if any
 if {[llength [info procs level_before_global_route]]} {
     level_before_global_route
-}
-
-# Stop if a guide lies on a layer above the top routing layer
-proc check_guide_layers {} {
-    global out global_route_ceiling_layers
-    if {![info exists global_route_ceiling_layers]} {
-        return
-    }
-    set file $out/reports/guides.txt
-    write_guides $file
-    set source [open $file]
-    set count 0
-    set lines 0
-    while {[gets $source line] >= 0} {
-        incr lines
-        if {[lindex [split [string trim $line]] end] in $global_route_ceiling_layers} {
-            incr count
-        }
-    }
-    close $source
-    file delete $file
-    if {!$lines} {
-        error "no guides written"
-    }
-    if {$count} {
-        error "$count guides on $global_route_ceiling_layers, above the top routing layer"
-    }
-    puts "Guides: $lines lines, none on $global_route_ceiling_layers"
 }
 
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/congestion.rpt
