@@ -33,3 +33,9 @@ pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_slice,GDS,1.7,0.0,
 pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); signed off by hand in the same folder since make does not start it after the slice's failure
 pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top,detailed route (ECO running); routed database taken to GDS in a folder of its own,19.6,0.0,2.7,-,not run,79240.3,-,global route +31.2 / +30.0 ps; flow after routing +19.6 / +7.3 ps; sign-off subset on the routed database (not a sign-off): slack clocks ir electrical lvs crossings frozen pass (drop 1.33% VDD 1.37% VSS; port skew 36.7 ps); routing 1 marker; levels fails on the slice
 pass-6,2026-12-26,d739715 (clean make signoff at 27fc60d),cie_top_rev2,detailed route (stopped),-33.0,-,25.4,-,not reached,75820.0,-,global-route stage figures (u_slice1/scan_out to scan_out[1]); detours 140.4 ps at most; detailed route stopped at 14:42 to keep memory for the first revision's ECO
+pass-7p,2026-12-26,d739715 (flow ce4b6a3: edge keep-out; scan output buffers at the pin),cie_top,detailed route (stopped in its second pass),12.2,0.0,30.0,0 (guides none on M8/M9),not reached,79240.3,-,probe against pass-6's partitions; global-route stage figures; detailed route 3295 and 348 markers after its first two passes when stopped for the clean run's memory
+pass-7p,2026-12-26,d739715 (flow ce4b6a3; then 14cb63c's global_route_final.tcl by hand),cie_top_rev2,global route,0.1,0.0,30.0,0 (guides none on M8/M9),not reached,75820.0,-,probe against pass-6's partitions; before the fresh route: +11.0 / -79.5 ps and 474 ps of clock slew (clknet_5_15__leaf_clk_core on 375.6 um round slice 0); after it: no slew miss
+pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c; partitions built at ce4b6a3 with the same inputs),cie_slice,GDS,18.5,0.0,10.7,0,clean,11019.0,24858,SIGNOFF PASS (27 checks); clock slew 51.1 ps at TT; port skew 49.3 ps; drop 1.16%
+pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c; partitions built at ce4b6a3 with the same inputs),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); clock slew 17.9 ps at TT; port skew 36.8 ps; drop 0.35%
+pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top,detailed route; ECO stage running at the time of writing,41.2,-,-5.9,0 (guides none on M8/M9),10 markers (shorts of 2 nets at the tree manager's east edge),79240.3,-,global route +16.2 / +30.0 ps; detailed-route figures from the ECO stage's log before its changes
+pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top_rev2,detailed route; ECO stage running at the time of writing,-22.1,-,4.9,0 (guides none on M8/M9),clean (0 markers),75820.0,-,global route -16.5 / +30.0 ps after the fresh route; ECO repair_timing reached -18.7 ps on cim_rx_ready[3]

@@ -21,60 +21,55 @@ revisions and the partitions' pictures are in `doc/figures/`.
 ## Status
 
 Not signed off, and release 1.0 is not made. The latest clean run
-(pass-6, below) fails the slice on one check, so it cannot sign off all
-four names.
+(pass-7, below) passes both partitions; the tops' sign-off runs had not
+ended when this was written, and the second revision's routed database
+already misses setup in the flow.
 
-Run pass-6 (`runs/2026-12-26-sixth-pass.rst`) is `make signoff` from a
-fresh clone of 27fc60d in an empty build folder (moved to 6172b83, which
-only empties `signoff/pending`, before any sign-off run read it), on this
-machine's `signoff` 1.6d:
+Run pass-7 (`runs/2026-12-26-seventh-pass.rst`) is `make signoff` at
+14cb63c in a fresh clone with an empty build folder; its partitions were
+built by make from the same clone at ce4b6a3, whose files that the
+partitions' stages read are the same as at 14cb63c, so make's content
+stamps kept them. On this machine's `signoff` 1.6d:
 
-- `cie_tm`: SIGNOFF PASS (27 checks).
-- `cie_slice`: SIGNOFF FAIL on `clocks`, 26 checks pass: clock slew
-  64.1 ps at TT against 60 ps on 4 of 3,534 clock pins, at the far end of
-  one leaf of the publication table's gated clock, which the router drew
-  mostly on M2 and M3 (pass-5: 56.8 ps on the same net). Setup +1.7 ps
-  at SS, hold +7.4 ps at FF.
-- `cie_top-base`: built to GDS with its ECO stage on pass-6's
-  partitions; `make signoff` starts no top's sign-off after the slice's
-  failure, so it was signed off by hand on a subset of checks (not a
-  sign-off): setup +22.7 ps at SS, hold +2.8 ps at FF in both modes,
-  port skew 37.0 ps, clock slew 34.3 ps, drop 1.33% VDD and 1.37% VSS;
-  slack, clocks, ir, electrical, LVS, crossings, `[frozen]` and the pin
-  order pass. `routing` fails on one M6 short, a top wire that ends
-  0.03 um inside slice 3's west edge; `levels` fails on the slice.
-- `cie_top-rev2`: its pass-6 detailed route was stopped to keep memory
-  for the first revision's ECO; not signed off in pass-6.
+- `cie_slice`: SIGNOFF PASS (27 checks). Setup +18.5 ps at SS, hold
+  +10.7 ps at FF, clock slew 51.1 ps at TT (pass-6: 64.1 ps, FAIL), port
+  skew 49.3 ps, drop 1.16%.
+- `cie_tm`: SIGNOFF PASS (27 checks). Setup +62.1 ps, hold +11.6 ps,
+  drop 0.35%, port skew 36.8 ps.
+- `cie_top-base`: detailed route ended with 10 router markers, shorts of
+  two nets (`tm_free_queues[0]`, `tm_live_trees[2]`) that reach the tree
+  manager's east-edge pins through M7, M6 and M5 just inside its edge;
+  flow setup +41.2 ps at SS, hold -5.9 ps at FF before the ECO stage,
+  which was rerouting those nets and repairing hold.
+- `cie_top-rev2`: detailed route clean (0 markers, pass-6: 1 at slice
+  3's edge in the first revision); setup -22.1 ps at SS on the ready
+  outputs (`u_core_reset.u_sync.stage2_reg` to `cim_rx_ready[3]`, five
+  long-wire buffers on the way), which its ECO took to -18.7 ps; hold
+  +4.9 ps at FF.
 
-Fixes in pass-6, each tried first in a probe against pass-5's
+Fixes in pass-7, each tried first in probe pass-7p against pass-6's
 partitions:
 
-- Static drop at the partitions' nodes (pass-5: 2.29% of VDD): sign-off
-  spreads a partition's current over its supply pin shapes, and with one
-  shape a strap it loaded each strap at its middle, 5.4 um from the top's
-  nearest M7 strap. The partitions' abstracts now carry a shape over each
-  of a strap's cuts to M5. Probe pass-6a (first revision): the
-  partitions' nodes at 0.22% at most; the worst points are the top's own
-  cells at the north edge, 1.34% of VDD and 1.43% of VSS against 1.5%.
-- Hold at FF where the flow read +13.7 ps and sign-off -0.3 ps (pass-5):
-  the flow took each port budget's reference register over all loaded
-  corners at once, and sign-off the one nearest each corner's own mean.
-  The flow now also times every port against those registers. Probe
-  pass-6a: the flow read -3.5 ps on the routed first revision (so its
-  ECO stage starts), sign-off -0.68 ps on one endpoint without the ECO;
-  its clocks pass (port skew 52.3 ps) and setup reads +39.7 ps.
-- Second revision's clock (pass-5b: 0.53 ns of slew, port skew 76.6 ps):
-  slice 0's clock pin now joins slice 1's leaf net in the band channel
-  after the tree is built, instead of a buffer in the channel east of
-  slice 0 whose net the router took 334 um round the partition. Probe
-  pass-6b at global route: detours of at most 54.1 ps (171.4 ps),
-  setup -4.4 ps, hold +25.9 ps. Not yet signed off.
+- The top's router reached the partitions' M4 edge pins from an M7 track
+  beside the edge and left M6 within spacing of the abstract's
+  obstruction (pass-6: 1 short at slice 3). The global-route stage now
+  keeps the top's M6 and M7 0.2 um off each partition's west and east
+  edges. The second revision routed clean with it; in the first the
+  router went over the edge instead, on M7 inside the tree manager's
+  outline, and dropped to the pins there (the 10 markers above).
+- The buffer that brings a partition's scan chain out to its port was
+  placed at the partition's corner, 103 um from slice 1's scan output
+  (second revision, -33.0 ps at global route); it now starts beside the
+  pin.
+- The second revision's global-route stage kept a clock trunk's first
+  route, taken before repair, 375 um round slice 0 (474 ps of slew at
+  SS, hold -79.5 ps at FF in probe pass-7p); the stage now ends with a
+  fresh route of the repaired netlist and a repair with the clock held.
+  Pass-7 at global route: no slew miss, hold +30.0 ps.
 
-The slice's miss of pass-6 is listed with its figure and cause in
-`signoff/pending`. The first revision's routing short was found by a
-subset run by hand, and the second revision was not signed off on the
-current flow, so no pending row stands for them; Open items says where
-each stands. The RTL is as frozen at d739715.
+Nothing is listed in `signoff/pending`: both partitions pass, and the
+tops' sign-off runs had not ended. Open items says where each top
+stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -85,14 +80,14 @@ each stands. The RTL is as frozen at d739715.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | both partitions and the first revision routed to GDS in run pass-6 (the clean `make signoff` at 27fc60d); the second revision in pass-5b (pass-6 stopped it in detailed route) |
-| Sign-off | pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT), 26 checks pass; `cie_top-base` on a subset of checks by hand: routing (one short) and levels fail, the other 14 pass. pass-5: `cie_top-base` FAIL on `slack` (hold -0.3 ps) and `ir` (2.29%), 28 checks pass; pass-5b: `cie_top-rev2` FAIL, 26 checks pass (without its ECO) |
-| Second revision | built on the current flow in run pass-5b (`make cie_top_rev2-gds`, the ECO stage stopped), pins of the unchanged edges match the first revision exactly (`make pin-match`), scan chains in the first revision's order, `[frozen]` logic passes against the first revision's final netlist |
+| Layout | both partitions and both revisions of the top routed in run pass-7 (the clean `make signoff` at 14cb63c); the first revision with 10 router markers before its ECO stage, the second with none |
+| Sign-off | pass-7: `cie_slice` PASS (27 checks), `cie_tm` PASS (27); both tops' sign-off runs were still running at the time of writing; pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT) |
+| Second revision | built on the current flow in run pass-7 from the first revision's netlist and scan order; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-5), `[frozen]` logic passes against the first revision's final netlist (pass-5b) |
 
 ## Targets and measured results
 
-Figures of the partitions come from run pass-6, the clean `make signoff`
-at 27fc60d, and figures of the first revision from run pass-5, the clean
+Figures of the partitions come from run pass-7, the clean `make signoff`
+at 14cb63c, and figures of the first revision from run pass-5, the clean
 `make signoff` at e554380 (sign-off runs with `--record`, whose
 figures are in `runs/signoff.csv`, and `make checks`). Figures of the
 second revision come from run pass-3 (flow of 8b64807), the last sign-off
@@ -107,12 +102,12 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +1.7 ps, tree manager +62.1 ps, top +22.7 ps (pass-6; pass-5 +32.9 ps) / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +7.4 ps, tree manager +11.6 ps, top +2.8 ps (pass-6, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.01% VDD and 1.18% VSS, tree manager 0.35%, top 1.33% VDD and 1.37% VSS (pass-6); pass-5 top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
+| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +22.7 ps (pass-6; pass-5 +32.9 ps) / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +2.8 ps (pass-6, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35% (pass-7), top 1.33% VDD and 1.37% VSS (pass-6); pass-5 top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
 | Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / clean (pass-5b) | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 46.0 ps, tree manager 36.8 ps, top 37.0 ps (pass-6, sign-off's `port_skew_ns`; pass-5 top 43.3 ps) / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 64.1 ps on 4 of 3,534 pins (pass-6, open; 56.8 ps in pass-5), tree manager 17.9 ps (pass-6), top 34.3 ps (pass-6) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps (pass-7), top 37.0 ps (pass-6, sign-off's `port_skew_ns`; pass-5 top 43.3 ps) / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps (pass-7; pass-6 64.1 ps on 4 of 3,534 pins), tree manager 17.9 ps (pass-7), top 34.3 ps (pass-6) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -168,63 +163,44 @@ CI runs `bash .ci/run`, which calls `make ci`.
 Each miss of the sign-off command that a run on the current flow showed
 is listed with its figure and cause in `signoff/pending`. Causes, fixes
 and what was not done are in the run records, the last one
-`runs/2026-12-26-sixth-pass.rst`.
+`runs/2026-12-26-seventh-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-6 (27fc60d) passed the tree manager and failed the
-  slice on its clock slew (below), so `make signoff` started neither
-  top's sign-off run. The first revision was signed off by hand on a
-  subset of checks (routing fails on one short, below); the second
-  revision's route was stopped for memory. Release 1.0 waits for a clean
-  run that passes.
-- Slice clock slew (pass-6): 64.1 ps at TT against 60 ps at
-  `pub.entries[870]_reg/CLK` and three other pins of the leaf net
-  `clknet_3_3__leaf__21601_` (8 registers over 34 x 15 um), which the
-  router drew on 51 um of M2 and M3 (pass-5: 35 um, 56.8 ps). The flow
-  does not check routed clock-pin slew against sign-off's limit. Fixed
-  in the flow since: the slice's clock wires now run from M5 up, as the
-  tree's estimate assumes; probe pass-6c (pass-6's slice routed again
-  from global route) reads 51.1 ps, setup +18.5 ps and hold +10.7 ps,
-  with clocks, slack, electrical and routing passing (a subset, not a
-  sign-off). Its pending rows stand for pass-6 and come out before the
-  next clean run.
-- Slice setup margin: +1.7 ps at SS in pass-6 (+12.0 ps in pass-5), on
-  the same netlist; +18.5 ps in probe pass-6c.
-- Own checks of pass-6: flat timing fails setup at SS by 1.17 ps on a
-  north input port path that sign-off passes with +22.7 ps (flat, the
-  partitions' registers join the mean arrival that the budgets count
-  from; not checked further). The clock-path slew check measured nothing
-  ("no clock-path slew limit in 6 files"): it looks for a limit in the
-  SDC, not for sign-off's 60 ps at TT, and so missed the slice's clock
-  slew; a weakness of the check. Four-state simulation, SLVT share,
-  utilization, channels, the scan shift on every chain and the clock
-  skew of both partitions and the first revision at every corner pass;
-  the parts that read the second revision fail on its missing database.
-- Static drop: the partitions' nodes are cured (probe pass-6a: 0.22% at
-  most, from 2.29%; pass-6's first revision 1.33% VDD and 1.37% VSS
-  overall). The top's own cells at the north edge above the tree manager
-  are the worst points and read 1.43% of VSS in pass-6a (1.42% in
-  pass-5), a thin margin that no run has widened. The second revision
-  has the same abstracts and was not yet measured.
-- Hold at FF, first revision: closed in pass-6 (+2.8 ps at sign-off
-  after the ECO, +2.7 ps before it, where the flow, which now times port
-  paths against sign-off's registers, read +7.3 ps). In probe pass-6a the flow read -3.5 ps,
-  its ECO was killed by the out-of-memory killer beside three other
-  routes, and sign-off read -0.68 ps without it.
-- First revision, routing (pass-6): one M6 short, where the net
-  `u_west.g_lane[6].u_skid.main_data[24]` ends at (238.925, 36.432) um,
-  0.03 um inside slice 3's west edge, against the abstract's M6
-  obstruction (before the ECO: an M6 spacing marker just outside the
-  edge). The top's router reaches the partitions' M4 edge pins from
-  above, as in pass-4's edge shorts. Next: a keep-out for the top's M5
-  and M6 along the partitions' edges.
-- Second revision, clock tree: slice 0's clock pin now joins slice 1's
-  leaf net (probe pass-6b at global route: detours of at most 54.1 ps,
-  setup -4.4 ps, hold +25.9 ps). In pass-6, on the rebuilt partitions,
-  the balance measured detours of up to 140.4 ps, west lane 1's main
-  registers ended 36.7 ps after the balance target, and global route read
-  -33.0 ps of setup on `u_slice1/scan_out` to `scan_out[1]`, whose launch
-  now follows the shared leaf net. Not yet signed off.
+  done. Run pass-7 (14cb63c) passes both partitions; the tops' ECO stages and sign-off runs were still running at the time of writing, and the second revision's routed database reads -18.7 ps of setup at SS in the flow after its ECO (below). Release
+  1.0 waits for a clean run that passes.
+- First revision, routing (pass-7): 10 router markers after detailed
+  route, shorts of `tm_free_queues[0]` and `tm_live_trees[2]` at the tree
+  manager's east edge (x = 179.3 to 179.5 um, y = 229 to 237 um): with the
+  new M6 and M7 strip outside the edge, the router ran M7 just inside the
+  outline, over the pins, and dropped through the abstract's obstructed M6
+  and M5 to them. Fixed in the flow since (8912656, not yet in a clean
+  run): a 0.6 um M7 band inside each side edge as well, cut short of the
+  top's supply straps (0.188 um at slices 0 and 1's east edges). Probe pass-8p (this flow on pass-7's partitions, first revision from global route) read +17.6 ps of setup and +30.0 ps of hold at global route; its detailed route had not run at the time of writing.
+- Second revision, setup (pass-7): -22.1 ps at SS after routing, -18.7 ps
+  after its ECO, on the ready outputs (`cim_rx_ready[0..3]`, five
+  endpoints). The reset synchronizer's second stage
+  (`u_core_reset.u_sync.stage2_reg`) sits in the band channel at
+  (195.4, 148.8) um, and its net to the north ready ports at x = 99 to
+  100 um runs through five long-wire buffers (about 300 ps at SS); in
+  the first revision it sits 10 um further west and the same path reads
+  +16.2 ps at global route. Not fixed: a placement or clock-skew change
+  for that register was not tried.
+- Clock balance (pass-7, first revision): 54 registers of `u_east`
+  (`depth[*]`) end up to 133.7 ps after the balance target of 590.1 ps;
+  they are not port registers, the flow read +41.2 ps of setup and
+  -5.9 ps of hold on the routed database before the ECO stage. The cause
+  (a branch that the balance cannot make earlier) was not traced.
+- Own checks: `make checks checks-rev2` run at the end of `make signoff`
+  on pass-7's databases after the sign-off runs; they had not run at the time of writing. The last results are pass-6's and pass-5's, in their records.
+- The clock-path slew check reads the constraints for a clock-path slew
+  limit, which the project does not set, so it measures nothing; the
+  clock-pin slew limit of 60 ps at TT is judged by sign-off's `clocks`
+  check, which found pass-6's slice miss, and no own check of the flow
+  compares routed clock-pin slew at TT against it (a weakness).
+- `flow/global_route_final.tcl` runs only for the second revision; the
+  first revision's clock guides ran at most 64.6 um beyond their
+  half-perimeter in pass-6 and probe pass-7p, against 227.4 um in the
+  second's.
 - The ECO stage has not repaired anything on a top yet. In pass-5 it had
   nothing to repair on the first revision. On the second revision
   (pass-5b) and in pass-4 its router's first pass over a routed database
