@@ -117,3 +117,94 @@ Placed cells                     24,858               21,795
 The slice's figures equal those of probe pass-6c, which routed pass-6's
 slice again from global route with the clock wires from M5 up; the tree
 manager's equal pass-6's.
+
+Pass-7: the tops
+----------------
+
+Both tops ran from the floorplan on at 7 threads each, side by side,
+from 19:11 UTC. At the end of this session (about 00:00 UTC) the first
+revision's ECO stage was in its third routing attempt and neither top's
+sign-off run had been started by make (the second revision's waits for
+the first revision's GDS).
+
+First revision (``cie_top-base``):
+
+- Global route: setup +16.2 ps at SS (the ready outputs), hold +30.0 ps
+  at FF, no slew or capacitance miss; the clock balance measured detours
+  of up to 148.4 ps in its first round and 58.7 ps in its third, and
+  left 54 registers of ``u_east`` (``depth[*]``, not port registers) up
+  to 133.7 ps after its target of 590.1 ps (pass-6: within the
+  tolerance). Not traced.
+- Detailed route: 10 markers, all shorts of ``tm_free_queues[0]`` and
+  ``tm_live_trees[2]`` at the tree manager's east edge: the router
+  reached the M4 pins ``stat_free_queues[0]`` and its neighbour from M7
+  at x = 179.33 to 179.36 um, just inside the outline (179.496 um), where
+  the abstract has no M7 obstruction, and dropped through M6 and M5 to
+  them. The strip outside the edge had closed M6 and M7 there, and the
+  router's cost for a short against an obstruction let it take the inside.
+- ECO stage: before it, setup +41.2 ps and hold -5.9 ps in the flow; it
+  resized or added 8 cells and took the wires off the 2 shorted nets and
+  80 around the changed cells. Its router stopped twice on DRT-1231 at
+  pins that no change touched (``u_status.hold[23]_reg/SI``, then
+  ``hold[24]_reg/SI``), and each time the stage took the wires off that
+  net and routed again (474 markers after the first pass of its third
+  attempt at 23:37). Not ended at the time of writing.
+
+Fix for the next run (8912656, not yet run in a clean pass): the keep-out
+gets a 0.6 um M7 band inside each side edge too, cut short of the top's
+supply straps (at slices 0 and 1's east edges a VDD strap lies 0.29 um
+inside, so the band there is 0.188 um). Probe pass-8p (this flow from
+pass-7's first revision at the stage before global route, 4 threads):
+setup +17.6 ps, hold +30.0 ps at global route; its detailed route was
+stopped in its first pass to keep memory for the clean run's ECO stage
+and sign-off.
+
+Second revision (``cie_top-rev2``):
+
+- Global route, after the fresh route of ``global_route_final.tcl``: setup
+  -16.5 ps at SS on the ready outputs, hold +30.0 ps, no slew or
+  capacitance miss. The tree stage's balance had measured detours of up
+  to 183.8 ps.
+- Detailed route: 0 markers.
+- ECO stage: before it, setup -22.1 ps and hold +4.9 ps; repair reached
+  -18.7 ps on ``cim_rx_ready[3]`` (1 cell swapped to a faster Vt, 1 pin
+  swap, 1 hold buffer), routed with 0 markers, ``eco_applied yes``.
+- Sign-off on a subset of checks (``signoff run signoff/cie_top.toml -D
+  rev=rev2 ... --only slack, clocks, ir, electrical, routing, lvs,
+  crossings, placement, grid, macros, sdc --out
+  build/signoff/p7_rev2_subset``; not a sign-off, and ``[frozen]`` could
+  not run before the first revision's final netlist exists): routing,
+  LVS, electrical, crossings, placement, grid, macros and sdc pass;
+  clock slew 28.3 ps at TT; hold +6.1 ps at FF in both modes. Three
+  checks fail:
+
+  - ``slack``: setup -18.6 ps at SS on ``u_core_reset.u_sync.stage2_reg``
+    to ``cim_rx_ready[3]``, 4 of 388 output endpoints. The synchronizer's
+    second stage sits in the band channel at (195.4, 148.8) um and
+    reaches the north ready ports at x = 99 to 100 um through five
+    long-wire buffers (about 300 ps at SS); in the first revision it sits
+    at (185.4, 148.5) um and the same path reads +16.2 ps at global route.
+  - ``clocks``: port-register skew 146.8 ps at SS (58.8 ps allowed), 165
+    of 2,793 port registers over; ``u_north.g_port[2].u_rx.skid_data[7]``
+    at 437.7 ps against a mean of 584.4 ps, that is, early. Cause: the
+    balance delays each branch by what it measures on the tree stage's
+    global routes, where the north margin's clock nets ran round slice 0
+    (detours of up to 183.8 ps), so those branches got less delay; the
+    fresh route at the end of the global-route stage then took them
+    straight over slice 0, and their registers now come early by about
+    what the detours were. The fix of the clock's slew thus undoes the
+    balance. Next: measure the balance's detours on the routes that the
+    router keeps (route the clock once, before the balance, and hold
+    those routes), or balance again after the fresh route.
+  - ``ir``: 1.57% of VDD and 1.66% of VSS (1.5% allowed) at the balance
+    buffer ``clkbal_3715301`` at (108.1, 269.2) um, in the north margin
+    1.9 um below the die's edge, above slice 0's east end. Not traced
+    further; the second revision's north margin holds the registers that
+    the narrower notch pushed west of x = 112 um, and their balance
+    buffers.
+
+Own checks
+----------
+
+``make checks checks-rev2`` run at the end of ``make signoff``, after
+every sign-off run; they had not started at the end of this session.

@@ -38,4 +38,4 @@ pass-7p,2026-12-26,d739715 (flow ce4b6a3; then 14cb63c's global_route_final.tcl 
 pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c; partitions built at ce4b6a3 with the same inputs),cie_slice,GDS,18.5,0.0,10.7,0,clean,11019.0,24858,SIGNOFF PASS (27 checks); clock slew 51.1 ps at TT; port skew 49.3 ps; drop 1.16%
 pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c; partitions built at ce4b6a3 with the same inputs),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); clock slew 17.9 ps at TT; port skew 36.8 ps; drop 0.35%
 pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top,detailed route; ECO stage running at the time of writing,41.2,-,-5.9,0 (guides none on M8/M9),10 markers (shorts of 2 nets at the tree manager's east edge),79240.3,-,global route +16.2 / +30.0 ps; detailed-route figures from the ECO stage's log before its changes
-pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top_rev2,detailed route; ECO stage running at the time of writing,-22.1,-,4.9,0 (guides none on M8/M9),clean (0 markers),75820.0,-,global route -16.5 / +30.0 ps after the fresh route; ECO repair_timing reached -18.7 ps on cim_rx_ready[3]
+pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top_rev2,GDS (after its ECO),-18.6,-0.069,6.1,0 (guides none on M8/M9),clean (0 markers),75820.0,-,"flow: global route -16.5 / +30.0 ps after the fresh route; routed -22.1 / +4.9 ps; ECO -18.7 ps. Sign-off subset by hand (not a sign-off): slack FAIL (setup -18.6 ps on cim_rx_ready[3]), clocks FAIL (port skew 146.8 ps at SS, north port registers early), ir FAIL (1.57% VDD, 1.66% VSS); routing, lvs, electrical, crossings, placement, grid, macros, sdc pass"

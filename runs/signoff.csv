@@ -2,18 +2,18 @@ name,figure,value
 cie_slice,bench_cmd_to_ack_cycles,5
 cie_slice,bench_desc_to_qa_cycles,6
 cie_slice,bench_port_mdps,1278.3
-cie_slice,cell_area_um2,3554.82
+cie_slice,cell_area_um2,3555.48
 cie_slice,core_area_um2,11019
 cie_slice,die_area_um2,11247
 cie_slice,excepted_endpoints,0
 cie_slice,exceptions,1
-cie_slice,hold_slack_ns,0.007398
+cie_slice,hold_slack_ns,0.010743
 cie_slice,period_ns,1.176
-cie_slice,power_mw,30.2766
-cie_slice,setup_slack_ns,0.001718
+cie_slice,power_mw,30.2612
+cie_slice,setup_slack_ns,0.018474
 cie_slice,synth_cells,22450
 cie_slice,timed_endpoints,18487
-cie_slice,wire_length_um,223613
+cie_slice,wire_length_um,224749
 cie_tm,bench_cmd_to_ack_cycles,5
 cie_tm,bench_desc_to_qa_cycles,6
 cie_tm,bench_port_mdps,1278.3

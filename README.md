@@ -15,15 +15,19 @@ hardened partitions under the top `cie_top`.
 The picture shows the L-shaped top after routing (run pass-6, the first
 revision's final database from the clean `make signoff` at 27fc60d,
 written by the flow's `image.tcl`), with the four slices and the tree
-manager as blocks. Pass-5's picture, the pass-3 pictures of both
-revisions and the partitions' pictures are in `doc/figures/`.
+manager as blocks. The second revision after routing in run pass-7
+(its final database from the clean `make signoff` at 14cb63c, the same
+script) is `doc/figures/cie_top_rev2_pass7_routed.png`. Pass-5's picture,
+the pass-3 pictures of both revisions and the partitions' pictures are in
+`doc/figures/`.
 
 ## Status
 
 Not signed off, and release 1.0 is not made. The latest clean run
-(pass-7, below) passes both partitions; the tops' sign-off runs had not
-ended when this was written, and the second revision's routed database
-already misses setup in the flow.
+(pass-7, below) passes both partitions. The first revision's ECO stage
+had not ended when this was written, and the second revision fails
+setup, port-register skew and drop on a subset of sign-off's checks run
+by hand.
 
 Run pass-7 (`runs/2026-12-26-seventh-pass.rst`) is `make signoff` at
 14cb63c in a fresh clone with an empty build folder; its partitions were
@@ -40,12 +44,19 @@ stamps kept them. On this machine's `signoff` 1.6d:
   two nets (`tm_free_queues[0]`, `tm_live_trees[2]`) that reach the tree
   manager's east-edge pins through M7, M6 and M5 just inside its edge;
   flow setup +41.2 ps at SS, hold -5.9 ps at FF before the ECO stage,
-  which was rerouting those nets and repairing hold.
-- `cie_top-rev2`: detailed route clean (0 markers, pass-6: 1 at slice
-  3's edge in the first revision); setup -22.1 ps at SS on the ready
-  outputs (`u_core_reset.u_sync.stage2_reg` to `cim_rx_ready[3]`, five
-  long-wire buffers on the way), which its ECO took to -18.7 ps; hold
-  +4.9 ps at FF.
+  whose reroute had twice stopped on DRT-1231 at untouched pins and was in
+  its third attempt when this was written. Its sign-off had not started.
+- `cie_top-rev2`: detailed route clean (0 markers), ECO applied (setup
+  -22.1 ps to -18.7 ps in the flow, 0 markers). `make signoff` starts its
+  sign-off after the first revision's GDS, so it was run by hand on a
+  subset of checks (not a sign-off): routing, LVS, electrical,
+  crossings, placement, grid, macros and sdc pass, hold +6.1 ps at FF,
+  clock slew 28.3 ps; `slack` fails (setup -18.6 ps at SS on the ready
+  outputs), `clocks` fails (port skew 146.8 ps at SS: the north port
+  registers come early, since the fresh global route that cured the
+  clock's slew took away detours that the balance had already
+  compensated), `ir` fails (1.57% VDD, 1.66% VSS at a balance buffer in
+  the north margin).
 
 Fixes in pass-7, each tried first in probe pass-7p against pass-6's
 partitions:
@@ -65,11 +76,14 @@ partitions:
   route, taken before repair, 375 um round slice 0 (474 ps of slew at
   SS, hold -79.5 ps at FF in probe pass-7p); the stage now ends with a
   fresh route of the repaired netlist and a repair with the clock held.
-  Pass-7 at global route: no slew miss, hold +30.0 ps.
+  Pass-7 at global route: no slew miss, hold +30.0 ps; but the balance
+  had been built on the old detours, so the north port registers now
+  come 147 ps early at sign-off (above).
 
-Nothing is listed in `signoff/pending`: both partitions pass, and the
-tops' sign-off runs had not ended. Open items says where each top
-stands. The RTL is as frozen at d739715.
+Nothing is listed in `signoff/pending`: both partitions pass, and
+neither top has had a sign-off run of its own in pass-7 (the second
+revision's figures above come from a subset run by hand). Open items
+says where each top stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -81,7 +95,7 @@ stands. The RTL is as frozen at d739715.
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
 | Layout | both partitions and both revisions of the top routed in run pass-7 (the clean `make signoff` at 14cb63c); the first revision with 10 router markers before its ECO stage, the second with none |
-| Sign-off | pass-7: `cie_slice` PASS (27 checks), `cie_tm` PASS (27); both tops' sign-off runs were still running at the time of writing; pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT) |
+| Sign-off | pass-7: `cie_slice` PASS (27 checks), `cie_tm` PASS (27); tops not signed off (the first revision's ECO stage still running at the time of writing; the second revision on a subset by hand: slack, clocks and ir fail, 8 checks pass); pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT) |
 | Second revision | built on the current flow in run pass-7 from the first revision's netlist and scan order; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-5), `[frozen]` logic passes against the first revision's final netlist (pass-5b) |
 
 ## Targets and measured results
@@ -105,7 +119,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +22.7 ps (pass-6; pass-5 +32.9 ps) / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
 | Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +2.8 ps (pass-6, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
 | Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35% (pass-7), top 1.33% VDD and 1.37% VSS (pass-6); pass-5 top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top clean (0 router markers) / clean (pass-5b) | sign-off `routing`, `lvs` |
+| Routing and LVS | no violation, clean | partitions clean (pass-7); top: 10 router markers before the ECO stage (pass-7, open) / routing and LVS pass (pass-7, subset by hand) | sign-off `routing`, `lvs` |
 | Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps (pass-7), top 37.0 ps (pass-6, sign-off's `port_skew_ns`; pass-5 top 43.3 ps) / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
 | Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps (pass-7; pass-6 64.1 ps on 4 of 3,534 pins), tree manager 17.9 ps (pass-7), top 34.3 ps (pass-6) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
@@ -166,7 +180,7 @@ and what was not done are in the run records, the last one
 `runs/2026-12-26-seventh-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-7 (14cb63c) passes both partitions; the tops' ECO stages and sign-off runs were still running at the time of writing, and the second revision's routed database reads -18.7 ps of setup at SS in the flow after its ECO (below). Release
+  done. Run pass-7 (14cb63c) passes both partitions; the first revision's ECO stage was still running at the time of writing, and the second revision fails setup, port skew and drop on a subset of sign-off's checks (below). Release
   1.0 waits for a clean run that passes.
 - First revision, routing (pass-7): 10 router markers after detailed
   route, shorts of `tm_free_queues[0]` and `tm_live_trees[2]` at the tree
@@ -175,16 +189,31 @@ and what was not done are in the run records, the last one
   outline, over the pins, and dropped through the abstract's obstructed M6
   and M5 to them. Fixed in the flow since (8912656, not yet in a clean
   run): a 0.6 um M7 band inside each side edge as well, cut short of the
-  top's supply straps (0.188 um at slices 0 and 1's east edges). Probe pass-8p (this flow on pass-7's partitions, first revision from global route) read +17.6 ps of setup and +30.0 ps of hold at global route; its detailed route had not run at the time of writing.
+  top's supply straps (0.188 um at slices 0 and 1's east edges). Probe pass-8p (this flow on pass-7's partitions, first revision from global route) read +17.6 ps of setup and +30.0 ps of hold at global route; its detailed route was stopped in its first pass to keep memory for the clean run.
 - Second revision, setup (pass-7): -22.1 ps at SS after routing, -18.7 ps
-  after its ECO, on the ready outputs (`cim_rx_ready[0..3]`, five
-  endpoints). The reset synchronizer's second stage
+  after its ECO, -18.6 ps at sign-off (subset), on the ready outputs
+  (`cim_rx_ready[*]`, 4 endpoints). The reset synchronizer's second stage
   (`u_core_reset.u_sync.stage2_reg`) sits in the band channel at
   (195.4, 148.8) um, and its net to the north ready ports at x = 99 to
   100 um runs through five long-wire buffers (about 300 ps at SS); in
   the first revision it sits 10 um further west and the same path reads
   +16.2 ps at global route. Not fixed: a placement or clock-skew change
   for that register was not tried.
+- Second revision, port-register skew (pass-7, subset): 146.8 ps at SS,
+  165 of 2,793 port registers over 58.8 ps, the north port registers
+  early (`u_north.g_port[2].u_rx.skid_data[7]` at 437.7 ps against a mean
+  of 584.4 ps). The balance delayed each branch by what it measured on the
+  tree stage's global routes, where the north margin's clock nets ran
+  round slice 0 (up to 183.8 ps of detour); the fresh route that
+  `global_route_final.tcl` adds took them straight over the slice, so
+  those registers now come early by about the detour. Next: measure the
+  detours on the routes that the router keeps (route the clock once
+  before the balance and hold those routes), or balance again after the
+  fresh route.
+- Second revision, static drop (pass-7, subset): 1.57% of VDD and 1.66%
+  of VSS at the balance buffer `clkbal_3715301` at (108.1, 269.2) um, in
+  the north margin 1.9 um below the die's edge above slice 0's east end.
+  Not traced further.
 - Clock balance (pass-7, first revision): 54 registers of `u_east`
   (`depth[*]`) end up to 133.7 ps after the balance target of 590.1 ps;
   they are not port registers, the flow read +41.2 ps of setup and
@@ -201,14 +230,14 @@ and what was not done are in the run records, the last one
   first revision's clock guides ran at most 64.6 um beyond their
   half-perimeter in pass-6 and probe pass-7p, against 227.4 um in the
   second's.
-- The ECO stage has not repaired anything on a top yet. In pass-5 it had
-  nothing to repair on the first revision. On the second revision
-  (pass-5b) and in pass-4 its router's first pass over a routed database
-  with a few dozen new cells ended with 977 and 368 markers, and pass-4's
-  later passes stopped on DRT-1231 at a pin no change touched; why a
-  second route of a routed database leaves so many markers was not traced.
-  The stage passes the routed database on unchanged, with the reason in
-  its report, when its routing ends worse.
+- ECO stage: in pass-7 it repaired the second revision (one cell to a
+  faster Vt, one pin swap, one hold buffer; routed again with 0 markers)
+  but not its setup (-18.7 ps left). On the first revision its reroute of
+  the two shorted nets, 8 changed cells and the 80 nets around them
+  stopped twice on DRT-1231 at pins that no change touched, and the stage
+  took the wires off each such net and routed again; it had not ended
+  when this was written. Why a second route of a routed database starts
+  from hundreds of markers (474 to 676 here) was not traced.
 - Own checks of pass-5 (first revision): flat timing at FF misses hold by
   0.18 ps in both modes on a top-to-partition path
   (`u_west.g_lane[0].u_skid.main_data[14]_reg` to
