@@ -56,8 +56,13 @@ set partition_places {
 }
 set macro_halo 1.0
 # Partitions' west and east edges kept free of the top's wires: a strip outside each edge and its
-# layers, then a band inside it and its layers, in um (the global-route stage says why)
+# layers, then a band inside it and its layers, in um (edge_keepout.tcl says why), drawn as routing
+# obstructions before the first global route
 set partition_edge_keepout {0.2 {M6 M7} 0.6 {M7}}
+proc level_before_global_route {} {
+    source $::flow_dir/edge_keepout.tcl
+    add_edge_keepouts {*}$::partition_edge_keepout
+}
 
 # Channels between partitions where the placer would crowd cells: lower-left and upper-right corners
 set channel_blockages {

@@ -46,7 +46,11 @@ BLACKBOX_cie_top := rtl/cie_slice.v rtl/cie_tm.v
 
 # Scripts shared by every OpenROAD stage
 OPEN_SCRIPTS = $(FLOW_DIR)/open.tcl $(FLOW_DIR)/kit.tcl $(FLOW_DIR)/$(1).tcl \
-	$(if $(filter $(REVISIONS),$(1)),$(FLOW_DIR)/$(call base_level,$(1)).tcl)
+	$(if $(filter $(REVISIONS),$(1)),$(FLOW_DIR)/$(call base_level,$(1)).tcl) \
+	$(if $(filter cie_top,$(call base_level,$(1))),$(TOP_SCRIPTS))
+
+# Scripts that the top's settings source, for the stages that they edit
+TOP_SCRIPTS := $(FLOW_DIR)/edge_keepout.tcl
 
 # Partition views that the top is placed with
 TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \

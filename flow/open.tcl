@@ -220,6 +220,10 @@ proc core_area_um2 {} {
 # Write the stage's database
 proc save_stage {stage} {
     global out
+    # Edits that the level makes to a stage's database before it is saved, if any
+    if {[llength [info procs level_before_save]]} {
+        level_before_save $stage
+    }
     write_db $out/$stage.odb
     puts "Wrote $out/$stage.odb"
 }
