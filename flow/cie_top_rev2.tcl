@@ -30,3 +30,76 @@ set balance_rounds 1
 # the channels closed to the tree's buffers, run pass-6a, the north margin's registers were fed from
 # the band channel and came 141 ps late).
 set clock_pin_donors {u_slice0 u_slice1}
+
+# The top's M6 straps shifted 1.5 um south, so that a pair runs along the north margin 0.6 um inside
+# the core's edge. At the first revision's offset the last pair lies 4.1 um above the north row of
+# partitions, 9.5 um short of the core's edge, and the rails above it drew their current through the
+# M5 straps (run pass-7: 1.57% of VDD and 1.66% of VSS at the balance buffer clkbal_3715301 at
+# (108.1, 269.2) um, where the second revision's north margin holds the registers that the narrower
+# notch pushed west, and their balance buffers). The pairs beside the rows of partitions then lie
+# 4.4 um below the south row, 4.9 um above it, 6.5 um below the north row and 2.7 um above it.
+set m6_strap_offset 10.2
+
+# The clk_core reset synchronizer's flops and the cells beside them, moved after global placement to
+# the band channel west of the tree manager. The synchronizer follows the reset pin, which the
+# second revision keeps on the notch's north edge where the first revision has it, now 29 um east of
+# the notch's corner; from there its ready gating reached the north ready ports through five long-wire
+# buffers (run pass-7: setup -18.6 ps at SS on u_core_reset.u_sync.stage2_reg to cim_rx_ready[3],
+# the west ready ports desc_ready[0:1] +9.2 ps). From the channel, the north ports lie about 140 um
+# away through the channel between slice 0 and the tree manager instead of 215 um, and every west
+# ready port is nearer too. The reset pin's path to the flops is asynchronous and not timed.
+set reset_sync_flops {u_core_reset.u_sync.stage1_reg u_core_reset.u_sync.stage2_reg}
+set reset_sync_place {118.5 141.0}
+proc level_before_save {stage} {
+    if {$stage eq "global_place"} {
+        move_cluster $::reset_sync_flops $::reset_sync_place
+    }
+}
+
+# Move flops, with the cells that they join by nets of at most three pins (two steps out, not through
+# clock or port nets), so that their centre lands on a place in um, keeping their offsets
+proc move_cluster {names place} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set cluster {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no instance $name to move"
+        }
+        dict set cluster $name $inst
+    }
+    set front [dict values $cluster]
+    for {set step 0} {$step < 2} {incr step} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+                if {[llength [$net getITerms]] > 3} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[[$cell getMaster] isBlock] || [dict exists $cluster [$cell getName]]} continue
+                    dict set cluster [$cell getName] $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+        lassign [[dict get $cluster $name] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set dx [expr {int(round([lindex $place 0] * $dbu - $x / [llength $names]))}]
+    set dy [expr {int(round([lindex $place 1] * $dbu - $y / [llength $names]))}]
+    dict for {name inst} $cluster {
+        lassign [$inst getLocation] ix iy
+        $inst setLocation [expr {$ix + $dx}] [expr {$iy + $dy}]
+    }
+    puts [format "Moved %d cells by (%.1f, %.1f) um: %s" [dict size $cluster] \
+              [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [dict keys $cluster]]
+}

@@ -207,47 +207,126 @@ proc measure_detours {} {
               [lindex $values 0] [lindex $values end]]
 }
 
-# Balance every clock to the latest partition's port registers, in rounds. Each round measures the
-# detours again, since chains change the routes of the nets that they join.
-set_global_route_layers
 set unit 24.0
+
+# Walk every clock from its source. Return the target: the latest partition port registers' arrival,
+# from this walk where none is given.
+proc walk_clocks {target} {
+    global loads latest sinks roots
+    set loads {}
+    set latest {}
+    set sinks {}
+    set roots {}
+    foreach clock [all_clocks] {
+        set net [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]
+        walk $net
+        lappend roots $net
+    }
+    if {$target eq ""} {
+        set target 0.0
+        foreach sink $sinks {
+            lassign $sink kind name time
+            if {$kind eq "partition"} {
+                set target [expr {max($target, $time)}]
+            }
+        }
+    }
+    return $target
+}
+
+# Return the count of sinks early by more than the tolerance, and how late the latest sink is
+proc early_sinks {target} {
+    global sinks balance_tolerance
+    set early 0
+    set least ""
+    foreach sink $sinks {
+        set need [expr {$target - [lindex $sink 2]}]
+        if {$need > $balance_tolerance} {
+            incr early
+        }
+        if {$least eq "" || $need < $least} {
+            set least $need
+        }
+    }
+    return [list $early [expr {-$least}]]
+}
+
+# List every sink's arrival against the target
+proc write_balance_listing {file target} {
+    global sinks
+    set listing [open $file w]
+    puts $listing [format "target_ps %.1f" $target]
+    foreach sink [lsort -index 2 -real $sinks] {
+        lassign $sink kind name time
+        puts $listing [format "%-9s %-70s %8.1f %8.1f" $kind $name $time [expr {$time - $target}]]
+    }
+    close $listing
+}
+
+# Balance again on global routes, for a stage that routes the clock afresh after the tree stage
+# (global_route_final.tcl says why). Each pass times the clock on the routes, delays the loads that
+# come early against the latest partition's port registers, legalizes the new buffers with the
+# clock's other cells held in place, and routes what changed.
+proc balance_on_global_routes {passes file} {
+    global detours roots unit balance_passes
+    set detours {}
+    set target ""
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -global_routing
+        set target [walk_clocks $target]
+        lassign [early_sinks $target] early late
+        puts [format "Clock balance on routes: pass %d, target %.1f ps, %d sinks early, latest %.1f ps after it" \
+                  $pass $target $early $late]
+        if {!$early} break
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus FIRM
+                    lappend held $inst
+                }
+            }
+        }
+        global_route -start_incremental
+        set inserted 0
+        foreach net $roots {
+            incr inserted [balance_net $net $target [expr {1.3 * $unit}]]
+        }
+        puts "Clock balance on routes: pass $pass inserted $inserted buffers"
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental
+        if {!$inserted} break
+    }
+    estimate_parasitics -global_routing
+    set target [walk_clocks $target]
+    lassign [early_sinks $target] early late
+    puts [format "Clock balance on routes: after, %d sinks early, latest %.1f ps after the target" $early $late]
+    write_balance_listing $file $target
+}
+
+# The tree stage balances every clock to the latest partition's port registers, in rounds. Each round
+# measures the detours again, since chains change the routes of the nets that they join. A stage that
+# sources this file for its procedures alone sets clock_balance_procedures_only.
+if {[info exists clock_balance_procedures_only] && $clock_balance_procedures_only} {
+    return
+}
+set_global_route_layers
 set target ""
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     measure_detours
     for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-        set loads {}
-        set latest {}
-        set sinks {}
-        set roots {}
-        foreach clock [all_clocks] {
-            set net [get_nets [get_full_name [lindex [get_property $clock sources] 0]]]
-            walk $net
-            lappend roots $net
-        }
         # Take the target from the first pass only. The partitions' own arrivals shift by some ps as
         # chains join their nets, and a target that followed them would run away.
-        if {$target eq ""} {
-            set target 0.0
-            foreach sink $sinks {
-                lassign $sink kind name time
-                if {$kind eq "partition"} {
-                    set target [expr {max($target, $time)}]
-                }
-            }
-        }
-        set early 0
-        set least ""
-        foreach sink $sinks {
-            set need [expr {$target - [lindex $sink 2]}]
-            if {$need > $balance_tolerance} {
-                incr early
-            }
-            if {$least eq "" || $need < $least} {
-                set least $need
-            }
-        }
+        set target [walk_clocks $target]
+        lassign [early_sinks $target] early late
         puts [format "Clock balance: round %d pass %d, target %.1f ps, %d of %d sinks early, latest %.1f ps after it" \
-                  $round $pass $target $early [llength $sinks] [expr {-$least}]]
+                  $round $pass $target $early [llength $sinks] $late]
         if {!$early} break
 
         # Undershoot, so that a chain does not overshoot the target when its first buffer drives a
@@ -264,11 +343,4 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 detailed_placement
 
-# List every sink's arrival against the target
-set listing [open $out/reports/clock_balance.txt w]
-puts $listing [format "target_ps %.1f" $target]
-foreach sink [lsort -index 2 -real $sinks] {
-    lassign $sink kind name time
-    puts $listing [format "%-9s %-70s %8.1f %8.1f" $kind $name $time [expr {$time - $target}]]
-}
-close $listing
+write_balance_listing $out/reports/clock_balance.txt $target

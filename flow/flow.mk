@@ -145,7 +145,7 @@ $(BUILD_DIR)/$(1)/shift_hold.odb: $$(call stamps,$(BUILD_DIR)/$(1)/cts.odb $(FLO
 
 $(BUILD_DIR)/$(1)/global_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/shift_hold.odb $(FLOW_DIR)/global_route.tcl \
 		$(FLOW_DIR)/guides.tcl $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)) \
-		$(if $(filter $(1),$(FRESH_ROUTE_LEVELS)),$(FLOW_DIR)/global_route_final.tcl))
+		$(if $(filter $(1),$(FRESH_ROUTE_LEVELS)),$(FLOW_DIR)/global_route_final.tcl $(FLOW_DIR)/clock_balance.tcl))
 	$$(call run_openroad,$(1),global_route)
 	$(if $(filter $(1),$(FRESH_ROUTE_LEVELS)),$$(call run_openroad,$(1),global_route_final))
 

@@ -61,6 +61,17 @@ proc report_clock_detours {count} {
 }
 report_clock_detours 5
 
+# Balance the clock again on the fresh routes. The tree stage balanced it on the detours that it
+# measured on its own global routes, and the fresh route takes some of them away: in run pass-7 the
+# north margin's clock nets had run round slice 0 there (detours of up to 183.8 ps), so their
+# registers got less delay, and with the straight routes of this stage they came early at sign-off
+# (port-register skew 146.8 ps at SS, u_north.g_port[2].u_rx.skid_data[7] at 437.7 ps against a
+# mean of 584.4 ps). Chains are only added, to the loads that come early against the latest
+# partition's port registers.
+set clock_balance_procedures_only 1
+source $flow_dir/clock_balance.tcl
+balance_on_global_routes 4 $out/reports/clock_balance_routes.txt
+
 # Repair on the fresh routes, as the global-route stage does, with the clock's cells held
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
