@@ -111,12 +111,16 @@ set max_wire_length 150
 set cts_no_insertion_delay 1
 set clock_balance 1
 
-# Repair margins in ps: the routed clock wires and the long top nets take more of them here. The
-# route margin of 25 ps left +2.9 ps at FF on the routed database and -0.6 ps at sign-off (pass-4)
+# Repair margins in ps: the routed clock wires and the long top nets take more of them here. From the
+# global-route stage's hold to the routed database's, at FF: 25 to +2.9 ps (pass-4), 30 to -3.5 ps
+# (pass-6, first revision), 30 to -5.9 ps and 30 to +4.9 ps (pass-7, first and second revision), so
+# routing takes 22 to 36 ps. The route margin covers that, and the ECO stage, whose reroute of the
+# whole die can stop on a pin without access point (pass-7: DRT-1231 three times, no ECO applied in
+# the first revision), then has no hold to repair
 set cts_hold_margin 15
 set shift_hold_margin 20
 set shift_hold_scan_only 1
-set route_hold_margin 30
+set route_hold_margin 45
 set hold_setup_margin 30
 set slew_margin 35
 
