@@ -290,6 +290,8 @@ proc balance_on_global_routes {passes file} {
                 }
             }
         }
+        # The legalizer places each new buffer as it goes in, and must have its rows first
+        detailed_placement
         global_route -start_incremental
         set inserted 0
         foreach net $roots {
