@@ -103,3 +103,12 @@ proc move_cluster {names place} {
     puts [format "Moved %d cells by (%.1f, %.1f) um: %s" [dict size $cluster] \
               [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [dict keys $cluster]]
 }
+
+# The synchronizer's second stage is clocked 30 ps ahead of the balance target. Its ready gating
+# reaches the north ready ports in about 500 ps of the 501 ps that their budget leaves (probe
+# pass-9p at global route, with the synchronizer moved: -7.9 ps at SS on cim_rx_ready[3], a net that
+# repair buffers through the west margin to serve the west ready ports too). Its branch is shared
+# with the registers beside it, which come early with it; at 30 ps they stay within the port-register
+# skew limit (58.8 ps from the mean) with the balance's own 15 ps tolerance. Paths from them lose the
+# same 30 ps of hold, which the hold repair after the tree covers.
+set balance_early {u_core_reset.u_sync.stage2_reg/CLK 30.0}

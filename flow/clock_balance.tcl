@@ -42,6 +42,21 @@ proc late_arrival {pin} {
     return $value
 }
 
+# Return how many ps ahead of the target the level wants a register's clock pin (balance_early, a
+# dict by pin name), or 0. Such a register counts as that much later, so its branch gets that much
+# less delay, and the listing shows it so.
+proc early_offset {pin} {
+    global balance_early
+    if {![info exists balance_early]} {
+        return 0.0
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $balance_early $name]} {
+        return [dict get $balance_early $name]
+    }
+    return 0.0
+}
+
 # Return the output pin of a cell that passes the clock on, or nothing for a sink
 proc clock_output {cell} {
     if {[regexp {^(BUF|HB|INV|ICG|CKINV)} [get_property $cell ref_name]]} {
@@ -69,7 +84,7 @@ proc walk {net} {
             set time [expr {[late_arrival $pin] + [dict get $partition_latency $master]}]
             lappend sinks [list partition [get_full_name $cell] $time]
         } elseif {[get_property $pin is_clock]} {
-            set time [late_arrival $pin]
+            set time [expr {[late_arrival $pin] + [early_offset $pin]}]
             lappend sinks [list register [get_full_name $pin] $time]
         } else {
             continue
