@@ -140,29 +140,63 @@ proc insert_chain {net pins count} {
     }
 }
 
-# Delay the loads of a net that arrive at least half a buffer early, together behind one chain as
-# long as the least of them needs, and go down into the others. A chain never passes the target,
-# because its length comes from the latest register below it.
+# Split pins into groups that lie within a radius in um of each group's first pin, in the order given
+proc spatial_groups {pins radius} {
+    set seeds {}
+    set groups {}
+    foreach pin $pins {
+        lassign [centroid [list $pin]] x y
+        set index 0
+        foreach seed $seeds {
+            lassign $seed seed_x seed_y
+            if {hypot($x - $seed_x, $y - $seed_y) <= $radius} {
+                break
+            }
+            incr index
+        }
+        if {$index == [llength $seeds]} {
+            lappend seeds [list $x $y]
+            lappend groups [list $pin]
+        } else {
+            lset groups $index [concat [lindex $groups $index] [list $pin]]
+        }
+    }
+    return $groups
+}
+
+# Delay the loads of a net that arrive at least half a buffer early, and go down into the others.
+# Early loads that lie together share one chain, as long as the least of them needs; a chain never
+# passes the target, because its length comes from the latest register below it. Loads that lie
+# apart get chains of their own, since a chain sits at its loads' centre and the wire from it to
+# each load starts there: one chain in front of loads 134 um apart on a line sent the leaf buffer
+# beside the net's driver 130 um south to the chain and back (run pass-8, first revision: the
+# u_east.depth registers 104 ps after the port registers' mean at SS, port-register skew FAIL).
+set balance_group_radius 40.0
 proc balance_net {net target unit} {
-    global latest loads
+    global latest loads balance_group_radius
     set early {}
-    set need_least ""
+    set needs {}
     set inserted 0
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         if {![dict exists $latest $pin]} continue
         set need [expr {$target - [dict get $latest $pin]}]
         if {$need >= $unit / 2.0} {
             lappend early $pin
-            if {$need_least eq "" || $need < $need_least} {
-                set need_least $need
-            }
+            dict set needs $pin $need
         } elseif {[dict exists $loads $pin]} {
             incr inserted [balance_net [dict get $loads $pin] $target $unit]
         }
     }
-    if {[llength $early]} {
+    foreach group [spatial_groups $early $balance_group_radius] {
+        set need_least ""
+        foreach pin $group {
+            set need [dict get $needs $pin]
+            if {$need_least eq "" || $need < $need_least} {
+                set need_least $need
+            }
+        }
         set count [expr {max(1, int(round($need_least / $unit)))}]
-        insert_chain $net $early $count
+        insert_chain $net $group $count
         incr inserted $count
     }
     return $inserted
