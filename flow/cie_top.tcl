@@ -92,10 +92,15 @@ set top_strap_pitch 10.8
 # partition reaches M6 only at its ends, and the rails along the partition's edge drew their current
 # over 10 um of 0.12 um M5 (pass-3: VDD drop 1.509% at 24.6 um in the south margin, rising from
 # 1.3 mV at the last M6 strap, 14.4 um, in the second revision, and 1.486% in the first). At this
-# offset the straps lie 2.9 um below the south row, 6.3 um above it, 5.0 um below the north row and
-# 4.1 um above it. Halving the M6 pitch instead filled M7 with the second revision's detours and left
-# no room there for the clock (run pass-4: a leaf net went 419 um round slice 0, hold -84 ps at FF).
-set m6_strap_offset 0.9
+# offset a pair lies 4.4 um below the south row, 4.9 um above it, 6.5 um below the north row, 2.7 um
+# above it, and 0.6 um inside the core's north edge. At the earlier offset of 0.9 um (2.9, 6.3, 5.0 and
+# 4.1 um) the last pair in the north margin lay 9.5 um short of the core's edge, and the margin's top
+# rows drew their current through the M5 straps (run pass-7, second revision: 1.66% of VSS at a
+# balance buffer at (108.1, 269.2) um; run pass-8, first revision: 1.55% of VDD at a clock buffer at
+# (137.0, 269.2) um), while the second revision, shifted to this offset in pass-8, passed. Halving the
+# M6 pitch instead filled M7 with the second revision's detours and left no room there for the clock
+# (run pass-4: a leaf net went 419 um round slice 0, hold -84 ps at FF).
+set m6_strap_offset 10.2
 set m7_cut_pitch 0.078
 set partition_grid_halo 0.5
 set supply_pin_layer M7

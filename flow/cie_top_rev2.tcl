@@ -31,15 +31,6 @@ set balance_rounds 1
 # the band channel and came 141 ps late).
 set clock_pin_donors {u_slice0 u_slice1}
 
-# The top's M6 straps shifted 1.5 um south, so that a pair runs along the north margin 0.6 um inside
-# the core's edge. At the first revision's offset the last pair lies 4.1 um above the north row of
-# partitions, 9.5 um short of the core's edge, and the rails above it drew their current through the
-# M5 straps (run pass-7: 1.57% of VDD and 1.66% of VSS at the balance buffer clkbal_3715301 at
-# (108.1, 269.2) um, where the second revision's north margin holds the registers that the narrower
-# notch pushed west, and their balance buffers). The pairs beside the rows of partitions then lie
-# 4.4 um below the south row, 4.9 um above it, 6.5 um below the north row and 2.7 um above it.
-set m6_strap_offset 10.2
-
 # The clk_core reset synchronizer's flops and the cells beside them, moved after global placement to
 # the band channel west of the tree manager. The synchronizer follows the reset pin, which the
 # second revision keeps on the notch's north edge where the first revision has it, now 29 um east of
