@@ -312,6 +312,23 @@ proc write_balance_listing {file target} {
     close $listing
 }
 
+# Set the cells that drive clock nets FIRM, so that legalization leaves them where they are, and
+# return them
+proc hold_clock_cells {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
+    return $held
+}
+
 # Balance again on global routes, for a stage that routes the clock afresh after the tree stage
 # (global_route_final.tcl says why). Each pass times the clock on the routes, delays the loads that
 # come early against the latest partition's port registers, legalizes the new buffers with the
@@ -320,7 +337,6 @@ proc balance_on_global_routes {passes file} {
     global detours roots unit balance_passes
     set detours {}
     set target ""
-    set block [ord::get_db_block]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         estimate_parasitics -global_routing
         set target [walk_clocks $target]
@@ -328,17 +344,7 @@ proc balance_on_global_routes {passes file} {
         puts [format "Clock balance on routes: pass %d, target %.1f ps, %d sinks early, latest %.1f ps after it" \
                   $pass $target $early $late]
         if {!$early} break
-        set held {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} continue
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-                    $inst setPlacementStatus FIRM
-                    lappend held $inst
-                }
-            }
-        }
+        set held [hold_clock_cells]
         # The legalizer places each new buffer as it goes in, and must have its rows first
         detailed_placement
         global_route -start_incremental

@@ -73,22 +73,11 @@ source $flow_dir/clock_balance.tcl
 balance_on_global_routes 4 $out/reports/clock_balance_routes.txt
 
 # Repair on the fresh routes, as the global-route stage does, with the clock's cells held
-set block [ord::get_db_block]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_hold $route_hold_margin 40 {*}[hold_setup_guard]
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-}
+set held [hold_clock_cells]
 puts "Clock cells held for legalization: [llength $held]"
 detailed_placement
 foreach inst $held {

@@ -39,3 +39,9 @@ pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c; partitions built at ce
 pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c; partitions built at ce4b6a3 with the same inputs),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); clock slew 17.9 ps at TT; port skew 36.8 ps; drop 0.35%
 pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top,detailed route; ECO stage running at the time of writing,41.2,-,-5.9,0 (guides none on M8/M9),10 markers (shorts of 2 nets at the tree manager's east edge),79240.3,-,global route +16.2 / +30.0 ps; detailed-route figures from the ECO stage's log before its changes
 pass-7,2026-12-26,d739715 (clean make signoff at 14cb63c),cie_top_rev2,GDS (after its ECO),-18.6,-0.069,6.1,0 (guides none on M8/M9),clean (0 markers),75820.0,-,"flow: global route -16.5 / +30.0 ps after the fresh route; routed -22.1 / +4.9 ps; ECO -18.7 ps. Sign-off subset by hand (not a sign-off): slack FAIL (setup -18.6 ps on cim_rx_ready[3]), clocks FAIL (port skew 146.8 ps at SS, north port registers early), ir FAIL (1.57% VDD, 1.66% VSS); routing, lvs, electrical, crossings, placement, grid, macros, sdc pass"
+pass-8p,2026-12-27,d739715 (flow 8912656),cie_top,detailed route,-,-,-2.3,0 (guides none on M8/M9),clean (0 markers),79240.3,-,"probe on pass-7's partitions from global route: +17.6 / +30.0 ps at global route; routed 5238, 532, 257, 2, 0 markers; ECO stage's first report +46.7 / -2.3 ps, then stopped"
+pass-9p,2026-12-27,d739715 (flow 14fd806 to 48d257f),cie_top_rev2,global route,-4.6,-,30.5,0 (guides none on M8/M9),not reached,75820.0,-,"probe on pass-7's partitions: balance on the fresh routes left every sink between -15.6 and +42.7 ps of the target; reset synchronizer moved (repair stage +141.2 ps against +90.4); detailed route stopped for the clean run"
+pass-10p,2026-12-27,d739715 (flow ddd7bed),cie_top,global route,31.1,0.0,45.0,0 (guides none on M8/M9),not reached,79240.3,-,"probe on pass-8's first-revision repair database: chains by group of loads; latest clock sink 30.0 ps after the balance target (pass-8: 133.6 ps)"
+pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b; partitions built at 8557bbc with the same inputs),cie_slice,GDS,18.5,0.0,10.7,0,clean,11019.0,24858,SIGNOFF PASS (27 checks); clock slew 51.1 ps at TT; port skew 49.3 ps; drop 1.16%
+pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b; partitions built at 8557bbc with the same inputs),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); clock slew 17.9 ps at TT; port skew 36.8 ps; drop 0.35%
+pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b),cie_top,GDS (no ECO needed),2.3,0.0,7.1,0 (guides none on M8/M9),clean (0 markers),79240.3,25613,"SIGNOFF FAIL (28 pass): ir 1.552% VDD in the north margin; clocks: port skew 104.3 ps at SS (u_east.depth late); hold +12.8 ps func, +7.1 ps shift; global route +21.0 / +45.0 ps"

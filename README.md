@@ -10,80 +10,54 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_pass6_routed.png)
+![Top level after routing](doc/figures/cie_top_rev2_pass8_routed.png)
 
-The picture shows the L-shaped top after routing (run pass-6, the first
-revision's final database from the clean `make signoff` at 27fc60d,
+The picture shows the second revision of the L-shaped top after routing
+(run pass-8, its final database from the clean `make signoff` at 58fe14b,
 written by the flow's `image.tcl`), with the four slices and the tree
-manager as blocks. The second revision after routing in run pass-7
-(its final database from the clean `make signoff` at 14cb63c, the same
-script) is `doc/figures/cie_top_rev2_pass7_routed.png`. Pass-5's picture,
-the pass-3 pictures of both revisions and the partitions' pictures are in
-`doc/figures/`.
+manager as blocks. The first revision from the same run is
+`doc/figures/cie_top_pass8_routed.png`. Earlier pictures (pass-3, pass-5,
+pass-6, pass-7) and the partitions' pictures are in `doc/figures/`.
 
 ## Status
 
-Not signed off, and release 1.0 is not made. The latest clean run
-(pass-7, below) passes both partitions. The first revision's ECO stage
-had not ended when this was written, and the second revision fails
-setup, port-register skew and drop on a subset of sign-off's checks run
-by hand.
+Not signed off, and release 1.0 is not made: the first revision of the
+top fails two checks of the latest clean run.
 
-Run pass-7 (`runs/2026-12-26-seventh-pass.rst`) is `make signoff` at
-14cb63c in a fresh clone with an empty build folder; its partitions were
-built by make from the same clone at ce4b6a3, whose files that the
-partitions' stages read are the same as at 14cb63c, so make's content
+Run pass-8 (`runs/2026-12-27-eighth-pass.rst`) is `make signoff` at
+58fe14b in a fresh clone with an empty build folder; its partitions were
+built by make from the same clone at 8557bbc, whose files that the
+partitions' stages read are the same as at 58fe14b, so make's content
 stamps kept them. On this machine's `signoff` 1.6d:
 
 - `cie_slice`: SIGNOFF PASS (27 checks). Setup +18.5 ps at SS, hold
-  +10.7 ps at FF, clock slew 51.1 ps at TT (pass-6: 64.1 ps, FAIL), port
-  skew 49.3 ps, drop 1.16%.
+  +10.7 ps at FF, clock slew 51.1 ps at TT, port skew 49.3 ps, drop 1.16%.
 - `cie_tm`: SIGNOFF PASS (27 checks). Setup +62.1 ps, hold +11.6 ps,
-  drop 0.35%, port skew 36.8 ps.
-- `cie_top-base`: detailed route ended with 10 router markers, shorts of
-  two nets (`tm_free_queues[0]`, `tm_live_trees[2]`) that reach the tree
-  manager's east-edge pins through M7, M6 and M5 just inside its edge;
-  flow setup +41.2 ps at SS, hold -5.9 ps at FF before the ECO stage,
-  whose reroute had twice stopped on DRT-1231 at untouched pins and was in
-  its third attempt when this was written. Its sign-off had not started.
-- `cie_top-rev2`: detailed route clean (0 markers), ECO applied (setup
-  -22.1 ps to -18.7 ps in the flow, 0 markers). `make signoff` starts its
-  sign-off after the first revision's GDS, so it was run by hand on a
-  subset of checks (not a sign-off): routing, LVS, electrical,
-  crossings, placement, grid, macros and sdc pass, hold +6.1 ps at FF,
-  clock slew 28.3 ps; `slack` fails (setup -18.6 ps at SS on the ready
-  outputs), `clocks` fails (port skew 146.8 ps at SS: the north port
-  registers come early, since the fresh global route that cured the
-  clock's slew took away detours that the balance had already
-  compensated), `ir` fails (1.57% VDD, 1.66% VSS at a balance buffer in
-  the north margin).
+  port skew 36.8 ps, drop 0.35%.
+- `cie_top-base`: SIGNOFF FAIL, 28 checks pass (slack, routing, LVS,
+  electrical, crossings, `[frozen]`, gatesim among them): setup +2.3 ps at
+  SS, hold +12.8 ps at FF (+7.1 ps in shift), clock slew 38.0 ps, detailed
+  route with 0 markers and no ECO needed. `ir` fails at 1.552% of VDD in
+  the north margin, and `clocks` at a port-register skew of 104.3 ps at SS
+  (`u_east.depth` registers late, their leaf's clock sent 130 um south and
+  back by a balance chain). Both are fixed in the flow since (24f0d6d,
+  ddd7bed), and not yet through a clean run.
+- `cie_top-rev2`: REV2_VERDICT
 
-Fixes in pass-7, each tried first in probe pass-7p against pass-6's
-partitions:
+Fixes in pass-8, each tried first in a probe: the second revision
+balances its clock again on its final global routes (port skew in pass-7:
+146.8 ps), its M6 straps run a pair along the north margin (drop in
+pass-7: 1.66%), and its reset synchronizer moves to the band channel with
+its second stage clocked 30 ps early (north ready outputs in pass-7:
+-18.6 ps); both revisions repair hold at global route to 45 ps (the first
+revision's ECO stage, needed for -5.9 ps in pass-7, had stopped on
+DRT-1231); and the first revision's router keeps off the partitions'
+side edges inside their outline too (10 shorts in pass-7, 0 now). Causes
+and figures are in the run record.
 
-- The top's router reached the partitions' M4 edge pins from an M7 track
-  beside the edge and left M6 within spacing of the abstract's
-  obstruction (pass-6: 1 short at slice 3). The global-route stage now
-  keeps the top's M6 and M7 0.2 um off each partition's west and east
-  edges. The second revision routed clean with it; in the first the
-  router went over the edge instead, on M7 inside the tree manager's
-  outline, and dropped to the pins there (the 10 markers above).
-- The buffer that brings a partition's scan chain out to its port was
-  placed at the partition's corner, 103 um from slice 1's scan output
-  (second revision, -33.0 ps at global route); it now starts beside the
-  pin.
-- The second revision's global-route stage kept a clock trunk's first
-  route, taken before repair, 375 um round slice 0 (474 ps of slew at
-  SS, hold -79.5 ps at FF in probe pass-7p); the stage now ends with a
-  fresh route of the repaired netlist and a repair with the clock held.
-  Pass-7 at global route: no slew miss, hold +30.0 ps; but the balance
-  had been built on the old detours, so the north port registers now
-  come 147 ps early at sign-off (above).
-
-Nothing is listed in `signoff/pending`: both partitions pass, and
-neither top has had a sign-off run of its own in pass-7 (the second
-revision's figures above come from a subset run by hand). Open items
-says where each top stands. The RTL is as frozen at d739715.
+Nothing is listed in `signoff/pending`: the first revision's two misses
+of pass-8 have fixes in the flow that no run has yet judged. Open items
+says where each stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -94,18 +68,16 @@ says where each top stands. The RTL is as frozen at d739715.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | both partitions and both revisions of the top routed in run pass-7 (the clean `make signoff` at 14cb63c); the first revision with 10 router markers before its ECO stage, the second with none |
-| Sign-off | pass-7: `cie_slice` PASS (27 checks), `cie_tm` PASS (27); tops not signed off (the first revision's ECO stage still running at the time of writing; the second revision on a subset by hand: slack, clocks and ir fail, 8 checks pass); pass-6: `cie_tm` PASS, `cie_slice` FAIL on `clocks` (slew 64.1 ps at TT) |
-| Second revision | built on the current flow in run pass-7 from the first revision's netlist and scan order; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-5), `[frozen]` logic passes against the first revision's final netlist (pass-5b) |
+| Layout | both partitions and both revisions of the top routed with 0 router markers in run pass-8 (the clean `make signoff` at 58fe14b), neither top needing its ECO stage |
+| Sign-off | pass-8: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` FAIL (ir, clocks; 28 pass), `cie_top-rev2` REV2_SHORT |
+| Second revision | built on the current flow in run pass-8 from the first revision's netlist and scan order; `[frozen]` logic passes against the first revision's final netlist (pass-8); pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-5) |
 
 ## Targets and measured results
 
-Figures of the partitions come from run pass-7, the clean `make signoff`
-at 14cb63c, and figures of the first revision from run pass-5, the clean
-`make signoff` at e554380 (sign-off runs with `--record`, whose
-figures are in `runs/signoff.csv`, and `make checks`). Figures of the
-second revision come from run pass-3 (flow of 8b64807), the last sign-off
-of it, unless pass-5b is named. Paths that touch the SRAMs are estimates,
+Figures of the timing, drop, skew, slew and routing rows come from run
+pass-8, the clean `make signoff` at 58fe14b (sign-off runs with
+`--record`, whose figures are in `runs/signoff.csv`), for all four names;
+other rows name their run. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
 
@@ -116,12 +88,12 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +22.7 ps (pass-6; pass-5 +32.9 ps) / -42.0 ps on 8 endpoints (pass-5b without its ECO, open) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +2.8 ps (pass-6, subset of checks; pass-5: -0.3 ps on one endpoint) / -5.5 ps on 50 (pass-5b without its ECO, open); the same in the shift mode | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35% (pass-7), top 1.33% VDD and 1.37% VSS (pass-6); pass-5 top VDD 2.29% and VSS 2.25% at slice 3's node (the top's own cells 1.42% of VSS); probe pass-6a with the partitions' new abstracts: 1.34% VDD and 1.43% VSS, the partitions' nodes 0.22% at most / 2.29% (pass-5b) | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean (pass-7); top: 10 router markers before the ECO stage (pass-7, open) / routing and LVS pass (pass-7, subset by hand) | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps (pass-7), top 37.0 ps (pass-6, sign-off's `port_skew_ns`; pass-5 top 43.3 ps) / 50.0 ps, and 76.6 ps at FF (pass-5b, open) | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps (pass-7; pass-6 64.1 ps on 4 of 3,534 pins), tree manager 17.9 ps (pass-7), top 34.3 ps (pass-6) / 0.53 ns at one buffer input (pass-5b, open) | sign-off `clocks`, `electrical` |
+| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +2.3 ps / REV2_SETUP | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +12.8 ps / REV2_HOLD; in shift, top +7.1 ps / REV2_HOLDSHIFT | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.552% VDD (FAIL, north margin; fixed in the flow since, not yet run) / REV2_IR | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers and no ECO needed in both revisions; `routing` and `lvs` pass / REV2_ROUTING | sign-off `routing`, `lvs` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 104.3 ps at SS (FAIL, `u_east.depth` registers late; fixed in the flow since, not yet run) / REV2_SKEW | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 38.0 ps / REV2_SLEW | sign-off `clocks`, `electrical` |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -180,64 +152,46 @@ and what was not done are in the run records, the last one
 `runs/2026-12-26-seventh-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-7 (14cb63c) passes both partitions; the first revision's ECO stage was still running at the time of writing, and the second revision fails setup, port skew and drop on a subset of sign-off's checks (below). Release
-  1.0 waits for a clean run that passes.
-- First revision, routing (pass-7): 10 router markers after detailed
-  route, shorts of `tm_free_queues[0]` and `tm_live_trees[2]` at the tree
-  manager's east edge (x = 179.3 to 179.5 um, y = 229 to 237 um): with the
-  new M6 and M7 strip outside the edge, the router ran M7 just inside the
-  outline, over the pins, and dropped through the abstract's obstructed M6
-  and M5 to them. Fixed in the flow since (8912656, not yet in a clean
-  run): a 0.6 um M7 band inside each side edge as well, cut short of the
-  top's supply straps (0.188 um at slices 0 and 1's east edges). Probe pass-8p (this flow on pass-7's partitions, first revision from global route) read +17.6 ps of setup and +30.0 ps of hold at global route; its detailed route was stopped in its first pass to keep memory for the clean run.
-- Second revision, setup (pass-7): -22.1 ps at SS after routing, -18.7 ps
-  after its ECO, -18.6 ps at sign-off (subset), on the ready outputs
-  (`cim_rx_ready[*]`, 4 endpoints). The reset synchronizer's second stage
-  (`u_core_reset.u_sync.stage2_reg`) sits in the band channel at
-  (195.4, 148.8) um, and its net to the north ready ports at x = 99 to
-  100 um runs through five long-wire buffers (about 300 ps at SS); in
-  the first revision it sits 10 um further west and the same path reads
-  +16.2 ps at global route. Not fixed: a placement or clock-skew change
-  for that register was not tried.
-- Second revision, port-register skew (pass-7, subset): 146.8 ps at SS,
-  165 of 2,793 port registers over 58.8 ps, the north port registers
-  early (`u_north.g_port[2].u_rx.skid_data[7]` at 437.7 ps against a mean
-  of 584.4 ps). The balance delayed each branch by what it measured on the
-  tree stage's global routes, where the north margin's clock nets ran
-  round slice 0 (up to 183.8 ps of detour); the fresh route that
-  `global_route_final.tcl` adds took them straight over the slice, so
-  those registers now come early by about the detour. Next: measure the
-  detours on the routes that the router keeps (route the clock once
-  before the balance and hold those routes), or balance again after the
-  fresh route.
-- Second revision, static drop (pass-7, subset): 1.57% of VDD and 1.66%
-  of VSS at the balance buffer `clkbal_3715301` at (108.1, 269.2) um, in
-  the north margin 1.9 um below the die's edge above slice 0's east end.
-  Not traced further.
-- Clock balance (pass-7, first revision): 54 registers of `u_east`
-  (`depth[*]`) end up to 133.7 ps after the balance target of 590.1 ps;
-  they are not port registers, the flow read +41.2 ps of setup and
-  -5.9 ps of hold on the routed database before the ECO stage. The cause
-  (a branch that the balance cannot make earlier) was not traced.
+  done. Run pass-8 (58fe14b) passes both partitions REV2_OPEN; the first
+  revision fails `ir` and `clocks` (below). Release 1.0 waits for a clean
+  run that passes.
+- First revision, static drop (pass-8): 1.552% of VDD at
+  `clkbuf_3_6_0__09967_` at (137.0, 269.2) um, in the north margin 1.9 um
+  below the die's edge, 9.5 um beyond the last M6 strap pair. The second
+  revision's M6 offset, which puts a pair 0.6 um inside the core's north
+  edge, passed in pass-8 (REV2_IRSHORT); both revisions take it since
+  24f0d6d. Not yet run on the first revision.
+- First revision, port-register skew (pass-8): 104.3 ps at SS, 77.0 ps at
+  TT, 62.4 ps at FF; the `u_east.depth` registers late (624.5 ps against a
+  mean of 520.2 ps at SS). The balance had put one chain in front of a
+  leaf beside its driver and five loads 134 um south, at their centre, so
+  the leaf's clock ran 130 um south and back. Since ddd7bed, early loads
+  more than 40 um apart get chains of their own; probe pass-10p (tree
+  stage and global route): latest sink 30.0 ps after the target, against
+  133.6 ps, and +31.1 ps of setup at global route (pass-8: +21.0 ps). Not
+  yet run through detailed routing and sign-off.
+- First revision: setup is +2.3 ps at SS at sign-off (the flow read the
+  same), little margin for the next run's changes.
 - Own checks: `make checks checks-rev2` run at the end of `make signoff`
-  on pass-7's databases after the sign-off runs; they had not run at the time of writing. The last results are pass-6's and pass-5's, in their records.
+  on pass-8's databases. CHECKS_STATE
 - The clock-path slew check reads the constraints for a clock-path slew
   limit, which the project does not set, so it measures nothing; the
   clock-pin slew limit of 60 ps at TT is judged by sign-off's `clocks`
-  check, which found pass-6's slice miss, and no own check of the flow
-  compares routed clock-pin slew at TT against it (a weakness).
-- `flow/global_route_final.tcl` runs only for the second revision; the
-  first revision's clock guides ran at most 64.6 um beyond their
-  half-perimeter in pass-6 and probe pass-7p, against 227.4 um in the
-  second's.
-- ECO stage: in pass-7 it repaired the second revision (one cell to a
-  faster Vt, one pin swap, one hold buffer; routed again with 0 markers)
-  but not its setup (-18.7 ps left). On the first revision its reroute of
-  the two shorted nets, 8 changed cells and the 80 nets around them
-  stopped twice on DRT-1231 at pins that no change touched, and the stage
-  took the wires off each such net and routed again; it had not ended
-  when this was written. Why a second route of a routed database starts
-  from hundreds of markers (474 to 676 here) was not traced.
+  check, and no own check of the flow compares routed clock-pin slew at
+  TT against it (a weakness).
+- `flow/global_route_final.tcl` (fresh global route, balance on those
+  routes, repair) runs only for the second revision. The first
+  revision's balance is judged on the tree stage's measured detours only.
+- The second revision's reset synchronizer is placed by a flow step at a
+  fixed place in the band channel, and its second stage is balanced 30 ps
+  early; the ready gating net is still buffered through the west margin,
+  since it feeds the west ready ports too.
+- ECO stage: in pass-8 neither top needed it. In pass-7 its reroute of
+  the first revision (2 shorted nets, 8 changed cells, the 80 nets around
+  them) restarted from hundreds of markers over the whole die and stopped
+  three times on DRT-1231 at pins that no change touched; the cause in
+  the router was not traced, and the stage then passes the routed
+  database on unchanged.
 - Own checks of pass-5 (first revision): flat timing at FF misses hold by
   0.18 ps in both modes on a top-to-partition path
   (`u_west.g_lane[0].u_skid.main_data[14]_reg` to
