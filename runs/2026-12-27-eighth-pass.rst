@@ -199,7 +199,13 @@ Second revision (``cie_top-rev2``):
 - Detailed route: 7,236 markers after the first pass, then 848, 511, 17,
   4, 4, 0; none in the report.
 - ECO stage: setup +15.6 ps, hold +9.7 ps, no marker, nothing to repair.
-- Sign-off: running at the time of writing. Every check judged so far passes (28 of them, among them ``slack``, ``clocks``, ``ir``, ``routing``, ``lvs``, ``[frozen]`` against the first revision's final netlist, and ``gatesim``): setup +15.6 ps at SS, hold +9.7 ps at FF in the functional mode and +3.1 ps in shift, drop 1.25% of VDD and 1.25% of VSS (the worst node now a tree buffer in the channel between slices 1 and 2, at (114.2, 50.0) um; the north margin no longer the worst); ``drc``, ``mutants`` and the level checks had not ended.
+- Sign-off: SIGNOFF PASS (30 checks). Setup +15.6 ps at SS, hold +9.7 ps
+  at FF in the functional mode and +3.1 ps in shift, port-register skew
+  56.7 ps (58.8 ps allowed), clock slew 21.0 ps, drop 1.25% of VDD and
+  1.25% of VSS (the worst node now a tree buffer in the channel between
+  slices 1 and 2, at (114.2, 50.0) um; the north margin no longer the
+  worst); ``routing``, ``lvs``, ``[frozen]`` (against the first
+  revision's final netlist), ``gatesim``, ``drc`` and ``mutants`` pass.
 
 Own checks
 ----------
@@ -214,7 +220,8 @@ What stays open
   flow (24f0d6d, ddd7bed) that no clean run has judged yet; the next clean
   run rebuilds both tops (every top stage reads ``cie_top.tcl``), and the
   partitions' stages keep their content stamps.
-- The first revision's setup margin at sign-off (+2.3 ps at SS).
+- The first revision's setup margin at sign-off (+2.3 ps at SS), and the
+  second revision's port-register skew margin (56.7 ps of 58.8 ps).
 - The ECO stage's reroute on DRT-1231 (pass-7), not needed in pass-8 and
   not traced.
 

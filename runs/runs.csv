@@ -45,3 +45,4 @@ pass-10p,2026-12-27,d739715 (flow ddd7bed),cie_top,global route,31.1,0.0,45.0,0 
 pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b; partitions built at 8557bbc with the same inputs),cie_slice,GDS,18.5,0.0,10.7,0,clean,11019.0,24858,SIGNOFF PASS (27 checks); clock slew 51.1 ps at TT; port skew 49.3 ps; drop 1.16%
 pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b; partitions built at 8557bbc with the same inputs),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); clock slew 17.9 ps at TT; port skew 36.8 ps; drop 0.35%
 pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b),cie_top,GDS (no ECO needed),2.3,0.0,7.1,0 (guides none on M8/M9),clean (0 markers),79240.3,25613,"SIGNOFF FAIL (28 pass): ir 1.552% VDD in the north margin; clocks: port skew 104.3 ps at SS (u_east.depth late); hold +12.8 ps func, +7.1 ps shift; global route +21.0 / +45.0 ps"
+pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b),cie_top_rev2,GDS (no ECO needed),15.6,0.0,3.1,0 (guides none on M8/M9),clean (0 markers),75820.0,27196,"SIGNOFF PASS (30 checks); port skew 56.7 ps; clock slew 21.0 ps; drop 1.25% VDD and VSS; hold +9.7 ps func, +3.1 ps shift; global route +30.7 / +40.8 ps after the balance on routes"

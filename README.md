@@ -22,7 +22,8 @@ pass-6, pass-7) and the partitions' pictures are in `doc/figures/`.
 ## Status
 
 Not signed off, and release 1.0 is not made: the first revision of the
-top fails two checks of the latest clean run.
+top fails two checks of the latest clean run. Both partitions and the
+second revision pass.
 
 Run pass-8 (`runs/2026-12-27-eighth-pass.rst`) is `make signoff` at
 58fe14b in a fresh clone with an empty build folder; its partitions were
@@ -42,7 +43,10 @@ stamps kept them. On this machine's `signoff` 1.6d:
   (`u_east.depth` registers late, their leaf's clock sent 130 um south and
   back by a balance chain). Both are fixed in the flow since (24f0d6d,
   ddd7bed), and not yet through a clean run.
-- `cie_top-rev2`: sign-off running at the time of writing; every check judged so far passes (28, among them slack, clocks, ir, routing, LVS, `[frozen]` and gatesim): setup +15.6 ps at SS, hold +9.7 ps at FF (+3.1 ps in shift), drop 1.25% of VDD and of VSS, detailed route with 0 markers and no ECO needed; drc, mutants and the level checks were still running.
+- `cie_top-rev2`: SIGNOFF PASS (30 checks). Setup +15.6 ps at SS, hold
+  +9.7 ps at FF (+3.1 ps in shift), port-register skew 56.7 ps (58.8 ps
+  allowed, little margin), clock slew 21.0 ps, drop 1.25% of VDD and of
+  VSS, detailed route with 0 markers and no ECO needed.
 
 Fixes in pass-8, each tried first in a probe: the second revision
 balances its clock again on its final global routes (port skew in pass-7:
@@ -69,7 +73,7 @@ says where each stands. The RTL is as frozen at d739715.
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
 | Layout | both partitions and both revisions of the top routed with 0 router markers in run pass-8 (the clean `make signoff` at 58fe14b), neither top needing its ECO stage |
-| Sign-off | pass-8: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` FAIL (ir, clocks; 28 pass), `cie_top-rev2` running (28 checks pass so far, none failed) |
+| Sign-off | pass-8: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` FAIL (ir, clocks; 28 pass), `cie_top-rev2` PASS (30) |
 | Second revision | built on the current flow in run pass-8 from the first revision's netlist and scan order; `[frozen]` logic passes against the first revision's final netlist (pass-8); pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-5) |
 
 ## Targets and measured results
@@ -92,8 +96,8 @@ differ, the second revision's figure follows the first's after a slash.
 | Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +12.8 ps / +9.7 ps; in shift, top +7.1 ps / +3.1 ps | sign-off `slack` |
 | Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.552% VDD (FAIL, north margin; fixed in the flow since, not yet run) / 1.25% VDD and VSS (the worst node now at the channel west of slice 2) | sign-off `ir` |
 | Routing and LVS | no violation, clean | partitions clean; top: 0 router markers and no ECO needed in both revisions; `routing` and `lvs` pass / the same | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 104.3 ps at SS (FAIL, `u_east.depth` registers late; fixed in the flow since, not yet run) / `clocks` passes | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 38.0 ps / `clocks` passes | sign-off `clocks`, `electrical` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 104.3 ps at SS (FAIL, `u_east.depth` registers late; fixed in the flow since, not yet run) / 56.7 ps | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 38.0 ps / 21.0 ps | sign-off `clocks`, `electrical` |
 | SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
@@ -152,7 +156,7 @@ and what was not done are in the run records, the last one
 `runs/2026-12-26-seventh-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-8 (58fe14b) passes both partitions and the second revision passes every check judged so far; the first
+  done. Run pass-8 (58fe14b) passes both partitions and the second revision; the first
   revision fails `ir` and `clocks` (below). Release 1.0 waits for a clean
   run that passes.
 - First revision, static drop (pass-8): 1.552% of VDD at
