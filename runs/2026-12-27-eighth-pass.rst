@@ -211,7 +211,48 @@ Own checks
 ----------
 
 ``make checks checks-rev2`` run at the end of ``make signoff``, after
-every sign-off run. They had not ended at the time of writing.
+every sign-off run, on pass-8's databases.
+
+- Pass: the four-state simulation (4,000 cycles, no unknown control
+  output), SLVT share (5.3% slice, 3.4% tree manager, 1.1% top),
+  utilization (51.9% and 52.0%), channels (at most 12 um), the scan shift
+  through every chain of every level, the partitions' clock skew at SS,
+  TT and FF, and pin match (1,724 pins on the unchanged edges match the
+  first revision exactly; 291 moved with the notch's edge in the same
+  order).
+- Fail, first revision: flat timing at SS in the functional mode, setup
+  -17.7 ps (TNS -19.9 ps) from the input ``cim_rx_data[80]`` to
+  ``u_north.g_port[1].u_rx.main_data[16]_reg`` and -2.3 ps on
+  ``cim_rx_data[84]``; sign-off's ``slack`` read +2.3 ps at worst. FF
+  and the shift mode pass (hold +6.5 ps at FF, +20.6 ps at SS). The
+  difference was not traced; the first revision's setup margin is small
+  in both.
+- Fail, first revision: clock skew, 104.3 ps at SS, 77.0 ps at TT,
+  62.4 ps at FF at ``u_east.depth[9]_reg``, as sign-off's.
+- ``make checks-rev2`` had not ended at the time of writing.
+
+Placed cells by class (``make checks``, first revision's chip: the top
+with four slices and the tree manager), against about 117,000 planned:
+
+===================================  ========  ==========
+class                                cells     area (um2)
+===================================  ========  ==========
+logic                                84,420    8,450.8
+flops                                22,404    8,166.5
+clock gates                          186       48.8
+clock tree buffers and inverters     5,888     1,105.7
+clock balance buffers                385       39.3
+hold buffers                         20,862    2,127.7
+other repair cells                   12,206    1,298.6
+tie cells                            489       21.4
+placed, less fill, taps and macros   146,840   21,258.8
+===================================  ========  ==========
+
+Of the hold buffers, 9,093 are in the top, 2,188 in each slice and 3,017
+in the tree manager. Where they sit by path class is ``make hold-paths``,
+not run on pass-8; the cause recorded in earlier passes (two top
+registers share only part of a long clock latency, so on-chip variation
+on the rest is repaired with buffers) was not changed.
 
 What stays open
 ---------------

@@ -106,7 +106,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
-| Placed cells | about 117,000 | 145,057 without fill, taps and macros, 19,057 of them hold buffers (pass-5, first revision) | `make checks` (cell-classes) |
+| Placed cells | about 117,000 | 146,840 without fill, taps and macros, 20,862 of them hold buffers (pass-8, first revision) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -176,8 +176,23 @@ and what was not done are in the run records, the last one
   yet run through detailed routing and sign-off.
 - First revision: setup is +2.3 ps at SS at sign-off (the flow read the
   same), little margin for the next run's changes.
-- Own checks: `make checks checks-rev2` run at the end of `make signoff`
-  on pass-8's databases. They had not ended at the time of writing; the last results are pass-6's and pass-5's, in their records.
+- Own checks (`make checks`, run by `make signoff` on pass-8's databases):
+  the four-state simulation, SLVT share (5.3%, 3.4%, 1.1%), utilization,
+  channels, scan shift through every chain of every level, pin match
+  (1,724 pins on the unchanged edges match exactly) and the partitions'
+  clock skew at SS, TT and FF pass. Two fail on the first revision:
+  flat timing at SS in the functional mode (setup -17.7 ps, from the
+  input `cim_rx_data[80]` to `u_north.g_port[1].u_rx.main_data[16]_reg`,
+  where sign-off's `slack`, which times the partitions through their
+  views and the ports by their budgets, reads +2.3 ps at worst; FF and
+  the shift mode pass, hold +6.5 ps at FF), and the clock skew (104.3 ps
+  at SS, as sign-off's). `make checks-rev2` on the second revision had
+  not ended at the time of writing.
+- Cells (pass-8, `make checks` cell classes, first revision's chip): 146,840
+  placed without fill, taps and macros against the planned 117,000;
+  20,862 of them hold buffers (9,093 in the top, 2,188 in each slice,
+  3,017 in the tree manager), 12,206 other repair cells, 6,273 clock tree
+  and balance cells.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit, which the project does not set, so it measures nothing; the
   clock-pin slew limit of 60 ps at TT is judged by sign-off's `clocks`
