@@ -229,7 +229,15 @@ every sign-off run, on pass-8's databases.
   in both.
 - Fail, first revision: clock skew, 104.3 ps at SS, 77.0 ps at TT,
   62.4 ps at FF at ``u_east.depth[9]_reg``, as sign-off's.
-- ``make checks-rev2`` had not ended at the time of writing.
+- ``make checks-rev2``, second revision: SLVT share (1.8%) and channels
+  pass; flat timing at FF and in the shift mode passes; flat timing at SS
+  in the functional mode fails, setup -164.0 ps (TNS -996.3 ps) from
+  ``u_xbar.grant[1]_reg`` into slice 0's ``reports.count[1]_reg`` (and
+  four more such paths to -116.4 ps), where sign-off, which times slice 0
+  through its Liberty view, reads +15.6 ps at worst. The views' optimism
+  on paths into the partitions is the suspected cause and was not traced;
+  pass-5b read -221.1 ps the same way. Its scan shift, clock skew and cell
+  classes had not ended at the time of writing.
 
 Placed cells by class (``make checks``, first revision's chip: the top
 with four slices and the tree manager), against about 117,000 planned:

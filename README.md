@@ -186,7 +186,14 @@ and what was not done are in the run records, the last one
   where sign-off's `slack`, which times the partitions through their
   views and the ports by their budgets, reads +2.3 ps at worst; FF and
   the shift mode pass, hold +6.5 ps at FF), and the clock skew (104.3 ps
-  at SS, as sign-off's). `make checks-rev2` on the second revision had
+  at SS, as sign-off's). `make checks-rev2` on the second revision: SLVT
+  share, channels, flat timing at FF and in the shift mode pass; flat
+  timing at SS in the functional mode fails, setup -164.0 ps (TNS
+  -996.3 ps) from `u_xbar.grant[1]_reg` into slice 0's
+  `reports.count[1]_reg`, a path that sign-off times through the slice's
+  view and passes (+15.6 ps at worst): the views' optimism on paths into
+  the partitions (below) is the suspected cause, not traced (pass-5b read
+  -221.1 ps the same way). Its scan shift, clock skew and cell classes had
   not ended at the time of writing.
 - Cells (pass-8, `make checks` cell classes, first revision's chip): 146,840
   placed without fill, taps and macros against the planned 117,000;
