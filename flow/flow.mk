@@ -213,7 +213,7 @@ $(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1).v: $$(call stamps,
 		|| (tail -20 $(BUILD_DIR)/$(1)/logs/views_abstract.log; exit 1)
 
 $(BUILD_DIR)/$(1)/views/$(1)_%.lib $(BUILD_DIR)/$(1)/views/$(1)_%.latency: $$(call stamps,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl \
-		$(call OPEN_SCRIPTS,$(1)))
+		$(FLOW_DIR)/view_limits.tcl $(call OPEN_SCRIPTS,$(1)))
 	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
 	@echo "== $(1): timing view $$*"
 	LEVEL=$(1) OUT=$(BUILD_DIR)/$(1) BUILD=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) VIEW=$$* \

@@ -84,6 +84,8 @@ switch $step {
         set_propagated_clock [all_clocks]
         read_spef $parasitics
         write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+        source $flow_dir/view_limits.tcl
+        limit_view_inputs $views/${design}_$corner.lib $view_input_max_transition_ps
         puts "Wrote $views/${design}_$corner.lib"
     }
 

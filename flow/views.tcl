@@ -92,6 +92,8 @@ if {[file exists $out/final.spef] && $stage eq "final"} {
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$view -cell_name $level $out/views/${level}_$view.lib
+source [file dirname [info script]]/view_limits.tcl
+limit_view_inputs $out/views/${level}_$view.lib $view_input_max_transition_ps
 puts "Wrote $out/views/${level}_$view.lib from $stage"
 
 # Write the mean clock arrival at the port registers, which the top balances its own registers to
