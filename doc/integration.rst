@@ -598,7 +598,15 @@ ps. Each view also keeps one arc per pin pair, the longest path, so hold
 at ``desc_ready`` and ``cim_rx_ready`` reads up to 279 ps too good: their
 shortest path in the block is 557 ps, against 828 ps in the view. The
 other optimistic outputs (``ahb_hrdata``, ``scan_out``, ``qa_valid``)
-were not traced. The top's views also lose the max-delay bound from
+were not traced. Each input's setup and hold check in a view is one
+number, taken at an ideal input transition, so a slow edge at the pin
+costs nothing in the view while the first cell behind the pin slows down
+(run pass-8, second revision: 828 ps of slew at slice 0's ``rpt_ready``,
+a path that the view passed read -164.0 ps flat). Since 77e63d1 every
+input pin and bus of a view carries ``max_transition : 320`` (ps), the
+kit's limit on the cells' inputs, so that your repair and your electrical
+check hold the nets into the block to it; keep the edges well below it
+where a path into the block is short of slack. The top's views also lose the max-delay bound from
 ``rst_core_n`` and ``rst_fab_n`` to their synchronizers. Time the block
 through its views for planning only, add at least the 5% derate on your
 side, and check hold at the block's ports with the block's netlist and
