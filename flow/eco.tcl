@@ -8,6 +8,7 @@ foreach {name value} {
     eco_setup_margin 5
     eco_hold_margin 5
     eco_hold_floor 0
+    eco_slew_margin 10
 } {
     if {![info exists $name]} {
         set $name $value
@@ -48,6 +49,13 @@ puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 set log [open $out/reports/eco.txt w]
 puts $log [format "before setup_ps %.1f hold_ps %.1f" $setup_before $hold_before]
 
+# Pins over their slew limit on the extracted routes. The global-route stage repairs slew to the limit
+# less the level's margin on its estimate, but a long net that the router draws on the lower layers
+# can end over it (pass-9, first revision: 4 inputs of slice 0 at up to 339.4 ps against 320 ps).
+set slew_before [sta::max_slew_violation_count]
+puts "ECO: before, $slew_before pins over their slew limit"
+puts $log "before slew_violations $slew_before"
+
 # Read the nets that the detailed router left with violations
 set block [ord::get_db_block]
 set drc_nets {}
@@ -65,7 +73,7 @@ close $source
 puts "ECO: [dict size $drc_nets] nets with router violations"
 puts $log "router_violation_nets [dict size $drc_nets] [dict keys $drc_nets]"
 
-if {$setup_before >= 0 && $hold_before >= $eco_hold_floor && ![dict size $drc_nets]} {
+if {$setup_before >= 0 && $hold_before >= $eco_hold_floor && $slew_before == 0 && ![dict size $drc_nets]} {
     puts $log "no repair: nothing misses"
     close $log
     save_stage eco
@@ -84,6 +92,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {$slew_before > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin 10
+    puts "ECO: after slew repair, [sta::max_slew_violation_count] pins over their slew limit"
+}
 if {$setup_before < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
