@@ -46,3 +46,7 @@ pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b; partitions built at 85
 pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b; partitions built at 8557bbc with the same inputs),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); clock slew 17.9 ps at TT; port skew 36.8 ps; drop 0.35%
 pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b),cie_top,GDS (no ECO needed),2.3,0.0,7.1,0 (guides none on M8/M9),clean (0 markers),79240.3,25613,"SIGNOFF FAIL (28 pass): ir 1.552% VDD in the north margin; clocks: port skew 104.3 ps at SS (u_east.depth late); hold +12.8 ps func, +7.1 ps shift; global route +21.0 / +45.0 ps"
 pass-8,2026-12-27,d739715 (clean make signoff at 58fe14b),cie_top_rev2,GDS (no ECO needed),15.6,0.0,3.1,0 (guides none on M8/M9),clean (0 markers),75820.0,27196,"SIGNOFF PASS (30 checks); port skew 56.7 ps; clock slew 21.0 ps; drop 1.25% VDD and VSS; hold +9.7 ps func, +3.1 ps shift; global route +30.7 / +40.8 ps after the balance on routes"
+pass-9,2026-12-27,d739715 (make signoff at 77e63d1 in pass-8's clone and build folder; partitions' stages kept their stamps),cie_slice,GDS,18.5,0.0,10.7,0,clean,11019.0,24858,SIGNOFF PASS (27 checks); views written again with the 320 ps input slew limit; figures as pass-8
+pass-9,2026-12-27,d739715 (make signoff at 77e63d1 in pass-8's clone and build folder; partitions' stages kept their stamps),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); views written again with the 320 ps input slew limit; figures as pass-8
+pass-9,2026-12-27,d739715 (make signoff at 77e63d1),cie_top,GDS (no ECO needed for timing),25.4,0.0,6.6,0 (guides none on M8/M9),clean (0 markers),79240.3,25547,"SIGNOFF FAIL (29 pass): electrical, 4 slice 0 inputs over 320 ps at SS (worst 339.4 ps); port skew 25.7 ps; drop 1.04%; hold +11.2 ps func, +6.6 ps shift; global route +30.2 / +45.0 ps"
+pass-9,2026-12-27,d739715 (make signoff at 77e63d1),cie_top_rev2,GDS (no ECO needed),14.1,0.0,11.4,0 (guides none on M8/M9),clean (0 markers),75820.0,27106,"SIGNOFF PASS (30 checks); port skew 35.6 ps; clock slew 22.9 ps; drop 1.21% VDD, 1.33% VSS; setup +20.2 ps into registers; global route +11.9 / +45.0 ps after the balance on routes"

@@ -10,58 +10,57 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_rev2_pass8_routed.png)
+![Top level after routing](doc/figures/cie_top_rev2_pass9_routed.png)
 
 The picture shows the second revision of the L-shaped top after routing
-(run pass-8, its final database from the clean `make signoff` at 58fe14b,
-written by the flow's `image.tcl`), with the four slices and the tree
-manager as blocks. The first revision from the same run is
-`doc/figures/cie_top_pass8_routed.png`. Earlier pictures (pass-3, pass-5,
-pass-6, pass-7) and the partitions' pictures are in `doc/figures/`.
+(run pass-9, its final database from `make signoff` at 77e63d1, written
+by the flow's `image.tcl`), with the four slices and the tree manager as
+blocks. The first revision from the same run is
+`doc/figures/cie_top_pass9_routed.png`. Earlier pictures (pass-3 to
+pass-8) and the partitions' pictures are in `doc/figures/`.
 
 ## Status
 
 Not signed off, and release 1.0 is not made: the first revision of the
-top fails two checks of the latest clean run. Both partitions and the
-second revision pass.
+top fails one check (`electrical`, four pins) of the latest clean run.
+Both partitions and the second revision pass.
 
-Run pass-8 (`runs/2026-12-27-eighth-pass.rst`) is `make signoff` at
-58fe14b in a fresh clone with an empty build folder; its partitions were
-built by make from the same clone at 8557bbc, whose files that the
-partitions' stages read are the same as at 58fe14b, so make's content
-stamps kept them. On this machine's `signoff` 1.6d:
+Run pass-9 (`runs/2026-12-27-ninth-pass.rst`) is `make signoff` at
+77e63d1, in the clone and build folder of run pass-8; the partitions'
+stages kept make's content stamps (their inputs are unchanged since
+8557bbc, where that build folder started empty), their timing views were
+written again, and both tops were rebuilt from their floorplans. On this
+machine's `signoff` 1.6d:
 
 - `cie_slice`: SIGNOFF PASS (27 checks). Setup +18.5 ps at SS, hold
   +10.7 ps at FF, clock slew 51.1 ps at TT, port skew 49.3 ps, drop 1.16%.
 - `cie_tm`: SIGNOFF PASS (27 checks). Setup +62.1 ps, hold +11.6 ps,
   port skew 36.8 ps, drop 0.35%.
-- `cie_top-base`: SIGNOFF FAIL, 28 checks pass (slack, routing, LVS,
-  electrical, crossings, `[frozen]`, gatesim among them): setup +2.3 ps at
-  SS, hold +12.8 ps at FF (+7.1 ps in shift), clock slew 38.0 ps, detailed
-  route with 0 markers and no ECO needed. `ir` fails at 1.552% of VDD in
-  the north margin, and `clocks` at a port-register skew of 104.3 ps at SS
-  (`u_east.depth` registers late, their leaf's clock sent 130 um south and
-  back by a balance chain). Both are fixed in the flow since (24f0d6d,
-  ddd7bed), and not yet through a clean run.
-- `cie_top-rev2`: SIGNOFF PASS (30 checks). Setup +15.6 ps at SS, hold
-  +9.7 ps at FF (+3.1 ps in shift), port-register skew 56.7 ps (58.8 ps
-  allowed, little margin), clock slew 21.0 ps, drop 1.25% of VDD and of
-  VSS, detailed route with 0 markers and no ECO needed.
+- `cie_top-base`: SIGNOFF FAIL, 29 checks pass. `electrical` fails: at SS
+  four inputs of slice 0 see more than the 320 ps slew limit that the
+  partitions' views now carry (the worst `cfg_scrub_gap[5]` at 339.4 ps);
+  the routed nets came out slower than the global-route estimate that the
+  repair had met with margin, and the ECO stage did not judge slew. Setup
+  +25.4 ps at SS, hold +11.2 ps at FF (+6.6 ps in shift), port-register
+  skew 25.7 ps (pass-8: 104.3 ps), clock slew 27.3 ps, drop 1.04% (pass-8:
+  1.552%), routing, LVS and DRC pass, no ECO needed for timing.
+- `cie_top-rev2`: SIGNOFF PASS (30 checks). Setup +14.1 ps at SS (on the
+  output `cim_rx_ready[2]`; +20.2 ps into registers), hold +11.4 ps at FF
+  in both modes, port-register skew 35.6 ps, clock slew 22.9 ps, drop
+  1.21% of VDD and 1.33% of VSS, routing, LVS and DRC pass, no ECO needed.
 
-Fixes in pass-8, each tried first in a probe: the second revision
-balances its clock again on its final global routes (port skew in pass-7:
-146.8 ps), its M6 straps run a pair along the north margin (drop in
-pass-7: 1.66%), and its reset synchronizer moves to the band channel with
-its second stage clocked 30 ps early (north ready outputs in pass-7:
--18.6 ps); both revisions repair hold at global route to 45 ps (the first
-revision's ECO stage, needed for -5.9 ps in pass-7, had stopped on
-DRT-1231); and the first revision's router keeps off the partitions'
-side edges inside their outline too (10 shorts in pass-7, 0 now). Causes
-and figures are in the run record.
+Fixes in pass-9: the partitions' timing views carry the kit's input slew
+limit of 320 ps on every input (77e63d1; pass-8's second revision had a
+net into slice 0 at 828 ps that its view hid and flat timing read at
+-164.0 ps), and the first revision's drop and skew fixes of pass-8's
+record ran through sign-off and passed. After pass-9, the ECO stage also
+repairs pins over their slew limit on the extracted routes (1ebb1e9); it
+was tried in probe pass-12p on pass-9's routed first revision (below),
+not in a clean run.
 
-Nothing is listed in `signoff/pending`: the first revision's two misses
-of pass-8 have fixes in the flow that no run has yet judged. Open items
-says where each stands. The RTL is as frozen at d739715.
+Nothing is listed in `signoff/pending`: the first revision's miss has a
+fix in the flow that no clean run has judged yet. Open items says where
+each stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -72,14 +71,14 @@ says where each stands. The RTL is as frozen at d739715.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | both partitions and both revisions of the top routed with 0 router markers in run pass-8 (the clean `make signoff` at 58fe14b), neither top needing its ECO stage |
-| Sign-off | pass-8: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` FAIL (ir, clocks; 28 pass), `cie_top-rev2` PASS (30) |
-| Second revision | built on the current flow in run pass-8 from the first revision's netlist and scan order; `[frozen]` logic passes against the first revision's final netlist (pass-8); pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-5) |
+| Layout | both partitions and both revisions of the top routed with 0 router markers in run pass-9 (`make signoff` at 77e63d1), neither top needing its ECO stage for timing or routing |
+| Sign-off | pass-9: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` FAIL (electrical: 4 pins over the slew limit; 29 pass), `cie_top-rev2` PASS (30) |
+| Second revision | built on the current flow in run pass-9 from the first revision's netlist and scan order; `[frozen]` logic passes against the first revision's final netlist (pass-9); pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-9) |
 
 ## Targets and measured results
 
 Figures of the timing, drop, skew, slew and routing rows come from run
-pass-8, the clean `make signoff` at 58fe14b (sign-off runs with
+pass-9, `make signoff` at 77e63d1 (sign-off runs with
 `--record`, whose figures are in `runs/signoff.csv`), for all four names;
 other rows name their run. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
@@ -92,13 +91,14 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +2.3 ps / +15.6 ps | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +12.8 ps / +9.7 ps; in shift, top +7.1 ps / +3.1 ps | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.552% VDD (FAIL, north margin; fixed in the flow since, not yet run) / 1.25% VDD and VSS (the worst node now at the channel west of slice 2) | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers and no ECO needed in both revisions; `routing` and `lvs` pass / the same | sign-off `routing`, `lvs` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 104.3 ps at SS (FAIL, `u_east.depth` registers late; fixed in the flow since, not yet run) / 56.7 ps | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 38.0 ps / 21.0 ps | sign-off `clocks`, `electrical` |
-| SLVT share | at most 25% | 5.6% slice, 3.4% tree manager, 1.3% top (pass-2) | `make checks` (slvt-share) |
+| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +25.4 ps / +14.1 ps | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +11.2 ps / +11.4 ps; in shift, top +6.6 ps / +11.4 ps | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.04% VDD and 0.94% VSS / 1.21% VDD and 1.33% VSS | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers in both revisions; `routing`, `lvs` and `drc` pass / the same | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 25.7 ps / 35.6 ps at SS | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 27.3 ps / 22.9 ps | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | partitions pass; top: 4 pins over at SS (FAIL: slice 0's inputs, up to 339.4 ps against the views' 320 ps) / 0 over (worst 312.6 ps) | sign-off `electrical` |
+| SLVT share | at most 25% | 5.3% slice, 3.4% tree manager, 1.0% / 1.4% top (pass-9) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
@@ -106,7 +106,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
-| Placed cells | about 117,000 | 146,840 without fill, taps and macros, 20,862 of them hold buffers (pass-8, first revision) | `make checks` (cell-classes) |
+| Placed cells | about 117,000 | 146,774 without fill, taps and macros, 20,838 of them hold buffers (pass-9, first revision) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -153,58 +153,56 @@ CI runs `bash .ci/run`, which calls `make ci`.
 Each miss of the sign-off command that a run on the current flow showed
 is listed with its figure and cause in `signoff/pending`. Causes, fixes
 and what was not done are in the run records, the last one
-`runs/2026-12-26-seventh-pass.rst`.
+`runs/2026-12-27-ninth-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-8 (58fe14b) passes both partitions and the second revision; the first
-  revision fails `ir` and `clocks` (below). Release 1.0 waits for a clean
-  run that passes.
-- First revision, static drop (pass-8): 1.552% of VDD at
-  `clkbuf_3_6_0__09967_` at (137.0, 269.2) um, in the north margin 1.9 um
-  below the die's edge, 9.5 um beyond the last M6 strap pair. The second
-  revision's M6 offset, which puts a pair 0.6 um inside the core's north
-  edge, passed in pass-8 (1.25% of VDD and of VSS); both revisions take it since
-  24f0d6d. Not yet run on the first revision.
-- First revision, port-register skew (pass-8): 104.3 ps at SS, 77.0 ps at
-  TT, 62.4 ps at FF; the `u_east.depth` registers late (624.5 ps against a
-  mean of 520.2 ps at SS). The balance had put one chain in front of a
-  leaf beside its driver and five loads 134 um south, at their centre, so
-  the leaf's clock ran 130 um south and back. Since ddd7bed, early loads
-  more than 40 um apart get chains of their own; probe pass-10p (tree
-  stage and global route): latest sink 30.0 ps after the target, against
-  133.6 ps, and +31.1 ps of setup at global route (pass-8: +21.0 ps). Not
-  yet run through detailed routing and sign-off.
-- First revision: setup is +2.3 ps at SS at sign-off (the flow read the
-  same), little margin for the next run's changes.
-- Own checks (`make checks`, run by `make signoff` on pass-8's databases):
-  the four-state simulation, SLVT share (5.3%, 3.4%, 1.1%), utilization,
-  channels, scan shift through every chain of every level, pin match
-  (1,724 pins on the unchanged edges match exactly) and the partitions'
-  clock skew at SS, TT and FF pass. Two fail on the first revision:
-  flat timing at SS in the functional mode (setup -17.7 ps, from the
-  input `cim_rx_data[80]` to `u_north.g_port[1].u_rx.main_data[16]_reg`,
-  where sign-off's `slack`, which times the partitions through their
-  views and the ports by their budgets, reads +2.3 ps at worst; FF and
-  the shift mode pass, hold +6.5 ps at FF), and the clock skew (104.3 ps
-  at SS, as sign-off's). `make checks-rev2` on the second revision: SLVT
-  share, channels, flat timing at FF and in the shift mode pass; flat
-  timing at SS in the functional mode fails, setup -164.0 ps (TNS
-  -996.3 ps) from `u_xbar.grant[1]_reg` into slice 0's
-  `reports.count[1]_reg`, a path that sign-off times through the slice's
-  view and passes (+15.6 ps at worst): the views' optimism on paths into
-  the partitions (below) is the suspected cause, not traced (pass-5b read
-  -221.1 ps the same way). Its scan shift, clock skew and cell classes had
-  not ended at the time of writing.
-- Cells (pass-8, `make checks` cell classes, first revision's chip): 146,840
-  placed without fill, taps and macros against the planned 117,000;
-  20,862 of them hold buffers (9,093 in the top, 2,188 in each slice,
-  3,017 in the tree manager), 12,206 other repair cells, 6,273 clock tree
-  and balance cells.
+  done. Run pass-9 (77e63d1) passes both partitions and the second
+  revision; the first revision fails `electrical` (below). Release 1.0
+  waits for a clean run that passes.
+- First revision, slew (pass-9): at SS four inputs of slice 0 are over
+  the 320 ps that the views now give their inputs: `cfg_scrub_gap[5]` at
+  339.4 ps, `cmd_data[33]` at 330.3 ps and two more (312.1 ps at TT,
+  298.0 ps at FF). The global-route stage had repaired them within its
+  margin on the router's estimate; routed, the nets from logic more than
+  100 um east of slice 0 are slower than estimated, and the ECO stage
+  judged only setup, hold and router markers. Since 1ebb1e9 the ECO stage
+  repairs pins over their slew limit too (`repair_design` at a 10% margin
+  on the extracted routes). Probe pass-12p ran it on pass-9's routed
+  first revision: 12 cells new or resized, 0 pins over after the repair;
+  its reroute of the whole die stopped once on DRT-1231 at
+  `u_north.g_port[2].u_rx.main_data[28]_reg/D`, a pin that no change
+  touched, and went on with that net's wires taken off (see the run
+  record for how the probe ended). Not yet in a clean run.
+- Own checks (`make checks checks-rev2`, run by `make signoff` on
+  pass-9's databases): the four-state simulation, SLVT share, utilization,
+  channels, scan shift through every chain, clock skew of every level at
+  SS, TT and FF, pin match (1,724 pins on the unchanged edges match
+  exactly; 291 moved in order) and flat timing of the first revision in
+  both modes at SS and FF pass (setup +5.1 ps at SS, hold +6.6 ps at FF).
+  The second revision's flat timing at SS in the functional mode fails by
+  -3.2 ps (TNS -5.7 ps) from the input `cim_rx_data[236]` into north
+  port 3's `main_data[44]_reg`, a path that sign-off passes at +20.2 ps.
+  Cause (traced): the SDC counts the port budgets from the mean clock
+  arrival at the registers, which the sign-off helper measures on the
+  netlist that it reads. Flat, that mean takes in the partitions' own
+  registers, and its reference register arrives 23.4 ps later at SS
+  (672.0 ps, `u_slice1/trees.generation[231]_reg`, against sign-off's
+  648.6 ps at `u_east.depth[46]_reg`); the data path and the capture clock
+  are the same in both. The first revision's flat setup at SS (+5.1 ps)
+  reads 20.3 ps under sign-off's (+25.4 ps); in pass-8 the same
+  difference (19.9 ps of reference) was traced on its worst path. The flat check was not changed, so it
+  stays a listed miss. The -164.0 ps of pass-8 into slice 0 (the views'
+  missing input slew limit) is gone: every other flat figure passes.
+- Cells (pass-9, `make checks` cell classes, first revision's chip):
+  146,774 placed without fill, taps and macros against the planned
+  117,000; 20,838 of them hold buffers (9,069 in the top), 12,166 other
+  repair cells, 6,271 clock tree and balance cells. `make hold-paths` was
+  not run on pass-9.
 - The clock-path slew check reads the constraints for a clock-path slew
-  limit, which the project does not set, so it measures nothing; the
-  clock-pin slew limit of 60 ps at TT is judged by sign-off's `clocks`
-  check, and no own check of the flow compares routed clock-pin slew at
-  TT against it (a weakness).
+  limit (`set_max_transition -clock_path`), which the project does not
+  set, so it measures nothing and fails if one is added; the clock-pin
+  slew limit of 60 ps at TT is judged by sign-off's `clocks` check, of
+  which the project writes no copy.
 - `flow/global_route_final.tcl` (fresh global route, balance on those
   routes, repair) runs only for the second revision. The first
   revision's balance is judged on the tree stage's measured detours only.
@@ -212,7 +210,8 @@ and what was not done are in the run records, the last one
   fixed place in the band channel, and its second stage is balanced 30 ps
   early; the ready gating net is still buffered through the west margin,
   since it feeds the west ready ports too.
-- ECO stage: in pass-8 neither top needed it. In pass-7 its reroute of
+- ECO stage: in pass-8 and pass-9 neither top needed it for timing or
+  routing. In pass-7 its reroute of
   the first revision (2 shorted nets, 8 changed cells, the 80 nets around
   them) restarted from hundreds of markers over the whole die and stopped
   three times on DRT-1231 at pins that no change touched; the cause in
@@ -250,6 +249,11 @@ and what was not done are in the run records, the last one
   same slice has come back; the bench case `markers_lost_for_good` checks
   the RTL as it is. The RTL also moves such a queue's generation back onto
   that of the lost marker when its release ends.
+- The partitions' views take each input's setup and hold at an ideal
+  edge, so an input edge of up to the 320 ps limit costs nothing in the
+  view and slows the first cell inside the partition; flat timing is the
+  check on it (pass-9: the worst partition input at 312.6 ps at SS in the
+  second revision, whose flat timing into the partitions passes).
 - The Liberty views of every level read optimistic against their routed
   blocks (by 8 to 63 ps on input checks at SS, since they leave out the 5%
   derate, and up to 279 ps on the hold of the ready outputs, since each
