@@ -156,3 +156,73 @@ started at 12:08.
   DRT-1231 at ``u_north.g_port[2].u_rx.main_data[28]_reg/D`` (net
   ``_05194_``), a pin that no change touched, as pass-7's ECO did three
   times. The stage took that net's wires off and routed again.
+- The second try's detailed route started from 761 markers after its
+  first pass over the die; it had not ended at the time of writing.
+
+Own checks
+----------
+
+``make checks checks-rev2`` run at the end of ``make signoff``, after
+every sign-off run, on pass-9's databases.
+
+- Pass: the four-state simulation (4,000 cycles, no unknown control
+  output), SLVT share (5.3% slice, 3.4% tree manager, 1.0% first
+  revision, 1.4% second), utilization (51.9% and 52.0%), channels (at
+  most 12 um, both revisions), the scan shift through every chain of the
+  partitions and of the first revision, the clock skew of every level at
+  SS, TT and FF on the first revision's chip (the tree manager's
+  registers 1.4 ps from the top registers that talk to it at SS), pin
+  match (1,724 pins on the unchanged edges match exactly; 291 moved with
+  the notch's edge in order), and flat timing of the first revision in
+  both modes at SS and FF: setup +5.1 ps at SS, hold +6.6 ps at FF.
+- Fail: the second revision's flat timing at SS in the functional mode,
+  -3.2 ps (TNS -5.7 ps) from the input ``cim_rx_data[236]`` into
+  ``u_north.g_port[3].u_rx.main_data[44]_reg`` and -2.5 ps on
+  ``cim_rx_data[197]``; FF and the shift mode pass. Sign-off reads
+  +20.2 ps on the same path. Cause (traced on the two reports): the input
+  delay counts from the register at the clock's mean arrival, which the
+  SDC's helper measures on the netlist that the session reads. In the
+  flat session the registers inside the partitions count, and the
+  reference is ``u_slice1/trees.generation[231]_reg/CLK`` at 672.0 ps at
+  SS; sign-off, which reads the partitions as views, takes
+  ``u_east.depth[46]_reg/CLK`` at 648.6 ps. The data path and the capture
+  clock are the same in both, so the 23.4 ps of reference is the whole
+  difference. The first revision's flat setup reads 20.3 ps under
+  sign-off's in the same way. The check was not changed; it stays a
+  listed miss, and which mean the budgets should count from in a flat
+  session is open.
+- Not ended at the time of writing: the second revision's scan shift,
+  clock skew and cell classes.
+
+Placed cells by class (``make checks``, first revision's chip), against
+about 117,000 planned:
+
+===================================  ========  ==========
+class                                cells     area (um2)
+===================================  ========  ==========
+logic                                84,420    8,448.8
+flops                                22,404    8,166.5
+clock gates                          186       48.8
+clock tree buffers and inverters     5,901     1,106.5
+clock balance buffers                370       37.8
+hold buffers                         20,838    2,125.6
+other repair cells                   12,166    1,238.9
+tie cells                            489       21.4
+placed, less fill, taps and macros   146,774   21,194.2
+===================================  ========  ==========
+
+Of the hold buffers, 9,069 are in the top. ``make hold-paths`` was not
+run on pass-9.
+
+What stays open
+---------------
+
+- The first revision's ``electrical`` miss, with the ECO fix of 1ebb1e9
+  that no clean run has judged; the next clean run reruns the first
+  revision's ECO stage and what follows it. The ECO's reroute of the
+  whole die and its stops on DRT-1231 (pass-7, probe pass-12p) were not
+  traced in the router.
+- The second revision's flat timing at SS (-3.2 ps, the port budgets'
+  reference in a flat session).
+- The second revision's setup margin at sign-off: +14.1 ps on the
+  ``cim_rx_ready`` outputs.
