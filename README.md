@@ -58,6 +58,11 @@ repairs pins over their slew limit on the extracted routes (1ebb1e9); it
 was tried in probe pass-12p on pass-9's routed first revision (below),
 not in a clean run.
 
+`make handoff` ran on pass-9's databases and wrote all four folders
+(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, pin
+order, Liberty checks); `make release` was not run, since the first
+revision does not sign off.
+
 Nothing is listed in `signoff/pending`: the first revision's miss has a
 fix in the flow that no clean run has judged yet. Open items says where
 each stands. The RTL is as frozen at d739715.
@@ -175,8 +180,10 @@ and what was not done are in the run records, the last one
   record for how the probe ended). Not yet in a clean run.
 - Own checks (`make checks checks-rev2`, run by `make signoff` on
   pass-9's databases): the four-state simulation, SLVT share, utilization,
-  channels, scan shift through every chain, clock skew of every level at
-  SS, TT and FF, pin match (1,724 pins on the unchanged edges match
+  channels, scan shift through every chain and clock skew of every level
+  at SS, TT and FF on the first revision's chip (the second revision's
+  scan shift, clock skew and cell classes had not ended at the time of
+  writing), pin match (1,724 pins on the unchanged edges match
   exactly; 291 moved in order) and flat timing of the first revision in
   both modes at SS and FF pass (setup +5.1 ps at SS, hold +6.6 ps at FF).
   The second revision's flat timing at SS in the functional mode fails by
