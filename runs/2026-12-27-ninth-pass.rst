@@ -191,8 +191,10 @@ every sign-off run, on pass-9's databases.
   sign-off's in the same way. The check was not changed; it stays a
   listed miss, and which mean the budgets should count from in a flat
   session is open.
-- Not ended at the time of writing: the second revision's scan shift,
-  clock skew and cell classes.
+- The second revision's scan shift (8 chains of the top, and the
+  partitions') and clock skew at SS, TT and FF pass; its chip has
+  148,333 cells placed without fill, taps and macros, 21,763 of them hold
+  buffers (9,994 in the top).
 
 Placed cells by class (``make checks``, first revision's chip), against
 about 117,000 planned:

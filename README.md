@@ -181,9 +181,7 @@ and what was not done are in the run records, the last one
 - Own checks (`make checks checks-rev2`, run by `make signoff` on
   pass-9's databases): the four-state simulation, SLVT share, utilization,
   channels, scan shift through every chain and clock skew of every level
-  at SS, TT and FF on the first revision's chip (the second revision's
-  scan shift, clock skew and cell classes had not ended at the time of
-  writing), pin match (1,724 pins on the unchanged edges match
+  at SS, TT and FF on both revisions' chips, pin match (1,724 pins on the unchanged edges match
   exactly; 291 moved in order) and flat timing of the first revision in
   both modes at SS and FF pass (setup +5.1 ps at SS, hold +6.6 ps at FF).
   The second revision's flat timing at SS in the functional mode fails by
@@ -203,8 +201,9 @@ and what was not done are in the run records, the last one
 - Cells (pass-9, `make checks` cell classes, first revision's chip):
   146,774 placed without fill, taps and macros against the planned
   117,000; 20,838 of them hold buffers (9,069 in the top), 12,166 other
-  repair cells, 6,271 clock tree and balance cells. `make hold-paths` was
-  not run on pass-9.
+  repair cells, 6,271 clock tree and balance cells. The second
+  revision's chip: 148,333, 21,763 of them hold buffers (9,994 in the
+  top). `make hold-paths` was not run on pass-9.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
