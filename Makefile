@@ -65,7 +65,7 @@ SIGNOFF_RUNS := signoff-cie_slice signoff-cie_tm signoff-cie_top signoff-cie_top
 
 signoff:
 	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) NUM_THREADS=7 $(SIGNOFF_RUNS) || status=1; \
-	$(MAKE) -k checks checks-rev2 || status=1; exit $$status
+	$(MAKE) -k -j 2 checks checks-rev2 || status=1; exit $$status
 
 # Release bars (nothing may be open) on what `make signoff` built, each level in a folder of its own
 RELEASE_RUNS := release-cie_slice release-cie_tm release-cie_top release-cie_top_rev2

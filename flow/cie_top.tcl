@@ -127,7 +127,15 @@ set shift_hold_margin 20
 set shift_hold_scan_only 1
 set route_hold_margin 45
 set hold_setup_margin 30
-set slew_margin 35
+
+# Slew margin in percent of each pin's limit, for repair at placement and on the global routes. The
+# extracted routes of the long top nets read far slower than their global-route estimate: in run
+# pass-9's first revision, nets from a BUFx3 in the channel between slices 0 and 1 to inputs on slice
+# 0's north edge (144 um, 120 um of it on M3 in the channel west of the slice) read 204 ps at SS on
+# the global routes and 339 ps extracted, 1.66 times, and four of them ended over the views' 320 ps;
+# 126 partition inputs were over 160 ps on the global routes. At 50% the global-route repair leaves at
+# most 160 ps, which at that ratio comes to about 270 ps routed.
+set slew_margin 50
 
 # Outputs that leave a gate with no register: each ready is the AND of its register and the reset
 set output_buffers {ahb_hreadyout}
