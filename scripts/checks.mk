@@ -148,6 +148,13 @@ flat-timing-selftest: $(CHECK_OUT)/flat/placed/cie_top.v
 	NETLIST_cie_top=$(CHECK_OUT)/flat/placed/cie_top.v \
 	$(PYTHON) scripts/expect_failure.py --expect "FLAT TIMING FAIL: the netlists do not link" \
 		--log $(CHECK_OUT)/selftest/flat/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
+	@mkdir -p $(CHECK_OUT)/selftest/flat/sdc
+	sed 's/at_mean_arrival/mean_clock_arrival/g' constraints/cie_top.func.sdc > $(CHECK_OUT)/selftest/flat/sdc/cie_top.func.sdc
+	MODE=func CORNER=ss OUT=$(CHECK_OUT)/selftest/flat/sdc PARASITICS=none SDC_DIR=$(CHECK_OUT)/selftest/flat/sdc \
+	NETLIST_cie_slice=$(BUILD_DIR)/cie_slice/views/cie_slice.v NETLIST_cie_tm=$(BUILD_DIR)/cie_tm/views/cie_tm.v \
+	NETLIST_cie_top=$(CHECK_OUT)/flat/placed/cie_top.v \
+	$(PYTHON) scripts/expect_failure.py --expect "FLAT TIMING FAIL: could not set up func at ss: no at_mean_arrival" \
+		--log $(CHECK_OUT)/selftest/flat/sdc/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
 
 # Scan shift through every chain of each level's stitched netlist
 scan-shift:

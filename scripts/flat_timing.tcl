@@ -12,7 +12,91 @@ proc require {path} {
     return $path
 }
 
+# Port budgets count from the mean clock arrival at the registers of the level that is signed off
+# (Sign-off help, timing: port budgets). In the top's sign-off each partition is one cell of its view,
+# so the mean is over the top's own registers, the port registers beside the pins among them. Read
+# flat, the constraints' at_mean_arrival would count every register inside the partitions too: in run
+# pass-9's second revision at SS that mean came 23.4 ps later, and a path from cim_rx_data[236] to a
+# north port register, all inside the top, read -3.2 ps here against +20.2 ps at sign-off. So the
+# constraints are read with each at_mean_arrival replaced by top_port_reference, which measures the
+# same mean over the top's own registers: the midpoint of each rising clock pin's early and late
+# arrival, and the register nearest the mean as the reference pin. Before the clock trees (no
+# parasitics read) it returns the clock alone, as at_mean_arrival does.
+proc top_port_reference {clock} {
+    global partitions
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set prefixes {}
+    foreach level $partitions {
+        foreach inst [get_cells -filter "ref_name == $level" *] {
+            lappend prefixes "[get_full_name $inst]/*"
+        }
+    }
+    set own {}
+    set inside 0
+    set inside_total 0.0
+    foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} continue
+        set time [expr {($early + $late) / 2.0}]
+        set name [get_full_name $pin]
+        set partition 0
+        foreach prefix $prefixes {
+            if {[string match $prefix $name]} {
+                set partition 1
+                break
+            }
+        }
+        if {$partition} {
+            incr inside
+            set inside_total [expr {$inside_total + $time}]
+        } else {
+            lappend own [list $name $time]
+        }
+    }
+    if {![llength $own]} {
+        error "no register of the top's own on $clock"
+    }
+    set total 0.0
+    foreach item $own {
+        set total [expr {$total + [lindex $item 1]}]
+    }
+    set mean [expr {$total / [llength $own]}]
+    set best ""
+    foreach item $own {
+        set off [expr {abs([lindex $item 1] - $mean)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off [lindex $item 0]]
+        }
+    }
+    set all_mean [expr {($total + $inside_total) / ([llength $own] + $inside)}]
+    puts [format "FLAT TIMING: %s port budgets from %s, mean of %d top registers %.1f ps (%.1f ps with the partitions' %d)" \
+              $clock [lindex $best 1] [llength $own] $mean $all_mean $inside]
+    return [list -clock $clock -reference_pin [get_pins [lindex $best 1]]]
+}
+
+# Write a copy of the top's constraints with every at_mean_arrival replaced by top_port_reference, and
+# return its path. Constraints that take no budget from at_mean_arrival stop the check.
+proc top_budget_sdc {source target} {
+    set input [open $source]
+    set text [read $input]
+    close $input
+    set count [regsub -all {\[at_mean_arrival } $text {[top_port_reference } text]
+    if {$count == 0} {
+        error "no at_mean_arrival in $source, so the port budgets' reference is unknown"
+    }
+    set output [open $target w]
+    puts -nonewline $output $text
+    close $output
+    puts "FLAT TIMING: $source read with $count port references from the top's own registers"
+    return $target
+}
+
 set mode $::env(MODE)
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set corner $::env(CORNER)
 set out $::env(OUT)
 set partitions {cie_slice cie_tm}
@@ -60,8 +144,8 @@ if {[catch {
         puts "FLAT TIMING: $count instances of $level"
     }
 
-    # Read the top's constraints of this mode
-    read_sdc [require constraints/cie_top.$mode.sdc]
+    # Read the top's constraints of this mode, with the port budgets counted from the top's own registers
+    read_sdc [top_budget_sdc [require $sdc_dir/cie_top.$mode.sdc] $out/cie_top.$mode.flat.sdc]
 } message]} {
     stop "could not set up $mode at $corner: $message"
 }
