@@ -356,6 +356,21 @@ module cie_tb;
     return id;
   endfunction
 
+  // A set that no flow of the bench uses yet. With a port, only that
+  // port's flows accepted in the last window cycles count, since the
+  // scrubber clears the entries of older trees.
+  function automatic int unused_set(int port = -1, longint window = 0);
+    bit used[256];
+    int s;
+    foreach (ft.flows[id])
+      if (port < 0 || (ft.flows[id].port == port && ft.flows[id].last_accept >= 0 && ft.flows[id].last_accept >= cyc - window))
+        used[ft.flows[id].set] = 1;
+    s = urand(256);
+    for (int k = 0; k < 256 && used[s]; k++) s = (s + 1) % 256;
+    if (used[s]) fail("every set already holds a flow of the bench");
+    return s;
+  endfunction
+
   // The same 5-tuple entering on another port or lane
   function automatic int same_flow(int base, int port, int lane);
     int id;
@@ -2133,6 +2148,7 @@ module cie_tb;
     read_counter(REG_CIM_DROPS, drops);
     note($sformatf("release: %0d CIMs sent, CIM_DROPS %0d", cim_tx_count[0] + cim_tx_count[1] + cim_tx_count[2] + cim_tx_count[3], drops));
     if (drops != 0) fail($sformatf("CIM_DROPS reads %0d, although every MAC took every CIM and every received CIM was valid", drops));
+    release_lane1_behind_drain(c);
     drain_all("release");
   endtask
 
@@ -2203,6 +2219,61 @@ module cie_tb;
     wait_trees_free(4000, "trees A and B");
   endtask
 
+  // Slice 0 sends on lane 1 alone while two trees drain: flow P through
+  // way 0 of its set, flow R1 through way 1 of a set that R0 shares. Only
+  // lane 1 then sets each tree's assignment bit after the drain marker, and
+  // each check must be answered with a final marker.
+  task automatic release_lane1_behind_drain(cfg_t c);
+    int p;
+    int r0;
+    int r1;
+    int q_p;
+    int q_r;
+    longint since;
+    note("release: lane 1 of slice 0 assigns through way 0 and way 1 behind the drain markers (R1)");
+    start_tree(1, "port 1");
+    wait_live_trees(1, 3000, "tree on port 1");
+    congest(1, u_tm.MODE_HOLD, 6144);
+    start_tree(2, "port 2");
+    wait_live_trees(2, 3000, "trees on ports 1 and 2");
+    congest(2, u_tm.MODE_HOLD, 6144);
+    p = new_flow(0, 1, 1, 2, unused_set());
+    wait_kind(p, 1, 400, "flow of way 0 learned");
+    r0 = new_flow(0, 1, 2, 3, unused_set());
+    wait_kind(r0, 1, 400, "first flow of the shared set learned");
+    r1 = new_flow(0, 1, 2, 4, ft.flows[r0].set);
+    wait_kind(r1, 1, 400, "flow of way 1 learned");
+    q_p = 4 * 1 + rules.st[p].iq;
+    q_r = 4 * 2 + rules.st[r1].iq;
+
+    // Release both trees with their queues paused, and stop P and R1 a few
+    // packets after the drain markers of slice 0
+    since = cyc;
+    steady.push_back(p);
+    steady.push_back(r1);
+    steady_gap = 4;
+    pause_iq(1, 4'hF);
+    pause_iq(2, 4'hF);
+    congest(1, u_tm.MODE_FREE);
+    congest(2, u_tm.MODE_FREE);
+    for (int k = 0; k < c.hold + 600 && (drain_sent_at[0][q_p] < since || drain_sent_at[0][q_r] < since); k++) core_wait(1);
+    core_wait(12);
+    steady.delete();
+    wait_quiet();
+
+    // Let the drain markers return, so that slice 0 gets its checks
+    pause_iq(1, 4'h0);
+    pause_iq(2, 4'h0);
+    for (int k = 0; k < 600 && (final_sent_at[0][q_p] < since || final_sent_at[0][q_r] < since); k++) core_wait(1);
+    if (drain_sent_at[0][q_p] < since || drain_sent_at[0][q_r] < since)
+      fail("slice 0 sent no drain marker for a tree of ports 1 and 2, so the case did not line up");
+    if (final_sent_at[0][q_p] < since)
+      fail($sformatf("slice 0 sent no final marker for queue %0d, although lane 1 hit way 0 of its tree behind the drain marker", q_p));
+    if (final_sent_at[0][q_r] < since)
+      fail($sformatf("slice 0 sent no final marker for queue %0d, although lane 1 hit way 1 of its tree behind the drain marker", q_r));
+    wait_trees_free(3000, "trees drained behind lane 1");
+  endtask
+
   // ---------------------------------------------------------------------
   // Run 8: pipeline hazards, full sets, incast
 
@@ -2214,6 +2285,8 @@ module cie_tb;
     int fa;
     int fb;
     int fc;
+    int fk;
+    int fl;
     note("hazards: a learn takes the dead way and never an older live one (case 1)");
     start_tree(1, "port 1");
     wait_live_trees(1, 3000, "tree on port 1");
@@ -2225,6 +2298,12 @@ module cie_tb;
     congest(2, u_tm.MODE_HOLD, 6144);
     fb = new_flow(1, 0, 2, 2, set_d);
     wait_kind(fb, 1, 400, "flow B learned");
+
+    // Learn K and L in slice 0, to age with B
+    fk = new_flow(0, 0, 2, 1, unused_set());
+    wait_kind(fk, 1, 400, "flow K learned");
+    fl = new_flow(0, 1, 2, 2, unused_set());
+    wait_kind(fl, 1, 400, "flow L learned");
 
     // Age B with scrub passes, then stop the scrubber
     aging = c;
@@ -2240,6 +2319,8 @@ module cie_tb;
     steady.delete();
     steady_gap = 4;
     wait_quiet();
+    hazards_learn_beside_dropped(fk, fl);
+    hazards_quiet_slots();
 
     // Free the tree of A, then learn C into the set on lane 1
     congest(1, u_tm.MODE_FREE);
@@ -2260,6 +2341,48 @@ module cie_tb;
     congest(3, u_tm.MODE_FREE);
     wait_trees_free(4000, "trees of the dead-way case");
     commit_cfg(c);
+  endtask
+
+  // K and L have aged, so a hit refreshes them. Lane 0 hits K, and in the
+  // next cycle misses on H of K's set while lane 1 misses on F of L's set.
+  // The refresh of K drops the learn of H, which would take way 1, and F
+  // takes way 1 beside L with the learn token, so the next packet of F hits.
+  task automatic hazards_learn_beside_dropped(int fk, int fl);
+    int fh;
+    int ff;
+    int fx;
+    note("hazards: lane 1 learns into its own set beside a dropped learn of lane 0 (R2)");
+    fh = new_flow(0, 0, 2, 3, ft.flows[fk].set);
+    ff = new_flow(0, 1, 2, 4, ft.flows[fl].set);
+    fx = new_flow(0, 1, 0, 5);
+    send(fk);
+    send(fh);
+    send(fx);
+    send(ff);
+    core_wait(40);
+    wait_quiet();
+    require_isolated(ff, 0);
+    send(ff);
+    wait_quiet();
+    end_isolated(ff, "flow learned on lane 1 beside a dropped learn of lane 0");
+  endtask
+
+  // With the scrubber off and no command or marker waiting, slice 0 takes
+  // no update slot once its last writes have left the buffer
+  task automatic hazards_quiet_slots();
+    int slots;
+    note("hazards: slice 0 takes no update slot once its writes have left the buffer");
+    core_wait(64);
+    traffic(0, 1, 100, 20, 4'b0001);
+    core_wait(8);
+    slots = 0;
+    repeat (96) begin
+      @(negedge clk_core);
+      if (desc_valid[0] && !desc_ready[0]) slots++;
+    end
+    traffic(0, 0);
+    wait_quiet();
+    if (slots != 0) fail($sformatf("slice 0 took %0d update slots in 96 cycles with nothing to write and the scrubber off", slots));
   endtask
 
   // Each round names flow Y of a new set in an isolate CIM of one downstream
@@ -2493,6 +2616,7 @@ module cie_tb;
     longint wrap_at;
     int calib;
     int probe;
+    int late;
     note("reuse: allocation in scrub epoch 254, past 124 indices that count as freed in the last two epochs");
     aging = c;
     aging.scrub = 1;
@@ -2503,11 +2627,12 @@ module cie_tb;
     wait_engine_ready();
     started = engine_ready_cyc;
 
-    // Use and free indices 0 to 3
+    // Use indices 0 to 3, and free all but the tree of port 3, which keeps
+    // its learn register and generation 1 until the end
     for (int e = 0; e < PORTS; e++) u_tm.standing[e] = 8192;
     wait_live_trees(4, 2000, "four trees after the core reset");
-    for (int e = 0; e < PORTS; e++) u_tm.standing[e] = 0;
-    wait_trees_free(2000, "four trees after the core reset");
+    for (int e = 0; e < 3; e++) u_tm.standing[e] = 0;
+    wait_live_trees(1, 2000, "tree of port 3 after the core reset");
 
     // Time the slots that slice 0 takes while a descriptor waits on lane 0
     // in every cycle
@@ -2533,7 +2658,7 @@ module cie_tb;
     wrap_at = started + (span * 511) / 2;
     if (wrap_at > cyc) core_wait(int'(wrap_at - cyc));
     u_tm.standing[0] = 8192;
-    wait_live_trees(1, 2000, "tree allocated in epoch 254");
+    wait_live_trees(2, 2000, "tree allocated in epoch 254");
     probe = new_flow(1, 0, 0, 2);
     wait_kind(probe, 1, 400, "flow of the tree allocated in epoch 254");
     for (int k = 0; k < 100 && ft.flows[probe].reported_tree < 0; k++) core_wait(4);
@@ -2541,9 +2666,57 @@ module cie_tb;
     if (ft.flows[probe].reported_tree != 0 && ft.flows[probe].reported_tree != 4)
       fail($sformatf("tree index %0d allocated in epoch 254, round robin from index 4 gives 4, or 0 past the refused indices",
                      ft.flows[probe].reported_tree));
+
+    // Index 0 now has generation 2, and its activate must leave the learn
+    // register of port 3 at generation 1
+    late = new_flow(0, 1, 3, 4);
+    wait_kind(late, 1, 400, "flow of port 3 learned after a tree of generation 2 was activated");
     u_tm.standing[0] = 0;
+    u_tm.standing[3] = 0;
     wait_trees_free(3000, "tree allocated in epoch 254");
     commit_cfg(c);
+  endtask
+
+  // The churned tree of port e drains while slice 0 sends on lane 1 alone,
+  // through way 1 of a set that it shares with an earlier flow, or through
+  // way 0. Only lane 1 then sets the tree's assignment bit behind the drain
+  // marker, and the check must be answered with a final marker. Each tree
+  // index has its own decode of the assignment bits, so the case is taken
+  // on two indices of the churn, way 1 on tree 32 and way 0 on tree 111.
+  task automatic churn_lane1_release(cfg_t c, int e, int tree, bit second_way);
+    int w0;
+    int w1;
+    int f;
+    int q;
+    longint since;
+    note($sformatf("reuse: tree %0d drains while slice 0 hits way %0d of it on lane 1 alone (R1)", tree, second_way));
+    w0 = new_flow(0, 1, e, 6, unused_set(0, 8000));
+    wait_kind(w0, 1, 400, "flow of way 0 learned");
+    f = w0;
+    if (second_way) begin
+      w1 = new_flow(0, 1, e, 7, ft.flows[w0].set);
+      wait_kind(w1, 1, 400, "flow of way 1 learned");
+      f = w1;
+    end
+    q = 4 * e + rules.st[f].iq;
+
+    // Release the tree with its queues paused, and stop the flow a few
+    // packets after the drain marker of slice 0
+    since = cyc;
+    steady.push_back(f);
+    steady_gap = 4;
+    pause_iq(e, 4'hF);
+    congest(e, u_tm.MODE_FREE);
+    for (int k = 0; k < c.hold + 600 && drain_sent_at[0][q] < since; k++) core_wait(1);
+    core_wait(12);
+    steady.delete();
+    wait_quiet();
+    pause_iq(e, 4'h0);
+    for (int k = 0; k < 600 && final_sent_at[0][q] < since; k++) core_wait(1);
+    if (drain_sent_at[0][q] < since)
+      fail($sformatf("slice 0 sent no drain marker for tree %0d, so the case did not line up", tree));
+    else if (final_sent_at[0][q] < since)
+      fail($sformatf("slice 0 sent no final marker for tree %0d, although lane 1 hit way %0d of it behind the drain marker", tree, second_way));
   endtask
 
   task automatic test_reuse();
@@ -2564,6 +2737,10 @@ module cie_tb;
     int churn_flows[3][PORTS];
     bit churn_ready;
     int churn_round;
+    longint held_at;
+    int late;
+    bit wrapped;
+    bit lane1_done[128];
     bring_up();
     c = base_cfg();
     c.scrub_gap = 1;
@@ -2611,6 +2788,8 @@ module cie_tb;
     for (int e = 0; e < 3; e++) state[e] = 0;
     trees = 0;
     churn_round = 0;
+    held_at = -1;
+    late = -1;
     limit = cyc + 60000;
     while (tx >= 0 && tree_allocs[tx] < allocs_start + 4 && cyc < limit) begin
       for (int e = 0; e < 3; e++) begin
@@ -2633,6 +2812,53 @@ module cie_tb;
             end
             if (churn_ready) begin
               churn_tree[e] = ft.flows[churn[e]].reported_tree;
+              if ((churn_tree[e] == 32 || churn_tree[e] == 111) && !lane1_done[churn_tree[e]]) begin
+                longint start;
+                start = cyc;
+                lane1_done[churn_tree[e]] = 1;
+                churn_lane1_release(c, e, churn_tree[e], churn_tree[e] == 32);
+                for (int o = 0; o < 3; o++) since[o] += cyc - start;
+                since[e] = cyc;
+                state[e] = 2;
+              end else if (held_at < 0 && churn_tree[e] >= 120) begin
+                held_at = cyc;
+                since[e] = cyc;
+                state[e] = 3;
+              end else begin
+                congest(e, u_tm.MODE_FREE);
+                state[e] = 2;
+              end
+            end
+          end
+          3: begin
+            // Hold a tree from the end of one round of the indices until
+            // another port gets a tree of the next round, whose generation
+            // differs. A later learn into the held tree must still hit.
+            wrapped = 0;
+            for (int o = 0; o < 3; o++)
+              if (o != e && since[o] > held_at && ft.flows[churn[o]].reported_tree >= 0
+                  && ft.flows[churn[o]].reported_tree < churn_tree[e]) wrapped = 1;
+            if (wrapped) begin
+              late = new_flow(0, 1, e, 5);
+              since[e] = cyc;
+              state[e] = 4;
+            end else if (cyc - held_at > 20000) begin
+              fail($sformatf("no tree of the next round of indices while tree %0d was held on port %0d", churn_tree[e], e));
+              congest(e, u_tm.MODE_FREE);
+              state[e] = 2;
+            end else begin
+              since[e] = cyc;
+            end
+          end
+          4: begin
+            send(late);
+            if (rules.last_kind(late) == 1) begin
+              note($sformatf("reuse: flow %0d learned into tree %0d on port %0d after a tree of the next round of indices", late, churn_tree[e], e));
+              congest(e, u_tm.MODE_FREE);
+              state[e] = 2;
+            end else if (cyc - since[e] > 1000) begin
+              fail($sformatf("flow %0d of slice 0 to port %0d, learned into tree %0d after another port got a tree of the next round of indices, never hit",
+                             late, e, churn_tree[e]));
               congest(e, u_tm.MODE_FREE);
               state[e] = 2;
             end
@@ -2665,6 +2891,7 @@ module cie_tb;
     if (tx >= 0 && tree_allocs[tx] < allocs_start + 4)
       fail($sformatf("tree index %0d allocated only %0d more times in %0d trees", tx, tree_allocs[tx] - allocs_start, trees));
     note($sformatf("reuse: %0d trees churned", trees));
+    if (held_at < 0) fail("no churned tree took an index of 120 or more, so no tree was held across the wrap of the indices");
     for (int k = 0; k < 20; k++) begin
       send(f2);
       core_wait(8);
