@@ -2892,6 +2892,7 @@ module cie_tb;
       fail($sformatf("tree index %0d allocated only %0d more times in %0d trees", tx, tree_allocs[tx] - allocs_start, trees));
     note($sformatf("reuse: %0d trees churned", trees));
     if (held_at < 0) fail("no churned tree took an index of 120 or more, so no tree was held across the wrap of the indices");
+    if (!lane1_done[32] || !lane1_done[111]) fail("trees 32 and 111 were not both churned, so the lane-1 drain case did not run on them");
     for (int k = 0; k < 20; k++) begin
       send(f2);
       core_wait(8);
