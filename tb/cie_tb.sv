@@ -2130,6 +2130,9 @@ module cie_tb;
     for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
     wait_trees_free(3000, "marker burst");
     release_install_behind_final(c);
+    release_slice_last(c, 0, 3, 2);
+    release_slice_last(c, 3, 1, 3);
+    detect_threshold_edges(c);
     read_counter(REG_CIM_DROPS, drops);
     note($sformatf("release: %0d CIMs sent, CIM_DROPS %0d", cim_tx_count[0] + cim_tx_count[1] + cim_tx_count[2] + cim_tx_count[3], drops));
     if (drops != 0) fail($sformatf("CIM_DROPS reads %0d, although every MAC took every CIM and every received CIM was valid", drops));
@@ -2201,6 +2204,114 @@ module cie_tb;
     if (u_tm.held_isolated == held_before) fail("no packet of tree A waited for the final marker in the queue of tree B");
     cim_inject[0].push_back(release_cim(root));
     wait_trees_free(4000, "trees A and B");
+  endtask
+
+  // Downstream roots fill port e up to queue iq, and the last one names a
+  // flow of slice s that keeps sending through its release, so that slice s
+  // owes a final marker. Lane 1 of slice s is kept busy, so that its drain
+  // marker leaves after those of the other slices, and the queue pauses with
+  // that marker at its head until the other slices' parts are settled.
+  task automatic release_slice_last(cfg_t c, int e, int iq, int s);
+    int flows[4];
+    logic [11:0] roots[4];
+    int q;
+    int first;
+    int gens[$];
+    int stale_before;
+    int stale;
+    longint since;
+    longint held_at;
+    logic [31:0] st;
+    q = 4 * e + iq;
+    note($sformatf("release: queue %0d drains with the drain marker of slice %0d last", q, s));
+
+    // Roots up to queue iq
+    for (int k = 0; k <= iq; k++) begin
+      flows[k] = new_flow(k == iq ? s : k, 0, e, k);
+      roots[k] = {5'h17, 7'(q - iq + k)};
+      cim_inject[e].push_back(isolate_cim(roots[k], flows[k]));
+      wait_kind(flows[k], 1, 1000, "flow of a downstream root");
+    end
+    if (rules.st[flows[iq]].iq != iq)
+      fail($sformatf("the root of queue %0d took isolation queue %0d of port %0d, so the case did not line up", q, rules.st[flows[iq]].iq, e));
+
+    // Release the last root with its flow sending
+    steady.push_back(flows[iq]);
+    steady_gap = 4;
+    traffic(2 * s + 1, 1, 100, 10, 4'hF & ~(4'd1 << e));
+    core_wait(100);
+    read_counter(REG_STALE_MARKERS, stale_before);
+    first = marker_next;
+    since = cyc;
+    u_tm.pause_before[e][iq] = s;
+    cim_inject[e].push_back(release_cim(roots[iq]));
+    for (int k = 0; k < 1500 && !u_tm.iq_paused[e][iq]; k++) core_wait(1);
+    u_tm.pause_before[e][iq] = -1;
+    traffic(2 * s + 1, 0);
+    held_at = cyc;
+    if (!u_tm.iq_paused[e][iq]) fail($sformatf("queue %0d: the drain marker of slice %0d never reached the head of the queue", q, s));
+    for (int o = 0; o < PORTS; o++)
+      if (o != s && (drain_back_at[o][q] < since || drain_back_at[o][q] > held_at))
+        fail($sformatf("queue %0d: the drain marker of slice %0d did not return ahead of that of slice %0d, so the case did not line up", q, o, s));
+    core_wait(100);
+    pause_iq(e, 4'h0);
+
+    // The release ends with every marker taken and one drain per slice
+    wait_live_trees(iq, 1000, "release with the drain marker of one slice last");
+    steady.delete();
+    read_status(st);
+    if (status_live_trees(st) == iq && final_sent_at[s][q] < since)
+      fail($sformatf("queue %0d: slice %0d sent no final marker, so the case did not line up", q, s));
+    read_counter(REG_STALE_MARKERS, stale);
+    if (stale != stale_before)
+      fail($sformatf("queue %0d: STALE_MARKERS went from %0d to %0d in a release whose markers all returned in time", q, stale_before, stale));
+    for (int o = 0; o < PORTS; o++) begin
+      drains_of_slice(o, q, first, gens);
+      if (gens.size() != 1)
+        fail($sformatf("queue %0d: drain sent %0d times to slice %0d in a release without overdue markers", q, gens.size(), o));
+    end
+    for (int k = 0; k < iq; k++) cim_inject[e].push_back(release_cim(roots[k]));
+    wait_trees_free(3000, "roots beside the queue with one slice last");
+  endtask
+
+  // Depths of exactly ON_THR and OFF_THR, and one byte less, on every port.
+  // The thresholds take alternating bits and then their complement.
+  task automatic detect_threshold_edges(cfg_t c);
+    cfg_t t;
+    logic [19:0] v;
+    logic [31:0] s;
+    traffic_all(0);
+    wait_quiet();
+    wait_tm_empty();
+    for (int r = 0; r < 2; r++) begin
+      v = r ? 20'h55555 : 20'hAAAAA;
+      note($sformatf("release: congestion at depths of exactly ON_THR and OFF_THR %h on every port", v));
+      t = c;
+      for (int e = 0; e < PORTS; e++) begin
+        t.on_thr[e] = v;
+        t.off_thr[e] = v;
+      end
+      commit_cfg(t);
+
+      // One byte below ON_THR starts nothing
+      for (int e = 0; e < PORTS; e++) u_tm.standing[e] = int'(v) - 1;
+      core_wait(c.hold + 100);
+      read_status(s);
+      if (status_live_trees(s) != 0) fail($sformatf("STATUS %h: a depth one byte below ON_THR %h started congestion", s, v));
+
+      // ON_THR starts it, and OFF_THR holds it
+      for (int e = 0; e < PORTS; e++) u_tm.standing[e] = int'(v);
+      wait_live_trees(4, 400, "depth equal to ON_THR on every port");
+      core_wait(c.hold + 100);
+      read_status(s);
+      if (status_live_trees(s) != 4) fail($sformatf("STATUS %h: congestion ended while the depth equalled OFF_THR %h", s, v));
+
+      // One byte below OFF_THR ends it after HOLD
+      for (int e = 0; e < PORTS; e++) u_tm.standing[e] = int'(v) - 1;
+      wait_trees_free(c.hold + 1000, "depth one byte below OFF_THR");
+      for (int e = 0; e < PORTS; e++) u_tm.standing[e] = 0;
+    end
+    commit_cfg(c);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2936,6 +3047,27 @@ module cie_tb;
   // ---------------------------------------------------------------------
   // Run 11: CIMs in and out
 
+  // Space the CIMs of each port by gaps of alternating parity, so that each
+  // receive queue pops both of its entries after odd and even idle spells
+  task automatic cim_renewals_at_gaps();
+    int flows[PORTS][6];
+    logic [11:0] roots[PORTS];
+    note("cim: isolate CIMs of one root at changing gaps, each naming a new flow, on every port");
+    for (int e = 0; e < PORTS; e++) begin
+      roots[e] = {5'h18, 7'(40 + e)};
+      for (int k = 0; k < 6; k++) begin
+        flows[e][k] = new_flow(k % 4, 0, e, k);
+        cim_inject[e].push_back(isolate_cim(roots[e], flows[e][k]));
+        core_wait(24 + k);
+      end
+    end
+    wait_live_trees(4, 400, "one downstream root on every port");
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 6; k++) wait_kind(flows[e][k], 1, 400, "flow named by an isolate CIM that renewed its root");
+    for (int e = 0; e < PORTS; e++) cim_inject[e].push_back(release_cim(roots[e]));
+    wait_trees_free(3000, "roots renewed at changing gaps");
+  endtask
+
   task automatic test_cim();
     cfg_t c;
     int stale;
@@ -3042,6 +3174,7 @@ module cie_tb;
     read_status(s);
     if (status_live_trees(s) != 0) fail($sformatf("STATUS %h: an invalid CIM made a tree", s));
     ft.flows[a0].must_normal = 0;
+    cim_renewals_at_gaps();
 
     note("cim: four downstream roots on every port take all 16 queues, and a fifth finds none");
     read_counter(REG_CIM_DROPS, drops_before);
