@@ -135,42 +135,24 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] cells new or resized"
 
-# Take the wires off the nets of the cells beside each new or resized cell too, whose pins the
-# new cell can leave without access points
-set neighbours 0
-set margin [expr {int(round(1.0 * [$block getDefUnits]))}]
-foreach name $changed {
-    set box [[$block findInst $name] getBBox]
-    set x1 [expr {[$box xMin] - $margin}]
-    set y1 [expr {[$box yMin] - $margin}]
-    set x2 [expr {[$box xMax] + $margin}]
-    set y2 [expr {[$box yMax] + $margin}]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set other [$inst getBBox]
-        if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr neighbours
-            }
-        }
-    }
-}
-puts "ECO: wires taken off $neighbours more nets beside the changed cells"
-puts $log "neighbour_nets $neighbours"
-
-# Draw the nets with router violations again
-dict for {name net} $drc_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
 puts $log "cells_new_or_resized [llength $changed]"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Take the wires off every other signal net too, and route the die again from the guides. Started
+# on a routed database, the router leaves spacing markers on M1 and M2 that it does not clear, also
+# where nothing changed (pass-10, second revision: 583, 501 and 501 markers after its first three
+# passes; the unchanged routed database alone in a session read 250 markers at half of the first
+# pass), while from the guides it ends clean, as in the detailed-route stage.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "ECO: wires taken off $rerouted more signal nets, to be routed again from their guides"
+puts $log "rerouted_nets $rerouted"
+
 # Where the ECO's routing can't finish clean, the stage passes the routed database on unchanged and
 # says so in its report, so that the build goes on to sign-off, which judges the misses that stay
 # (pass-4: the first revision's ECO stopped once on DRT-1231 and, routed again, ended with 344 router
