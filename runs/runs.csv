@@ -50,3 +50,7 @@ pass-9,2026-12-27,d739715 (make signoff at 77e63d1 in pass-8's clone and build f
 pass-9,2026-12-27,d739715 (make signoff at 77e63d1 in pass-8's clone and build folder; partitions' stages kept their stamps),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); views written again with the 320 ps input slew limit; figures as pass-8
 pass-9,2026-12-27,d739715 (make signoff at 77e63d1),cie_top,GDS (no ECO needed for timing),25.4,0.0,6.6,0 (guides none on M8/M9),clean (0 markers),79240.3,25547,"SIGNOFF FAIL (29 pass): electrical, 4 slice 0 inputs over 320 ps at SS (worst 339.4 ps); port skew 25.7 ps; drop 1.04%; hold +11.2 ps func, +6.6 ps shift; global route +30.2 / +45.0 ps"
 pass-9,2026-12-27,d739715 (make signoff at 77e63d1),cie_top_rev2,GDS (no ECO needed),14.1,0.0,11.4,0 (guides none on M8/M9),clean (0 markers),75820.0,27106,"SIGNOFF PASS (30 checks); port skew 35.6 ps; clock slew 22.9 ps; drop 1.21% VDD, 1.33% VSS; setup +20.2 ps into registers; global route +11.9 / +45.0 ps after the balance on routes"
+pass-10,2026-12-27,d739715 (make signoff at 19c2a41 in pass-9's clone and build folder; partitions' stages kept their stamps),cie_slice,GDS,18.5,0.0,10.7,0,clean,11019.0,24858,SIGNOFF PASS (27 checks); figures as pass-8
+pass-10,2026-12-27,d739715 (make signoff at 19c2a41 in pass-9's clone and build folder; partitions' stages kept their stamps),cie_tm,GDS,62.1,0.0,11.6,0,clean,5350.9,21795,SIGNOFF PASS (27 checks); figures as pass-8
+pass-10,2026-12-27,d739715 (make signoff at 19c2a41),cie_top,GDS (no ECO needed),17.6,0.0,19.9,0 (guides none on M8/M9),clean (0 markers),79240.3,27194,"SIGNOFF PASS (30 checks) in the sign-off run started again by hand (the first failed levels only, on a slice release report); worst partition input 284.9 ps; port skew 32.9 ps; drop 1.00%; hold +21.1 ps func, +19.9 ps shift; global route +30.4 / +45.0 ps"
+pass-10,2026-12-27,d739715 (make signoff at 19c2a41),cie_top_rev2,ECO stage (stopped),-28.3,,28.2,0 (guides none on M8/M9),0 markers routed; ECO reroute 583/501/501 markers,75820.0,29038,"routed setup -28.3 ps at SS (desc_data[783] into west lane 6), 2 pins over the slew limit; ECO repair met both, its incremental reroute stayed at 501 M1/M2 spacing markers; run stopped; global route +9.1 / +25.7 ps"

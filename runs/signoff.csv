@@ -48,19 +48,19 @@ cie_top,wire_length_um,327125
 cie_top-base,bench_cmd_to_ack_cycles,5
 cie_top-base,bench_desc_to_qa_cycles,6
 cie_top-base,bench_port_mdps,1278.3
-cie_top-base,cell_area_um2,3683
+cie_top-base,cell_area_um2,3897.77
 cie_top-base,core_area_um2,94186.8
 cie_top-base,die_area_um2,94856.3
 cie_top-base,excepted_endpoints,614
 cie_top-base,exceptions,10
-cie_top-base,hold_slack_ns,0.006618
+cie_top-base,hold_slack_ns,0.014541
 cie_top-base,max_delays_ns,1.176
 cie_top-base,period_ns,1.176
-cie_top-base,power_mw,146.094
-cie_top-base,setup_slack_ns,0.025427
+cie_top-base,power_mw,146.763
+cie_top-base,setup_slack_ns,0.017584
 cie_top-base,synth_cells,12806
 cie_top-base,timed_endpoints,25788
-cie_top-base,wire_length_um,327486
+cie_top-base,wire_length_um,329823
 cie_top-rev2,bench_cmd_to_ack_cycles,5
 cie_top-rev2,bench_desc_to_qa_cycles,6
 cie_top-rev2,bench_port_mdps,1278.3

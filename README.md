@@ -10,62 +10,64 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_rev2_pass9_routed.png)
+![Top level after routing](doc/figures/cie_top_pass10_routed.png)
 
-The picture shows the second revision of the L-shaped top after routing
-(run pass-9, its final database from `make signoff` at 77e63d1, written
+The picture shows the first revision of the L-shaped top after routing
+(run pass-10, its final database from `make signoff` at 19c2a41, written
 by the flow's `image.tcl`), with the four slices and the tree manager as
-blocks. The first revision from the same run is
-`doc/figures/cie_top_pass9_routed.png`. Earlier pictures (pass-3 to
-pass-8) and the partitions' pictures are in `doc/figures/`.
+blocks. The second revision's latest picture is pass-9's
+(`doc/figures/cie_top_rev2_pass9_routed.png`). Earlier pictures and the
+partitions' pictures are in `doc/figures/`.
 
 ## Status
 
-Not signed off, and release 1.0 is not made: the first revision of the
-top fails one check (`electrical`, four pins) of the latest clean run.
-Both partitions and the second revision pass.
+Not signed off, and release 1.0 is not made: the second revision of the
+top has no sign-off run on the current flow (its run is under way, below),
+and the release bars have not been run since the bench gained the cases
+that they need. The first revision and both partitions pass.
 
-Run pass-9 (`runs/2026-12-27-ninth-pass.rst`) is `make signoff` at
-77e63d1, in the clone and build folder of run pass-8; the partitions'
-stages kept make's content stamps (their inputs are unchanged since
-8557bbc, where that build folder started empty), their timing views were
-written again, and both tops were rebuilt from their floorplans. On this
-machine's `signoff` 1.6d:
+Run pass-10 (`runs/2026-12-27-tenth-pass.rst`) is `make signoff` at
+19c2a41, in the clone and build folder of pass-9; the partitions' stages
+kept make's content stamps (their inputs are unchanged since 8557bbc,
+where that build folder started empty), and both tops were rebuilt from
+their floorplans. On this machine's `signoff` 1.6d:
 
 - `cie_slice`: SIGNOFF PASS (27 checks). Setup +18.5 ps at SS, hold
   +10.7 ps at FF, clock slew 51.1 ps at TT, port skew 49.3 ps, drop 1.16%.
 - `cie_tm`: SIGNOFF PASS (27 checks). Setup +62.1 ps, hold +11.6 ps,
   port skew 36.8 ps, drop 0.35%.
-- `cie_top-base`: SIGNOFF FAIL, 29 checks pass. `electrical` fails: at SS
-  four inputs of slice 0 see more than the 320 ps slew limit that the
-  partitions' views now carry (the worst `cfg_scrub_gap[5]` at 339.4 ps);
-  the routed nets came out slower than the global-route estimate that the
-  repair had met with margin, and the ECO stage did not judge slew. Setup
-  +25.4 ps at SS, hold +11.2 ps at FF (+6.6 ps in shift), port-register
-  skew 25.7 ps (pass-8: 104.3 ps), clock slew 27.3 ps, drop 1.04% (pass-8:
-  1.552%), routing, LVS and DRC pass, no ECO needed for timing.
-- `cie_top-rev2`: SIGNOFF PASS (30 checks). Setup +14.1 ps at SS (on the
-  output `cim_rx_ready[2]`; +20.2 ps into registers), hold +11.4 ps at FF
-  in both modes, port-register skew 35.6 ps, clock slew 22.9 ps, drop
-  1.21% of VDD and 1.33% of VSS, routing, LVS and DRC pass, no ECO needed.
+- `cie_top-base`: SIGNOFF PASS (30 checks), in the sign-off run started
+  again by hand with the same command on pass-10's databases; the first
+  run, in `make signoff`, failed only `levels`, which had read the report
+  of a slice release run started by hand in the same build folder. Setup
+  +17.6 ps at SS, hold +21.1 ps at FF (+19.9 ps in shift), the worst
+  partition input 284.9 ps at SS against 320 ps (pass-9: 339.4 ps, the
+  miss), port-register skew 32.9 ps, clock slew 25.6 ps, drop 1.00% of
+  VDD and of VSS, routing, LVS and DRC pass, no ECO needed.
+- `cie_top-rev2`: not signed off. Routed, it read -28.3 ps of setup at SS
+  (`desc_data[783]` into west lane 6) and two pins over their slew limit;
+  the ECO stage repaired them, but its incremental reroute stayed at 501
+  M1 and M2 spacing markers, and the run was stopped. The cause is in the
+  router (an unchanged routed database, routed again, shows such markers
+  too); since 1242ec5 the ECO stage routes the die again from the guides.
+  Run pass-10b takes the second revision from its ECO stage at 1242ec5.
 
-Fixes in pass-9: the partitions' timing views carry the kit's input slew
-limit of 320 ps on every input (77e63d1; pass-8's second revision had a
-net into slice 0 at 828 ps that its view hid and flat timing read at
--164.0 ps), and the first revision's drop and skew fixes of pass-8's
-record ran through sign-off and passed. After pass-9, the ECO stage also
-repairs pins over their slew limit on the extracted routes (1ebb1e9); it
-was tried in probe pass-12p on pass-9's routed first revision (below),
-not in a clean run.
+Fixes in pass-10: the top's slew margin of 50% (19c2a41), after pass-9's
+long nets into slice 0 routed at 1.66 times their global-route estimate;
+flat timing counts the port budgets from the top's own registers
+(b59389a), as the top's sign-off does; the ECO's reroute (1242ec5).
 
-`make handoff` ran on pass-9's databases and wrote all four folders
-(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, pin
-order, Liberty checks); `make release` was not run, since the first
-revision does not sign off.
+Release bars: a release run of the slice (`signoff run --release`,
+pass-10's databases) failed `mutants`, since at a release only the top
+bench counts and it caught 25 of the 30 mutants drawn in the slice; the
+tree manager's main bench also caught 25 of 30. The top bench now has
+directed cases for them (ef7b043): with it alone, the slice catches 30 of
+30 and 16 of 20 control mutants, the tree manager 29 of 30 and 17 of 20.
+`make release` and `make handoff` have not been run on pass-10.
 
-Nothing is listed in `signoff/pending`: the first revision's miss has a
-fix in the flow that no clean run has judged yet. Open items says where
-each stands. The RTL is as frozen at d739715.
+Nothing is listed in `signoff/pending`: the second revision's miss has a
+fix in the flow that its run is judging. Open items says where each
+stands. The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -75,17 +77,20 @@ each stands. The RTL is as frozen at d739715.
 | RTL | every unit at full size; `PUB_DEPTH` = 17; as frozen at d739715 |
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
-| Mutants | slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`) |
-| Layout | both partitions and both revisions of the top routed with 0 router markers in run pass-9 (`make signoff` at 77e63d1), neither top needing its ECO stage for timing or routing |
-| Sign-off | pass-9: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` FAIL (electrical: 4 pins over the slew limit; 29 pass), `cie_top-rev2` PASS (30) |
-| Second revision | built on the current flow in run pass-9 from the first revision's netlist and scan order; `[frozen]` logic passes against the first revision's final netlist (pass-9); pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-9) |
+| Mutants | with every bench: slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`); with the top bench alone, as at a release (ef7b043): slice 30/30 and 16/20, tree manager 29/30 and 17/20 |
+| Layout | both partitions and the first revision routed with 0 router markers in run pass-10 (`make signoff` at 19c2a41), the first revision needing no ECO; the second revision routed with 0 markers, and its ECO stage is being run again at 1242ec5 (pass-10b) |
+| Sign-off | pass-10: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); `cie_top-rev2` not run (its ECO stage stopped, see Status) |
+| Second revision | built in run pass-10 to its routed database from the first revision's netlist and scan order; its last sign-off, pass-9 on the flow of 77e63d1, passed `[frozen]` logic against the first revision's final netlist; pins of the unchanged edges matched the first revision exactly (`make pin-match`, pass-9) |
 
 ## Targets and measured results
 
 Figures of the timing, drop, skew, slew and routing rows come from run
-pass-9, `make signoff` at 77e63d1 (sign-off runs with
-`--record`, whose figures are in `runs/signoff.csv`), for all four names;
-other rows name their run. Paths that touch the SRAMs are estimates,
+pass-10, `make signoff` at 19c2a41 (sign-off runs with `--record`, whose
+figures are in `runs/signoff.csv`), for the partitions and the first
+revision; the second revision's figures after the slash are still run
+pass-9's (77e63d1), on the flow before the slew margin of 19c2a41, and
+`runs/signoff.csv` keeps pass-9's record for it. Other rows name their
+run. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
 
@@ -96,14 +101,14 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +25.4 ps / +14.1 ps | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +11.2 ps / +11.4 ps; in shift, top +6.6 ps / +11.4 ps | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.04% VDD and 0.94% VSS / 1.21% VDD and 1.33% VSS | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers in both revisions; `routing`, `lvs` and `drc` pass / the same | sign-off `routing`, `lvs`, `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 25.7 ps / 35.6 ps at SS | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 27.3 ps / 22.9 ps | sign-off `clocks` |
-| Slew, capacitance | Liberty's and the SDC's limits | partitions pass; top: 4 pins over at SS (FAIL: slice 0's inputs, up to 339.4 ps against the views' 320 ps) / 0 over (worst 312.6 ps) | sign-off `electrical` |
-| SLVT share | at most 25% | 5.3% slice, 3.4% tree manager, 1.0% / 1.4% top (pass-9) | `make checks` (slvt-share) |
+| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +17.6 ps / +14.1 ps (pass-9) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +21.1 ps / +11.4 ps (pass-9); in shift, top +19.9 ps / +11.4 ps (pass-9) | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.00% VDD and 1.00% VSS / 1.21% VDD and 1.33% VSS (pass-9) | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers; `routing`, `lvs` and `drc` pass / the same (pass-9) | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 32.9 ps / 35.6 ps (pass-9) at SS | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 25.6 ps / 22.9 ps (pass-9) | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | partitions pass; top: 0 pins over, worst partition input 284.9 ps at SS against the views' 320 ps (pass-9: 339.4 ps, FAIL) / 0 over, worst 312.6 ps (pass-9) | sign-off `electrical` |
+| SLVT share | at most 25% | 5.3% slice, 3.4% tree manager, 1.6% / 1.4% top (pass-10 / pass-9) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
@@ -111,7 +116,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
-| Placed cells | about 117,000 | 146,774 without fill, taps and macros, 20,838 of them hold buffers (pass-9, first revision) | `make checks` (cell-classes) |
+| Placed cells | about 117,000 | 148,421 without fill, taps and macros, 21,039 of them hold buffers (pass-10, first revision's chip) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -158,52 +163,51 @@ CI runs `bash .ci/run`, which calls `make ci`.
 Each miss of the sign-off command that a run on the current flow showed
 is listed with its figure and cause in `signoff/pending`. Causes, fixes
 and what was not done are in the run records, the last one
-`runs/2026-12-27-ninth-pass.rst`.
+`runs/2026-12-27-tenth-pass.rst`.
 
 - One clean `make signoff` that signs off all four names has not been
-  done. Run pass-9 (77e63d1) passes both partitions and the second
-  revision; the first revision fails `electrical` (below). Release 1.0
-  waits for a clean run that passes.
-- First revision, slew (pass-9): at SS four inputs of slice 0 are over
-  the 320 ps that the views now give their inputs: `cfg_scrub_gap[5]` at
-  339.4 ps, `cmd_data[33]` at 330.3 ps and two more (312.1 ps at TT,
-  298.0 ps at FF). The global-route stage had repaired them within its
-  margin on the router's estimate; routed, the nets from logic more than
-  100 um east of slice 0 are slower than estimated, and the ECO stage
-  judged only setup, hold and router markers. Since 1ebb1e9 the ECO stage
-  repairs pins over their slew limit too (`repair_design` at a 10% margin
-  on the extracted routes). Probe pass-12p ran it on pass-9's routed
-  first revision: 12 cells new or resized, 0 pins over after the repair;
-  its reroute of the whole die stopped once on DRT-1231 at
-  `u_north.g_port[2].u_rx.main_data[28]_reg/D`, a pin that no change
-  touched, and went on with that net's wires taken off (see the run
-  record for how the probe ended). Not yet in a clean run.
-- Own checks (`make checks checks-rev2`, run by `make signoff` on
-  pass-9's databases): the four-state simulation, SLVT share, utilization,
-  channels, scan shift through every chain and clock skew of every level
-  at SS, TT and FF on both revisions' chips, pin match (1,724 pins on the unchanged edges match
-  exactly; 291 moved in order) and flat timing of the first revision in
-  both modes at SS and FF pass (setup +5.1 ps at SS, hold +6.6 ps at FF).
-  The second revision's flat timing at SS in the functional mode fails by
-  -3.2 ps (TNS -5.7 ps) from the input `cim_rx_data[236]` into north
-  port 3's `main_data[44]_reg`, a path that sign-off passes at +20.2 ps.
-  Cause (traced): the SDC counts the port budgets from the mean clock
-  arrival at the registers, which the sign-off helper measures on the
-  netlist that it reads. Flat, that mean takes in the partitions' own
-  registers, and its reference register arrives 23.4 ps later at SS
-  (672.0 ps, `u_slice1/trees.generation[231]_reg`, against sign-off's
-  648.6 ps at `u_east.depth[46]_reg`); the data path and the capture clock
-  are the same in both. The first revision's flat setup at SS (+5.1 ps)
-  reads 20.3 ps under sign-off's (+25.4 ps); in pass-8 the same
-  difference (19.9 ps of reference) was traced on its worst path. The flat check was not changed, so it
-  stays a listed miss. The -164.0 ps of pass-8 into slice 0 (the views'
-  missing input slew limit) is gone: every other flat figure passes.
-- Cells (pass-9, `make checks` cell classes, first revision's chip):
-  146,774 placed without fill, taps and macros against the planned
-  117,000; 20,838 of them hold buffers (9,069 in the top), 12,166 other
-  repair cells, 6,271 clock tree and balance cells. The second
-  revision's chip: 148,333, 21,763 of them hold buffers (9,994 in the
-  top). `make hold-paths` was not run on pass-9.
+  done. Run pass-10 (19c2a41) passes both partitions and the first
+  revision (the latter in its sign-off run started again by hand, since
+  the first had read a release report of the slice); the second revision
+  stopped in its ECO stage. Release 1.0 waits for a run that passes.
+- Second revision, setup on the routed database (pass-10): -28.3 ps at SS
+  from `desc_data[783]` into `u_west.g_lane[6].u_skid.main_data[15]_reg`,
+  which read +54.0 ps on the global routes: the routed net from
+  `wire2401` grew from 26.6 to 41.6 fF (42.8 to 128.9 ps) and the capture
+  clock came 45.7 ps earlier. Two pins were over their slew limit. The
+  ECO stage's repair met both on the extraction, but its incremental
+  reroute stayed at 501 spacing markers on M1 and M2. A routed database
+  that nothing changed, routed again in a session of its own, shows such
+  markers too (250 at half of the first pass), so the cause is the
+  router's restart on existing wires, and every earlier ECO reroute
+  (pass-7, probe pass-12p) met it. Since 1242ec5 the ECO stage takes the
+  wires off every signal net and routes from the guides; run pass-10b is
+  judging it on the second revision. The second revision's global-route
+  hold was +25.7 ps at FF against the 45 ps margin (RSZ-0064), so its
+  routed hold margin is thinner than pass-9's.
+- Release bars: at a release only the top bench counts for mutants. On
+  pass-10's databases a release run of the slice failed `mutants` (25 of
+  30). The new cases of ef7b043 bring the top bench alone to 30 of 30 in
+  the slice and 29 of 30 in the tree manager (`--only mutants` with the
+  extra bench taken out); the tree manager's survivor 24 changes
+  `act_kind` only while `act_valid` is low, and a Yosys equivalence proof
+  of a hand-made copy of that mutant completed, which the project does
+  not keep. The sign-off runs of pass-10 ran with the bench before those
+  cases.
+- Own checks of pass-10, first revision (run by hand on pass-10's
+  databases, since `make signoff` was stopped before its checks): the
+  four-state simulation, SLVT share, utilization, channels, scan shift of
+  every chain, clock skew at SS, TT and FF and the cell classes pass. Flat
+  timing with the constraints as written (the method before b59389a)
+  fails at SS in the functional mode by -2.9 ps, where sign-off reads
+  +17.6 ps; with b59389a's reference (the top's own registers, whose mean
+  equals sign-off's 538.0 ps at SS) it passes in both modes at SS and FF:
+  setup +15.5 ps at SS, hold +6.5 ps at FF. Pin match was not run, since
+  the second revision has no final database on this flow.
+- Cells (pass-10, first revision's chip): 148,421 placed without fill,
+  taps and macros against the planned 117,000; 21,039 of them hold
+  buffers (9,270 in the top), 13,592 other repair cells, 6,291 clock tree
+  and balance cells. `make hold-paths` was not run on pass-10.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
@@ -216,13 +220,12 @@ and what was not done are in the run records, the last one
   fixed place in the band channel, and its second stage is balanced 30 ps
   early; the ready gating net is still buffered through the west margin,
   since it feeds the west ready ports too.
-- ECO stage: in pass-8 and pass-9 neither top needed it for timing or
-  routing. In pass-7 its reroute of
-  the first revision (2 shorted nets, 8 changed cells, the 80 nets around
-  them) restarted from hundreds of markers over the whole die and stopped
-  three times on DRT-1231 at pins that no change touched; the cause in
-  the router was not traced, and the stage then passes the routed
-  database on unchanged.
+- ECO stage: in pass-8, pass-9 and pass-10's first revision no top
+  needed it. Its reroutes before 1242ec5 (pass-7, probe pass-12p,
+  pass-10's second revision) restarted from hundreds of markers over the
+  whole die and did not end clean; pass-7's stopped three times on
+  DRT-1231. The stage now routes the die again from the guides, which
+  costs about as long as the detailed-route stage.
 - Own checks of pass-5 (first revision): flat timing at FF misses hold by
   0.18 ps in both modes on a top-to-partition path
   (`u_west.g_lane[0].u_skid.main_data[14]_reg` to
