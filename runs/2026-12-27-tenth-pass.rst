@@ -142,6 +142,25 @@ The neighbour-net rule that it replaces is gone. A stage that needs no
 repair still passes its database on unchanged, so the first revision is
 not touched.
 
+Run pass-10b: the second revision from its ECO stage
+----------------------------------------------------
+
+A clone at 1242ec5 on a copy of pass-10's build folder (the sign-off
+runs of the partitions copied with it), ``make cie_top_rev2-gds`` at 8
+threads from 19:24 UTC. Make rewrote the partitions' SS views (the
+latency files, which make keeps as intermediate, had been deleted when
+pass-10 was stopped) and ran the second revision's extraction, ECO stage,
+fill, final stage and GDS; nothing else changed.
+
+- ECO stage: the same repair as in pass-10 (setup -28.3 ps and 2 slew
+  pins before; 4 cells resized or swapped), then 30,665 signal nets taken
+  off and routed from their guides: 7,263 markers after the first pass,
+  then 851, 614, 19, 4, 1, 0 (about 75 minutes beside other runs). Its
+  report: ``router_markers 0 before, 0 after``, ``eco_applied yes``.
+- Final stage: setup +6.8 ps at SS (``cim_rx_data[84]`` into north port
+  1), hold +18.6 ps at FF, no slew or capacitance violation in the flow's
+  report.
+
 Release bars
 ------------
 

@@ -50,7 +50,10 @@ their floorplans. On this machine's `signoff` 1.6d:
   M1 and M2 spacing markers, and the run was stopped. The cause is in the
   router (an unchanged routed database, routed again, shows such markers
   too); since 1242ec5 the ECO stage routes the die again from the guides.
-  Run pass-10b takes the second revision from its ECO stage at 1242ec5.
+  Run pass-10b took the second revision from its ECO stage at 1242ec5:
+  the reroute ended with 0 markers, and the final stage reads setup
+  +6.8 ps at SS and hold +18.6 ps at FF; its sign-off run and own checks
+  had not ended when this was written.
 
 Fixes in pass-10: the top's slew margin of 50% (19c2a41), after pass-9's
 long nets into slice 0 routed at 1.66 times their global-route estimate;
