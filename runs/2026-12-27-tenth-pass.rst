@@ -161,6 +161,28 @@ fill, final stage and GDS; nothing else changed.
   1), hold +18.6 ps at FF, no slew or capacitance violation in the flow's
   report.
 
+- Sign-off (``signoff run signoff/cie_top.toml -D rev=rev2 ... -j 6
+  --record``, after ``make handoff-pins-cie_top-rev2``, as
+  ``make signoff-cie_top_rev2`` runs it, 20:47 to 21:56 UTC): SIGNOFF
+  PASS (30 checks). Setup +6.8 ps at SS (``cim_rx_data[84]`` into north
+  port 1), hold +20.0 ps at FF in the functional mode and +5.2 ps in shift
+  (``u_config.u_want_sync``), port-register skew 31.3 ps at SS for
+  ``clk_core``, clock slew 26.0 ps at TT, drop 1.487% of VDD and 1.443%
+  of VSS (at ``clkbuf_5_2__f_clk_core`` in the south margin, 0.013 points
+  under the limit), the worst slew 257.7 ps at SS, ``routing``, ``lvs``,
+  ``drc``, ``[frozen]``, ``gatesim``, ``mutants`` and ``levels``.
+- Own checks (``make -k checks-rev2 pin-match`` in the same clone): SLVT
+  share 1.9%, channels, flat timing in both modes at SS and FF (setup
+  +9.4 ps at SS; hold +9.7 ps at FF in the functional mode, +5.2 ps in
+  shift; the reference mean at SS 619.5 ps over the top's registers,
+  sign-off's 0.6196 ns), scan shift through every chain (8 in the top),
+  clock skew of every level at SS, TT and FF, cell classes, and pin
+  match (1,724 pins on the unchanged edges match exactly; 291 moved with
+  the notch's edge in order) pass.
+- Cells, second revision's chip: 150,265 placed without fill, taps and
+  macros, 21,947 of them hold buffers (10,178 in the top), 14,384 other
+  repair cells, 6,435 clock tree and balance cells.
+
 Release bars
 ------------
 
@@ -178,8 +200,14 @@ tree manager 29 of 30 and 17 of 20 (``--only mutants``). The tree
 manager's survivor 24 changes ``act_kind`` only where ``act_valid`` is
 low; a Yosys equivalence proof of a hand-made copy of that mutant against
 the RTL completed, and was not committed. The bench passes its 16 items
-on the RTL (``--only bench``, cie_top, ef7b043). No release run has been
-made since.
+on the RTL (``--only bench``, cie_top, ef7b043).
+
+Release runs at f2e2a89 (``make -j 2 release-cie_slice release-cie_tm``
+in pass-10's clone, on pass-10's databases, 20:14 to 21:08 UTC): SIGNOFF
+PASS for ``cie_slice`` (28 checks) and ``cie_tm`` (28 checks), so with
+the new cases the bars of both partitions are met. The tops' release
+runs were started at 21:10 (the first revision in pass-10's clone, the
+second on pass-10b's build folder).
 
 Own checks of the first revision
 --------------------------------
@@ -231,3 +259,21 @@ Of the hold buffers, 9,270 are in the top; the top's other repair cells
 (4,440) came from placement (929), the ports (1,061) and the design's
 repair (2,450). The slew margin of 19c2a41 added 1,426 repair cells over
 pass-9 (12,166). ``make hold-paths`` was not run.
+
+What stays open
+---------------
+
+- All four names pass, but from two runs on two commits: pass-10
+  (19c2a41) for the partitions and the first revision, pass-10b (1242ec5)
+  for the second revision. The two flows differ in the ECO stage only,
+  which the first revision's database passed through unchanged; one
+  ``make signoff`` at one commit, in a build folder that starts empty, has
+  not been run.
+- The first revision's first sign-off run failed ``levels`` on a report
+  that a hand-started release run had left in the build folder; the run
+  that passed is the one started again by hand.
+- The second revision's VDD drop, 1.487%, is 0.013 points under its
+  limit, at the clock buffers of the south margin (pass-9: 1.21%).
+- The second revision's hold in shift is +5.2 ps at FF, and its setup
+  +6.8 ps at SS.
+- ``make handoff`` and ``make hold-paths`` were not run on pass-10.

@@ -15,62 +15,66 @@ hardened partitions under the top `cie_top`.
 The picture shows the first revision of the L-shaped top after routing
 (run pass-10, its final database from `make signoff` at 19c2a41, written
 by the flow's `image.tcl`), with the four slices and the tree manager as
-blocks. The second revision's latest picture is pass-9's
-(`doc/figures/cie_top_rev2_pass9_routed.png`). Earlier pictures and the
+blocks. The second revision from run pass-10b is
+`doc/figures/cie_top_rev2_pass10b_routed.png`. Earlier pictures and the
 partitions' pictures are in `doc/figures/`.
 
 ## Status
 
-Not signed off, and release 1.0 is not made: the second revision of the
-top has no sign-off run on the current flow (its run is under way, below),
-and the release bars have not been run since the bench gained the cases
-that they need. The first revision and both partitions pass.
+Not released: release 1.0 waits for the tops' release runs, which were
+running when this was written. All four names sign off on the current
+flow, but from two runs on two commits, not from one `make signoff`.
 
 Run pass-10 (`runs/2026-12-27-tenth-pass.rst`) is `make signoff` at
 19c2a41, in the clone and build folder of pass-9; the partitions' stages
 kept make's content stamps (their inputs are unchanged since 8557bbc,
 where that build folder started empty), and both tops were rebuilt from
-their floorplans. On this machine's `signoff` 1.6d:
+their floorplans. It was stopped in the second revision's ECO stage, and
+run pass-10b took the second revision from that stage at 1242ec5 in a
+copy of the build folder. On this machine's `signoff` 1.6d:
 
-- `cie_slice`: SIGNOFF PASS (27 checks). Setup +18.5 ps at SS, hold
-  +10.7 ps at FF, clock slew 51.1 ps at TT, port skew 49.3 ps, drop 1.16%.
-- `cie_tm`: SIGNOFF PASS (27 checks). Setup +62.1 ps, hold +11.6 ps,
-  port skew 36.8 ps, drop 0.35%.
-- `cie_top-base`: SIGNOFF PASS (30 checks), in the sign-off run started
-  again by hand with the same command on pass-10's databases; the first
-  run, in `make signoff`, failed only `levels`, which had read the report
-  of a slice release run started by hand in the same build folder. Setup
-  +17.6 ps at SS, hold +21.1 ps at FF (+19.9 ps in shift), the worst
-  partition input 284.9 ps at SS against 320 ps (pass-9: 339.4 ps, the
-  miss), port-register skew 32.9 ps, clock slew 25.6 ps, drop 1.00% of
-  VDD and of VSS, routing, LVS and DRC pass, no ECO needed.
-- `cie_top-rev2`: not signed off. Routed, it read -28.3 ps of setup at SS
-  (`desc_data[783]` into west lane 6) and two pins over their slew limit;
-  the ECO stage repaired them, but its incremental reroute stayed at 501
-  M1 and M2 spacing markers, and the run was stopped. The cause is in the
-  router (an unchanged routed database, routed again, shows such markers
-  too); since 1242ec5 the ECO stage routes the die again from the guides.
-  Run pass-10b took the second revision from its ECO stage at 1242ec5:
-  the reroute ended with 0 markers, and the final stage reads setup
-  +6.8 ps at SS and hold +18.6 ps at FF; its sign-off run and own checks
-  had not ended when this was written.
+- `cie_slice`: SIGNOFF PASS (27 checks, pass-10). Setup +18.5 ps at SS,
+  hold +10.7 ps at FF, clock slew 51.1 ps at TT, port skew 49.3 ps, drop
+  1.16%. Release bars at f2e2a89: SIGNOFF PASS (28 checks).
+- `cie_tm`: SIGNOFF PASS (27 checks, pass-10). Setup +62.1 ps, hold
+  +11.6 ps, port skew 36.8 ps, drop 0.35%. Release bars at f2e2a89:
+  SIGNOFF PASS (28 checks).
+- `cie_top-base`: SIGNOFF PASS (30 checks, pass-10), in the sign-off run
+  started again by hand with the same command; the first run, in `make
+  signoff`, failed only `levels`, which had read the report of a slice
+  release run started by hand in the same build folder. Setup +17.6 ps
+  at SS, hold +21.1 ps at FF (+19.9 ps in shift), the worst partition
+  input 284.9 ps at SS against 320 ps (pass-9: 339.4 ps, the miss),
+  port-register skew 32.9 ps, clock slew 25.6 ps, drop 1.00% of VDD and
+  of VSS, routing, LVS and DRC pass, no ECO needed.
+- `cie_top-rev2`: SIGNOFF PASS (30 checks, pass-10b). Routed, it read
+  -28.3 ps of setup at SS and two pins over their slew limit; the ECO
+  stage repaired them and, since 1242ec5, routes the die again from the
+  guides (0 markers). Setup +6.8 ps at SS, hold +20.0 ps at FF (+5.2 ps in
+  shift), port-register skew 31.3 ps, clock slew 26.0 ps, drop 1.487% of
+  VDD and 1.443% of VSS, routing, LVS and DRC pass.
 
 Fixes in pass-10: the top's slew margin of 50% (19c2a41), after pass-9's
 long nets into slice 0 routed at 1.66 times their global-route estimate;
 flat timing counts the port budgets from the top's own registers
-(b59389a), as the top's sign-off does; the ECO's reroute (1242ec5).
+(b59389a), as the top's sign-off does; the ECO stage's reroute from the
+guides (1242ec5), since the router restarted on a routed database leaves
+spacing markers that it does not clear.
 
-Release bars: a release run of the slice (`signoff run --release`,
-pass-10's databases) failed `mutants`, since at a release only the top
-bench counts and it caught 25 of the 30 mutants drawn in the slice; the
-tree manager's main bench also caught 25 of 30. The top bench now has
-directed cases for them (ef7b043): with it alone, the slice catches 30 of
-30 and 16 of 20 control mutants, the tree manager 29 of 30 and 17 of 20.
-`make release` and `make handoff` have not been run on pass-10.
+Own checks pass on both revisions (the first revision's run by hand,
+since `make signoff` was stopped before its checks): four-state
+simulation, SLVT share, utilization, channels, scan shift through every
+chain, clock skew at SS, TT and FF, flat timing in both modes at SS and
+FF, cell classes, and pin match.
 
-Nothing is listed in `signoff/pending`: the second revision's miss has a
-fix in the flow that its run is judging. Open items says where each
-stands. The RTL is as frozen at d739715.
+Release bars: at a release only the top bench counts for mutants, and a
+first release run of the slice failed `mutants` (25 of 30). The top bench
+now has directed cases for the slice's and the tree manager's survivors
+(ef7b043), and both partitions pass their release runs. `make handoff`
+has not been run on pass-10.
+
+Nothing is listed in `signoff/pending`. Open items says what stays open.
+The RTL is as frozen at d739715.
 
 | item | state |
 | --- | --- |
@@ -81,19 +85,17 @@ stands. The RTL is as frozen at d739715.
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
 | Mutants | with every bench: slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`); with the top bench alone, as at a release (ef7b043): slice 30/30 and 16/20, tree manager 29/30 and 17/20 |
-| Layout | both partitions and the first revision routed with 0 router markers in run pass-10 (`make signoff` at 19c2a41), the first revision needing no ECO; the second revision routed with 0 markers, and its ECO stage is being run again at 1242ec5 (pass-10b) |
-| Sign-off | pass-10: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); `cie_top-rev2` not run (its ECO stage stopped, see Status) |
-| Second revision | built in run pass-10 to its routed database from the first revision's netlist and scan order; its last sign-off, pass-9 on the flow of 77e63d1, passed `[frozen]` logic against the first revision's final netlist; pins of the unchanged edges matched the first revision exactly (`make pin-match`, pass-9) |
+| Layout | both partitions and the first revision routed with 0 router markers in run pass-10 (`make signoff` at 19c2a41), the first revision needing no ECO; the second revision routed with 0 markers, then through its ECO stage at 1242ec5 with 0 markers (pass-10b) |
+| Sign-off | pass-10: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); pass-10b: `cie_top-rev2` PASS (30); release bars: `cie_slice` and `cie_tm` PASS (28 each, f2e2a89) |
+| Second revision | built from the first revision's netlist and scan order (pass-10, ECO stage pass-10b); `[frozen]` logic passes against the first revision's final netlist; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-10b) |
 
 ## Targets and measured results
 
 Figures of the timing, drop, skew, slew and routing rows come from run
-pass-10, `make signoff` at 19c2a41 (sign-off runs with `--record`, whose
-figures are in `runs/signoff.csv`), for the partitions and the first
-revision; the second revision's figures after the slash are still run
-pass-9's (77e63d1), on the flow before the slew margin of 19c2a41, and
-`runs/signoff.csv` keeps pass-9's record for it. Other rows name their
-run. Paths that touch the SRAMs are estimates,
+pass-10, `make signoff` at 19c2a41, for the partitions and the first
+revision, and from run pass-10b at 1242ec5 for the second revision (the
+figure after the slash); the sign-off runs used `--record`, whose figures
+are in `runs/signoff.csv`. Other rows name their run. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
 
@@ -104,14 +106,14 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +17.6 ps / +14.1 ps (pass-9) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +21.1 ps / +11.4 ps (pass-9); in shift, top +19.9 ps / +11.4 ps (pass-9) | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.00% VDD and 1.00% VSS / 1.21% VDD and 1.33% VSS (pass-9) | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers; `routing`, `lvs` and `drc` pass / the same (pass-9) | sign-off `routing`, `lvs`, `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 32.9 ps / 35.6 ps (pass-9) at SS | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 25.6 ps / 22.9 ps (pass-9) | sign-off `clocks` |
-| Slew, capacitance | Liberty's and the SDC's limits | partitions pass; top: 0 pins over, worst partition input 284.9 ps at SS against the views' 320 ps (pass-9: 339.4 ps, FAIL) / 0 over, worst 312.6 ps (pass-9) | sign-off `electrical` |
-| SLVT share | at most 25% | 5.3% slice, 3.4% tree manager, 1.6% / 1.4% top (pass-10 / pass-9) | `make checks` (slvt-share) |
+| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +17.6 ps / +6.8 ps | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +21.1 ps / +20.0 ps; in shift, top +19.9 ps / +5.2 ps | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.00% VDD and 1.00% VSS / 1.487% VDD and 1.443% VSS | sign-off `ir` |
+| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers; `routing`, `lvs` and `drc` pass / the same | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 32.9 ps / 31.3 ps at SS | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 25.6 ps / 26.0 ps | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | partitions pass; top: 0 pins over, worst partition input 284.9 ps at SS against the views' 320 ps (pass-9: 339.4 ps, FAIL) / 0 over, worst 257.7 ps | sign-off `electrical` |
+| SLVT share | at most 25% | 5.3% slice, 3.4% tree manager, 1.6% / 1.9% top | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
@@ -119,7 +121,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
-| Placed cells | about 117,000 | 148,421 without fill, taps and macros, 21,039 of them hold buffers (pass-10, first revision's chip) | `make checks` (cell-classes) |
+| Placed cells | about 117,000 | 148,421 / 150,265 without fill, taps and macros, 21,039 / 21,947 of them hold buffers (each revision's chip) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -168,49 +170,46 @@ is listed with its figure and cause in `signoff/pending`. Causes, fixes
 and what was not done are in the run records, the last one
 `runs/2026-12-27-tenth-pass.rst`.
 
-- One clean `make signoff` that signs off all four names has not been
-  done. Run pass-10 (19c2a41) passes both partitions and the first
-  revision (the latter in its sign-off run started again by hand, since
-  the first had read a release report of the slice); the second revision
-  stopped in its ECO stage. Release 1.0 waits for a run that passes.
-- Second revision, setup on the routed database (pass-10): -28.3 ps at SS
-  from `desc_data[783]` into `u_west.g_lane[6].u_skid.main_data[15]_reg`,
-  which read +54.0 ps on the global routes: the routed net from
-  `wire2401` grew from 26.6 to 41.6 fF (42.8 to 128.9 ps) and the capture
-  clock came 45.7 ps earlier. Two pins were over their slew limit. The
-  ECO stage's repair met both on the extraction, but its incremental
-  reroute stayed at 501 spacing markers on M1 and M2. A routed database
-  that nothing changed, routed again in a session of its own, shows such
-  markers too (250 at half of the first pass), so the cause is the
-  router's restart on existing wires, and every earlier ECO reroute
-  (pass-7, probe pass-12p) met it. Since 1242ec5 the ECO stage takes the
-  wires off every signal net and routes from the guides; run pass-10b is
-  judging it on the second revision. The second revision's global-route
-  hold was +25.7 ps at FF against the 45 ps margin (RSZ-0064), so its
-  routed hold margin is thinner than pass-9's.
-- Release bars: at a release only the top bench counts for mutants. On
-  pass-10's databases a release run of the slice failed `mutants` (25 of
-  30). The new cases of ef7b043 bring the top bench alone to 30 of 30 in
-  the slice and 29 of 30 in the tree manager (`--only mutants` with the
-  extra bench taken out); the tree manager's survivor 24 changes
+- One `make signoff` at one commit that signs off all four names, in a
+  build folder that starts empty, has not been done. Pass-10 (19c2a41)
+  signs off both partitions and the first revision (in its sign-off run
+  started again by hand, since the first had read a release report of the
+  slice), and pass-10b (1242ec5) the second revision; the two flows differ
+  in the ECO stage only, which the first revision passed through
+  unchanged.
+- Second revision, margins (pass-10b): the VDD drop is 1.487% against
+  1.5%, at the clock buffers of the south margin (pass-9: 1.21%); hold in
+  shift +5.2 ps at FF; setup +6.8 ps at SS. Routed before its ECO, it read
+  -28.3 ps of setup (`desc_data[783]` into west lane 6, +54.0 ps on the
+  global routes: the net from `wire2401` grew from 26.6 to 41.6 fF and the
+  capture clock came 45.7 ps earlier), and its global-route hold was
+  +25.7 ps at FF against the 45 ps margin (RSZ-0064).
+- ECO reroute: before 1242ec5 the ECO stage's incremental reroute stayed
+  at hundreds of M1 and M2 spacing markers (pass-7, probe pass-12p,
+  pass-10); an unchanged routed database, routed again in a session of
+  its own, shows such markers too. The stage now routes every signal net
+  again from the guides, which takes about as long as the detailed-route
+  stage (about 75 minutes for the second revision beside other runs).
+- Release bars: at a release only the top bench counts for mutants. The
+  new cases of ef7b043 bring the top bench alone to 30 of 30 in the slice
+  and 29 of 30 in the tree manager; the tree manager's survivor 24 changes
   `act_kind` only while `act_valid` is low, and a Yosys equivalence proof
   of a hand-made copy of that mutant completed, which the project does
-  not keep. The sign-off runs of pass-10 ran with the bench before those
-  cases.
-- Own checks of pass-10, first revision (run by hand on pass-10's
-  databases, since `make signoff` was stopped before its checks): the
-  four-state simulation, SLVT share, utilization, channels, scan shift of
-  every chain, clock skew at SS, TT and FF and the cell classes pass. Flat
-  timing with the constraints as written (the method before b59389a)
-  fails at SS in the functional mode by -2.9 ps, where sign-off reads
-  +17.6 ps; with b59389a's reference (the top's own registers, whose mean
-  equals sign-off's 538.0 ps at SS) it passes in both modes at SS and FF:
-  setup +15.5 ps at SS, hold +6.5 ps at FF. Pin match was not run, since
-  the second revision has no final database on this flow.
-- Cells (pass-10, first revision's chip): 148,421 placed without fill,
-  taps and macros against the planned 117,000; 21,039 of them hold
-  buffers (9,270 in the top), 13,592 other repair cells, 6,291 clock tree
-  and balance cells. `make hold-paths` was not run on pass-10.
+  not keep. The sign-off runs of pass-10 and pass-10b ran with the bench
+  before those cases; the release runs at f2e2a89 ran with them.
+- Own checks: both revisions pass every own check (pass-10 first
+  revision by hand, pass-10b second revision by `make -k checks-rev2
+  pin-match`). Flat timing with the constraints as written (the method
+  before b59389a) failed the first revision at SS by -2.9 ps, where
+  sign-off reads +17.6 ps; with b59389a's reference (the top's own
+  registers, whose mean equals sign-off's) it passes: setup +15.5 ps /
+  +9.4 ps at SS, hold +6.5 ps / +5.2 ps at FF.
+- Cells (`make checks` cell classes): the first revision's chip has
+  148,421 placed without fill, taps and macros against the planned
+  117,000, 21,039 of them hold buffers (9,270 in the top), 13,592 other
+  repair cells and 6,291 clock tree and balance cells; the second
+  revision's chip 150,265, 21,947 hold buffers (10,178 in the top).
+  `make hold-paths` was not run on pass-10.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
@@ -223,12 +222,6 @@ and what was not done are in the run records, the last one
   fixed place in the band channel, and its second stage is balanced 30 ps
   early; the ready gating net is still buffered through the west margin,
   since it feeds the west ready ports too.
-- ECO stage: in pass-8, pass-9 and pass-10's first revision no top
-  needed it. Its reroutes before 1242ec5 (pass-7, probe pass-12p,
-  pass-10's second revision) restarted from hundreds of markers over the
-  whole die and did not end clean; pass-7's stopped three times on
-  DRT-1231. The stage now routes the die again from the guides, which
-  costs about as long as the detailed-route stage.
 - Own checks of pass-5 (first revision): flat timing at FF misses hold by
   0.18 ps in both modes on a top-to-partition path
   (`u_west.g_lane[0].u_skid.main_data[14]_reg` to
