@@ -112,19 +112,22 @@ constraints leave it free in both modes.
 Crossing bound
 ~~~~~~~~~~~~~~
 
-In the functional mode every path between ``clk_core`` and ``clk_fab``
-is bounded to one core period (1176 ps) with ``set_max_delay
--ignore_clock_latency``, and its hold check is removed. A path between
-the clocks is either the first stage of a two-flop synchronizer or a
-word (the configuration snapshot or the status) that is held from its
-request until its acknowledgment. The receiving side loads such a word
-at least two of its own cycles after the request was launched, because
-the request must pass both synchronizer stages first. One core period is
-at most one cycle of either clock, which leaves at least one cycle of
-margin and keeps the bits of a word within one cycle of each other. The
-bound ignores clock latency because the two trees have no common
-reference. No path has a full false path or a clock group, because
-either would leave the crossing without a bound.
+In the functional mode every path between ``clk_core`` and ``clk_fab`` is
+bounded to one core period (1176 ps) with ``set_max_delay
+-ignore_clock_latency``, and its hold check is removed. A path between the
+clocks is either the first stage of a two-flop synchronizer or a word (the
+configuration snapshot or the status) that is held from its request until
+its acknowledgment. A reset of the sending side can reload the word before
+the acknowledgment, but only after the receiving side can no longer take
+it, as long as the clocks keep the relation given in the Gumala-CIE
+integration guide, section Clocks. The receiving side loads such a word at
+least two of its own cycles after the request was launched, because the
+request must pass both synchronizer stages first. One core period is at
+most one cycle of either clock, which leaves at least one cycle of margin
+and keeps the bits of a word within one cycle of each other. The bound
+ignores clock latency because the two trees have no common reference. No
+path has a full false path or a clock group, because either would leave
+the crossing without a bound.
 
 Reset pins
 ~~~~~~~~~~

@@ -256,14 +256,31 @@ Clock            Pin                                  ``func``    ``shift``
 
 ``clk_core`` (850 MHz) clocks everything but the AHB-Lite slave and its
 registers, which run on ``clk_fab`` (400 MHz). In the functional mode the
-two clocks are asynchronous, and you need no phase or frequency relation
-between them. The block crosses between them in two places only. The
-configuration goes to the core as one snapshot when software writes
-``COMMIT``, and the status comes back continuously. Both cross through a
-four-phase request and acknowledge handshake on two-flop synchronizers
-(``cie_sync``), and each word is held from its request until its
-acknowledgment. The SDC bounds every path between the clocks to one core
-period (1176 ps, ignoring clock latency) and removes its hold check.
+two clocks are asynchronous and need no phase relation. The block crosses
+between them in two places only. The configuration goes to the core as one
+snapshot when software writes ``COMMIT``, and the status comes back
+continuously. Both cross through a four-phase request and acknowledge
+handshake on two-flop synchronizers (``cie_sync``), and each word is held
+from its request until its acknowledgment. The SDC bounds every path
+between the clocks to one core period (1176 ps, ignoring clock latency)
+and removes its hold check.
+
+A reset of the sending side reloads its word while the receiving side
+may still take it: a fabric reset reloads the configuration shadow three
+``clk_fab`` cycles into the reset, and a core reset reloads the status
+word about eleven ``clk_core`` cycles after its request falls. The
+receiving side must have taken the word by then, which holds when the
+periods meet both of
+
+- 3 T(``clk_core``) + 1.2 ns <= 3 T(``clk_fab``), and
+- 3 T(``clk_fab``) + 1.2 ns <= 11 T(``clk_core``).
+
+With ``clk_fab`` at 400 MHz, ``clk_core`` must lie between about 476 MHz
+and 1.26 GHz. The outcomes of a reset of one domain alone in the
+Gumala-CIE interface specification, section Resets, hold under this
+relation. ``clk_fab`` may stop while ``rst_fab_n`` is high. The core then
+keeps its snapshot, and the status registers are updated again when
+``clk_fab`` runs.
 
 In the ``shift`` mode both clocks must come from one tester source, in
 phase, at 10 ns, because the SDC times them as one synchronous pair. The
@@ -452,7 +469,8 @@ synchronous release, and reaches the logic as a synchronous reset.
      - 8 cycles of ``clk_fab`` (20 ns), with the clock running
      - The AHB-Lite slave, the registers (to their reset values) and the
        fabric side of both crossings
-     - ``ahb_hreadyout`` rises one cycle after the synchronized release.
+     - ``ahb_hreadyout`` rises as the Gumala-CIE interface specification,
+       section Resets, gives.
 
 Each domain's logic enters reset at the first edge of its clock after the
 pin falls, and leaves it two cycles after the synchronizer releases. Its

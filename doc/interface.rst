@@ -263,8 +263,10 @@ For each descriptor:
    with age 0.
 
 A learned flow is reported to the tree manager (``rpt_``) with its set,
-signature and tree. Reports that find the report queue full are dropped
-and not counted.
+signature and tree. The report queue holds four flow reports besides the
+report output register. A flow report that finds the queue full is dropped
+and not counted. A completed-pass report goes into the output register
+ahead of waiting flow reports, and the scrubber waits until it is there.
 
 Pending-update buffer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -281,9 +283,12 @@ cycle, or any entry that entered the buffer after its own lookup searched
 it. When both lanes learn into one set in one cycle, lane 0 takes the way
 of rule 3 and lane 1 takes the other way if that way is invalid or dead,
 and drops otherwise. A refresh changes only the age of the newest copy.
-Two entries are reserved for installs. A learn that finds no room is
-dropped and counted, and a refresh that finds none is dropped. At most one learn enters the buffer in any
-four cycles. A dropped learn is retried by the flow's next packet.
+Every entry, an install's too, is held until the end of its write slot. A
+learn, refresh or scrub write enters only while at most ``PUB_DEPTH`` - 3
+entries are held, counting the first write of the same cycle, so two stay
+free for installs. A learn that finds no room is dropped and counted, and
+a refresh that finds none is dropped. At most one learn enters the buffer
+in any four cycles. A dropped learn is retried by the flow's next packet.
 
 Update slots
 ~~~~~~~~~~~~
@@ -300,19 +305,23 @@ leaves lane 1 of the output empty, where a waiting marker is sent.
 A descriptor is **without contention** when it is accepted in a cycle in
 which ``desc_ready`` has been high for the previous four cycles, no update
 slot falls in its first two cycles in the slice, and the engine is not in
-reset. Its assignment then appears in ``qa_valid`` in cycle 6, counted from
-the cycle in which it was accepted at the top (cycle 0).
+reset. Its assignment then appears in ``qa_valid`` in cycle 6, counted
+from the cycle in which it was accepted at the top (cycle 0). At the top a
+slot is not visible, so a descriptor accepted after four cycles of
+``desc_ready`` high gets its assignment in cycle 6, or 7 when a slot falls
+in its first two cycles in the slice.
 
 Scrubber
 ~~~~~~~~
 
-When enabled (``CONTROL.scrub``), the scrubber reads one set every
-``SCRUB_GAP`` cycles at least, in a slot, through the lookup pipeline. A
-dead entry is invalidated, and a live entry with an age below 3 is
-written with its age plus one. A scrub write that is dropped is retried
-by reading the set again, and the scrubber moves to the next set only when
-every write of the set has entered the buffer or none was needed. After
-set 255 the slice reports a completed pass to the tree manager.
+When enabled (``CONTROL.scrub``), the scrubber reads one set at a time, in
+a slot, through the lookup pipeline. Scrub reads are max(4, ``SCRUB_GAP``
++ 2) cycles apart while no install or buffer write takes the slots. A dead
+entry is invalidated, and a live entry with an age below 3 is written with
+its age plus one. A scrub write that is dropped is retried by reading the
+set again, and the scrubber moves to the next set only when every write of
+the set has entered the buffer or none was needed. After set 255 the slice
+reports a completed pass to the tree manager.
 
 Commands
 ~~~~~~~~
@@ -350,8 +359,8 @@ drain     State draining. Clear the learn register holding the tree and
           the tree's assignment bit, and queue a drain marker (kind 2,
           ``egress``, ``iq``, ``qgen``, final 0). Status 0.
 check     If the assignment bit is clear: state free, status 1. Else
-          clear the bit, queue a final marker (final 1) and set the
-          state free, status 2.
+          clear the bit and queue a final marker (final 1), status 2;
+          the tree stays draining until the final marker is sent.
 install   Look the set up in a slot. If the flow hits, leave it (status
           1). Else write an entry (role 1, age 0) into an invalid or dead
           way as for a learn (status 0), or none is free (status 2).
@@ -363,7 +372,8 @@ purge     Queue a purge marker (kind 3, ``egress``, ``iq``, ``qgen``).
 Activate, drain and check change only registers and acknowledge in the
 cycle after the command is captured. A tree-state command is accepted
 whatever the buffer holds. A lookup sees a command's tree-state change
-when it reaches its decision stage after the change. A lookup and an
+when it reaches its decision stage after the change, and a check with
+status 2 changes the state when its final marker leaves. A lookup and an
 install on one set meet in the buffer: the lookup sees the install only
 if the install entered the buffer before the lookup searched it.
 
@@ -388,13 +398,19 @@ Further rules of the slice
   buffer after its lookup, so that it never overwrites a flow just learned.
   Its entry takes the command's generation and chooses its way as a learn
   does. A second install while one is outstanding is ignored.
+- An install's lookup takes a slot announced (``desc_ready`` low) two or
+  more cycles after its command was on ``cmd_valid``, and a repeated
+  lookup a slot announced five or more cycles after the one before.
 - A dead entry is invalidated by writing an all-zero word. After a dropped
-  scrub write the set is read again and only the ways not yet done are
-  written, so no way is aged twice. ``SCRUB_GAP`` counts from one scrub
-  read to the next, and the scrubber waits at the end of a pass until the
-  pass report is queued.
+  scrub write the set is read again; the ways whose write entered are
+  skipped and the others are judged again, so no way is aged twice.
 - A slot goes to a waiting install, then a buffer write, then a scrub
-  read. A marker leaves in any cycle in which lane 1 has no assignment.
+  read.
+- Markers leave in the order queued, each in the first cycle in which lane
+  1 has no assignment: a drain or purge marker from the cycle after its
+  command's acknowledgment, a final marker from the cycle after that, and
+  never in a cycle in which the slice acknowledges an activate, drain or
+  check.
 - If both ways hit, way 0 is taken. A drain clears the assignment bit even
   against an isolated assignment in the same cycle; a check counts that
   assignment (status 2).
@@ -435,8 +451,10 @@ was freed.
 
 A tree index is allocated round-robin, skipping indices in use and
 indices freed fewer than two scrub epochs ago. A scrub epoch ends when
-every slice has reported a completed pass since the epoch began. Each
-allocation increments the tree generation.
+every slice has reported a completed pass since the epoch began. With
+``CONTROL.scrub`` clear no epoch ends, so a freed index is not reused
+until scrubbing runs again: at most 128 trees are allocated after a core
+reset. Each allocation increments the tree generation.
 
 CIM receive
 ~~~~~~~~~~~
@@ -450,23 +468,26 @@ An isolate CIM on port ``p`` with root ``R``:
    with learn 0 is sent, so that the slices stop learning into it.
 3. Otherwise a new downstream tree is allocated on port ``p``.
 
-The flow is then installed in every slice. A release CIM of root ``R``
-on port ``p`` releases that tree. A downstream tree whose refresh time is
-older than ``ROOT_TIMEOUT`` is released. Invalid kinds are dropped and
-counted.
+The flow is then installed in every slice. A release CIM of root ``R`` on
+port ``p`` releases that tree. A release CIM that matches no active
+downstream tree of its port is ignored and not counted. A downstream tree
+whose refresh time is older than ``ROOT_TIMEOUT`` is released. Invalid
+kinds are dropped and counted.
 
 Further rules of the tree manager:
 
 - Rule 1 and release CIMs match only active downstream trees, not
   draining ones. A CIM of a sixth root on a port, or an allocation that
   finds no free queue or tree index, is dropped and counted in
-  ``CIM_DROPS``. A congestion start that finds no free queue is dropped and
-  not counted.
+  ``CIM_DROPS``. A congestion start that finds no free queue or tree index
+  is dropped and not counted, and the port gets no local tree until its
+  congestion ends and starts again.
 - Congestion detection works on levels: a start and an end that both
   happen before the tree manager takes them cancel out, and a ``HOLD`` of
   0 acts as 1.
 - ``ROOT_TIMEOUT`` counts from allocation, from following the root or from
-  the last refresh, in units of 256 cycles.
+  the last refresh, in units of 256 cycles. It fires between 256 (T-1)+1
+  and 256 T cycles after that, a value of 0 acting as 1.
 - The scrub epoch counter is 8 bits and free epochs are compared modulo
   256; after a wrap an index may be refused for up to two more epochs.
   A core reset starts the counter at 0 and counts every index as freed in
@@ -486,8 +507,10 @@ For each flow report of slice ``s`` into tree ``T``, an isolate CIM with
 root ``{switch_id, T}`` and the flow's set and signature is sent on port
 ``s``, and ``s`` joins the tree's branch mask. When a tree is freed, a
 release CIM with its root is sent on every port of its branch mask. With
-``CONTROL.cim`` clear no CIM is sent. A CIM that finds the port's
-transmit queue full is dropped and counted.
+``CONTROL.cim`` clear no CIM is queued; queued CIMs are still sent. Change
+``switch_id`` only while ``STATUS.live trees`` reads 0, because every CIM,
+a release CIM too, carries the ``switch_id`` in force when it was queued.
+A CIM that finds the port's transmit queue full is dropped and counted.
 
 Release
 ~~~~~~~
@@ -530,7 +553,9 @@ Further rules of the release:
   downstream root.
 - ``MARKER_TIMEOUT`` runs only while some slice waits for a marker of the
   queue and restarts at every command for the queue. It fires between
-  16 (T-1)+1 and 16 T cycles after that, a value of 0 acting as 1.
+  16 (T-1)+1 and 16 T cycles after that, a value of 0 acting as 1. A
+  value below the time a marker spends in the isolation queue sends drain
+  again without need.
 
 Core reset and purge
 ~~~~~~~~~~~~~~~~~~~~
@@ -651,8 +676,8 @@ acknowledged. Commands and acknowledgments pass one crossbar register
 each way. Flow reports from the four slices are arbitrated round robin.
 Without contention the fourth acknowledgment of a tree-state command
 reaches the tree manager's input register 5 cycles after the command left
-its output register (limit 9). The tree manager keeps the largest such
-count since reset in ``STATUS.cmd_ack_max``.
+its output register (limit 9). ``STATUS.cmd_ack_max`` holds the largest
+such count of an activate, drain or check since reset.
 
 Registers
 ---------
@@ -741,7 +766,9 @@ fail. Gating the synchronizer's output with the pin cures the RTL model,
 but the pin then reaches the logic past the two flops, which the reset
 crossing must not do, so the RTL keeps the synchronizer as it is.
 
-A reset of one domain alone acts on the crossings as follows.
+A reset of one domain alone acts on the crossings as follows, provided
+that the clocks keep the relation given in the Gumala-CIE integration
+guide, section Clocks.
 
 =====================  ===================================================
 Case                   Outcome
@@ -769,18 +796,18 @@ status                 about 15 ns later.
 While ``rst_fab_n`` is low and until its synchronized release, the slave
 holds ``ahb_hreadyout`` low. This departs from the AHB-Lite rule that a
 slave drives HREADYOUT high in reset, so that no transfer is completed
-that the slave cannot perform. The address-phase
-register captures a selected transfer in every cycle in which
-``ahb_hready`` is high, also while the slave is in reset. While the
-synchronized reset is asserted (until the second ``clk_fab`` edge after the
-pin rises), a cycle with ``ahb_hready`` low clears the register unless the
-edge before loaded it. This drops a data phase that the reset cut, and the
-value at power-up (such a data phase is completed after the release with no
-effect and reads 0). A transfer captured at the first edge after the pin
-rises, or later, is performed after the release, and ``ahb_hreadyout``
-rises one cycle after the release. A transfer captured while the pin is low
-is dropped in the same way, because no state of the slave can tell it from
-the value at power-up.
+that the slave cannot perform. The address-phase register captures a
+selected transfer in every cycle in which ``ahb_hready`` is high, also
+while the slave is in reset. While the synchronized reset is asserted
+(until the second ``clk_fab`` edge after the pin rises), a cycle with
+``ahb_hready`` low clears the register unless the edge before loaded it.
+This drops a data phase that the reset cut, and the value at power-up
+(such a data phase is completed after the release with no effect and reads
+0). A transfer captured at the first edge after the pin rises, or later,
+is performed after the release. ``ahb_hreadyout`` rises at the fifth
+``clk_fab`` edge after ``rst_fab_n`` rises, the third in ``test_mode``. A
+transfer captured while the pin is low is dropped in the same way, because
+no state of the slave can tell it from the value at power-up.
 
 A commit written while a transfer is busy copies the registers as they are
 when its own transfer starts. ``COMMIT`` busy and ``STATUS.commit busy``
@@ -802,7 +829,7 @@ by a register near its pin, and every partition output comes straight
 from a register. ``rst_core_n`` of a partition is the top's synchronized
 reset, used synchronously.
 
-``cie_slice`` (parameter ``PUB_DEPTH``, 8 to 24, default 16):
+``cie_slice`` (parameter ``PUB_DEPTH``, 8 to 24, default 17):
 
 ========================  ====  =====  ======================================
 Port                      Dir   Width  Description
@@ -811,7 +838,7 @@ Port                      Dir   Width  Description
 ``rst_core_n``            in    1      Synchronous, active low
 ``port_id``               in    2      Tied at the top
 ``desc_valid``            in    2      West edge
-``desc_ready``            out   2
+``desc_ready``            out   2      Low until ``stat_ready`` rises
 ``desc_data``             in    256
 ``qa_valid``              out   2      South edge
 ``qa_queue``              out   32

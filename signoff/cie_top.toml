@@ -109,12 +109,12 @@ reason = "core reset done, which holds the fabric's copy of core ready at 0 whil
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.shadow[*]_reg"]
-reason = "configuration snapshot, loaded a cycle before the request rises and held until the acknowledgment returns"
+reason = "configuration snapshot, loaded a cycle before the request rises and held until the acknowledgment returns; a fabric reset reloads it three clk_fab cycles in, after the core can take it under the clock relation of the integration guide, section Clocks"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status.hold[*]_reg"]
-reason = "status word, loaded a cycle before the request rises and held until the acknowledgment returns"
+reason = "status word, loaded a cycle before the request rises and held until the acknowledgment returns; a core reset reloads it about eleven clk_core cycles after the request falls, after the fabric side can take it under the clock relation of the integration guide, section Clocks"
 
 [[crossing]]
 scheme = "static"
