@@ -31,10 +31,10 @@ module cie_tm_drain (
     localparam [1:0] M_FINAL = 2'd1;
     localparam [1:0] M_PURGE = 2'd2;
 
-    wire [3:0] stale;
-    reg  [2:0] stale_count;
-    reg  [3:0] owed;
-    integer    port_index;
+    wire [3:0]  stale;
+    reg  [2:0]  stale_count;
+    reg  [15:0] owed;
+    integer     port_index;
 
     genvar port;
     genvar slot;
@@ -124,17 +124,19 @@ module cie_tm_drain (
         end
     end
 
-    // Spread them into one pulse per cycle
-    wire [4:0] owed_total = {1'b0, owed} + {2'd0, stale_count};
-    wire       pulse = owed_total != 5'd0;
-    wire [4:0] owed_left = owed_total - {4'd0, pulse};
+    // Spread them into one pulse per cycle. Stale markers can return on all
+    // four ports in every cycle, so the count owed has the width of
+    // STALE_MARKERS and saturates with it at 0xFFFF.
+    wire        pulse = (owed != 16'd0) | (stale != 4'd0);
+    wire [3:0]  change = {1'b0, stale_count} - {3'd0, pulse};
+    wire [16:0] owed_next = {1'b0, owed} + {{13{change[3]}}, change};
 
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
-            owed <= 4'd0;
+            owed <= 16'd0;
             stat_stale_marker <= 1'b0;
         end else begin
-            owed <= owed_left[4] ? 4'd15 : owed_left[3:0];
+            owed <= owed_next[16] ? 16'hFFFF : owed_next[15:0];
             stat_stale_marker <= pulse;
         end
     end

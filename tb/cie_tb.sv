@@ -3091,6 +3091,7 @@ module cie_tb;
     if (stale <= stale_before) fail("markers of an old generation were not counted in STALE_MARKERS");
     markers_one_slice_overdue(c);
     markers_lost_for_good(c);
+    markers_stale_bursts();
     drain_all("markers");
   endtask
 
@@ -3270,6 +3271,51 @@ module cie_tb;
       fail($sformatf("queue %0d not given back by the core reset (CIM_DROPS from %0d to %0d)", q, drops_before, drops));
     for (int k = 0; k < 4; k++) cim_inject[2].push_back(release_cim(roots[k]));
     wait_trees_free(4000, "four roots after the core reset");
+  endtask
+
+  // Return stale words on all four ports in the same cycles, in bursts with
+  // quiet gaps and then as a steady stream. The engine takes up to four a
+  // cycle but STALE_MARKERS counts one a cycle, so the count lags each burst
+  // by up to three times its length.
+  function automatic logic [15:0] stale_word(int e, int k, bit mixed);
+    logic [15:0] w;
+    w = 16'(rnd()) & 16'hFFE0;
+    if (!mixed || k % 3 == 0) begin
+      w[15:14] = 2'(KIND_NORMAL);
+    end else if (k % 3 == 1) begin
+      w[15:14] = 2'(KIND_ISOLATE);
+      w[13:12] = 2'(e);
+    end else begin
+      w[15:14] = 2'(KIND_DRAIN + k % 2);
+      w[13:12] = 2'(e + 1 + k % 3);
+    end
+    return w;
+  endfunction
+
+  task automatic markers_stale_bursts();
+    int lengths[5] = '{1, 2, 4, 8, 256};
+    int stale_before;
+    int stale;
+    note("markers: stale words on all four ports in the same cycles, in bursts of 1, 2, 4 and 8 cycles and a stream of 256");
+    wait_tm_empty();
+    core_wait(64);
+    for (int b = 0; b < 5; b++) begin
+      read_counter(REG_STALE_MARKERS, stale_before);
+
+      // Queue the burst on every port at once
+      @(negedge clk_core);
+      for (int k = 0; k < lengths[b]; k++)
+        for (int e = 0; e < PORTS; e++) u_tm.put_stale(e, stale_word(e, k, lengths[b] > 8));
+
+      // Wait for the last pulse and the status copy
+      core_wait(PORTS * lengths[b] + 100);
+      read_counter(REG_STALE_MARKERS, stale);
+      note($sformatf("markers: burst of %0d cycles, %0d stale words, STALE_MARKERS from %0d to %0d",
+                     lengths[b], PORTS * lengths[b], stale_before, stale));
+      if (stale != stale_before + PORTS * lengths[b])
+        fail($sformatf("STALE_MARKERS went from %0d to %0d for %0d stale words returned on all four ports in %0d cycles",
+                       stale_before, stale, PORTS * lengths[b], lengths[b]));
+    end
   endtask
 
   // ---------------------------------------------------------------------

@@ -60,6 +60,7 @@ module cie_tb_tm (
   string errors[$];
   string last_from[int];
   marker_return_t returned[$];
+  logic [15:0] stale_words[4][$];
   cie_order order;
 
   initial begin
@@ -117,6 +118,7 @@ module cie_tb_tm (
       end
       for (int i = 0; i < 4; i++) isolation_queue[e][i].delete();
       for (int s = 0; s < 4; s++) finals_waiting[s][e].delete();
+      stale_words[e].delete();
     end
     returned.delete();
   endfunction
@@ -207,6 +209,12 @@ module cie_tb_tm (
     it.barrier = -1;
     isolation_queue[e][i].push_back(it);
     if (qa_kind(value) == KIND_DRAIN && qa_final(value)) finals_waiting[ingress][e].push_back(id);
+  endfunction
+
+  // Return a word that no marker sent, in the next cycle in which the port
+  // returns no marker
+  function void put_stale(int e, logic [15:0] value);
+    stale_words[e].push_back(value);
   endfunction
 
   // Where a packet left from, for the messages
@@ -357,6 +365,10 @@ module cie_tb_tm (
       sample[19:0] = 20'(d);
       dep_valid[e] <= dep_on && (dep_gap <= 1 || (cyc % dep_gap) == 0);
       dep_data[32*e +: 32] <= sample;
+      if (!marker_valid[e] && stale_words[e].size() > 0) begin
+        marker_valid[e] = 1;
+        marker_value[e] = stale_words[e].pop_front();
+      end
       drn_valid[e] <= marker_valid[e];
       drn_data[16*e +: 16] <= marker_value[e];
     end

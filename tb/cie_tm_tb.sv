@@ -830,6 +830,42 @@ module cie_tm_tb;
 
     // Every queue owned by a downstream tree that times out, with one
     // overdue drain marker each
+    // Return stale words on all four ports in the same cycles and count the
+    // pulses. The last stream is long enough to fill the 16-bit count of
+    // pulses owed, which then holds at 0xFFFF.
+    task automatic queues_stale_bursts();
+        int lengths[6] = '{1, 2, 4, 8, 1000, 22000};
+        int stale_before;
+        int expected;
+        bit [15:0] word;
+        for (int b = 0; b < 6; b++) begin
+            $display("queues: stale words on all four ports in the same cycles for %0d cycles", lengths[b]);
+            stale_before = stale_pulses;
+
+            // Queue the words on every port at once
+            @(negedge clk_core);
+            for (int k = 0; k < lengths[b]; k++) begin
+                for (int p = 0; p < 4; p++) begin
+                    case (k % 3)
+                        0: word = make_marker(0, p, k % 4, k % 4, p, 1'b0);
+                        1: word = make_marker(1, p, k % 4, k % 4, p, 1'b0);
+                        default: word = make_marker(2 + k % 2, (p + 1 + k % 3) % 4, k % 4, 0, p, 1'b0);
+                    endcase
+                    inject_queue[p].push_back(word);
+                end
+            end
+
+            // Wait for the last pulse
+            run(4 * lengths[b] + 20);
+            expected = lengths[b] + ((3 * lengths[b] < 65535) ? 3 * lengths[b] : 65535);
+            $display("queues: %0d stale words, %0d pulses, %0d expected", 4 * lengths[b], stale_pulses - stale_before, expected);
+            if (stale_pulses != stale_before + expected) begin
+                fail($sformatf("%0d stale pulses for %0d stale words in %0d cycles, expected %0d", stale_pulses - stale_before,
+                               4 * lengths[b], lengths[b], expected));
+            end
+        end
+    endtask
+
     task automatic test_queues();
         command_t c;
         int alloc_at[16];
@@ -904,6 +940,7 @@ module cie_tm_tb;
         run(40);
         if (stale_pulses != stale_before + 16) fail($sformatf("%0d stale pulses for 16 overdue markers", stale_pulses - stale_before));
         assign_after_drain[1] = 1'b0;
+        queues_stale_bursts();
     endtask
 
     task automatic test_alloc();
