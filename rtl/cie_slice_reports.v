@@ -102,30 +102,27 @@ module cie_slice_reports (
   assign rpt_data = data_q;
   assign pass_wait = pass_q;
 
-  // Spread drops over cycles, one pulse each. The count owed saturates, so
-  // two drops in every cycle for long are undercounted.
-  reg  [3:0] owed;
-  reg        pulse;
-  wire [4:0] total;
+  // Spread drops over cycles, one pulse each. Both lanes can drop a learn in
+  // every cycle for long, so the count owed has the width of LEARN_DROPS and
+  // saturates with it at 0xFFFF.
+  reg  [15:0] owed;
+  reg         pulse;
+  wire        pulse_next;
+  wire [1:0]  change;
+  wire [16:0] owed_next;
 
-  assign total = {1'b0, owed} + {4'd0, drop[0]} + {4'd0, drop[1]};
+  assign pulse_next = (owed != 16'd0) | (drop != 2'd0);
+  assign change = {1'b0, drop[0]} + {1'b0, drop[1]} - {1'b0, pulse_next};
+  assign owed_next = {1'b0, owed} + {{15{change[1]}}, change};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      owed <= 4'd0;
+      owed <= 16'd0;
       pulse <= 1'b0;
     end
     else begin
-      pulse <= total != 5'd0;
-      if (total == 5'd0) begin
-        owed <= 4'd0;
-      end
-      else if (total > 5'd16) begin
-        owed <= 4'd15;
-      end
-      else begin
-        owed <= total[3:0] - 4'd1;
-      end
+      owed <= owed_next[16] ? 16'hFFFF : owed_next[15:0];
+      pulse <= pulse_next;
     end
   end
 

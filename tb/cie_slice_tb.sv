@@ -1509,6 +1509,167 @@ module cie_slice_tb;
     end
   endtask
 
+  // Every learn that does not enter gives one stat_learn_drop pulse, also
+  // when both lanes drop learns in every cycle for long
+  task automatic learn_drop_stream(input integer pairs);
+    reg [103:0] flow;
+    integer     l;
+    integer     n;
+    integer     id;
+    integer     pushed;
+    integer     first_id;
+    integer     quiet;
+    integer     guard;
+    integer     prior_drops;
+    integer     prior_reports;
+    integer     learns;
+    integer     expected;
+    integer     cycles;
+    begin
+      prior_drops = drops;
+      prior_reports = reports;
+      cycles = cyc;
+      pushed = 0;
+      first_id = next_id;
+
+      // Keep both lanes fed with new flows of the learning port
+      while (pushed < 2 * pairs) begin
+        @(negedge clk);
+        for (l = 0; l < 2; l = l + 1) begin
+          if (pushed < 2 * pairs && (lane_tail[l] - lane_head[l] + 256) % 256 < 4) begin
+            flow = random_tuple();
+            push_desc(l, flow, 2'd2, 3'd0, -1, id);
+            pushed = pushed + 1;
+          end
+        end
+      end
+      wait_id(id);
+      cycles = cyc - cycles;
+
+      // Check that every new flow missed
+      for (n = 0; n < pushed; n = n + 1) begin
+        id = (first_id + n) % RECORDS;
+        if (d_result[id] !== normal_queue(2'd2, 3'd0)) begin
+          fail("new flow of a learn stream did not miss");
+        end
+      end
+
+      // Wait until the owed pulses have all left
+      quiet = 0;
+      guard = 0;
+      while (quiet < 16 && guard < 4000) begin
+        @(negedge clk);
+        quiet = stat_learn_drop ? 0 : quiet + 1;
+        guard = guard + 1;
+      end
+      if (guard >= 4000) fail("learn drop pulses never stopped");
+
+      learns = reports - prior_reports;
+      expected = pushed - learns;
+      $display("cycle %0d: %0d new flows in %0d cycles, %0d learned, %0d drop pulses, %0d expected",
+               cyc, pushed, cycles, learns, drops - prior_drops, expected);
+      if (drops - prior_drops != expected) begin
+        errors = errors + 1;
+        $display("ERROR cycle %0d: %0d learn drops counted, expected %0d", cyc, drops - prior_drops, expected);
+      end
+    end
+  endtask
+
+  // Two learns drop in every cycle against a full set, so the count owed
+  // grows by one a cycle until it saturates at 65535
+  task automatic learn_drop_saturation(input integer pairs);
+    reg [103:0] a;
+    reg [103:0] b;
+    reg [103:0] c;
+    integer     l;
+    integer     id;
+    integer     pushed;
+    integer     start;
+    integer     seen;
+    integer     entered;
+    integer     total;
+    integer     owed;
+    integer     modelled;
+    integer     quiet;
+    integer     guard;
+    integer     prior_drops;
+    reg         saturated;
+    begin
+      // Fill one set of the learning port with two live flows
+      tuple_in_set(8'h5a, a);
+      tuple_in_set(8'h5a, b);
+      tuple_in_set(8'h5a, c);
+      learn_flow(a, 2'd2, isolation_queue(2'd2, 2'd1, 2'd2));
+      learn_flow(b, 2'd2, isolation_queue(2'd2, 2'd1, 2'd2));
+      idle(40);
+
+      // Send a third flow of the set on both lanes, and model the count owed
+      prior_drops = drops;
+      seen = 0;
+      start = accepted[0] + accepted[1];
+      owed = 0;
+      modelled = 0;
+      saturated = 1'b0;
+      pushed = 0;
+      while (pushed < 2 * pairs || owed != 0 || lane_head[0] != lane_tail[0] || lane_head[1] != lane_tail[1]) begin
+        @(negedge clk);
+        entered = accepted[0] + accepted[1] - start - seen;
+        seen = seen + entered;
+        total = owed + entered;
+        if (total != 0) begin
+          modelled = modelled + 1;
+          total = total - 1;
+        end
+        owed = total > 65535 ? 65535 : total;
+        for (l = 0; l < 2; l = l + 1) begin
+          if (pushed < 2 * pairs && (lane_tail[l] - lane_head[l] + 256) % 256 < 4) begin
+            push_desc(l, c, 2'd2, 3'd0, -1, id);
+            pushed = pushed + 1;
+          end
+        end
+        if (owed == 65535 && !saturated) begin
+          $display("cycle %0d: %0d learns dropped so far, 65535 pulses owed", cyc, seen);
+          saturated = 1'b1;
+        end
+      end
+      expect_queue(d_result[id], normal_queue(2'd2, 3'd0), "third flow of a full set");
+
+      // Wait until the owed pulses have all left
+      quiet = 0;
+      guard = 0;
+      while (quiet < 16 && guard < 4000) begin
+        @(negedge clk);
+        quiet = stat_learn_drop ? 0 : quiet + 1;
+        guard = guard + 1;
+      end
+      if (guard >= 4000) fail("learn drop pulses never stopped");
+
+      $display("cycle %0d: %0d learns dropped against a full set, %0d drop pulses, %0d expected",
+               cyc, seen, drops - prior_drops, modelled);
+      if (drops - prior_drops != modelled) begin
+        errors = errors + 1;
+        $display("ERROR cycle %0d: %0d learn drops counted, expected %0d", cyc, drops - prior_drops, modelled);
+      end
+    end
+  endtask
+
+  task automatic test_learn_drop_count();
+    begin
+      $display("cycle %0d: test learn drop count on both lanes", cyc);
+      reset_slice(8);
+      cfg_scrub = 1'b0;
+      cfg_learn = 1'b1;
+      activate(7'd90, 2'd1, 1'b1, 2'd2, 2'd1, 2'd2);
+      learn_drop_stream(4);
+      learn_drop_stream(24);
+      learn_drop_stream(300);
+      learn_drop_stream(1500);
+      reset_slice(8);
+      activate(7'd90, 2'd1, 1'b1, 2'd2, 2'd1, 2'd2);
+      learn_drop_saturation(66000);
+    end
+  endtask
+
   task automatic run_directed();
     test_learn_and_hit();
     test_way_choice();
@@ -1528,6 +1689,7 @@ module cie_slice_tb;
     test_learn_generation();
     test_every_tree();
     test_reset_mid_traffic();
+    test_learn_drop_count();
   endtask
 
   // Random traffic against a model of the table as the tree manager sees it
