@@ -2583,6 +2583,33 @@ module cie_tb;
     commit_cfg(c);
   endtask
 
+  // A third flow of a full set on both lanes of one port drops two learns in
+  // most cycles, more than the slice's count owed can hold if it is short
+  task automatic hazards_learn_drop_stream(int cf, int cf1);
+    int saved[$];
+    int count_before;
+    int count_after;
+    int sent;
+    note("hazards: a third flow of a full set on both lanes, 300 descriptors each, all counted in LEARN_DROPS");
+    saved = steady;
+    steady.delete();
+    wait_quiet();
+    core_wait(200);
+    read_counter(REG_LEARN_DROPS, count_before);
+
+    // Send the stream and wait for every pulse owed to reach the counter
+    sent = 300;
+    send(cf, sent);
+    send(cf1, sent);
+    wait_quiet();
+    core_wait(2 * sent + 200);
+    read_counter(REG_LEARN_DROPS, count_after);
+    note($sformatf("hazards: LEARN_DROPS %0d before the stream, %0d after, %0d expected", count_before, count_after, count_before + 2 * sent));
+    if (count_after != count_before + 2 * sent)
+      fail($sformatf("LEARN_DROPS rose by %0d for %0d dropped learns", count_after - count_before, 2 * sent));
+    steady = saved;
+  endtask
+
   task automatic test_hazards();
     cfg_t c;
     int set_a;
@@ -2633,6 +2660,7 @@ module cie_tb;
     core_wait(300);
     read_counter(REG_LEARN_DROPS, drops);
     if (drops <= drops_before) fail("learns of a flow whose set is full were not counted in LEARN_DROPS");
+    hazards_learn_drop_stream(cf, cf1);
 
     note("hazards: duplicate learns from back-to-back packets (R2)");
     d = new_flow(2, 0, 1, 1, set_b);
