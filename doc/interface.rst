@@ -417,10 +417,11 @@ Further rules of the slice
 - An activate updates the generation in every learn register that holds
   the tree. A check does not touch the learn registers. Purge and unknown
   ops are acknowledged in the cycle after capture; unknown ops do nothing.
-- ``stat_learn_drop`` counts every learn that does not enter (no free way,
-  entry check, no room, admission limit). Up to two can drop in a cycle;
-  the excess is held in a counter that saturates at 15. Refresh and report
-  drops are not counted.
+- ``stat_learn_drop`` gives one pulse for every learn that does not enter
+  (no free way, entry check, no room, admission limit). Up to two can drop
+  in a cycle, and the pulses still owed are held in a 16-bit count that
+  saturates at 0xFFFF, so every drop reaches ``LEARN_DROPS`` until it
+  saturates. Refresh and report drops are not counted.
 - ``rpt_ready`` loads the report output register directly, the one slice
   input that is not captured by a register first.
 
@@ -868,6 +869,15 @@ In ``cie_tm`` the ``cim_tx_valid`` register is loaded through one gate from
 ready in the same cycle, and its data register loads only while valid is
 low. A port therefore sends at most one CIM every two cycles. ``cie_tm``
 captures ``rst_core_n`` in a register before it distributes it.
+
+``stat_stale_marker`` and ``stat_cim_drop`` give at most one pulse a cycle.
+Up to four markers are ignored in a cycle, and the pulses still owed are
+held in a 16-bit count that saturates at 0xFFFF, so every stale marker
+reaches ``STALE_MARKERS`` until it saturates. The tree manager takes one
+job at a time (a congestion change, a received CIM, a flow report or a
+freed tree), a job drops at most four CIMs, and at least four cycles pass
+between two jobs that drop one, so the owed count of ``stat_cim_drop``
+never exceeds 3.
 
 ``cie_tm``:
 
