@@ -17,8 +17,9 @@ module cie_west_port (
 );
 
     localparam FIELDS = 109;
+    localparam ENTRY = 2 * FIELDS + 2;
 
-    wire [7:0] ready_reg;
+    wire [3:0] ready_reg;
 
     // Hold the lanes until the engine is ready
     always @(posedge clk) begin
@@ -29,28 +30,41 @@ module cie_west_port (
         end
     end
 
-    // Buffer each lane
-    genvar lane;
+    // Buffer both lanes of a port as one entry with one ready. Separate
+    // lane buffers can hold different numbers of entries, and a lane's
+    // descriptor would then reach the slice a cycle after the other lane's
+    // descriptor of the same cycle.
+    genvar port;
     generate
-        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+        for (port = 0; port < 4; port = port + 1) begin : g_port
+            wire [1:0] entry_lanes;
+            wire       entry_valid;
+
             cie_skid #(
-                .WIDTH (FIELDS)
+                .WIDTH (ENTRY)
             ) u_skid (
                 .clk       (clk),
                 .reset_n   (logic_reset_n),
                 .accept    (engine_ready),
-                .in_valid  (desc_valid[lane]),
-                .in_ready  (ready_reg[lane]),
-                .in_data   (desc_data[128*lane +: FIELDS]),
-                .out_valid (lane_valid[lane]),
-                .out_ready (lane_ready[lane]),
-                .out_data  (lane_data[FIELDS*lane +: FIELDS])
+                .in_valid  (|desc_valid[2*port +: 2]),
+                .in_ready  (ready_reg[port]),
+                .in_data   ({desc_valid[2*port +: 2],
+                              desc_data[256*port+128 +: FIELDS],
+                              desc_data[256*port +: FIELDS]}),
+                .out_valid (entry_valid),
+                .out_ready (lane_ready[2*port]),
+                .out_data  ({entry_lanes, lane_data[2*FIELDS*port +: 2*FIELDS]})
             );
+
+            assign lane_valid[2*port +: 2] = entry_lanes & {2{entry_valid}};
+
+            // Drop the ready when the reset pin falls
+            assign desc_ready[2*port +: 2] = {2{ready_reg[port] & reset_n}};
         end
     endgenerate
 
-    // Drop the ready when the reset pin falls
-    assign desc_ready = ready_reg & {8{reset_n}};
+    // The slice lowers the readies of its two lanes together
+    wire unused_lane_ready = &{1'b0, lane_ready[7], lane_ready[5], lane_ready[3], lane_ready[1]};
 
     // Ignore the reserved descriptor bits
     wire unused_reserved = &{1'b0,

@@ -225,6 +225,10 @@ module cie_tb;
   pend_t  lane_pend[LANES][$];
   logic [63:0] ready_history[LANES];
 
+  // Lane order of each port
+  longint pairs_together;
+  longint lane_order_errors;
+
   // Latency
   int     lat_uncontended_max;
   int     lat_uncontended_count;
@@ -311,7 +315,7 @@ module cie_tb;
   int     drain_markers_sent;
   bit     hold_live[PORTS];
   longint hit_from[int];
-  int     cims_since_miss[int];
+  int     unreported_misses[int];
   longint normal_after[int];
   bit     ahb_waits_ok;
   longint ahb_dut_waits;
@@ -492,7 +496,7 @@ module cie_tb;
     qgens.clear();
     for (int id = 0; id < ft.flows.size(); id++) ft.flows[id].iso_after = -1;
     hit_from.delete();
-    cims_since_miss.delete();
+    unreported_misses.delete();
   endfunction
 
   function automatic void check_purge_done();
@@ -558,6 +562,19 @@ module cie_tb;
 
     if (id == trace_flow) note($sformatf("flow %0d packet %0d accepted in cycle %0d on lane %0d: %h", id, pd.seq, pd.accepted, lane, value));
 
+    // Keep cycle and then lane order within the port. Lane 0 is taken
+    // first in a cycle, so a descriptor still waiting on the other lane
+    // from an earlier cycle, or on lane 0 from the same cycle, is behind.
+    if (lane_pend[lane ^ 1].size() > 0) begin
+      longint other;
+      other = lane_pend[lane ^ 1][0].accepted;
+      if (other < pd.accepted || (lane % 2 == 1 && other == pd.accepted)) begin
+        lane_order_errors++;
+        fail($sformatf("port %0d lane %0d assigned its descriptor of cycle %0d ahead of lane %0d's of cycle %0d",
+                       port, lane % 2, pd.accepted, (lane ^ 1) % 2, other));
+      end
+    end
+
     // Queue-assignment rules
     q = qa_queue_index(value);
     g = qa_qgen(value);
@@ -582,7 +599,7 @@ module cie_tb;
                      id, pd.seq, port, lane % 2, ft.flows[id].egress, hit_from[id]));
       hit_from.delete(id);
     end
-    if (kind != KIND_ISOLATE) cims_since_miss[id] = 0;
+    if (kind != KIND_ISOLATE) unreported_misses[id] = unreported_misses.exists(id) ? unreported_misses[id] + 1 : 1;
     if (normal_after.exists(id) && pd.accepted >= normal_after[id]) begin
       if (kind == KIND_ISOLATE)
         fail($sformatf("flow %0d packet %0d (port %0d to %0d) isolated after its tree was freed", id, pd.seq, port, ft.flows[id].egress));
@@ -720,11 +737,14 @@ module cie_tb;
             named = 1;
             ft.flows[id].reported = cyc;
             ft.flows[id].reported_tree = tree;
-            // Each report comes from one learn, and each learn from a miss
-            if (!cims_since_miss.exists(id)) cims_since_miss[id] = 0;
-            cims_since_miss[id]++;
-            if (cims_since_miss[id] > 1)
-              fail($sformatf("isolate CIM %h on port %0d names flow %0d again, with no miss of the flow since the last one", word, port, id));
+            // Each report comes from one learn, and each learn from a miss.
+            // Count every miss, since a report can still wait in the tree
+            // manager when the flow misses again.
+            if (!unreported_misses.exists(id)) unreported_misses[id] = 1;
+            if (unreported_misses[id] == 0)
+              fail($sformatf("isolate CIM %h on port %0d names flow %0d again, with no miss of the flow left to report", word, port, id));
+            else
+              unreported_misses[id]--;
             // A report can wait in the queues while its tree drains, so
             // only a report well clear of the last drain is taken
             if (drain_seen[port][ft.flows[id].egress] < rules.st[id].run_start
@@ -796,6 +816,7 @@ module cie_tb;
     end
 
     // Accepted descriptors
+    for (int p = 0; p < PORTS; p++) if (accepted_now[2 * p] && accepted_now[2 * p + 1]) pairs_together++;
     for (int i = 0; i < LANES; i++) begin
       if (accepted_now[i]) begin
         pend_t pd;
@@ -1565,6 +1586,58 @@ module cie_tb;
     end
   endtask
 
+  // Gapped traffic on every lane with update slots at many offsets. Some
+  // flows send on both lanes of their port, and such a pair is offered
+  // only when both lanes take a new descriptor at the next edge, so that
+  // lane 0 carries the older packet.
+  task automatic lane_order_traffic(int cycles);
+    cfg_t c;
+    longint pairs_before;
+    longint shared_sent;
+    int shared[PORTS][$];
+    c = base_cfg();
+    c.scrub = 1;
+    c.scrub_gap = 16'd3;
+    commit_cfg(c);
+    note($sformatf("lanes: every lane valid in about 70%% of cycles, SCRUB_GAP %0d, %0d cycles", c.scrub_gap, cycles));
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++) shared[p].push_back(new_flow(p, 0, urand(4), urand(8)));
+    pairs_before = pairs_together;
+    shared_sent = 0;
+    traffic_all(1, 65, 20);
+    for (int n = 0; n < cycles; n++) begin
+      @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++) begin
+        bit free_next;
+        free_next = directed[2 * p].size() == 0 && directed[2 * p + 1].size() == 0;
+        for (int l = 0; l < 2; l++) if (desc_valid[2 * p + l] && !desc_ready[2 * p + l]) free_next = 0;
+        if (free_next && chance(12)) begin
+          int id;
+          id = shared[p][urand(shared[p].size())];
+          directed[2 * p].push_back(id);
+          directed[2 * p + 1].push_back(id);
+          shared_sent++;
+        end
+      end
+      if (n % 1000 == 999)
+        note($sformatf("lanes: %0d pairs accepted together, %0d out of lane order", pairs_together - pairs_before, lane_order_errors));
+    end
+    traffic_all(0);
+    wait_quiet();
+    note($sformatf("lanes: %0d pairs accepted together, %0d shared-flow pairs offered, %0d out of lane order",
+                   pairs_together - pairs_before, shared_sent, lane_order_errors));
+    if (pairs_together - pairs_before < cycles)
+      fail($sformatf("only %0d pairs accepted together in %0d cycles", pairs_together - pairs_before, cycles));
+  endtask
+
+  task automatic test_lanes();
+    int cycles;
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 6000;
+    bring_up();
+    lane_order_traffic(cycles);
+    drain_all("lanes");
+  endtask
+
   task automatic test_latency();
     cfg_t c;
     logic [31:0] s;
@@ -1692,6 +1765,8 @@ module cie_tb;
     u_tm.dep_on = 0;
     wait_trees_free(4000, "ports without depth samples");
     u_tm.dep_on = 1;
+
+    lane_order_traffic(4000);
     drain_all("latency");
   endtask
 
@@ -3598,6 +3673,8 @@ module cie_tb;
     ahb_active = 0;
     steady_gap = 4;
     accepts_total = 0;
+    pairs_together = 0;
+    lane_order_errors = 0;
     drain_markers_sent = 0;
     for (int t = 0; t < 128; t++) tree_allocs[t] = 0;
     core_reset_begin();
@@ -3623,6 +3700,7 @@ module cie_tb;
       "reuse":     test_reuse();
       "markers":   test_markers();
       "cim":       test_cim();
+      "lanes":     test_lanes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
