@@ -806,6 +806,11 @@ module cie_tb;
 
     for (int i = 0; i < LANES; i++) ready_history[i] = {ready_history[i][62:0], desc_ready[i]};
 
+    // Both lanes of a port share one ready
+    for (int p = 0; p < PORTS; p++)
+      if (desc_ready[2 * p] != desc_ready[2 * p + 1])
+        fail($sformatf("desc_ready of port %0d reads %b, its two lanes differ", p, desc_ready[2 * p +: 2]));
+
     // End of the purge
     if (purge_phase && rst_core_n && desc_ready != 0) begin
       check_purge_done();
