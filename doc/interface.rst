@@ -59,7 +59,7 @@ Port                   Dir    Width   Clock     Description
 ``clk_fab``            in     1                 Fabric clock
 ``rst_fab_n``          in     1       async     Fabric reset, active low
 ``desc_valid``         in     8       core      Descriptor valid per lane
-``desc_ready``         out    8       core      Descriptor ready per lane
+``desc_ready``         out    8       core      Equal on a port's lanes
 ``desc_data``          in     1024    core      128 bits per lane
 ``qa_valid``           out    8       core      Queue assignment valid
 ``qa_queue``           out    128     core      16 bits per lane
@@ -96,7 +96,8 @@ valid, once high, may not fall and its data may not change until the
 transfer. The engine never holds ``qa_valid`` to wait for the traffic
 manager: the traffic manager accepts every queue assignment. Depth samples
 and markers have no ready, so the engine accepts one of each per port in
-every cycle.
+every cycle. The two lanes of a port share one ready, so
+``desc_ready[2*p]`` and ``desc_ready[2*p+1]`` always read the same.
 
 Every top input is registered at the top before it is used and every top
 output comes from a register at the top. The AHB-Lite inputs are the one
@@ -152,7 +153,10 @@ marker (kind 2 or 3) is not a descriptor's assignment. It is sent on lane 1
 of the slice's port in a cycle in which lane 1 has no assignment, and the
 traffic manager puts it at the tail of the named isolation queue. In one
 cycle lane 0 is ahead of lane 1, so a marker is behind every assignment
-that the slice sent before it or with it on lane 0.
+that the slice sent before it or with it on lane 0. Descriptors accepted in
+one cycle on the two lanes of a port keep that lane order and are assigned
+in the same cycle, and no assignment comes ahead of that of a descriptor
+accepted in an earlier cycle on the other lane of the port.
 
 Each egress port has eight normal queues (by traffic class) and four
 isolation queues (``iq`` 0 to 3). The 16 isolation queues are the pool of

@@ -15,20 +15,20 @@ Structure
 
 The engine is built as three levels.
 
-============  =======  ===================================================
-Level         Copies   Contents
-============  =======  ===================================================
-``cie_slice``  4       One port with two lanes: hash, four
-                       ``fakeram_256x64`` flow-table replicas, pending-update
-                       buffer, tree state, queue decision, markers
-``cie_tm``     1       Tree manager: congestion detection, tree table in one
-                       ``fakeram7_128x64``, queue allocation, CIM receive and
-                       transmit, drain tracking, command issue
-``cie_top``    1       Port registers on every edge, command and
-                       acknowledge crossbar, AHB-Lite slave and registers,
-                       configuration and status crossings, reset
-                       synchronizers
-============  =======  ===================================================
+=============  =======  ===================================================
+Level          Copies   Contents
+=============  =======  ===================================================
+``cie_slice``  4        One port with two lanes: hash, four
+                        ``fakeram_256x64`` flow-table replicas, pending-update
+                        buffer, tree state, queue decision, markers
+``cie_tm``     1        Tree manager: congestion detection, tree table in one
+                        ``fakeram7_128x64``, queue allocation, CIM receive and
+                        transmit, drain tracking, command issue
+``cie_top``    1        Port registers on every edge, command and
+                        acknowledge crossbar, AHB-Lite slave and registers,
+                        configuration and status crossings, reset
+                        synchronizers
+=============  =======  ===================================================
 
 The slice and the tree manager are hardened partitions. The top places
 them as blocks and reads their abstract and per-corner timing views.
@@ -42,8 +42,9 @@ top port (cycle 0).
 =====  =================================  ===================================
 Edge   Register                           Work in the following cycle
 =====  =================================  ===================================
-1      Top west input register (skid      Wire to the slice, up to 400 um
-       buffer, registered ``desc_ready``)
+1      Top west input register (one       Wire to the slice, up to 400 um
+       skid buffer a port for both
+       lanes, registered ``desc_ready``)
 2      Slice input register               Hash, SRAM address, set match
                                           against the pending-update buffer
                                           and the newest entry per way
