@@ -711,18 +711,20 @@ ruleset s : slice_t do
         end;
         SendAck(s, ACTIVATE, c.tree, 0);
       case DRAIN:
-        -- A drain sent again after a final marker sets the freed tree draining again
-        if t.state = FREE then
-          t.gen := c.tgen;
+        -- A drain sent again after a final marker leaves the freed tree free, so
+        -- that its dead entries stay dead; it is still answered with a marker
+        if t.state != FREE then
+          t.state := DRAINING;
+          t.assigned := false;
         end;
-        t.state := DRAINING;
-        t.assigned := false;
         ClearLearn(s, c.tree);
         PushMarker(c.queue, DRAIN_MARKER, s, c.qgen);
         SendAck(s, DRAIN, c.tree, 0);
       case CHECK:
-        assert t.state = DRAINING "check for a tree that is not draining";
-        if !t.assigned then
+        assert t.state != ACTIVE "check for a tree that is active";
+        if t.state = FREE then
+          SendAck(s, CHECK, c.tree, 1);
+        elsif !t.assigned then
           FreeSliceTree(s, c.tree);
           SendAck(s, CHECK, c.tree, 1);
         else

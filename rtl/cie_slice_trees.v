@@ -52,18 +52,26 @@ module cie_slice_trees (
 
   wire [127:0] command_select;
   wire [127:0] mark_select;
+  wire [127:0] free_select;
 
   genvar t;
   generate
     for (t = 0; t < 128; t = t + 1) begin : decode
       localparam [6:0] INDEX = t;
       assign command_select[t] = tree == INDEX;
+      assign free_select[t] = state[2*t +: 2] == TREE_FREE;
       assign mark_select[t] = (mark[0] & (mark_tree[6:0] == INDEX))
                             | (mark[1] & (mark_tree[13:7] == INDEX))
                             | (mark[2] & (mark_tree[20:14] == INDEX))
                             | (mark[3] & (mark_tree[27:21] == INDEX));
     end
   endgenerate
+
+  // Keep a freed tree free on a drain sent again. Its entries died with its
+  // final marker, and a drain that made them live again would send their
+  // flows back behind that marker.
+  wire command_free = |(free_select & command_select);
+  wire drain_held = drain & ~command_free;
 
   // Update the state of the commanded tree
   integer n;
@@ -78,7 +86,7 @@ module cie_slice_trees (
           if (activate) begin
             state[2*n +: 2] <= TREE_ACTIVE;
           end
-          else if (drain) begin
+          else if (drain_held) begin
             state[2*n +: 2] <= TREE_DRAINING;
           end
           else if (check && !assigned) begin
@@ -131,7 +139,7 @@ module cie_slice_trees (
       changed_q <= 1'b0;
     end
     else begin
-      changed_q <= activate | drain | (check & ~assigned) | final_gone;
+      changed_q <= activate | drain_held | (check & ~assigned) | final_gone;
     end
   end
 

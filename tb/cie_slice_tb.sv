@@ -1242,7 +1242,8 @@ module cie_slice_tb;
     end
   endtask
 
-  // Drain sent again to a slice that freed the tree after a final marker
+  // Drain sent again to a slice that freed the tree after a final marker,
+  // while the flow has moved on to a second tree through the other way
   task automatic test_drain_after_final();
     reg [103:0] flow;
     reg [15:0]  got;
@@ -1266,21 +1267,44 @@ module cie_slice_tb;
       lookup(0, flow, 2'd1, 3'd5, got);
       expect_queue(got, normal_queue(2'd1, 3'd5), "flow of the freed tree");
 
-      // The drain comes again with the next queue generation
+      // Learn the flow into way 1 for a second tree on the same port
+      activate(7'd45, 2'd3, 1'b1, 2'd1, 2'd3, 2'd1);
+      learn_flow(flow, 2'd1, isolation_queue(2'd1, 2'd3, 2'd1));
+
+      // The drain comes again with the next queue generation. The freed
+      // tree stays free, so way 0 stays dead and the flow keeps way 1.
       prior = markers;
       command(OP_DRAIN, 1'b0, 7'd44, 2'd2, 2'd1, 2'd2, 2'd1, 104'd0, status);
       if (status != 3'd0) fail("drain of a freed tree");
       wait_marker(prior, {2'd2, 2'd1, 2'd2, 2'd1, PORT, 1'b0, 5'd0}, "drain marker of a freed tree");
       lookup(0, flow, 2'd1, 3'd5, got);
-      expect_queue(got, isolation_queue(2'd1, 2'd2, 2'd0), "entry live again in the draining tree");
+      expect_queue(got, isolation_queue(2'd1, 2'd3, 2'd1), "flow of the second tree after a drain of the freed one");
+      lookup(1, flow, 2'd1, 3'd5, got);
+      expect_queue(got, isolation_queue(2'd1, 2'd3, 2'd1), "flow of the second tree on lane 1");
       idle(8);
-      if (reports_of(flow) != 1) fail("flow learned again while its tree drains");
+      if (reports_of(flow) != 2) fail("flow learned again after the drain of the freed tree");
+
+      // Answer the check with status 1 and no final marker
       prior = markers;
       tree_op(OP_CHECK, 7'd44, 2'd1, 2'd2, 2'd1, status);
-      if (status != 3'd2) fail("check after an assignment to the drained tree");
-      wait_marker(prior, {2'd2, 2'd1, 2'd2, 2'd1, PORT, 1'b1, 5'd0}, "final marker of the new generation");
+      if (status != 3'd1) fail("check of a freed tree after its drain sent again");
+      idle(12);
+      if (markers != prior) fail("marker after the check of a freed tree");
       lookup(1, flow, 2'd1, 3'd5, got);
-      expect_queue(got, normal_queue(2'd1, 3'd5), "flow after the second check");
+      expect_queue(got, isolation_queue(2'd1, 2'd3, 2'd1), "flow after the second check");
+
+      // Release the second tree
+      prior = markers;
+      tree_op(OP_DRAIN, 7'd45, 2'd1, 2'd3, 2'd1, status);
+      wait_marker(prior, {2'd2, 2'd1, 2'd3, 2'd1, PORT, 1'b0, 5'd0}, "drain marker of the second tree");
+      lookup(0, flow, 2'd1, 3'd5, got);
+      expect_queue(got, isolation_queue(2'd1, 2'd3, 2'd1), "flow of the second tree while it drains");
+      prior = markers;
+      tree_op(OP_CHECK, 7'd45, 2'd1, 2'd3, 2'd1, status);
+      if (status != 3'd2) fail("check of the second tree after an isolated assignment");
+      wait_marker(prior, {2'd2, 2'd1, 2'd3, 2'd1, PORT, 1'b1, 5'd0}, "final marker of the second tree");
+      lookup(0, flow, 2'd1, 3'd5, got);
+      expect_queue(got, normal_queue(2'd1, 3'd5), "flow after both trees are freed");
     end
   endtask
 
@@ -1672,7 +1696,7 @@ module cie_slice_tb;
           q_open[pc_queue] = 1'b1;
         end
         OP_DRAIN: begin
-          t_state[pc_tree] = 2;
+          if (t_state[pc_tree] != 0) t_state[pc_tree] = 2;
         end
         OP_CHECK: begin
           // After status 2 the tree stays open until its final marker leaves
