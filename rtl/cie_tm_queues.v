@@ -124,6 +124,7 @@ module cie_tm_queues (
                                 & {4{(state != Q_PURGING) | (marker_kind == M_PURGE)}};
             wire [1:0] returned_gen = marker_gen[2*PORT +: 2];
             wire [3:0] given_back = {4{check_hit}} & check_ack & check_clear;
+            wire       back = draining & (|marker_return[4*q +: 4]);
             wire [1:0] next_gen = gen + 2'd1;
             wire       next_quiet = outstanding[4*next_gen +: 4] == 4'd0;
 
@@ -217,7 +218,11 @@ module cie_tm_queues (
                     end else if (hit && (act_kind == A_FOLLOW)) begin
                         local_root <= 1'b0;
                     end
-                    if (hit) begin
+                    // Restart the marker timer at every marker of the queue that
+                    // returns, of any generation. A queue that was paused gives
+                    // back its older markers first, and a timeout taken on them
+                    // would make the current markers right behind them stale.
+                    if (hit || back) begin
                         timer <= 16'd0;
                     end else if (tick && (timer != 16'hffff)) begin
                         timer <= timer + 16'd1;
@@ -228,7 +233,7 @@ module cie_tm_queues (
                                                   & ~(given_back & {4{gen == g[1:0]}}))
                                                | (asked & {4{gen == g[1:0]}});
                     end
-                    retry <= ~hit & draining & awaiting & next_quiet & (timer != 16'd0) & (timer >= cfg_marker_timeout);
+                    retry <= ~hit & ~back & draining & awaiting & next_quiet & (timer != 16'd0) & (timer >= cfg_marker_timeout);
                     root <= ~hit & downstream & (timer != 16'd0) & (timer >= cfg_root_timeout);
                 end
             end

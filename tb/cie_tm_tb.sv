@@ -261,8 +261,11 @@ module cie_tm_tb;
                 end
             end
             OP_DRAIN: begin
-                tree_state[s][c.tree] = T_DRAINING;
-                tree_assigned[s][c.tree] = assign_after_drain[s];
+                // A tree that the slice has freed stays free
+                if (tree_state[s][c.tree] != T_FREE) begin
+                    tree_state[s][c.tree] = T_DRAINING;
+                    tree_assigned[s][c.tree] = assign_after_drain[s];
+                end
                 for (int p = 0; p < 4; p++) begin
                     if (learn_tree[s][p] == c.tree) begin
                         learn_tree[s][p] = -1;
@@ -271,8 +274,8 @@ module cie_tm_tb;
                 send_marker(s, 2, c.egress, c.iq, c.qgen, 1'b0);
             end
             OP_CHECK: begin
-                if (tree_state[s][c.tree] != T_DRAINING) begin
-                    fail($sformatf("slice %0d: check of tree %0d that is not draining", s, c.tree));
+                if (tree_state[s][c.tree] == T_ACTIVE) begin
+                    fail($sformatf("slice %0d: check of tree %0d that is active", s, c.tree));
                 end
                 if (!tree_assigned[s][c.tree]) begin
                     status = 1;
@@ -1182,6 +1185,69 @@ module cie_tm_tb;
             n += $countones(c.dest);
         end
         wait_until_free(16, 300);
+        for (int p = 0; p < 4; p++) begin
+            marker_delay[p] = 12;
+        end
+        release_long_pauses();
+    endtask
+
+    // Port 2 gives markers back for RUN_CYCLES of every PAUSE_PERIOD cycles,
+    // and its pauses are longer than three timeouts. Slice 1 assigns behind
+    // every drain of the draining tree, so it owes a final marker.
+    localparam int PAUSE_PERIOD = 200;
+    localparam int RUN_CYCLES = 12;
+
+    bit pausing = 1'b0;
+
+    task automatic pause_port_in_turn();
+        while (pausing) begin
+            hold_port[2] = (cycle % PAUSE_PERIOD) >= RUN_CYCLES;
+            @(posedge clk_core);
+        end
+        hold_port[2] = 1'b0;
+    endtask
+
+    task automatic release_long_pauses();
+        command_t c;
+        int bound;
+        int drains;
+        int stale_before;
+        $display("release: markers return in runs of %0d cycles after pauses of %0d, MARKER_TIMEOUT 2",
+                 RUN_CYCLES, PAUSE_PERIOD - RUN_CYCLES);
+        cfg_marker_timeout = 16'd2;
+        congest(2, 20'h20000);
+        expect_command(OP_ACTIVATE, 4'hf, -1, 1, 2, -1, -1, 1, c);
+        assign_after_drain[1] = 1'b1;
+        stale_before = stale_pulses;
+        pausing = 1'b1;
+        fork
+            pause_port_in_turn();
+        join_none
+
+        // The drain markers reach the next run within a period, a drain sent
+        // just before it can leave markers for the second run, and a final
+        // marker that misses that run returns in the third
+        bound = 3 * PAUSE_PERIOD;
+        congest(2, 0);
+        expect_command(OP_DRAIN, 4'hf, -1, 1, 2, -1, -1, -1, c);
+        while (stat_free_queues != 16 && cycle - c.at <= 12 * PAUSE_PERIOD) begin
+            @(posedge clk_core);
+        end
+        drains = 0;
+        foreach (commands[k]) begin
+            if (commands[k].op == OP_DRAIN) drains++;
+        end
+        $display("release: released %0d cycles after its first drain, %0d drains sent again, %0d stale markers",
+                 cycle - c.at, drains, stale_pulses - stale_before);
+        if (stat_free_queues != 16 || cycle - c.at > bound) begin
+            fail($sformatf("release under long pauses took %0d cycles or more, the bound is %0d", cycle - c.at, bound));
+        end
+        pausing = 1'b0;
+        run(2);
+        wait_until_free(16, 400);
+        assign_after_drain[1] = 1'b0;
+        commands.delete();
+        cfg_marker_timeout = 16'h1000;
     endtask
 
     task automatic test_cim();
