@@ -252,6 +252,7 @@ module cie_tb;
   longint cim_off_since;
   bit     strict_cim;
   int     report_waits[$];
+  longint learned_at[int];
   bit     root_injected[4096];
   int     probe_flow;
   int     probe_sid;
@@ -597,6 +598,7 @@ module cie_tb;
       for (int s = 0; s < PORTS; s++) if (final_gen[s][q] >= 0 && final_gen[s][q] != g) final_gen[s][q] = -1;
       if (rules.st[id].by_learn && ft.flows[id].learned_run < rules.st[id].run_start) begin
         ft.flows[id].learned_run = rules.st[id].run_start;
+        learned_at[id] = pd.accepted;
         if (strict_cim && core_cfg.cim) report_waits.push_back(id);
       end
     end else begin
@@ -921,7 +923,7 @@ module cie_tb;
       id = report_waits[k];
       if (ft.flows[id].reported >= ft.flows[id].learned_run - 64) begin
         report_waits.delete(k);
-      end else if (cyc > ft.flows[id].learned_run + 600) begin
+      end else if (cyc > learned_at[id] + 600) begin
         fail($sformatf("flow %0d (port %0d to %0d) was learned but no isolate CIM named it on port %0d",
                        id, ft.flows[id].port, ft.flows[id].egress, ft.flows[id].port));
         report_waits.delete(k);
@@ -3091,6 +3093,8 @@ module cie_tb;
     if (stale <= stale_before) fail("markers of an old generation were not counted in STALE_MARKERS");
     markers_one_slice_overdue(c);
     markers_lost_for_good(c);
+    markers_drain_of_freed_tree(c);
+    markers_long_pauses(c);
     drain_all("markers");
   endtask
 
@@ -3270,6 +3274,216 @@ module cie_tb;
       fail($sformatf("queue %0d not given back by the core reset (CIM_DROPS from %0d to %0d)", q, drops_before, drops));
     for (int k = 0; k < 4; k++) cim_inject[2].push_back(release_cim(roots[k]));
     wait_trees_free(4000, "four roots after the core reset");
+  endtask
+
+  // Flow F of slice 0 moves from tree A to tree B through way 1 of its set
+  // while A's final marker waits in A's paused queue. Drain sent again to
+  // slice 0 for A must leave A free, so that F's dead entry in way 0 stays
+  // dead and F stays in B's queue, behind the final marker.
+  task automatic markers_drain_of_freed_tree(cfg_t c);
+    cfg_t quiet;
+    int e;
+    int f;
+    int iq_a;
+    int iq_b;
+    int q_a;
+    longint since;
+    longint final_at;
+    longint again_at;
+    note("markers: drain sent again to slice 0 after it freed tree A, while its flow F hits tree B through way 1");
+    traffic_all(0);
+    wait_quiet();
+    wait_tm_empty();
+
+    // Keep the scrubber from clearing F's dead entry in way 0
+    quiet = c;
+    quiet.scrub = 0;
+    commit_cfg(quiet);
+
+    // Learn F into way 0 for local tree A
+    e = 3;
+    start_tree(e, "tree A on port 3");
+    wait_live_trees(1, 3000, "tree A on port 3");
+    f = new_flow(0, 0, e, 2, unused_set(0, cyc - core_release_cyc));
+    wait_kind(f, 1, 400, "F learned into tree A");
+    iq_a = rules.st[f].iq;
+    q_a = 4 * e + iq_a;
+
+    // Release A with F sending in every cycle, and pause A's queue behind
+    // the drain marker of slice 0, so that its final marker waits there
+    since = cyc;
+    steady.push_back(f);
+    steady_gap = 1;
+    u_tm.pause_behind[e][iq_a] = 0;
+    congest(e, u_tm.MODE_FREE);
+    for (int k = 0; k < c.hold + 800 && final_sent_at[0][q_a] < since; k++) core_wait(1);
+    final_at = final_sent_at[0][q_a];
+    if (final_at < since) begin
+      fail($sformatf("queue %0d: slice 0 sent no final marker for tree A, so the case did not line up", q_a));
+      steady.delete();
+      pause_iq(e, 4'h0);
+      u_tm.pause_behind[e][iq_a] = -1;
+      commit_cfg(c);
+      return;
+    end
+    if (!u_tm.iq_paused[e][iq_a]) fail($sformatf("queue %0d did not pause behind the drain marker of slice 0", q_a));
+
+    // F's held packets congest the port again, and F is learned into B
+    for (int k = 0; k < 1000 && !(rules.last_kind(f) == 1 && rules.st[f].iq != iq_a); k++) core_wait(1);
+    iq_b = rules.st[f].iq;
+    note($sformatf("markers: final marker of slice 0 for queue %0d sent in cycle %0d, F isolated to queue %0d from cycle %0d",
+                   q_a, final_at, 4 * e + iq_b, rules.st[f].queue_start));
+    if (rules.last_kind(f) != 1 || iq_b == iq_a)
+      fail($sformatf("F was not learned into a second tree on port %0d, so the case did not line up", e));
+
+    // Wait for the overdue drain to slice 0, then for F's next packets
+    for (int k = 0; k < 16 * c.marker_timeout + 400 && drain_sent_at[0][q_a] <= final_at; k++) core_wait(1);
+    again_at = drain_sent_at[0][q_a];
+    if (again_at <= final_at)
+      fail($sformatf("queue %0d: drain was not sent again to slice 0, so the case did not line up", q_a));
+    core_wait(100);
+    note($sformatf("markers: drain sent again to slice 0 in cycle %0d", again_at));
+    if (rules.last_kind(f) != 1 || rules.st[f].iq != iq_b)
+      fail($sformatf("F left queue %0d after the drain sent again to slice 0 for the tree that it had freed (last kind %0d, queue %0d)",
+                     4 * e + iq_b, rules.last_kind(f), 4 * e + rules.st[f].iq));
+
+    // Run A's queue again and release B. The order of F's packets is
+    // checked as they leave.
+    steady.delete();
+    steady_gap = 4;
+    pause_iq(e, 4'h0);
+    u_tm.pause_behind[e][iq_a] = -1;
+    wait_trees_free(4000, "trees A and B");
+    wait_tm_empty();
+    commit_cfg(c);
+  endtask
+
+  // Sixteen downstream roots, one on every isolation queue, each with a flow
+  // that keeps sending. Every queue runs for RUN_CYCLES of every
+  // PAUSE_PERIOD cycles at its own phase, with pauses much longer than
+  // MARKER_TIMEOUT, while all sixteen trees are released together.
+  localparam int PAUSE_PERIOD = 520;
+  localparam int RUN_CYCLES = 18;
+
+  bit pausing;
+
+  task automatic pause_in_turn();
+    while (pausing) begin
+      for (int e = 0; e < PORTS; e++)
+        for (int i = 0; i < 4; i++)
+          u_tm.iq_paused[e][i] = ((cyc + 32 * (4 * e + i)) % PAUSE_PERIOD) >= RUN_CYCLES;
+      @(negedge clk_core);
+    end
+    for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
+  endtask
+
+  task automatic markers_long_pauses(cfg_t c);
+    cfg_t fast;
+    int flows[PORTS][4];
+    logic [11:0] roots[PORTS][4];
+    int drains_before[QUEUES];
+    int stale_before;
+    int stale;
+    int bound;
+    int first;
+    longint longest;
+    longint released_at;
+    longint ended;
+    logic [31:0] s;
+    note($sformatf("markers: sixteen trees released together, each queue paused %0d of every %0d cycles, MARKER_TIMEOUT 8",
+                   PAUSE_PERIOD - RUN_CYCLES, PAUSE_PERIOD));
+    traffic_all(0);
+    wait_quiet();
+    wait_tm_empty();
+    // Raise ON_THR out of reach, so that packets held behind final markers
+    // start no local tree
+    fast = c;
+    fast.marker_timeout = 16'd8;
+    for (int e = 0; e < PORTS; e++) begin
+      fast.on_thr[e] = 20'hFFFFF;
+      fast.off_thr[e] = 20'hFFFFF;
+    end
+    commit_cfg(fast);
+
+    // Make a downstream root on every isolation queue
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 4; k++) begin
+        flows[e][k] = new_flow(k, 0, e, k);
+        roots[e][k] = {5'h19, 7'(96 + 4 * e + k)};
+        cim_inject[e].push_back(isolate_cim(roots[e][k], flows[e][k]));
+      end
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 4; k++) wait_kind(flows[e][k], 1, 1000, "flow of a root on every queue");
+    wait_live_trees(QUEUES, 400, "a root on every queue");
+
+    // Send a packet every 2 cycles over the sixteen flows, and pause the
+    // queues in turn for one period before the release
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 4; k++) steady.push_back(flows[e][k]);
+    steady_gap = 32;
+    pausing = 1;
+    fork
+      pause_in_turn();
+    join_none
+    core_wait(PAUSE_PERIOD);
+    for (int q = 0; q < QUEUES; q++) drains_before[q] = drains_of[q];
+    read_counter(REG_STALE_MARKERS, stale_before);
+
+    // Release all sixteen trees. A queue's first drain markers reach its
+    // next run within one period. Markers return oldest first and restart
+    // the timer, so no drain goes out in a run, and only a drain sent just
+    // before the first run can leave some current markers behind for the
+    // second. That run returns them, and a final marker that misses it
+    // returns in the third run, with the drain sent again behind it. Every
+    // release therefore ends within three periods and a run of its first
+    // drain, which the last returned marker of its queue shows.
+    bound = 3 * PAUSE_PERIOD + RUN_CYCLES;
+    first = marker_next;
+    released_at = cyc;
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 4; k++) cim_inject[e].push_back(release_cim(roots[e][k]));
+    ended = -1;
+    for (int k = 0; k <= 16 * PAUSE_PERIOD && ended < 0; k += 16) begin
+      read_status(s);
+      if (status_live_trees(s) == 0 && status_free_queues(s) == QUEUES) ended = cyc;
+      else core_wait(16);
+    end
+    note($sformatf("markers: releases under long pauses %s %0d cycles after the release CIMs (STATUS %h)",
+                   ended < 0 ? "still running" : "ended", (ended < 0 ? cyc : ended) - released_at, s));
+    if (ended < 0) fail("releases under pauses longer than MARKER_TIMEOUT did not end");
+
+    // Time each release from its first drain marker to its last returned marker
+    longest = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      longint start;
+      longint last;
+      start = -1;
+      last = -1;
+      for (int id = first; id < marker_next; id++) begin
+        if (!markers.exists(id) || qa_queue_index(markers[id].value) != q) continue;
+        if (start < 0) start = markers[id].sent;
+        if (markers[id].returned < 0) last = cyc;
+        else if (markers[id].returned > last) last = markers[id].returned;
+      end
+      note($sformatf("markers: queue %0d drained from cycle %0d to %0d (%0d cycles), %0d drain markers",
+                     q, start, last, last - start, drains_of[q] - drains_before[q]));
+      if (start < 0) fail($sformatf("queue %0d: no drain marker after the release CIM of its root", q));
+      else if (last - start > bound)
+        fail($sformatf("queue %0d: release took %0d cycles from its first drain marker, the bound is %0d", q, last - start, bound));
+      if (last - start > longest) longest = last - start;
+    end
+    note($sformatf("markers: longest release under long pauses %0d cycles, bound %0d", longest, bound));
+
+    // Stop the pauses and the flows, and let every release end
+    pausing = 0;
+    core_wait(2);
+    steady.delete();
+    steady_gap = 4;
+    wait_trees_free(4000, "releases after long pauses");
+    read_counter(REG_STALE_MARKERS, stale);
+    note($sformatf("markers: STALE_MARKERS went from %0d to %0d", stale_before, stale));
+    wait_tm_empty();
+    commit_cfg(c);
   endtask
 
   // ---------------------------------------------------------------------
