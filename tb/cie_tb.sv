@@ -3448,9 +3448,11 @@ module cie_tb;
       if (status_live_trees(s) == 0 && status_free_queues(s) == QUEUES) ended = cyc;
       else core_wait(16);
     end
-    note($sformatf("markers: releases under long pauses %s %0d cycles after the release CIMs (STATUS %h)",
-                   ended < 0 ? "still running" : "ended", (ended < 0 ? cyc : ended) - released_at, s));
-    if (ended < 0) fail("releases under pauses longer than MARKER_TIMEOUT did not end");
+    if (ended < 0)
+      fail($sformatf("releases under pauses longer than MARKER_TIMEOUT still running %0d cycles after the release CIMs (STATUS %h)",
+                     cyc - released_at, s));
+    else
+      note($sformatf("markers: releases under long pauses ended %0d cycles after the release CIMs", ended - released_at));
 
     // Time each release from its first drain marker to its last returned marker
     longest = 0;
