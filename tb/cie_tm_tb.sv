@@ -1193,18 +1193,58 @@ module cie_tm_tb;
 
     // Port 2 gives markers back for RUN_CYCLES of every PAUSE_PERIOD cycles,
     // and its pauses are longer than three timeouts. Slice 1 assigns behind
-    // every drain of the draining tree, so it owes a final marker.
+    // every drain of the draining tree, so it owes a final marker. A run
+    // must be long enough for the four generations of the four slices'
+    // drain markers that a pause can queue, since a port gives back one
+    // marker in each cycle.
     localparam int PAUSE_PERIOD = 200;
-    localparam int RUN_CYCLES = 12;
+    localparam int RUN_CYCLES = 24;
 
     bit pausing = 1'b0;
+    int pause_port = 2;
 
     task automatic pause_port_in_turn();
         while (pausing) begin
-            hold_port[2] = (cycle % PAUSE_PERIOD) >= RUN_CYCLES;
+            hold_port[pause_port] = (cycle % PAUSE_PERIOD) >= RUN_CYCLES;
             @(posedge clk_core);
         end
-        hold_port[2] = 1'b0;
+        hold_port[pause_port] = 1'b0;
+    endtask
+
+    // Release one downstream root under the same pauses, so that every
+    // queue's own timer is shown to restart
+    task automatic release_root_paused(int p, int root, int free_after, int bound);
+        int start;
+        commands.delete();
+        pause_port = p;
+        pausing = 1'b1;
+        fork
+            pause_port_in_turn();
+        join_none
+        send_cim(p, 2, root, 0, 40'd0);
+        start = -1;
+        for (int k = 0; k < 400 && start < 0; k++) begin
+            foreach (commands[n]) begin
+                if (commands[n].op == OP_DRAIN && start < 0) start = commands[n].at;
+            end
+            @(posedge clk_core);
+        end
+        if (start < 0) begin
+            fail($sformatf("no drain for root %h on port %0d", root, p));
+            start = cycle;
+        end
+        while (stat_free_queues != free_after && cycle - start <= 12 * PAUSE_PERIOD) begin
+            @(posedge clk_core);
+        end
+        $display("release: root %h on port %0d released %0d cycles after its first drain", root, p, cycle - start);
+        if (stat_free_queues != free_after || cycle - start > bound) begin
+            fail($sformatf("release of root %h on port %0d under long pauses took %0d cycles or more, the bound is %0d",
+                           root, p, cycle - start, bound));
+        end
+        pausing = 1'b0;
+        run(2);
+        wait_until_free(free_after, 400);
+        commands.delete();
     endtask
 
     task automatic release_long_pauses();
@@ -1245,8 +1285,24 @@ module cie_tm_tb;
         pausing = 1'b0;
         run(2);
         wait_until_free(16, 400);
-        assign_after_drain[1] = 1'b0;
         commands.delete();
+
+        // Repeat on every queue, four downstream roots on each port
+        $display("release: the same pauses on each of the 16 queues in turn");
+        for (int p = 0; p < 4; p++) begin
+            for (int i = 0; i < 4; i++) begin
+                send_cim(p, 1, 12'h500 + 4 * p + i, 8'h50 + i, 40'h500 + 4 * p + i);
+            end
+            for (int k = 0; k < 2000 && stat_live_trees != 4; k++) begin
+                @(posedge clk_core);
+            end
+            if (stat_live_trees != 4) fail($sformatf("four downstream roots on port %0d", p));
+            run(40);
+            for (int i = 0; i < 4; i++) begin
+                release_root_paused(p, 12'h500 + 4 * p + i, 13 + i, bound);
+            end
+        end
+        assign_after_drain[1] = 1'b0;
         cfg_marker_timeout = 16'h1000;
     endtask
 
