@@ -294,10 +294,11 @@ Faults found by the protocol models
    * - M3
      - Drain sent again to a slice that already freed the tree.
      - medium
-     - A drain on a freed tree sets it draining again.
+     - A drain on a freed tree leaves it free and is answered with a
+       drain marker, whose check gets status 1.
      - ``tests/cases/release_drain_after_final.txt``; slice bench
-       ``directed``
-     - Unknown: RTL only, and no top-bench run is known to make the case.
+       ``directed``; run ``test=markers`` (drain of a freed tree)
+     - Passes on the RTL at dba89dc (slice bench and top bench).
    * - M4
      - An install moves a flow to a second isolation queue, whose packets
        leave ahead of older ones behind a final marker.

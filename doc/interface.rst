@@ -359,9 +359,10 @@ activate  State active, generation ``tgen``. If ``learn``, the learn
           register of ``egress`` takes the tree, ``iq`` and ``qgen``;
           if not, a learn register that holds this tree is cleared.
           Status 0.
-drain     State draining. Clear the learn register holding the tree and
-          the tree's assignment bit, and queue a drain marker (kind 2,
-          ``egress``, ``iq``, ``qgen``, final 0). Status 0.
+drain     State draining, except that a free tree stays free. Clear the
+          learn register holding the tree and the tree's assignment bit,
+          and queue a drain marker (kind 2, ``egress``, ``iq``, ``qgen``,
+          final 0). Status 0.
 check     If the assignment bit is clear: state free, status 1. Else
           clear the bit and queue a final marker (final 1), status 2;
           the tree stays draining until the final marker is sent.
@@ -549,16 +550,20 @@ Further rules of the release:
   is recorded, and the slice's part ends only when both are in.
 - When markers are overdue, drain is sent again only to the slices that
   still wait for a marker (a drain marker, or a final marker after status
-  2). A drain on a tree that the slice has already freed sets it draining
-  again, and its marker then carries the new generation.
+  2). A drain on a tree that the slice has already freed leaves it free,
+  so its entries stay dead and its flows never return behind the final
+  marker. The slice still answers with a drain marker of the new
+  generation, and the check that follows gets status 1 and no marker.
 - A marker of kind 0 or 1, or whose egress bits differ from the port it
   returns on, is stale.
 - The release CIM carries the root ``{switch_id, tree}`` that the upstream
   switches learned from the isolate CIMs, also for a tree that followed a
   downstream root.
 - ``MARKER_TIMEOUT`` runs only while some slice waits for a marker of the
-  queue and restarts at every command for the queue. It fires between
-  16 (T-1)+1 and 16 T cycles after that, a value of 0 acting as 1. A
+  queue. It restarts at every command for the queue and at every marker of
+  the queue that returns, of any generation or kind. It fires between
+  16 (T-1)+1 and 16 T cycles after the last restart, a value of 0 acting
+  as 1. A
   value below the time a marker spends in the isolation queue sends drain
   again without need.
 
@@ -585,14 +590,17 @@ hold is intended, and you see it in two forms.
 
 A marker that is only late holds its queue for as long as the queue is
 paused. Drain (or purge) is sent again at each timeout with the next
-generation, at most three times while the late markers stay out, because
-a fourth would bring the generation back onto the oldest one with a marker
-still out. The queue
+generation, at most three times while the late markers stay out, because a
+fourth would bring the generation back onto the oldest one with a marker
+still out. Every marker that returns restarts the timeout, so drain is
+sent again only after a whole timeout in which none came back. The queue
 then stays draining (or purging) until the late markers return. They are
-stale and counted, and the release ends without a reset. The first late
-marker to return can let the expired timeout act once more, so drain may
-be sent a fifth time and the markers of the fourth generation then also
-return stale.
+stale and counted, and the release ends without a reset. A queue that runs
+for R cycles in every L, with pauses longer than the timeout, ends its
+release within 3 L + R cycles of its first drain marker, as long as each
+run can give back every marker queued before it (up to 16, four
+generations from four slices, at one a cycle). With shorter runs a release
+can take more rounds, and no bound is given for it.
 
 A marker that egress never returns (for example, one flushed with its
 queue) stays outstanding. The drain sent again at the timeout is answered,

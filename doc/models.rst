@@ -114,14 +114,15 @@ It checks:
 Results
 -------
 
-Measured with ``make model`` on the project machine (4 threads):
+Measured with ``make model`` on the project machine (4 threads), with the
+models of commit 0dd4ba6:
 
 ===================  ==========  ============  ======  ======
 Model                States      Rules fired   Time    Result
 ===================  ==========  ============  ======  ======
-``release``          4,953,610   39,397,146    69 s    pass
-``release_queues``   10,733,534  68,076,774    154 s   pass
-``pipeline``         7,479,939   33,126,785    112 s   pass
+``release``          6,946,930   58,335,410    89 s    pass
+``release_queues``   11,395,613  72,741,385    151 s   pass
+``pipeline``         7,479,939   33,126,785    96 s    pass
 ===================  ==========  ============  ======  ======
 
 Each fix for a counterexample was checked by taking it out again: the
@@ -223,11 +224,18 @@ Release and purge:
 - A marker timeout takes effect only while no command for the queue is
   outstanding. The timer restart at every command gives this, because
   ``MARKER_TIMEOUT`` is at least 16 cycles and a command is acknowledged
-  within 9.
-- A drain for a tree that the slice has freed after a status 2 sets it
-  draining again with the command's generation. Its flows may then return
-  to the isolation queue; the start-of-isolation rule keeps them behind
-  their packets in the normal queue.
+  within 9. The timer also restarts at every returned marker of the queue.
+  The model takes a timeout at any time and has no timing, so whether a
+  release under long pauses ends is left to the testbenches (the top's
+  markers run and the tree manager's release run).
+- A drain for a tree that the slice has freed after a status 2 leaves it
+  free. The slice answers it with a drain marker of the command's
+  generation, and the check that follows gets status 1. Setting the tree
+  draining again would make its entries live again, and a flow learned
+  meanwhile into the other way for a second tree would return behind the
+  final marker, because way 0 wins when both hit. The model holds one
+  entry per slice and cannot show that case; the slice testbench's
+  directed run and the top testbench's markers run do.
 - The tree manager treats a slice as awaiting its drain marker from the
   cycle in which it sends the drain, because the marker can return before
   the acknowledgment.
