@@ -155,6 +155,9 @@ instead of 3 and the buffer has 3 entries instead of 8 to 24; the refresh
 and the scrub's aging meet the same way at any width, and the collisions
 need at most one unreserved entry. Tree-state commands have no
 acknowledgment latency and the tree manager sends one install at a time.
+Both lanes of a port enter the model in the same cycle. At the top the
+west port keeps them together in one buffer entry a port, and the top
+testbench checks the lane order at the pins.
 
 Generations are held relative to the current one in both models (the
 current generation is always 0 and advancing it shifts every stored copy).
