@@ -10,6 +10,12 @@ module cie_tb;
   localparam int PORTS = 4;
   localparam int LATENCY_BOUND = 32;
   localparam int REPORT_SLACK = 1000;
+  // Root timeouts that fire on one tick are released one after another,
+  // so the drain of the last of 16 comes up to RELEASE_CYCLES later
+  localparam int RELEASE_CYCLES = 256;
+  // Checks of many queues go out one after another, and each restarts the
+  // marker timer of its queue up to CHECK_CYCLES after the marker returned
+  localparam int CHECK_CYCLES = 200;
 
   // Clocks and resets
   real  period_core;
@@ -258,6 +264,7 @@ module cie_tb;
   int     report_waits[$];
   longint learned_at[int];
   bit     root_injected[4096];
+  longint root_taken_at[4096];
   int     probe_flow;
   int     probe_sid;
   int     probe_tree;
@@ -780,6 +787,7 @@ module cie_tb;
   function automatic void take_injected_cim(int port, logic [63:0] word);
     int ids[$];
     if (cim_kind(word) != CIM_ISOLATE) return;
+    root_taken_at[cim_root(word)] = cyc;
     ft.named(word, ids);
     foreach (ids[k]) begin
       int id;
@@ -3203,6 +3211,7 @@ module cie_tb;
     markers_lost_for_good(c);
     markers_drain_of_freed_tree(c);
     markers_long_pauses(c);
+    markers_each_slice_lost(c);
     markers_stale_bursts();
     drain_all("markers");
   endtask
@@ -3383,6 +3392,128 @@ module cie_tb;
       fail($sformatf("queue %0d not given back by the core reset (CIM_DROPS from %0d to %0d)", q, drops_before, drops));
     for (int k = 0; k < 4; k++) cim_inject[2].push_back(release_cim(roots[k]));
     wait_trees_free(4000, "four roots after the core reset");
+  endtask
+
+  // A downstream root on every isolation queue, released together. Egress
+  // loses the drain marker of slice (q + r) % 4 of queue q, so that this
+  // slice alone waits for a marker once the others have ended their parts.
+  // Drain must be sent again to it after MARKER_TIMEOUT. The lost markers
+  // hold every queue, and a core reset gives them back.
+  task automatic markers_one_slice_lost(cfg_t fast, int r);
+    int flows[PORTS][4];
+    logic [11:0] roots[PORTS][4];
+    int lost_from[QUEUES];
+    int drains_before[QUEUES];
+    longint started;
+    longint lost_at[QUEUES];
+    longint resent_at[QUEUES];
+    longint last_back[QUEUES];
+    int resent;
+    int s;
+    note($sformatf("markers: sixteen trees released together, slice (q + %0d) %% 4 of each queue q loses its drain marker", r));
+
+    // Make a downstream root on every isolation queue
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 4; k++) begin
+        flows[e][k] = new_flow(k, 0, e, k);
+        roots[e][k] = {5'h1B, 7'(16 * r + 4 * e + k)};
+        cim_inject[e].push_back(isolate_cim(roots[e][k], flows[e][k]));
+      end
+    wait_live_trees(QUEUES, 1000, "a root on every queue");
+
+    // Lose one drain marker of every queue and release every root
+    for (int q = 0; q < QUEUES; q++) begin
+      lost_from[q] = (q + r) % 4;
+      u_tm.lose_drain_of[q / 4][q % 4] = lost_from[q];
+      drains_before[q] = drains_of[q];
+      lost_at[q] = -1;
+      resent_at[q] = -1;
+    end
+    started = cyc;
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 4; k++) cim_inject[e].push_back(release_cim(roots[e][k]));
+
+    // Wait for the lost marker and for drain sent again to its slice
+    resent = 0;
+    for (int k = 0; k < 16 * fast.marker_timeout + 1500 && resent < QUEUES; k++) begin
+      core_wait(1);
+      for (int q = 0; q < QUEUES; q++) begin
+        s = lost_from[q];
+        if (lost_at[q] < 0 && drain_sent_at[s][q] > started) begin
+          lost_at[q] = drain_sent_at[s][q];
+        end else if (lost_at[q] >= 0 && resent_at[q] < 0 && drain_sent_at[s][q] > lost_at[q]) begin
+          resent_at[q] = drain_sent_at[s][q];
+          resent++;
+        end
+      end
+    end
+
+    // Check each queue: the other slices' markers returned, the slice of the
+    // lost marker alone was asked again, and not before MARKER_TIMEOUT
+    // after the last marker of the queue returned
+    for (int q = 0; q < QUEUES; q++) begin
+      s = lost_from[q];
+      last_back[q] = -1;
+      if (u_tm.lose_drain_of[q / 4][q % 4] >= 0) begin
+        fail($sformatf("queue %0d: the drain marker of slice %0d was never lost, so the case did not line up", q, s));
+        u_tm.lose_drain_of[q / 4][q % 4] = -1;
+        continue;
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        if (o == s) continue;
+        if (drain_back_at[o][q] < started)
+          fail($sformatf("queue %0d: the drain marker of slice %0d did not return, so the case did not line up", q, o));
+        else if (drain_back_at[o][q] > last_back[q])
+          last_back[q] = drain_back_at[o][q];
+      end
+      if (resent_at[q] < 0)
+        fail($sformatf("queue %0d: the lost drain marker of slice %0d was not asked for again", q, s));
+      else if (resent_at[q] - last_back[q] <= 16 * (fast.marker_timeout - 1))
+        fail($sformatf("queue %0d: drain sent again to slice %0d %0d cycles after the last returned marker, before MARKER_TIMEOUT %0d",
+                       q, s, resent_at[q] - last_back[q], fast.marker_timeout));
+      else if (resent_at[q] - last_back[q] > 16 * fast.marker_timeout + CHECK_CYCLES)
+        fail($sformatf("queue %0d: drain sent again to slice %0d %0d cycles after the last returned marker, MARKER_TIMEOUT %0d allows %0d with the checks",
+                       q, s, resent_at[q] - last_back[q], fast.marker_timeout, 16 * fast.marker_timeout + CHECK_CYCLES));
+    end
+    note($sformatf("markers: %0d queues asked their slice again, from %0d to %0d cycles after their last returned marker",
+                   resent, min_wait(resent_at, last_back), max_wait(resent_at, last_back)));
+
+    // Let every release end, then check that no other slice was asked again
+    wait_trees_free(4000, "releases with a lost drain marker on every queue");
+    for (int q = 0; q < QUEUES; q++)
+      if (drains_of[q] - drains_before[q] != PORTS + 1)
+        fail($sformatf("queue %0d: %0d drain markers for a release with one marker lost, expected %0d", q, drains_of[q] - drains_before[q], PORTS + 1));
+
+    // Give the held queues back
+    core_reset_pulse(RESET_MIN_CYCLES);
+    wait_engine_ready();
+  endtask
+
+  function automatic longint min_wait(longint at[QUEUES], longint from[QUEUES]);
+    longint m;
+    m = -1;
+    for (int q = 0; q < QUEUES; q++)
+      if (at[q] >= 0 && from[q] >= 0 && (m < 0 || at[q] - from[q] < m)) m = at[q] - from[q];
+    return m;
+  endfunction
+
+  function automatic longint max_wait(longint at[QUEUES], longint from[QUEUES]);
+    longint m;
+    m = -1;
+    for (int q = 0; q < QUEUES; q++)
+      if (at[q] >= 0 && from[q] >= 0 && at[q] - from[q] > m) m = at[q] - from[q];
+    return m;
+  endfunction
+
+  task automatic markers_each_slice_lost(cfg_t c);
+    cfg_t fast;
+    wait_quiet();
+    wait_tm_empty();
+    fast = c;
+    fast.marker_timeout = 16'd8;
+    commit_cfg(fast);
+    for (int r = 0; r < PORTS; r++) markers_one_slice_lost(fast, r);
+    commit_cfg(c);
   endtask
 
   // Return stale words on all four ports in the same cycles, in bursts with
@@ -3666,12 +3797,30 @@ module cie_tb;
     wait_trees_free(3000, "roots renewed at changing gaps");
   endtask
 
+  // Return a stale drain or final marker naming each isolation queue of
+  // every port in turn, from each slice and generation, one every 8 cycles
+  // on each port, until cycle last_cycle
+  task automatic stale_drains_until(longint last_cycle);
+    int k;
+    k = 0;
+    while (cyc < last_cycle) begin
+      for (int e = 0; e < PORTS; e++)
+        u_tm.put_stale(e, qa_marker(KIND_DRAIN, e, k % 4, (k / 4) % 4, (k / 16) % 4, (k / 64) % 2));
+      k++;
+      core_wait(8);
+    end
+  endtask
+
   task automatic test_cim();
     cfg_t c;
     int stale;
     int stale_before;
     int named[20];
+    longint isolated_from[20];
     int drains_before[QUEUES];
+    int first;
+    longint taken_first;
+    longint stale_until;
     int a0;
     int a3;
     int b;
@@ -3777,13 +3926,31 @@ module cie_tb;
     note("cim: four downstream roots on every port take all 16 queues, and a fifth finds none");
     read_counter(REG_CIM_DROPS, drops_before);
     read_counter(REG_STALE_MARKERS, stale_before);
+    first = marker_next;
     for (int e = 0; e < PORTS; e++)
-      for (int k = 0; k < 5; k++) begin
-        named[5 * e + k] = new_flow(k % 4, 0, e, k);
-        cim_inject[e].push_back(isolate_cim({5'h19, 7'(8 * e + k)}, named[5 * e + k]));
-      end
+      for (int k = 0; k < 5; k++) named[5 * e + k] = new_flow(k % 4, 0, e, k);
+    for (int k = 0; k < 20; k++) if (k % 5 != 4) steady.push_back(named[k]);
+    steady_gap = 8;
+    core_wait(40);
+    for (int e = 0; e < PORTS; e++)
+      for (int k = 0; k < 5; k++) cim_inject[e].push_back(isolate_cim({5'h19, 7'(8 * e + k)}, named[5 * e + k]));
     wait_live_trees(16, 2000, "four downstream roots on every port");
+
+    // Return stale markers of every queue while the roots are active, and
+    // stop short of the earliest ROOT_TIMEOUT. They must leave the root
+    // timers alone, although the marker timer of a draining queue restarts
+    // at each of them.
+    taken_first = -1;
+    for (int k = 0; k < 20; k++)
+      if (k % 5 != 4 && (taken_first < 0 || root_taken_at[{5'h19, 7'(8 * (k / 5) + k % 5)}] < taken_first))
+        taken_first = root_taken_at[{5'h19, 7'(8 * (k / 5) + k % 5)}];
+    stale_until = taken_first + 256 * (c.root_timeout - 1) - 64;
+    note($sformatf("cim: stale drain and final markers of all 16 queues returned until cycle %0d", stale_until));
+    fork
+      stale_drains_until(stale_until);
+    join_none
     for (int k = 0; k < 20; k++) if (k % 5 != 4) wait_kind(named[k], 1, 400, "flow named by a downstream root");
+    for (int k = 0; k < 20; k++) if (k % 5 != 4) isolated_from[k] = rules.st[named[k]].queue_start;
     core_wait(100);
     read_counter(REG_CIM_DROPS, drops);
     read_status(s);
@@ -3796,9 +3963,35 @@ module cie_tb;
     note("cim: the 16 downstream roots time out with every queue paused and their flows sending");
     for (int e = 0; e < PORTS; e++) pause_iq(e, 4'hF);
     for (int q = 0; q < QUEUES; q++) drains_before[q] = drains_of[q];
-    for (int k = 0; k < 20; k++) if (k % 5 != 4) steady.push_back(named[k]);
-    steady_gap = 8;
     core_wait(c.root_timeout * 256 + 800);
+
+    // Time each root's ROOT_TIMEOUT by the first drain marker of its queue.
+    // The acceptance of its CIM comes before the allocation, and the first
+    // isolated packet after it.
+    for (int k = 0; k < 20; k++) begin
+      int q;
+      longint taken;
+      longint drained;
+      if (k % 5 == 4) continue;
+      q = 4 * (k / 5) + rules.st[named[k]].iq;
+      taken = root_taken_at[{5'h19, 7'(8 * (k / 5) + k % 5)}];
+      drained = -1;
+      for (int id = first; id < marker_next && drained < 0; id++)
+        if (markers.exists(id) && qa_queue_index(markers[id].value) == q
+            && qa_kind(markers[id].value) == KIND_DRAIN && !qa_final(markers[id].value))
+          drained = markers[id].sent;
+      if (drained < 0) begin
+        fail($sformatf("queue %0d: no drain %0d cycles after its root's CIM, ROOT_TIMEOUT %0d", q, cyc - taken, c.root_timeout));
+        continue;
+      end
+      note($sformatf("cim: queue %0d drained %0d cycles after its root's CIM and %0d after its first isolated packet",
+                     q, drained - taken, drained - isolated_from[k]));
+      if (drained - taken <= 256 * (c.root_timeout - 1))
+        fail($sformatf("queue %0d: drained %0d cycles after its root's CIM, before ROOT_TIMEOUT %0d", q, drained - taken, c.root_timeout));
+      else if (drained - isolated_from[k] > 256 * c.root_timeout + RELEASE_CYCLES)
+        fail($sformatf("queue %0d: drained %0d cycles after its first isolated packet, ROOT_TIMEOUT %0d allows %0d with the release",
+                       q, drained - isolated_from[k], c.root_timeout, 256 * c.root_timeout + RELEASE_CYCLES));
+    end
     for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
     wait_trees_free(6000, "16 downstream roots");
     steady.delete();

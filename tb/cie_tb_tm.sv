@@ -40,6 +40,7 @@ module cie_tb_tm (
   int pause_behind[4][4];
   int pause_before[4][4];
   int lose_drain[4];
+  int lose_drain_of[4][4];
   int lost_markers;
   logic [15:0] lost_value;
   int rate[4];
@@ -87,6 +88,7 @@ module cie_tb_tm (
         iq_paused[e][i] = 0;
         pause_behind[e][i] = -1;
         pause_before[e][i] = -1;
+        lose_drain_of[e][i] = -1;
       end
       for (int t = 0; t < 8; t++) assist[e][t] = 0;
     end
@@ -187,10 +189,11 @@ module cie_tb_tm (
     int i;
     e = qa_egress(value);
     i = qa_iq(value);
-    // Lose a chosen slice's next drain marker, as egress does when it
-    // flushes the marker with its queue
-    if (qa_kind(value) == KIND_DRAIN && !qa_final(value) && lose_drain[e] == ingress) begin
-      lose_drain[e] = -1;
+    // Lose a chosen slice's next drain marker, of the port or of one
+    // queue, as egress does when it flushes the marker with its queue
+    if (qa_kind(value) == KIND_DRAIN && !qa_final(value) && (lose_drain[e] == ingress || lose_drain_of[e][i] == ingress)) begin
+      if (lose_drain[e] == ingress) lose_drain[e] = -1;
+      else lose_drain_of[e][i] = -1;
       lost_markers++;
       lost_value = value;
       return;
