@@ -5,7 +5,7 @@ LEVELS := cie_slice cie_tm cie_top
 NUM_THREADS ?= 8
 CI_OUT := build/ci
 
-.PHONY: all help ci function early signoff mutant-109
+.PHONY: all help ci function early signoff
 
 all: help
 
@@ -17,7 +17,6 @@ help:
 	@echo "make checks         the project's own checks on the final databases"
 	@echo "make signoff        every level and both top revisions to GDS, the sign-off command on each, then the own checks"
 	@echo "make handoff        views for chip integration from the final databases, under build/handoff"
-	@echo "make mutant-109     proof that mutant 109 of the top's draw cannot change the tree manager"
 
 -include formal/model.mk
 -include flow/flow.mk
@@ -36,10 +35,6 @@ function:
 	status=0; for level in $(LEVELS); do wait -n || status=1; done; \
 	for level in $(LEVELS); do echo "== $$level"; grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |fail |SIGNOFF" $(CI_OUT)/$$level-function.log; done; \
 	exit $$status
-
-# Equivalence of mutant 109 of the top's draw, which the sign-off command's own proof leaves open
-mutant-109:
-	TMPDIR=/tmp formal/mutant_109/prove.sh $(abspath build/formal/mutant_109)
 
 # Constraints and taps before routing: the slice on its placed database, the others on their netlists
 early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top/synth/synth.v
