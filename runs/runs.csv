@@ -55,3 +55,7 @@ pass-10,2026-12-27,d739715 (make signoff at 19c2a41 in pass-9's clone and build 
 pass-10,2026-12-27,d739715 (make signoff at 19c2a41),cie_top,GDS (no ECO needed),17.6,0.0,19.9,0 (guides none on M8/M9),clean (0 markers),79240.3,27194,"SIGNOFF PASS (30 checks) in the sign-off run started again by hand (the first failed levels only, on a slice release report); worst partition input 284.9 ps; port skew 32.9 ps; drop 1.00%; hold +21.1 ps func, +19.9 ps shift; global route +30.4 / +45.0 ps"
 pass-10,2026-12-27,d739715 (make signoff at 19c2a41),cie_top_rev2,ECO stage (stopped),-28.3,,28.2,0 (guides none on M8/M9),0 markers routed; ECO reroute 583/501/501 markers,75820.0,29038,"routed setup -28.3 ps at SS (desc_data[783] into west lane 6), 2 pins over the slew limit; ECO repair met both, its incremental reroute stayed at 501 M1/M2 spacing markers; run stopped; global route +9.1 / +25.7 ps"
 pass-10b,2026-12-27,d739715 (cie_top_rev2-gds from its ECO stage at 1242ec5 on a copy of pass-10's build),cie_top_rev2,GDS (ECO applied),6.8,0.0,5.2,0 (guides none on M8/M9),clean (0 markers after the ECO's reroute from guides),75820.0,29038,"SIGNOFF PASS (30 checks); hold +20.0 ps func, +5.2 ps shift; port skew 31.3 ps; clock slew 26.0 ps; drop 1.487% VDD, 1.443% VSS; worst slew 257.7 ps; ECO reroute 7263/851/614/19/4/1/0"
+pass-11,2026-12-28,dba89dc (stages by make in one clone from an empty build folder; sign-off runs at b46755b),cie_slice,GDS,0.2,0.0,6.1,0,clean,11019.0,26274,"SIGNOFF FAIL (25 pass; clocks: 28 clock pins over 60 ps at TT, worst 326.3 ps; electrical: 5 pins over 320 ps at SS, worst 330.4 ps, one leaf net of the publication table's gated clock); sign-off setup +0.18 ps, hold +6.1 ps"
+pass-11,2026-12-28,dba89dc (as the slice),cie_tm,GDS,101.9,0.0,4.4,0,clean,5350.9,21806,"SIGNOFF PASS (27 checks); hold +4.4 ps at FF"
+pass-11,2026-12-28,dba89dc (as the slice),cie_top,GDS (no ECO needed),12.9,0.0,6.9,0,clean (0 markers),79240.3,27266,"SIGNOFF FAIL (28 pass; gatesim: markers run over its long-pause bound on the netlists; levels: slice fails); drop 1.16% VDD / 1.14% VSS; port skew 34.1 ps; clock slew 24.6 ps; global route +17.5 / +20.5 ps"
+pass-11,2026-12-28,dba89dc (as the slice),cie_top_rev2,global route (failed),84.4 (repair),,,17 after the repair's incremental route (M4 14 M5 1 M6 2),not run,75820.0,27591,"GRT-0116 after repair at global route; the first global route had 0 overflow; stopped there"

@@ -2,33 +2,33 @@ name,figure,value
 cie_slice,bench_cmd_to_ack_cycles,5
 cie_slice,bench_desc_to_qa_cycles,6
 cie_slice,bench_port_mdps,1278.3
-cie_slice,cell_area_um2,3555.48
+cie_slice,cell_area_um2,3704.15
 cie_slice,core_area_um2,11019
 cie_slice,die_area_um2,11247
 cie_slice,excepted_endpoints,0
 cie_slice,exceptions,1
-cie_slice,hold_slack_ns,0.010743
+cie_slice,hold_slack_ns,0.006068
 cie_slice,period_ns,1.176
-cie_slice,power_mw,30.2612
-cie_slice,setup_slack_ns,0.018474
-cie_slice,synth_cells,22450
-cie_slice,timed_endpoints,18487
-cie_slice,wire_length_um,224749
+cie_slice,power_mw,30.6999
+cie_slice,setup_slack_ns,0.000184
+cie_slice,synth_cells,22640
+cie_slice,timed_endpoints,18547
+cie_slice,wire_length_um,238745
 cie_tm,bench_cmd_to_ack_cycles,5
 cie_tm,bench_desc_to_qa_cycles,6
 cie_tm,bench_port_mdps,1278.3
-cie_tm,cell_area_um2,3289.25
+cie_tm,cell_area_um2,3278.93
 cie_tm,core_area_um2,5350.86
 cie_tm,die_area_um2,5517.36
 cie_tm,excepted_endpoints,0
 cie_tm,exceptions,1
-cie_tm,hold_slack_ns,0.011631
+cie_tm,hold_slack_ns,0.00436
 cie_tm,period_ns,1.176
-cie_tm,power_mw,10.1419
-cie_tm,setup_slack_ns,0.062096
-cie_tm,synth_cells,17487
-cie_tm,timed_endpoints,21228
-cie_tm,wire_length_um,128961
+cie_tm,power_mw,10.1457
+cie_tm,setup_slack_ns,0.101924
+cie_tm,synth_cells,17576
+cie_tm,timed_endpoints,21288
+cie_tm,wire_length_um,125932
 cie_top,bench_cmd_to_ack_cycles,5
 cie_top,bench_desc_to_qa_cycles,6
 cie_top,bench_port_mdps,1278.3
@@ -48,19 +48,19 @@ cie_top,wire_length_um,327125
 cie_top-base,bench_cmd_to_ack_cycles,5
 cie_top-base,bench_desc_to_qa_cycles,6
 cie_top-base,bench_port_mdps,1278.3
-cie_top-base,cell_area_um2,3897.77
+cie_top-base,cell_area_um2,3896.13
 cie_top-base,core_area_um2,94186.8
 cie_top-base,die_area_um2,94856.3
 cie_top-base,excepted_endpoints,614
 cie_top-base,exceptions,10
-cie_top-base,hold_slack_ns,0.014541
+cie_top-base,hold_slack_ns,0.006852
 cie_top-base,max_delays_ns,1.176
 cie_top-base,period_ns,1.176
-cie_top-base,power_mw,146.763
-cie_top-base,setup_slack_ns,0.017584
-cie_top-base,synth_cells,12806
-cie_top-base,timed_endpoints,25788
-cie_top-base,wire_length_um,329823
+cie_top-base,power_mw,15.4627
+cie_top-base,setup_slack_ns,0.01293
+cie_top-base,synth_cells,12813
+cie_top-base,timed_endpoints,25796
+cie_top-base,wire_length_um,326776
 cie_top-rev2,bench_cmd_to_ack_cycles,5
 cie_top-rev2,bench_desc_to_qa_cycles,6
 cie_top-rev2,bench_port_mdps,1278.3

@@ -21,70 +21,44 @@ partitions' pictures are in `doc/figures/`.
 
 ## Status
 
-Not released: release 1.0 waits for the tops' release runs, which were
-running when this was written. All four names sign off on the current
-flow, but from two runs on two commits, not from one `make signoff`.
+Not signed off. The RTL changed at dba89dc (lane order on a port, a drain
+that revived a freed tree, the marker timer under long pauses, the owed
+counts of stale markers and learn drops), and run pass-11
+(`runs/2026-12-28-eleventh-pass.rst`) laid every level out again from an
+empty build folder. On this machine's `signoff` 1.6d:
 
-Run pass-10 (`runs/2026-12-27-tenth-pass.rst`) is `make signoff` at
-19c2a41, in the clone and build folder of pass-9; the partitions' stages
-kept make's content stamps (their inputs are unchanged since 8557bbc,
-where that build folder started empty), and both tops were rebuilt from
-their floorplans. It was stopped in the second revision's ECO stage, and
-run pass-10b took the second revision from that stage at 1242ec5 in a
-copy of the build folder. On this machine's `signoff` 1.6d:
+- `cie_tm`: SIGNOFF PASS (27 checks). Setup +101.9 ps at SS, hold +4.4 ps
+  at FF.
+- `cie_slice`: SIGNOFF FAIL (25 pass): `clocks` and `electrical`, 28 clock
+  pins over 60 ps at TT (worst 326.3 ps) and 5 over 320 ps at SS, on a
+  leaf of the publication table's gated clock whose route detours. Setup
+  +0.18 ps, hold +6.1 ps.
+- `cie_top-base`: SIGNOFF FAIL (28 pass): `gatesim` (the markers run's
+  long-pause case over the bench's own bound on the netlists, 1959 against
+  1578 cycles; the RTL run passes) and `levels` (the slice). Setup +12.9 ps
+  at SS, hold +6.9 ps at FF, drop 1.16% VDD / 1.14% VSS, port skew
+  34.1 ps, clock slew 24.6 ps, routing, LVS and DRC pass, no ECO needed.
+- `cie_top-rev2`: stopped at global route (GRT-0116, 17 overflows after
+  the repair's incremental route).
 
-- `cie_slice`: SIGNOFF PASS (27 checks, pass-10). Setup +18.5 ps at SS,
-  hold +10.7 ps at FF, clock slew 51.1 ps at TT, port skew 49.3 ps, drop
-  1.16%. Release bars at f2e2a89: SIGNOFF PASS (28 checks).
-- `cie_tm`: SIGNOFF PASS (27 checks, pass-10). Setup +62.1 ps, hold
-  +11.6 ps, port skew 36.8 ps, drop 0.35%. Release bars at f2e2a89:
-  SIGNOFF PASS (28 checks).
-- `cie_top-base`: SIGNOFF PASS (30 checks, pass-10), in the sign-off run
-  started again by hand with the same command; the first run, in `make
-  signoff`, failed only `levels`, which had read the report of a slice
-  release run started by hand in the same build folder. Setup +17.6 ps
-  at SS, hold +21.1 ps at FF (+19.9 ps in shift), the worst partition
-  input 284.9 ps at SS against 320 ps (pass-9: 339.4 ps, the miss),
-  port-register skew 32.9 ps, clock slew 25.6 ps, drop 1.00% of VDD and
-  of VSS, routing, LVS and DRC pass, no ECO needed.
-- `cie_top-rev2`: SIGNOFF PASS (30 checks, pass-10b). Routed, it read
-  -28.3 ps of setup at SS and two pins over their slew limit; the ECO
-  stage repaired them and, since 1242ec5, routes the die again from the
-  guides (0 markers). Setup +6.8 ps at SS, hold +20.0 ps at FF (+5.2 ps in
-  shift), port-register skew 31.3 ps, clock slew 26.0 ps, drop 1.487% of
-  VDD and 1.443% of VSS, routing, LVS and DRC pass.
-
-Fixes in pass-10: the top's slew margin of 50% (19c2a41), after pass-9's
-long nets into slice 0 routed at 1.66 times their global-route estimate;
-flat timing counts the port budgets from the top's own registers
-(b59389a), as the top's sign-off does; the ECO stage's reroute from the
-guides (1242ec5), since the router restarted on a routed database leaves
-spacing markers that it does not clear.
-
-Own checks pass on both revisions (the first revision's run by hand,
-since `make signoff` was stopped before its checks): four-state
-simulation, SLVT share, utilization, channels, scan shift through every
-chain, clock skew at SS, TT and FF, flat timing in both modes at SS and
-FF, cell classes, and pin match.
-
-Release bars: at a release only the top bench counts for mutants, and a
-first release run of the slice failed `mutants` (25 of 30). The top bench
-now has directed cases for the slice's and the tree manager's survivors
-(ef7b043), and both partitions pass their release runs. `make handoff`
-has not been run on pass-10.
-
-Nothing is listed in `signoff/pending`. Open items says what stays open.
-The RTL is as frozen at d739715.
+The misses are listed in `signoff/pending`. The own checks, `make
+release` and `make handoff` were not run on pass-11. The figures in the
+tables below are those of pass-10 and pass-10b on the RTL before dba89dc,
+except where a row names pass-11, and the layout pictures are of pass-10.
+`make ci` passes at 9bd8f73. With every bench, mutants at dba89dc: slice
+30 of 30 and 19 of 20 control, tree manager 30 and 18, top 30 and 19; the
+bench cases of 19336cd kill the tree manager's and the top's survivors in
+probe runs (30 and 20 at both levels).
 
 | item | state |
 | --- | --- |
 | Specification, plan, review table | `doc/`; every review row and model rule names its test and its state on the final netlists |
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
-| RTL | every unit at full size; `PUB_DEPTH` = 17; as frozen at d739715 |
+| RTL | every unit at full size; `PUB_DEPTH` = 17; as mended at dba89dc |
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
-| Mutants | with every bench: slice 30/30 and 19/20, tree manager 27/30 and 18/20, top 30/30 and 19/20 (the one left, 109, is proved equivalent by `make mutant-109`); with the top bench alone, as at a release (ef7b043): slice 30/30 and 16/20, tree manager 29/30 and 17/20 |
+| Mutants | with every bench at dba89dc: slice 30/30 and 19/20, tree manager 30/30 and 18/20, top 30/30 and 19/20; with the cases of 19336cd (probe runs): tree manager and top 30/30 and 20/20 |
 | Layout | both partitions and the first revision routed with 0 router markers in run pass-10 (`make signoff` at 19c2a41), the first revision needing no ECO; the second revision routed with 0 markers, then through its ECO stage at 1242ec5 with 0 markers (pass-10b) |
 | Sign-off | pass-10: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); pass-10b: `cie_top-rev2` PASS (30); release bars: `cie_slice` and `cie_tm` PASS (28 each, f2e2a89) |
 | Second revision | built from the first revision's netlist and scan order (pass-10, ECO stage pass-10b); `[frozen]` logic passes against the first revision's final netlist; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-10b) |
@@ -120,7 +94,7 @@ differ, the second revision's figure follows the first's after a slash.
 | Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
 | Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 27 and 18, top 30 and 19 (the survivor 109 is proved equivalent by `make mutant-109`) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 30 and 18, top 30 and 19 (dba89dc) | sign-off `mutants` (`make function`) |
 | Placed cells | about 117,000 | 148,421 / 150,265 without fill, taps and macros, 21,039 / 21,947 of them hold buffers (each revision's chip) | `make checks` (cell-classes) |
 
 ## Building and testing
@@ -147,7 +121,6 @@ models need `rumur` (Debian package) and run outside CI.
 | `make handoff` | hand-off views under `build/handoff/NAME/` for `cie_top-base`, `cie_top-rev2`, `cie_slice`, `cie_tm`: GDS, LEF (the top's with its L outline), Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, the top's pin order and a check of each Liberty view against its block (see `doc/integration.rst`) |
 | `make release` | `signoff run --release` (the release bars: nothing may be open) for `cie_slice`, `cie_tm`, `cie_top-base` and `cie_top-rev2` on what `make signoff` built, each into `build/signoff/release-LEVEL/`; it builds nothing |
 | `make hold-paths` | the top's hold buffers by path class, at FF on the final parasitics (about 15 minutes) |
-| `make mutant-109` | the proof that mutant 109 of the top's draw cannot change the tree manager |
 | `make -C tests/reset` | both resets held low from random power-up states, on the RTL and the final netlists (Verilator and Icarus) |
 
 CI runs `bash .ci/run`, which calls `make ci`.
@@ -241,10 +214,6 @@ and what was not done are in the run records, the last one
   netlists keep them low. Gating the synchronizer's output with the pin
   cured the RTL runs but failed sign-off's reset crossing, so it was taken
   back, and the RTL runs stay a listed miss.
-- Mutant 109 of the top's draw is proved equivalent by the project's own
-  proof (`make mutant-109`), which the sign-off command does not read, so
-  its `mutants` check still lists it as surviving (19 of 20 control
-  mutants caught).
 - The bench takes 44 s on the RTL (over the 40 s that keeps `gatesim` and
   `mutants` quick), since the scrub-epoch test of mutant 106 runs 255 scrub
   passes.
