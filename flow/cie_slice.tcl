@@ -32,6 +32,11 @@ set max_layer M6
 # pub.entries[870]_reg/CLK against 60 ps; pass-5 drew the same net mostly on M5 and M6, 56.8 ps)
 set clock_min_layer M5
 
+# Clock tree: leaves that cross the flow-table SRAMs get a buffer on each side (clock_split.tcl says
+# why). The router kept a net that fed BUFx4 inputs alone on M3 and M4 as it does a leaf, and one that
+# feeds the tree's own BUFx12f on M5 and M6 (probe of pass 12 at global route).
+set clock_split_buffer BUFx12f_ASAP7_75t_L
+
 # Power grid: rails, straps and supply pins
 set strap_pitch 10.8
 set supply_pin_layer M6

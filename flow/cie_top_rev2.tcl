@@ -22,6 +22,12 @@ set scan_order_level cie_top
 # partitions).
 set balance_rounds 1
 
+# The global-route stage's incremental route after repair may end with overflow, because the stage
+# that follows routes the repaired netlist again from scratch and stops on any overflow. The
+# incremental route stopped the flow with GRT-0116 (run pass-11: 17 overflows, 14 of them on M4),
+# and a fresh route of the same netlist ended clean.
+set global_route_fresh 1
+
 # Slice 0's clock pin, on its north edge, joins the leaf net of slice 1's clock pin after the tree is
 # built. That net runs in the band channel straight south of it, and the wire between them crosses
 # slice 0 north and south on M7. Left to the tree builder, the pin got a buffer in the channel east of

@@ -40,6 +40,14 @@ if {[llength $donated]} {
 }
 detailed_placement
 
+# Split the clock leaves that cross a macro, where the level asks for it
+if {[info exists clock_split_buffer]} {
+    source $flow_dir/clock_split.tcl
+    if {[llength [split_clock_leaves $out/reports/clock_split.txt]]} {
+        detailed_placement
+    }
+}
+
 # Read the constraints again, so that port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

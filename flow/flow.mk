@@ -59,8 +59,9 @@ TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
 # Mean clock arrival at the partitions' port registers at the slow corner, which the top's tree meets
 TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency)
 
-# Levels whose routed database gets an ECO stage before fill, and the stage that fill starts from
-ECO_LEVELS := cie_top $(REVISIONS)
+# Levels whose routed database gets an ECO stage before fill, and the stage that fill starts from.
+# The stage changes nothing where the routed database meets timing and slew.
+ECO_LEVELS := cie_top $(REVISIONS) cie_slice
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
 # Levels whose global-route stage ends with a fresh route of the repaired netlist
@@ -134,7 +135,7 @@ $(BUILD_DIR)/$(1)/repair.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_place.odb 
 		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),repair)
 
-$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/cts.tcl \
+$(BUILD_DIR)/$(1)/cts.odb: $$(call stamps,$(BUILD_DIR)/$(1)/repair.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_split.tcl \
 		$(if $(filter cie_top,$(call base_level,$(1))),$(FLOW_DIR)/clock_balance.tcl $(TOP_LATENCY)) \
 		$(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
 	$$(call run_openroad,$(1),cts)

@@ -31,8 +31,12 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_hold $route_hold_margin 40 {*}[hold_setup_guard]
 detailed_placement
+set incremental_args {}
+if {[info exists global_route_fresh] && $global_route_fresh} {
+    lappend incremental_args -allow_congestion
+}
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $out/reports/congestion_repair.rpt
 check_guide_layers
 
 estimate_parasitics -global_routing
