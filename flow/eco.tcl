@@ -16,10 +16,26 @@ foreach {name value} {
 }
 
 # The routed database with the functional constraints at the slow and the fast corner, timed on the
-# parasitics that the extraction stage wrote from it
-open_stage detail_route
+# parasitics that the extraction stage wrote from it. The shift mode's round opens the functional
+# round's database and repairs hold alone.
+if {![info exists eco_mode]} {
+    set eco_mode func
+}
+if {$eco_mode eq "shift"} {
+    if {[info exists shift_hold_scan_only] && $shift_hold_scan_only} {
+        error "the shift mode's ECO does not keep repair off the scan flops' data pins, which this level asks for"
+    }
+    set eco_from eco
+    set ::clock_tree_built 1
+    set report_name eco_shift
+} else {
+    set eco_from detail_route
+    set report_name eco
+    file delete -force $out/reports/eco_drc.rpt
+}
+open_stage $eco_from
 foreach corner [sta::get_scenes] {
-    read_spef -corner $corner $out/detail_route.spef
+    read_spef -corner $corner $out/$eco_from.spef
 }
 add_corner_port_references
 
@@ -46,7 +62,7 @@ proc worst_slacks {} {
 
 lassign [worst_slacks] setup_before hold_before
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-set log [open $out/reports/eco.txt w]
+set log [open $out/reports/$report_name.txt w]
 puts $log [format "before setup_ps %.1f hold_ps %.1f" $setup_before $hold_before]
 
 # Pins over their slew limit on the extracted routes. The global-route stage repairs slew to the limit
@@ -59,7 +75,11 @@ puts $log "before slew_violations $slew_before"
 # Read the nets that the detailed router left with violations
 set block [ord::get_db_block]
 set drc_nets {}
-set source [open $out/reports/route_drc.rpt]
+set drc_report $out/reports/route_drc.rpt
+if {$eco_from eq "eco" && [file exists $out/reports/eco_drc.rpt]} {
+    set drc_report $out/reports/eco_drc.rpt
+}
+set source [open $drc_report]
 while {[gets $source line] >= 0} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
@@ -73,6 +93,10 @@ close $source
 puts "ECO: [dict size $drc_nets] nets with router violations"
 puts $log "router_violation_nets [dict size $drc_nets] [dict keys $drc_nets]"
 
+if {$eco_mode eq "shift"} {
+    set setup_before 0
+    set slew_before 0
+}
 if {$setup_before >= 0 && $hold_before >= $eco_hold_floor && $slew_before == 0 && ![dict size $drc_nets]} {
     puts $log "no repair: nothing misses"
     close $log
@@ -162,8 +186,11 @@ proc keep_routed {reason} {
     puts "ECO: not applied, $reason; the routed database goes on unchanged"
     puts $log "eco_applied no: $reason"
     close $log
-    file copy -force $out/detail_route.odb $out/eco.odb
-    puts "Wrote $out/eco.odb as a copy of $out/detail_route.odb"
+    global eco_from
+    if {$eco_from ne "eco"} {
+        file copy -force $out/$eco_from.odb $out/eco.odb
+        puts "Wrote $out/eco.odb as a copy of $out/$eco_from.odb"
+    }
     exit
 }
 
@@ -171,10 +198,10 @@ proc keep_routed {reason} {
 # (pass-3: DRT-1231 on a lane-7 skid register's D pin); that pin's net then loses its wires too,
 # and the routing starts again.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $out/reports/${report_name}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
         break
     }
-    set stage_log [open $out/logs/eco.log]
+    set stage_log [open $out/logs/$report_name.log]
     set text [read $stage_log]
     close $stage_log
     set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
@@ -204,8 +231,8 @@ proc router_markers {file} {
     close $source
     return $count
 }
-set markers_before [router_markers $out/reports/route_drc.rpt]
-set markers_after [router_markers $out/reports/eco_drc.rpt]
+set markers_before [router_markers $drc_report]
+set markers_after [router_markers $out/reports/${report_name}_drc.rpt]
 puts $log "router_markers $markers_before before, $markers_after after"
 if {$markers_after > $markers_before} {
     keep_routed "its routing left $markers_after router markers, against $markers_before before it"

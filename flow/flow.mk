@@ -64,6 +64,9 @@ TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency
 ECO_LEVELS := cie_top $(REVISIONS) cie_slice
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
+# ECO levels whose stage also repairs hold in the shift mode, on the functional round's database
+SHIFT_ECO_LEVELS := cie_slice
+
 # Levels whose global-route stage ends with a fresh route of the repaired netlist
 # (global_route_final.tcl says why; the first revision's clock routes need none)
 FRESH_ROUTE_LEVELS := $(REVISIONS)
@@ -155,9 +158,12 @@ $(BUILD_DIR)/$(1)/detail_route.odb: $$(call stamps,$(BUILD_DIR)/$(1)/global_rout
 	$$(call run_openroad,$(1),detail_route)
 
 $(BUILD_DIR)/$(1)/eco.odb: $$(call stamps,$(BUILD_DIR)/$(1)/detail_route.odb $(FLOW_DIR)/extract.tcl \
-		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)))
+		$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(call OPEN_SCRIPTS,$(1)) \
+		$(if $(filter $(1),$(SHIFT_ECO_LEVELS)),$(FLOW_DIR)/extract_eco.tcl $(FLOW_DIR)/eco_shift.tcl constraints/$(call base_level,$(1)).shift.sdc))
 	$$(call run_openroad,$(1),extract)
 	$$(call run_openroad,$(1),eco)
+	$(if $(filter $(1),$(SHIFT_ECO_LEVELS)),$$(call run_openroad,$(1),extract_eco))
+	$(if $(filter $(1),$(SHIFT_ECO_LEVELS)),$$(call run_openroad,$(1),eco_shift,shift))
 
 $(BUILD_DIR)/$(1)/fill.odb: $$(call stamps,$(BUILD_DIR)/$(1)/$(call routed_stage,$(1)).odb $(FLOW_DIR)/fill.tcl \
 		$(call OPEN_SCRIPTS,$(1)))
