@@ -3647,20 +3647,48 @@ module cie_tb;
   // that keeps sending. Every queue runs for RUN_CYCLES of every
   // PAUSE_PERIOD cycles at its own phase, with pauses much longer than
   // MARKER_TIMEOUT, while all sixteen trees are released together.
+  //
+  // A run must give back everything queued before it. That is up to 16
+  // markers (four generations from four slices) and one packet of the
+  // queue's flow every 32 cycles, 17 in a period. Egress takes two items of
+  // a port in a cycle and at most one marker, so every cycle takes a marker
+  // or two packets, and 16 + 9 = 25 cycles empty the queue while the port's
+  // normal queues are idle. RUN_CYCLES is 32, the phase step, so that the
+  // runs of two queues never overlap, and run_emptied checks each run.
   localparam int PAUSE_PERIOD = 520;
-  localparam int RUN_CYCLES = 18;
+  localparam int RUN_CYCLES = 32;
 
   bit pausing;
 
   task automatic pause_in_turn();
+    longint run_from[QUEUES];
+    bit paused;
+    int q;
+    for (q = 0; q < QUEUES; q++) run_from[q] = -1;
     while (pausing) begin
       for (int e = 0; e < PORTS; e++)
-        for (int i = 0; i < 4; i++)
-          u_tm.iq_paused[e][i] = ((cyc + 32 * (4 * e + i)) % PAUSE_PERIOD) >= RUN_CYCLES;
+        for (int i = 0; i < 4; i++) begin
+          q = 4 * e + i;
+          paused = ((cyc + 32 * q) % PAUSE_PERIOD) >= RUN_CYCLES;
+          if (!paused && u_tm.iq_paused[e][i]) run_from[q] = cyc;
+          if (paused && !u_tm.iq_paused[e][i] && run_from[q] >= 0) run_emptied(e, i, run_from[q]);
+          u_tm.iq_paused[e][i] = paused;
+        end
       @(negedge clk_core);
     end
     for (int e = 0; e < PORTS; e++) pause_iq(e, 4'h0);
   endtask
+
+  // Check that a run gave back every marker queued before it, as the bound
+  // of the release assumes
+  function automatic void run_emptied(int e, int i, longint from);
+    foreach (u_tm.isolation_queue[e][i][k])
+      if (u_tm.isolation_queue[e][i][k].marker && u_tm.isolation_queue[e][i][k].arrived <= from) begin
+        fail($sformatf("queue %0d: a run of %0d cycles left marker %h, queued in cycle %0d, so the case did not line up",
+                       4 * e + i, RUN_CYCLES, u_tm.isolation_queue[e][i][k].value, u_tm.isolation_queue[e][i][k].arrived));
+        return;
+      end
+  endfunction
 
   task automatic markers_long_pauses(cfg_t c);
     cfg_t fast;
@@ -3721,7 +3749,10 @@ module cie_tb;
     // second. That run returns them, and a final marker that misses it
     // returns in the third run, with the drain sent again behind it. Every
     // release therefore ends within three periods and a run of its first
-    // drain, which the last returned marker of its queue shows.
+    // drain, which the last returned marker of its queue shows. This holds
+    // only while each run empties its queue (see RUN_CYCLES). With shorter
+    // runs the current markers can stay behind the older ones in every run,
+    // and no bound exists.
     bound = 3 * PAUSE_PERIOD + RUN_CYCLES;
     first = marker_next;
     released_at = cyc;
@@ -4039,6 +4070,24 @@ module cie_tb;
   // ---------------------------------------------------------------------
   // Start
 
+  real fab_offset;
+
+  // Edges fall on whole picoseconds, clk_core's at multiples of its half
+  // period and clk_fab's at the offset plus multiples of its own
+  function automatic bit clocks_meet(real core_ns, real fab_ns, real offset_ns);
+    longint a;
+    longint b;
+    longint t;
+    a = longint'(core_ns * 500.0);
+    b = longint'(fab_ns * 500.0);
+    while (b != 0) begin
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    return longint'(offset_ns * 1000.0) % a == 0;
+  endfunction
+
   initial begin
     period_core = 1.176;
     period_fab = 2.5;
@@ -4167,10 +4216,19 @@ module cie_tb;
     for (int t = 0; t < 128; t++) tree_allocs[t] = 0;
     core_reset_begin();
 
+    // Start clk_fab 371 ps late, an odd number of picoseconds, so that no
+    // clk_fab edge falls in the time step of a clk_core edge. The blocks of
+    // the two clocks share the random numbers, the bus jobs and the CIM
+    // queues, and Verilator orders two blocks that wake in one time step
+    // differently from one build to the next (RTL or netlist).
+    fab_offset = 0.371;
+    if (clocks_meet(period_core, period_fab, fab_offset))
+      fail($sformatf("clk_core %.3f ns and clk_fab %.3f ns started %.3f ns later have edges in the same time step",
+                     period_core, period_fab, fab_offset));
     fork
       forever #(period_core / 2.0) clk_core = ~clk_core;
       begin
-        #0.37;
+        #(fab_offset);
         forever #(period_fab / 2.0) clk_fab = ~clk_fab;
       end
     join_none
