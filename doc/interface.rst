@@ -598,9 +598,10 @@ then stays draining (or purging) until the late markers return. They are
 stale and counted, and the release ends without a reset. A queue that runs
 for R cycles in every L, with pauses longer than the timeout, ends its
 release within 3 L + R cycles of its first drain marker, as long as each
-run can give back every marker queued before it (up to 16, four
-generations from four slices, at one a cycle). With shorter runs a release
-can take more rounds, and no bound is given for it.
+run can give back everything queued before it: the markers (up to 16, four
+generations from four slices, at one a cycle) and the packets queued among
+them. With shorter runs a release can take more rounds, and no bound is
+given for it.
 
 A marker that egress never returns (for example, one flushed with its
 queue) stays outstanding. The drain sent again at the timeout is answered,

@@ -3210,7 +3210,8 @@ module cie_tb;
     markers_one_slice_overdue(c);
     markers_lost_for_good(c);
     markers_drain_of_freed_tree(c);
-    markers_long_pauses(c);
+    markers_long_pauses(c, SHORT_RUN_CYCLES);
+    markers_long_pauses(c, BOUNDED_RUN_CYCLES);
     markers_each_slice_lost(c);
     markers_stale_bursts();
     drain_all("markers");
@@ -3644,21 +3645,25 @@ module cie_tb;
   endtask
 
   // Sixteen downstream roots, one on every isolation queue, each with a flow
-  // that keeps sending. Every queue runs for RUN_CYCLES of every
+  // that keeps sending. Every queue runs for run_cycles of every
   // PAUSE_PERIOD cycles at its own phase, with pauses much longer than
   // MARKER_TIMEOUT, while all sixteen trees are released together.
   //
-  // A run must give back everything queued before it. That is up to 16
-  // markers (four generations from four slices) and one packet of the
-  // queue's flow every 32 cycles, 17 in a period. Egress takes two items of
-  // a port in a cycle and at most one marker, so every cycle takes a marker
-  // or two packets, and 16 + 9 = 25 cycles empty the queue while the port's
-  // normal queues are idle. RUN_CYCLES is 32, the phase step, so that the
-  // runs of two queues never overlap, and run_emptied checks each run.
+  // The release has a bound only when a run gives back everything queued
+  // before it. That is up to 16 markers (four generations from four slices)
+  // and one packet of the queue's flow every 32 cycles, 17 in a period.
+  // Egress takes two items of a port in a cycle and at most one marker, so
+  // every cycle takes a marker or two packets, and 16 + 9 = 25 cycles empty
+  // the queue while the port's normal queues are idle. BOUNDED_RUN_CYCLES is
+  // 32, the phase step, so that the runs of two queues never overlap, and
+  // run_emptied checks each run. Runs of SHORT_RUN_CYCLES can't empty the
+  // queue, so there every release must only end.
   localparam int PAUSE_PERIOD = 520;
-  localparam int RUN_CYCLES = 32;
+  localparam int SHORT_RUN_CYCLES = 18;
+  localparam int BOUNDED_RUN_CYCLES = 32;
 
   bit pausing;
+  int run_cycles;
 
   task automatic pause_in_turn();
     longint run_from[QUEUES];
@@ -3669,9 +3674,10 @@ module cie_tb;
       for (int e = 0; e < PORTS; e++)
         for (int i = 0; i < 4; i++) begin
           q = 4 * e + i;
-          paused = ((cyc + 32 * q) % PAUSE_PERIOD) >= RUN_CYCLES;
+          paused = ((cyc + 32 * q) % PAUSE_PERIOD) >= run_cycles;
           if (!paused && u_tm.iq_paused[e][i]) run_from[q] = cyc;
-          if (paused && !u_tm.iq_paused[e][i] && run_from[q] >= 0) run_emptied(e, i, run_from[q]);
+          if (paused && !u_tm.iq_paused[e][i] && run_from[q] >= 0 && run_cycles >= BOUNDED_RUN_CYCLES)
+            run_emptied(e, i, run_from[q]);
           u_tm.iq_paused[e][i] = paused;
         end
       @(negedge clk_core);
@@ -3685,12 +3691,12 @@ module cie_tb;
     foreach (u_tm.isolation_queue[e][i][k])
       if (u_tm.isolation_queue[e][i][k].marker && u_tm.isolation_queue[e][i][k].arrived <= from) begin
         fail($sformatf("queue %0d: a run of %0d cycles left marker %h, queued in cycle %0d, so the case did not line up",
-                       4 * e + i, RUN_CYCLES, u_tm.isolation_queue[e][i][k].value, u_tm.isolation_queue[e][i][k].arrived));
+                       4 * e + i, run_cycles, u_tm.isolation_queue[e][i][k].value, u_tm.isolation_queue[e][i][k].arrived));
         return;
       end
   endfunction
 
-  task automatic markers_long_pauses(cfg_t c);
+  task automatic markers_long_pauses(cfg_t c, int run);
     cfg_t fast;
     int flows[PORTS][4];
     logic [11:0] roots[PORTS][4];
@@ -3704,7 +3710,7 @@ module cie_tb;
     longint ended;
     logic [31:0] s;
     note($sformatf("markers: sixteen trees released together, each queue paused %0d of every %0d cycles, MARKER_TIMEOUT 8",
-                   PAUSE_PERIOD - RUN_CYCLES, PAUSE_PERIOD));
+                   PAUSE_PERIOD - run, PAUSE_PERIOD));
     traffic_all(0);
     wait_quiet();
     wait_tm_empty();
@@ -3734,6 +3740,7 @@ module cie_tb;
     for (int e = 0; e < PORTS; e++)
       for (int k = 0; k < 4; k++) steady.push_back(flows[e][k]);
     steady_gap = 32;
+    run_cycles = run;
     pausing = 1;
     fork
       pause_in_turn();
@@ -3750,10 +3757,10 @@ module cie_tb;
     // returns in the third run, with the drain sent again behind it. Every
     // release therefore ends within three periods and a run of its first
     // drain, which the last returned marker of its queue shows. This holds
-    // only while each run empties its queue (see RUN_CYCLES). With shorter
-    // runs the current markers can stay behind the older ones in every run,
-    // and no bound exists.
-    bound = 3 * PAUSE_PERIOD + RUN_CYCLES;
+    // only while each run empties its queue (see BOUNDED_RUN_CYCLES). With
+    // shorter runs the current markers can stay behind the older ones in
+    // every run, and no bound exists.
+    bound = 3 * PAUSE_PERIOD + run;
     first = marker_next;
     released_at = cyc;
     for (int e = 0; e < PORTS; e++)
@@ -3786,11 +3793,14 @@ module cie_tb;
       note($sformatf("markers: queue %0d drained from cycle %0d to %0d (%0d cycles), %0d drain markers",
                      q, start, last, last - start, drains_of[q] - drains_before[q]));
       if (start < 0) fail($sformatf("queue %0d: no drain marker after the release CIM of its root", q));
-      else if (last - start > bound)
+      else if (run >= BOUNDED_RUN_CYCLES && last - start > bound)
         fail($sformatf("queue %0d: release took %0d cycles from its first drain marker, the bound is %0d", q, last - start, bound));
       if (last - start > longest) longest = last - start;
     end
-    note($sformatf("markers: longest release under long pauses %0d cycles, bound %0d", longest, bound));
+    if (run >= BOUNDED_RUN_CYCLES)
+      note($sformatf("markers: longest release under long pauses %0d cycles, bound %0d", longest, bound));
+    else
+      note($sformatf("markers: longest release under long pauses %0d cycles, runs too short for a bound", longest));
 
     // Stop the pauses and the flows, and let every release end
     pausing = 0;
@@ -3798,6 +3808,11 @@ module cie_tb;
     steady.delete();
     steady_gap = 4;
     wait_trees_free(4000, "releases after long pauses");
+
+    // Forget the final markers of the freed queues, since the next case
+    // gives its new trees the same queues and can draw the same generations
+    for (int s = 0; s < PORTS; s++)
+      for (int q = 0; q < QUEUES; q++) final_gen[s][q] = -1;
     read_counter(REG_STALE_MARKERS, stale);
     note($sformatf("markers: STALE_MARKERS went from %0d to %0d", stale_before, stale));
     wait_tm_empty();
