@@ -225,5 +225,14 @@ balanced with ``clk_core``, because the shift mode times both as one tester
 clock. The top's clock wires use M5 to M7, so that a branch can cross a
 partition on M7.
 
+In the slice, the publication table's gated clocks reach registers on both
+sides of the west SRAM column, and the tree builder places their buffers at
+the column's west edge. The global router holds only the tree's inner nets
+to M5 and above and routes a leaf net as a signal, so such a leaf can go
+round the column on M3 and M4. After the tree is built, every leaf that
+crosses a macro therefore gets a buffer for its loads on each side, and the
+leaf then drives only buffers, which the router keeps on M5 and M6 over the
+SRAM.
+
 SLVT cells are at most 25% of each level's cells. The flow repairs at the
 slow and the fast corner.
