@@ -56,10 +56,11 @@ set repair_origins {
 }
 
 # Classes of the cells that a stage adds, by the name that the stage gives them. Clock tree synthesis
-# names its buffers clkbuf_*, its delay buffers delaybuf_* and its dummy loads clkload*. Hold repair
-# names its cells hold*, and they stay so when setup repair resizes them later.
+# names its buffers clkbuf_*, its delay buffers delaybuf_* and its dummy loads clkload*, and the
+# split of clock leaves across macros its buffers clksplit_*. Hold repair names its cells hold*, and
+# they stay so when setup repair resizes them later.
 set name_classes [list \
-    clock_tree    {clkbuf_* clkload* delaybuf_*} \
+    clock_tree    {clkbuf_* clkload* delaybuf_* clksplit_*} \
     clock_balance {clkbal_*} \
     hold          {hold*} \
     repair        [concat {*}[dict values $repair_origins]]]

@@ -45,7 +45,7 @@ OPENROAD_CHECK = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 checks: xcheck slvt-share utilization channels clock-path-slew flat-timing scan-shift clock-skew pin-match cell-classes
 
 checks-selftest: xcheck-selftest slvt-share-selftest utilization-selftest channels-selftest \
-	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest pin-match-selftest \
+	clock-path-slew-selftest flat-timing-selftest scan-shift-selftest clock-skew-selftest clock-skew-levels-selftest pin-match-selftest \
 	cell-classes-selftest
 
 # Four-state simulation of the top
@@ -178,7 +178,7 @@ SKEW_RUNS := $(foreach level,$(CHECK_LEVELS),$(addprefix $(level)-,$(SKEW_CORNER
 SKEW_LIMIT_PCT := 5
 SKEW_LIMIT_PS := 30
 
-.PHONY: clock-skew clock-skew-selftest $(addprefix clock-skew-,$(SKEW_RUNS))
+.PHONY: clock-skew clock-skew-selftest clock-skew-levels-selftest $(addprefix clock-skew-,$(SKEW_RUNS))
 
 # A partition's view is dated against the content stamp of its database where the flow keeps one,
 # because a database rewritten with the same content leaves its views in place.
@@ -188,6 +188,7 @@ define clock_skew_run
 	LEVEL=$(1) CORNER=$(2) OUT=$(3) NETLIST=$(BUILD_DIR)/$(call level_dir,$(1))/final.v SPEF=$(4) SDC=constraints/$(1).func.sdc \
 	LIMIT_PCT=$(SKEW_LIMIT_PCT) LIMIT_PS=$(SKEW_LIMIT_PS) \
 	$(foreach partition,$(CHECK_PARTITIONS),VIEW_$(partition)=$(BUILD_DIR)/$(partition)/views/$(partition)_$(2).lib \
+	LATENCY_$(partition)=$(BUILD_DIR)/$(partition)/views/$(partition)_$(2).latency \
 	DB_$(partition)=$(call SKEW_DATABASE,$(partition)))
 endef
 
@@ -207,6 +208,16 @@ clock-skew-selftest:
 	$(PYTHON) scripts/expect_failure.py \
 		--expect "CLOCK SKEW FAIL: cie_tm tt clk_core [0-9]+ of [0-9]+ port registers beyond .* at $$(cat $(CHECK_OUT)/selftest/skew/cie_tm.spef.register)/CLK" \
 		--log $(CHECK_OUT)/selftest/skew/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl
+
+# The top's check across the levels, with the slice's published port-register arrival moved 100 ps late
+clock-skew-levels-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest/skew_levels
+	awk '$$1 == "mean_arrival_ps" { $$2 += 100 } { print }' $(BUILD_DIR)/cie_slice/views/cie_slice_ss.latency \
+		> $(CHECK_OUT)/selftest/skew_levels/cie_slice_ss.latency
+	$(call clock_skew_run,cie_top,ss,$(CHECK_OUT)/selftest/skew_levels,$(BUILD_DIR)/$(call level_dir,cie_top)/final.spef) \
+	LATENCY_cie_slice=$(CHECK_OUT)/selftest/skew_levels/cie_slice_ss.latency \
+	$(PYTHON) scripts/expect_failure.py --expect "CLOCK SKEW FAIL: cie_top ss u_slice[0-3] registers [0-9.]+ ps from the top registers" \
+		--log $(CHECK_OUT)/selftest/skew_levels/check.log -- $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl
 
 # The checks on the second revision of the top, the partitions' again with it
 checks-rev2:

@@ -271,8 +271,17 @@ if {$level eq "cie_top"} {
             continue
         }
 
-        # Take the middle of the view's earliest and latest register as the insertion delay
-        set insertion [expr {($early + $late) / 2.0}]
+        # Take the mean arrival at the partition's port registers, which its views publish and the
+        # top's tree is built to. The middle of the view's earliest and latest register read 30 ps
+        # late once the slice's publication table sat behind split clock leaves (run pass-12:
+        # 300.4 ps against a port-register mean of 270.3 ps at SS).
+        set latency_file [require $::env(LATENCY_$partition)]
+        set source [open $latency_file]
+        set found [regexp -line {^mean_arrival_ps\s+([-0-9.]+)$} [read $source] -> insertion]
+        close $source
+        if {!$found} {
+            stop "$latency_file gives no mean_arrival_ps"
+        }
         set period [get_property [get_clocks $clock] period]
         set limit [expr {max($limit_pct * $period / 100.0, $limit_ps)}]
         set instances [get_cells -filter "ref_name == $partition" *]
