@@ -59,3 +59,7 @@ pass-11,2026-12-28,dba89dc (stages by make in one clone from an empty build fold
 pass-11,2026-12-28,dba89dc (as the slice),cie_tm,GDS,101.9,0.0,4.4,0,clean,5350.9,21806,"SIGNOFF PASS (27 checks); hold +4.4 ps at FF"
 pass-11,2026-12-28,dba89dc (as the slice),cie_top,GDS (no ECO needed),12.9,0.0,6.9,0,clean (0 markers),79240.3,27266,"SIGNOFF FAIL (28 pass; gatesim: markers run over its long-pause bound on the netlists; levels: slice fails); drop 1.16% VDD / 1.14% VSS; port skew 34.1 ps; clock slew 24.6 ps; global route +17.5 / +20.5 ps"
 pass-11,2026-12-28,dba89dc (as the slice),cie_top_rev2,global route (failed),84.4 (repair),,,17 after the repair's incremental route (M4 14 M5 1 M6 2),not run,75820.0,27591,"GRT-0116 after repair at global route; the first global route had 0 overflow; stopped there"
+pass-12,2026-12-28,dba89dc (pass-11's build folder; flow 666997e and 143a9ef; sign-off runs at f115828),cie_slice,GDS (ECO: shift-mode round applied),4.6,0.0,10.1,0,clean (0 markers after the ECO's reroute),11019.0,26222,"SIGNOFF PASS (27 checks); clock split 103 BUFx12f on 53 leaves; clock-pin slew 53.9 ps at TT (pass-11: 326.3 ps); first sign-off run failed hold/shift/FF -13.4 ps (scan_en to pub.entries[849]_reg/SE), mended by the shift-mode ECO round (1 cell); drop 1.13% VDD / 0.97% VSS; port skew 20.3 ps; global route +4.5 ps"
+pass-12,2026-12-28,dba89dc (as the slice),cie_tm,GDS (unchanged from pass-11),101.9,0.0,4.4,0,clean,5350.9,21806,"SIGNOFF PASS (27 checks); clock-tree and global-route stages rerun by make with the same databases; mutants 30/30 and 20/20 with the bench of d6d0df8"
+pass-12,2026-12-28,dba89dc (as the slice),cie_top,GDS (no ECO needed),21.3,0.0,21.1,0,clean (0 markers),79240.3,27052,"SIGNOFF PASS (30 checks); hold +5.7 ps in shift; drop 1.17% VDD / 1.15% VSS; port skew 36.3 ps; clock slew 25.2 ps; balanced to the slice views before its shift-mode ECO (270.18 against 270.33 ps); own checks pass; global route +17.5 ps"
+pass-12,2026-12-28,dba89dc (as the slice),cie_top_rev2,GDS (no ECO needed),0.13,0.0,24.4,0 (guides none on M8/M9),clean (0 markers),75820.0,29022,"SIGNOFF PASS (30 checks); hold +8.8 ps in shift; drop 1.43% VDD / 1.38% VSS; port skew 34.1 ps; clock slew 28.1 ps; own flat timing at SS -0.7 ps (listed); first sign-off run failed rebuilt (no pin order written, the command run without make); global route +8.8 / +24.2 ps"

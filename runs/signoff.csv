@@ -2,18 +2,18 @@ name,figure,value
 cie_slice,bench_cmd_to_ack_cycles,5
 cie_slice,bench_desc_to_qa_cycles,6
 cie_slice,bench_port_mdps,1278.3
-cie_slice,cell_area_um2,3704.15
+cie_slice,cell_area_um2,3706.08
 cie_slice,core_area_um2,11019
 cie_slice,die_area_um2,11247
 cie_slice,excepted_endpoints,0
 cie_slice,exceptions,1
-cie_slice,hold_slack_ns,0.006068
+cie_slice,hold_slack_ns,0.010059
 cie_slice,period_ns,1.176
-cie_slice,power_mw,30.6999
-cie_slice,setup_slack_ns,0.000184
+cie_slice,power_mw,30.5597
+cie_slice,setup_slack_ns,0.004634
 cie_slice,synth_cells,22640
 cie_slice,timed_endpoints,18547
-cie_slice,wire_length_um,238745
+cie_slice,wire_length_um,237697
 cie_tm,bench_cmd_to_ack_cycles,5
 cie_tm,bench_desc_to_qa_cycles,6
 cie_tm,bench_port_mdps,1278.3
@@ -48,32 +48,32 @@ cie_top,wire_length_um,327125
 cie_top-base,bench_cmd_to_ack_cycles,5
 cie_top-base,bench_desc_to_qa_cycles,6
 cie_top-base,bench_port_mdps,1278.3
-cie_top-base,cell_area_um2,3896.13
+cie_top-base,cell_area_um2,3875.89
 cie_top-base,core_area_um2,94186.8
 cie_top-base,die_area_um2,94856.3
 cie_top-base,excepted_endpoints,614
 cie_top-base,exceptions,10
-cie_top-base,hold_slack_ns,0.006852
+cie_top-base,hold_slack_ns,0.005651
 cie_top-base,max_delays_ns,1.176
 cie_top-base,period_ns,1.176
-cie_top-base,power_mw,15.4627
-cie_top-base,setup_slack_ns,0.01293
+cie_top-base,power_mw,147.828
+cie_top-base,setup_slack_ns,0.021259
 cie_top-base,synth_cells,12813
 cie_top-base,timed_endpoints,25796
-cie_top-base,wire_length_um,326776
+cie_top-base,wire_length_um,326590
 cie_top-rev2,bench_cmd_to_ack_cycles,5
 cie_top-rev2,bench_desc_to_qa_cycles,6
 cie_top-rev2,bench_port_mdps,1278.3
-cie_top-rev2,cell_area_um2,4108.4
+cie_top-rev2,cell_area_um2,4085.42
 cie_top-rev2,core_area_um2,94186.8
 cie_top-rev2,die_area_um2,94856.3
 cie_top-rev2,excepted_endpoints,614
 cie_top-rev2,exceptions,10
-cie_top-rev2,hold_slack_ns,0.005206
+cie_top-rev2,hold_slack_ns,0.008767
 cie_top-rev2,max_delays_ns,1.176
 cie_top-rev2,period_ns,1.176
-cie_top-rev2,power_mw,147.902
-cie_top-rev2,setup_slack_ns,0.006752
-cie_top-rev2,synth_cells,12806
-cie_top-rev2,timed_endpoints,25788
-cie_top-rev2,wire_length_um,376684
+cie_top-rev2,power_mw,148.627
+cie_top-rev2,setup_slack_ns,0.000128
+cie_top-rev2,synth_cells,12813
+cie_top-rev2,timed_endpoints,25796
+cie_top-rev2,wire_length_um,373821

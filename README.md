@@ -10,45 +10,47 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_pass10_routed.png)
+![Top level after routing](doc/figures/cie_top_pass12_routed.png)
 
 The picture shows the first revision of the L-shaped top after routing
-(run pass-10, its final database from `make signoff` at 19c2a41, written
-by the flow's `image.tcl`), with the four slices and the tree manager as
-blocks. The second revision from run pass-10b is
-`doc/figures/cie_top_rev2_pass10b_routed.png`. Earlier pictures and the
-partitions' pictures are in `doc/figures/`.
+(run pass-12, its final database, written by the flow's `image.tcl`),
+with the four slices and the tree manager as blocks. The second revision
+and the slice from the same run are
+`doc/figures/cie_top_rev2_pass12_routed.png` and
+`doc/figures/cie_slice_pass12_routed.png`. Earlier pictures are in
+`doc/figures/`.
 
 ## Status
 
-Not signed off. The RTL changed at dba89dc (lane order on a port, a drain
-that revived a freed tree, the marker timer under long pauses, the owed
-counts of stale markers and learn drops), and run pass-11
-(`runs/2026-12-28-eleventh-pass.rst`) laid every level out again from an
-empty build folder. On this machine's `signoff` 1.6d:
+Not signed off as one `make signoff`, although each of the four names
+gave SIGNOFF PASS in run pass-12 (`runs/2026-12-28-twelfth-pass.rst`) on
+this machine's `signoff` 1.6d. The RTL is that of dba89dc. Run pass-12
+took pass-11's build folder, and make reran the stages that the flow
+changes of 666997e and 143a9ef reached. The sign-off runs ran at f115828
+(bench of d6d0df8):
 
-- `cie_tm`: SIGNOFF PASS (27 checks). Setup +101.9 ps at SS, hold +4.4 ps
-  at FF.
-- `cie_slice`: SIGNOFF FAIL (25 pass): `clocks` and `electrical`, 28 clock
-  pins over 60 ps at TT (worst 326.3 ps) and 5 over 320 ps at SS, on a
-  leaf of the publication table's gated clock whose route detours. Setup
-  +0.18 ps, hold +6.1 ps.
-- `cie_top-base`: SIGNOFF FAIL (28 pass): `gatesim` (the markers run's
-  long-pause case over the bench's own bound on the netlists, 1959 against
-  1578 cycles; the RTL run passes) and `levels` (the slice). Setup +12.9 ps
-  at SS, hold +6.9 ps at FF, drop 1.16% VDD / 1.14% VSS, port skew
-  34.1 ps, clock slew 24.6 ps, routing, LVS and DRC pass, no ECO needed.
-- `cie_top-rev2`: stopped at global route (GRT-0116, 17 overflows after
-  the repair's incremental route).
+- `cie_slice`: SIGNOFF PASS (27 checks). Setup +4.6 ps at SS, hold
+  +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT (pass-11:
+  326.3 ps), drop 1.13%.
+- `cie_tm`: SIGNOFF PASS (27). Setup +101.9 ps, hold +4.4 ps.
+- `cie_top-base`: SIGNOFF PASS (30). Setup +21.3 ps at SS, hold +21.1 ps
+  at FF (+5.7 ps in shift), drop 1.17% VDD / 1.15% VSS, port skew
+  36.3 ps, clock slew 25.2 ps, no ECO needed.
+- `cie_top-rev2`: SIGNOFF PASS (30). Setup +0.13 ps at SS, hold +24.4 ps at FF
+  (+8.8 ps in shift), drop 1.43% VDD / 1.38% VSS, port skew 34.1 ps, clock
+  slew 28.1 ps, no ECO needed.
 
-The misses are listed in `signoff/pending`. The own checks, `make
-release` and `make handoff` were not run on pass-11. The figures in the
-tables below are those of pass-10 and pass-10b on the RTL before dba89dc,
-except where a row names pass-11, and the layout pictures are of pass-10.
-`make ci` passes at 9bd8f73. With every bench, mutants at dba89dc: slice
-30 of 30 and 19 of 20 control, tree manager 30 and 18, top 30 and 19; the
-bench cases of 19336cd kill the tree manager's and the top's survivors in
-probe runs (30 and 20 at both levels).
+What keeps this from a sign-off: the tops were balanced to the slice's
+views from before its shift-mode ECO (a mean port-register arrival
+0.15 ps earlier), so make would rebuild both tops from their clock trees,
+and the runs were not one `make signoff` from an empty folder. The own
+checks pass on the first revision; on the second, flat timing misses
+setup at SS by 0.7 ps (`cim_rx_data[165]` into north port 2), listed in
+`signoff/pending`. `make release` and `make handoff` were not run on
+pass-12. `make ci` passes at 82f4149 (1,226 s from a clean clone with
+an empty HOME). Figures below are pass-12's where a row names it,
+otherwise pass-10's and pass-10b's on the RTL before dba89dc. With every bench at d6d0df8, mutants: slice 30 of 30 and 19 of
+20 control, tree manager 30 and 20, top 30 and 20.
 
 | item | state |
 | --- | --- |
@@ -56,20 +58,18 @@ probe runs (30 and 20 at both levels).
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
 | RTL | every unit at full size; `PUB_DEPTH` = 17; as mended at dba89dc |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
-| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top (pass-5) |
-| Mutants | with every bench at dba89dc: slice 30/30 and 19/20, tree manager 30/30 and 18/20, top 30/30 and 19/20; with the cases of 19336cd (probe runs): tree manager and top 30/30 and 20/20 |
-| Layout | both partitions and the first revision routed with 0 router markers in run pass-10 (`make signoff` at 19c2a41), the first revision needing no ECO; the second revision routed with 0 markers, then through its ECO stage at 1242ec5 with 0 markers (pass-10b) |
-| Sign-off | pass-10: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); pass-10b: `cie_top-rev2` PASS (30); release bars: `cie_slice` and `cie_tm` PASS (28 each, f2e2a89) |
-| Second revision | built from the first revision's netlist and scan order (pass-10, ECO stage pass-10b); `[frozen]` logic passes against the first revision's final netlist; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-10b) |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and, at d6d0df8, on both top netlists (pass-12 `gatesim`); `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
+| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-12) |
+| Mutants | with every bench at d6d0df8 (pass-12): slice 30/30 and 19/20, tree manager 30/30 and 20/20, top 30/30 and 20/20 |
+| Layout | every level routed with 0 router markers in run pass-12; the slice through both rounds of its ECO stage (the shift-mode round added one cell), the tops needing no ECO |
+| Sign-off | pass-12 (f115828): `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30, in a run started again after the first found no pin order); the tops were balanced to the slice views before its shift-mode ECO (0.15 ps), so this is not one `make signoff`; release bars not run |
+| Second revision | built from the first revision's netlist and scan order (pass-12); `[frozen]` logic passes against the first revision's final netlist; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-12) |
 
 ## Targets and measured results
 
-Figures of the timing, drop, skew, slew and routing rows come from run
-pass-10, `make signoff` at 19c2a41, for the partitions and the first
-revision, and from run pass-10b at 1242ec5 for the second revision (the
-figure after the slash); the sign-off runs used `--record`, whose figures
-are in `runs/signoff.csv`. Other rows name their run. Paths that touch the SRAMs are estimates,
+Rows that name pass-12 come from that run's sign-off runs at f115828
+(`--record`, figures in `runs/signoff.csv`) and its own checks; other rows
+name their run. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
 
@@ -80,22 +80,22 @@ differ, the second revision's figure follows the first's after a slash.
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
 | Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +18.5 ps, tree manager +62.1 ps, top +17.6 ps / +6.8 ps | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.7 ps, tree manager +11.6 ps, top +21.1 ps / +20.0 ps; in shift, top +19.9 ps / +5.2 ps | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.16%, tree manager 0.35%, top 1.00% VDD and 1.00% VSS / 1.487% VDD and 1.443% VSS | sign-off `ir` |
-| Routing and LVS | no violation, clean | partitions clean; top: 0 router markers; `routing`, `lvs` and `drc` pass / the same | sign-off `routing`, `lvs`, `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 49.3 ps, tree manager 36.8 ps, top 32.9 ps / 31.3 ps at SS | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 51.1 ps, tree manager 17.9 ps, top 25.6 ps / 26.0 ps | sign-off `clocks` |
-| Slew, capacitance | Liberty's and the SDC's limits | partitions pass; top: 0 pins over, worst partition input 284.9 ps at SS against the views' 320 ps (pass-9: 339.4 ps, FAIL) / 0 over, worst 257.7 ps | sign-off `electrical` |
-| SLVT share | at most 25% | 5.3% slice, 3.4% tree manager, 1.6% / 1.9% top | `make checks` (slvt-share) |
+| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +101.9 ps, top +21.3 ps / +0.13 ps (pass-12) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +4.4 ps, top +21.1 ps / +24.4 ps; in shift, slice +10.1 ps, top +5.7 ps / +8.8 ps (pass-12) | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35%, top 1.17% VDD and 1.15% VSS / 1.43% VDD and 1.38% VSS (pass-12) | sign-off `ir` |
+| Routing and LVS | no violation, clean | every level: 0 router markers; `routing`, `lvs` and `drc` pass (pass-12) | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 20.0 ps, top 36.3 ps / 34.1 ps at SS (pass-12); across the levels at most 55.9 ps (slice 0 at FF, first revision) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 19.1 ps, top 25.2 ps / 28.1 ps (pass-12) | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | every level 0 pins over; worst slice 272.2 ps, tree manager 221.9 ps, top 219.5 ps / 212.6 ps at TT against 320 ps (pass-12) | sign-off `electrical` |
+| SLVT share | at most 25% | 7.3% slice, 3.7% tree manager, 1.4% / 1.8% top (pass-12) | `make checks` (slvt-share) |
 | Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
 | Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
-| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.7% top | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 30 and 18, top 30 and 19 (dba89dc) | sign-off `mutants` (`make function`) |
-| Placed cells | about 117,000 | 148,421 / 150,265 without fill, taps and macros, 21,039 / 21,947 of them hold buffers (each revision's chip) | `make checks` (cell-classes) |
+| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-12) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 30 and 20, top 30 and 20 (pass-12, bench of d6d0df8) | sign-off `mutants` |
+| Placed cells | about 117,000 | 153,746 / 155,716 without fill, taps and macros, 22,506 / 23,549 of them hold buffers (each revision's chip, pass-12) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -138,25 +138,33 @@ CI runs `bash .ci/run`, which calls `make ci`.
 
 ## Open items
 
-Each miss of the sign-off command that a run on the current flow showed
-is listed with its figure and cause in `signoff/pending`. Causes, fixes
-and what was not done are in the run records, the last one
-`runs/2026-12-27-tenth-pass.rst`.
+Each miss that a run on the current flow showed is listed with its figure
+and cause in `signoff/pending`. Causes, fixes and what was not done are in
+the run records, the last one `runs/2026-12-28-twelfth-pass.rst`.
 
 - One `make signoff` at one commit that signs off all four names, in a
-  build folder that starts empty, has not been done. Pass-10 (19c2a41)
-  signs off both partitions and the first revision (in its sign-off run
-  started again by hand, since the first had read a release report of the
-  slice), and pass-10b (1242ec5) the second revision; the two flows differ
-  in the ECO stage only, which the first revision passed through
-  unchanged.
-- Second revision, margins (pass-10b): the VDD drop is 1.487% against
-  1.5%, at the clock buffers of the south margin (pass-9: 1.21%); hold in
-  shift +5.2 ps at FF; setup +6.8 ps at SS. Routed before its ECO, it read
-  -28.3 ps of setup (`desc_data[783]` into west lane 6, +54.0 ps on the
-  global routes: the net from `wire2401` grew from 26.6 to 41.6 fF and the
-  capture clock came 45.7 ps earlier), and its global-route hold was
-  +25.7 ps at FF against the 45 ps margin (RSZ-0064).
+  build folder that starts empty, has not been done on the RTL of
+  dba89dc. In pass-12 each name gave SIGNOFF PASS, but the tops were
+  balanced to the slice's views before its shift-mode ECO (mean
+  port-register arrival 270.18 ps against 270.33 ps at SS), so make would
+  build both tops again from their clock trees, and the second
+  revision's sign-off run was started again by hand after the first had
+  found no pin order (the sign-off commands were run without `make`,
+  which writes it).
+- Second revision, margins (pass-12): setup +0.13 ps at SS at sign-off
+  (`cim_rx_data[165]` into north port 2), and flat timing of the same
+  path -0.7 ps (`make checks-rev2`, listed); the VDD drop is 1.43%
+  against 1.5%.
+- The slice's clock split (`flow/clock_split.tcl`) adds a buffer level on
+  the 53 leaves that cross its west SRAM column, 103 BUFx12f cells, and
+  its clock-pin slew is 53.9 ps against 60 ps at TT. The split is chosen
+  by the buffer's master because the global router keeps a clock net on
+  the clock layers only when it does not feed registers directly; with
+  BUFx4 loads the router treated the net as a leaf (probe).
+- The second revision's incremental route after repair may now end
+  congested (a fresh route follows); pass-12 did not exercise that, since
+  its incremental route ended clean.
+- `make release` and `make handoff` were not run on pass-12.
 - ECO reroute: before 1242ec5 the ECO stage's incremental reroute stayed
   at hundreds of M1 and M2 spacing markers (pass-7, probe pass-12p,
   pass-10); an unchanged routed database, routed again in a session of
@@ -170,19 +178,17 @@ and what was not done are in the run records, the last one
   of a hand-made copy of that mutant completed, which the project does
   not keep. The sign-off runs of pass-10 and pass-10b ran with the bench
   before those cases; the release runs at f2e2a89 ran with them.
-- Own checks: both revisions pass every own check (pass-10 first
-  revision by hand, pass-10b second revision by `make -k checks-rev2
-  pin-match`). Flat timing with the constraints as written (the method
-  before b59389a) failed the first revision at SS by -2.9 ps, where
-  sign-off reads +17.6 ps; with b59389a's reference (the top's own
-  registers, whose mean equals sign-off's) it passes: setup +15.5 ps /
-  +9.4 ps at SS, hold +6.5 ps / +5.2 ps at FF.
-- Cells (`make checks` cell classes): the first revision's chip has
-  148,421 placed without fill, taps and macros against the planned
-  117,000, 21,039 of them hold buffers (9,270 in the top), 13,592 other
-  repair cells and 6,291 clock tree and balance cells; the second
-  revision's chip 150,265, 21,947 hold buffers (10,178 in the top).
-  `make hold-paths` was not run on pass-10.
+- Own checks (pass-12): the first revision passes every own check; the
+  second passes all but flat timing at SS (above). The clock skew across
+  the levels now reads each partition's published port-register arrival;
+  the middle of the view's earliest and latest register, which it read
+  before 82f4149, put slices 0 and 2 at 67.9 and 69.4 ps from the top
+  registers that talk to them.
+- Cells (`make checks` cell classes, pass-12): the first revision's chip
+  has 153,746 placed without fill, taps and macros against the planned
+  117,000, 22,506 of them hold buffers, 15,101 other repair cells and
+  6,777 clock tree and balance cells; the second revision's chip 155,716,
+  23,549 of them hold buffers. `make hold-paths` was not run.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
