@@ -165,6 +165,15 @@ the run records, the last one `runs/2026-12-28-twelfth-pass.rst`.
   congested (a fresh route follows); pass-12 did not exercise that, since
   its incremental route ended clean.
 - `make release` and `make handoff` were not run on pass-12.
+- Bench: between its two long-pause cases the markers run forgets the
+  final markers of every queue, since the second case's trees take the
+  same queues and can draw the same generations; a slice that isolated a
+  flow to such a generation after its own final marker in that window
+  would go unseen there.
+- Flow: make deleted the slice's `ss.latency` view at the end of one
+  pass-12 build although `flow/flow.mk` marks it precious; it was written
+  again by `flow/views.tcl` (the same Liberty came out). The cause was not
+  traced.
 - ECO reroute: before 1242ec5 the ECO stage's incremental reroute stayed
   at hundreds of M1 and M2 spacing markers (pass-7, probe pass-12p,
   pass-10); an unchanged routed database, routed again in a session of
