@@ -412,10 +412,11 @@ Further rules of the slice
 - A slot goes to a waiting install, then a buffer write, then a scrub
   read.
 - Markers leave in the order queued, each in the first cycle in which lane
-  1 has no assignment: a drain or purge marker from the cycle after its
-  command's acknowledgment, a final marker from the cycle after that, and
-  never in a cycle in which the slice acknowledges an activate, drain or
-  check.
+  1 has no assignment and it may leave: a drain or purge marker from the
+  cycle after its command's acknowledgment, a final marker from the cycle
+  after that and not in a cycle in which the slice acknowledges an
+  activate, drain or check. A drain or purge marker may leave in such a
+  cycle.
 - If both ways hit, way 0 is taken. A drain clears the assignment bit even
   against an isolated assignment in the same cycle; a check counts that
   assignment (status 2).
