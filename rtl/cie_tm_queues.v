@@ -62,21 +62,36 @@ module cie_tm_queues (
     localparam [1:0] M_FINAL = 2'd1;
     localparam [1:0] M_PURGE = 2'd2;
 
-    reg [7:0] prescale;
+    reg [18:0] prescale;
 
-    reg       marker_tick;
-    reg       root_tick;
+    reg [15:0] marker_tick;
+    reg        root_tick;
+    reg [15:0] marker_tick_next;
+    reg        ones;
+    integer    b;
 
-    // Divide the clock for the timers, a tick every 16 and every 256 cycles
+    // Divide the clock for the timers: marker tick k every 16 * 2^k cycles,
+    // and the root tick every 256 cycles
+    always @(*) begin
+        ones = ~prescale[0];
+        marker_tick_next = 16'd0;
+        for (b = 1; b < 19; b = b + 1) begin
+            ones = ones & prescale[b];
+            if (b >= 3) begin
+                marker_tick_next[b-3] = ones;
+            end
+        end
+    end
+
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
-            prescale <= 8'd0;
-            marker_tick <= 1'b0;
+            prescale <= 19'd0;
+            marker_tick <= 16'd0;
             root_tick <= 1'b0;
         end else begin
-            prescale <= prescale + 8'd1;
-            marker_tick <= prescale[3:0] == 4'he;
-            root_tick <= prescale == 8'hfe;
+            prescale <= prescale + 19'd1;
+            marker_tick <= marker_tick_next;
+            root_tick <= prescale[7:0] == 8'hfe;
         end
     end
 
@@ -93,6 +108,7 @@ module cie_tm_queues (
             reg        local_root;
             reg [11:0] name;
             reg [15:0] timer;
+            reg [3:0]  backoff;
             reg [11:0] parts;
             reg [15:0] outstanding;
             reg        retry;
@@ -114,7 +130,7 @@ module cie_tm_queues (
             wire       check_hit = check_queue == QUEUE;
             wire       draining = (state == Q_DRAINING) | (state == Q_PURGING);
             wire       downstream = (state == Q_ACTIVE) & ~local_root;
-            wire       tick = (draining & awaiting & marker_tick) | (downstream & root_tick);
+            wire       tick = (draining & awaiting & marker_tick[backoff]) | (downstream & root_tick);
 
             // Track the markers asked for and not yet back, a bit per generation and slice.
             // Drain and final markers that return during a purge were asked for before
@@ -191,6 +207,7 @@ module cie_tm_queues (
                     parts <= {9'd0, P_DRAIN_DUE} << (3*PORT);
                     local_root <= 1'b1;
                     timer <= 16'd0;
+                    backoff <= 4'd0;
                     outstanding <= 16'd0;
                     retry <= 1'b0;
                     root <= 1'b0;
@@ -226,6 +243,16 @@ module cie_tm_queues (
                         timer <= 16'd0;
                     end else if (tick && (timer != 16'hffff)) begin
                         timer <= timer + 16'd1;
+                    end
+                    // Double the marker timeout at each drain or purge sent again, from
+                    // MARKER_TIMEOUT at the release or core reset up to 2^15 times it.
+                    // A paused queue then stops taking new markers behind its current
+                    // ones once the timeout outlasts its pauses, and its runs, however
+                    // short, give back what it holds; a lost marker is still answered.
+                    if (hit && (act_kind == A_RELEASE)) begin
+                        backoff <= 4'd0;
+                    end else if (hit && (act_kind == A_RETRY) && (backoff != 4'hf)) begin
+                        backoff <= backoff + 4'd1;
                     end
                     for (g = 0; g < 4; g = g + 1) begin
                         outstanding[4*g +: 4] <= (outstanding[4*g +: 4]
