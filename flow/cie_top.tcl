@@ -128,6 +128,14 @@ set shift_hold_scan_only 1
 set route_hold_margin 45
 set hold_setup_margin 30
 
+# The ECO on the routed top repairs setup below 10 ps to 15 ps. Hold repair on the port paths puts
+# slow delay cells in front of the port registers, and the routed slack there can end near zero
+# (run pass-12, second revision: +0.1 ps at SS on cim_rx_data[165] into north port 2, through an
+# HB4xp67 with 115 ps of output slew), where the flat timing of the chip, with the partitions' own
+# netlists and parasitics, read -0.7 ps on the same path.
+set eco_setup_floor 10
+set eco_setup_margin 15
+
 # Slew margin in percent of each pin's limit, for repair at placement and on the global routes. The
 # extracted routes of the long top nets read far slower than their global-route estimate: in run
 # pass-9's first revision, nets from a BUFx3 in the channel between slices 0 and 1 to inputs on slice

@@ -3,9 +3,10 @@
 source [file dirname [info script]]/open.tcl
 source $flow_dir/reports.tcl
 
-# Margins in ps, where the level sets none: repair to a hold margin, and start only below the floor
+# Margins in ps, where the level sets none: repair to a margin, and start only below the floor
 foreach {name value} {
     eco_setup_margin 5
+    eco_setup_floor 0
     eco_hold_margin 5
     eco_hold_floor 0
     eco_slew_margin 10
@@ -26,6 +27,7 @@ if {$eco_mode eq "shift"} {
         error "the shift mode's ECO does not keep repair off the scan flops' data pins, which this level asks for"
     }
     set eco_from eco
+    set eco_setup_floor 0
     set ::clock_tree_built 1
     set report_name eco_shift
 } else {
@@ -97,7 +99,7 @@ if {$eco_mode eq "shift"} {
     set setup_before 0
     set slew_before 0
 }
-if {$setup_before >= 0 && $hold_before >= $eco_hold_floor && $slew_before == 0 && ![dict size $drc_nets]} {
+if {$setup_before >= $eco_setup_floor && $hold_before >= $eco_hold_floor && $slew_before == 0 && ![dict size $drc_nets]} {
     puts $log "no repair: nothing misses"
     close $log
     save_stage eco
@@ -120,7 +122,7 @@ if {$slew_before > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin 10
     puts "ECO: after slew repair, [sta::max_slew_violation_count] pins over their slew limit"
 }
-if {$setup_before < 0} {
+if {$setup_before < $eco_setup_floor} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
 repair_hold $eco_hold_margin 10 {*}[hold_setup_guard]
