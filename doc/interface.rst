@@ -534,9 +534,10 @@ Release
 
 A marker whose generation or kind the queue does not expect is counted
 and ignored. When a queue's awaited markers are overdue by
-``MARKER_TIMEOUT``, the queue's generation is incremented and drain is
+the marker timeout, the queue's generation is incremented and drain is
 sent again to the slices whose part has not ended, at most three times
-while the late markers stay out (see `Overdue and lost markers`_).
+while the late markers stay out, and the timeout doubles (see `Overdue and
+lost markers`_).
 
 After a final marker the slice assigns the flows to their normal queues.
 The traffic manager must hold each later packet from that slice to that
@@ -560,13 +561,15 @@ Further rules of the release:
 - The release CIM carries the root ``{switch_id, tree}`` that the upstream
   switches learned from the isolate CIMs, also for a tree that followed a
   downstream root.
-- ``MARKER_TIMEOUT`` runs only while some slice waits for a marker of the
+- The marker timeout runs only while some slice waits for a marker of the
   queue. It restarts at every command for the queue and at every marker of
   the queue that returns, of any generation or kind. It fires between
-  16 (T-1)+1 and 16 T cycles after the last restart, a value of 0 acting
-  as 1. A
-  value below the time a marker spends in the isolation queue sends drain
-  again without need.
+  P (T-1)+1 and P T cycles after the last restart, where T is
+  ``MARKER_TIMEOUT`` (a value of 0 acting as 1) and P is 16 cycles at the
+  release's first drain, doubled at each drain sent again in that release
+  up to 16 x 2^15 cycles. A ``MARKER_TIMEOUT`` below the time a marker
+  spends in the isolation queue sends drain again without need, less often
+  at each round.
 
 Core reset and purge
 ~~~~~~~~~~~~~~~~~~~~
@@ -575,7 +578,8 @@ After ``rst_core_n`` the 16 queues are purging with generation 0. The tree
 manager sends purge for each isolation queue of port ``p`` to slice ``p``,
 and a queue becomes free when its purge marker of the current generation
 returns. An overdue purge is sent again with the generation incremented,
-under the same limit as a drain.
+under the same limit as a drain, and the queue's timeout doubles in the
+same way from 16 cycles a unit at the core reset.
 ``desc_ready`` stays low until every queue has left the purging state.
 
 Overdue and lost markers
@@ -594,18 +598,26 @@ paused. Drain (or purge) is sent again at each timeout with the next
 generation, at most three times while the late markers stay out, because a
 fourth would bring the generation back onto the oldest one with a marker
 still out. Every marker that returns restarts the timeout, so drain is
-sent again only after a whole timeout in which none came back. The queue
-then stays draining (or purging) until the late markers return. They are
-stale and counted, and the release ends without a reset. A queue that runs
-for R cycles in every L, with pauses longer than the timeout, ends its
-release within 3 L + R cycles of its first drain marker, as long as each
-run can give back everything queued before it: the markers (up to 16, four
-generations from four slices, at one a cycle) and the packets queued among
-them. With shorter runs a release can take more rounds, and no bound is
-given for it.
+sent again only after a whole timeout in which none came back, and each
+drain sent again doubles the timeout for the rest of the release (see the
+release's rules above). The queue then stays draining (or purging) until
+the late markers return. They are stale and counted, and the release ends
+without a reset. A queue that runs for R cycles in every L, with pauses
+longer than the timeout, ends its release within 3 L + R cycles of its
+first drain marker, as long as each run can give back everything queued
+before it: the markers (up to 16, four generations from four slices, at
+one a cycle) and the packets queued among them. With shorter runs a run
+can give back only older generations while the current one waits behind
+them, and a release takes more rounds: once the timeout has grown longer
+than the queue's pauses, no drain is sent again, so no marker is queued
+behind the current ones, and the runs, however short, give them back. The
+release (or purge) therefore ends as long as the queue keeps getting runs
+and its pauses are shorter than the longest timeout, 2^15 x 16 x T cycles.
+No bound in cycles is given for it.
 
 A marker that egress never returns (for example, one flushed with its
-queue) stays outstanding. The drain sent again at the timeout is answered,
+queue) stays outstanding. The drain sent again at the timeout, however
+long that has grown in the release, is answered,
 so the release itself ends: the tree is freed, its flows go back to their
 normal queues and the release CIMs are sent. The queue becomes free but
 goes to no new tree until the next core reset, whose purge starts the

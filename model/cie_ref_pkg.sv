@@ -467,6 +467,10 @@ package cie_ref_pkg;
   // Generation rule of the isolation queues. Once assignments have used
   // another generation of a queue, an older generation is never assigned
   // again unless the queue has since gone round all four generations.
+  // A draining tree's flows keep their generation while drains sent again
+  // move the queue's markers on to newer ones, so an assignment refreshes
+  // its generation's time only when no other generation has come since, or
+  // when the queue has gone round.
   class cie_queue_gens;
     longint seen[QUEUES][4];
     longint assigned[QUEUES][4];
@@ -487,13 +491,21 @@ package cie_ref_pkg;
       seen[q][g] = cyc;
     endfunction
 
+    // No other generation of the queue seen since this one
+    function bit latest(int q, int g);
+      for (int o = 0; o < 4; o++)
+        if (o != g && seen[q][o] > seen[q][g]) return 0;
+      return 1;
+    endfunction
+
     function string assignment(int q, int g, longint cyc);
       string msg;
       bit newer;
       bit wrapped;
       msg = "";
+      newer = 0;
+      wrapped = 0;
       if (seen[q][g] >= 0) begin
-        newer = 0;
         wrapped = 1;
         for (int o = 0; o < 4; o++) begin
           if (o == g) continue;
@@ -502,7 +514,7 @@ package cie_ref_pkg;
         end
         if (newer && !wrapped) msg = $sformatf("queue %0d assigned with generation %0d after a newer generation", q, g);
       end
-      seen[q][g] = cyc;
+      if (seen[q][g] < 0 || wrapped || latest(q, g)) seen[q][g] = cyc;
       assigned[q][g] = cyc;
       return msg;
     endfunction

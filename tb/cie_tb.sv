@@ -3185,7 +3185,7 @@ module cie_tb;
     congest(1, u_tm.MODE_FREE);
     wait_trees_free(4000, "tree on a purged queue");
 
-    note("markers: drain markers overdue by MARKER_TIMEOUT for five periods, so the generation would wrap (M2)");
+    note("markers: drain markers overdue for four timeouts, so that a fourth drain sent again would wrap the generation (M2)");
     start_tree(2, "port 2");
     z = new_flow(0, 0, 2, 5);
     wait_kind(z, 1, 600, "flow of the tree");
@@ -3197,7 +3197,8 @@ module cie_tb;
     drains_before = drain_markers_sent;
     read_counter(REG_STALE_MARKERS, stale_before);
     congest(2, u_tm.MODE_FREE);
-    core_wait(c.hold + 2800);
+    // Timeouts of 512, 1024, 2048 and 4096 cycles, each sent-again drain doubling it
+    core_wait(c.hold + 8400);
     if (drain_markers_sent < drains_before + 8)
       fail($sformatf("%0d drain markers for a release whose markers stayed overdue, expected them sent again", drain_markers_sent - drains_before));
     hold_live[2] = 0;
@@ -3212,6 +3213,8 @@ module cie_tb;
     markers_drain_of_freed_tree(c);
     markers_long_pauses(c, SHORT_RUN_CYCLES);
     markers_long_pauses(c, BOUNDED_RUN_CYCLES);
+    markers_long_pauses(c, FEW_RUN_CYCLES);
+    markers_purge_short_runs(c, 2, 1);
     markers_each_slice_lost(c);
     markers_stale_bursts();
     drain_all("markers");
@@ -3658,9 +3661,16 @@ module cie_tb;
   // 32, the phase step, so that the runs of two queues never overlap, and
   // run_emptied checks each run. Runs of SHORT_RUN_CYCLES can't empty the
   // queue, so there every release must only end.
+  //
+  // FEW_RUN_CYCLES is shorter than the markers that a release keeps in a
+  // queue (four from each slice), so that a run can return only older
+  // generations while the current one waits behind them. The release must
+  // still end, because a drain is sent again only after a whole timeout
+  // without a returned marker, and each one doubles that timeout.
   localparam int PAUSE_PERIOD = 520;
   localparam int SHORT_RUN_CYCLES = 18;
   localparam int BOUNDED_RUN_CYCLES = 32;
+  localparam int FEW_RUN_CYCLES = 8;
 
   bit pausing;
   int run_cycles;
@@ -3758,8 +3768,9 @@ module cie_tb;
     // release therefore ends within three periods and a run of its first
     // drain, which the last returned marker of its queue shows. This holds
     // only while each run empties its queue (see BOUNDED_RUN_CYCLES). With
-    // shorter runs the current markers can stay behind the older ones in
-    // every run, and no bound exists.
+    // shorter runs the current markers can stay behind older ones for some
+    // runs, until the doubled timeout outlasts the pauses, so the release
+    // must end within the wait below but no bound is checked.
     bound = 3 * PAUSE_PERIOD + run;
     first = marker_next;
     released_at = cyc;
@@ -3816,6 +3827,62 @@ module cie_tb;
     read_counter(REG_STALE_MARKERS, stale);
     note($sformatf("markers: STALE_MARKERS went from %0d to %0d", stale_before, stale));
     wait_tm_empty();
+    commit_cfg(c);
+  endtask
+
+  // A core reset while one isolation queue runs for PURGE_RUN_CYCLES of
+  // every PAUSE_PERIOD cycles, from the cycle in which rst_core_n falls,
+  // with MARKER_TIMEOUT 8. The purge is sent again during the first pause,
+  // and a run gives back only two purge markers, so the purge ends only if
+  // the purges sent again stop queueing new markers behind the current one.
+  // desc_ready must then rise within a few runs.
+  localparam int PURGE_RUN_CYCLES = 2;
+  localparam int PURGE_RUN_LIMIT = 6 * PAUSE_PERIOD;
+
+  bit purge_pausing;
+
+  task automatic pause_one_queue(int e, int i, longint from);
+    while (purge_pausing) begin
+      u_tm.iq_paused[e][i] = ((cyc - from) % PAUSE_PERIOD) >= PURGE_RUN_CYCLES;
+      @(negedge clk_core);
+    end
+    u_tm.iq_paused[e][i] = 0;
+  endtask
+
+  task automatic markers_purge_short_runs(cfg_t c, int e, int i);
+    cfg_t fast;
+    int stale_before;
+    int stale;
+    longint fell;
+    note($sformatf("markers: core reset while queue %0d runs %0d of every %0d cycles, MARKER_TIMEOUT 8",
+                   4 * e + i, PURGE_RUN_CYCLES, PAUSE_PERIOD));
+    traffic_all(0);
+    wait_quiet();
+    wait_tm_empty();
+    fast = c;
+    fast.marker_timeout = 16'd8;
+    commit_cfg(fast);
+    read_counter(REG_STALE_MARKERS, stale_before);
+
+    core_reset_assert();
+    fell = cyc;
+    purge_pausing = 1;
+    fork
+      pause_one_queue(e, i, fell);
+    join_none
+    repeat (8) @(negedge clk_core);
+    core_reset_release();
+    wait_engine_ready(PURGE_RUN_LIMIT);
+    note($sformatf("markers: purge of queue %0d sent %0d times, ready %0d cycles after rst_core_n fell",
+                   4 * e + i, purge_count[4 * e + i], cyc - fell));
+    if (purge_count[4 * e + i] < 2)
+      fail($sformatf("queue %0d: purge sent %0d times, so the case did not pause it past a timeout",
+                     4 * e + i, purge_count[4 * e + i]));
+    purge_pausing = 0;
+    core_wait(2);
+    wait_tm_empty();
+    read_counter(REG_STALE_MARKERS, stale);
+    note($sformatf("markers: STALE_MARKERS went from %0d to %0d", stale_before, stale));
     commit_cfg(c);
   endtask
 
