@@ -36,6 +36,12 @@ set supply_pin_layer M6
 # Placement
 set place_density 0.62
 
+# M5 keeps 15% of its tracks back in the global router, against 25% on the other layers. The north
+# pins enter on M5 and M3, and with the queues' timeout backoff the first global route overflowed under
+# the west end of the north edge (M5 up to 3 tracks, 13 in all, and M3 5; M5 is 27% used over the
+# block). With 15% on M5 it ended without overflow (probe on run pass-13's placement).
+set global_route_adjustments {M5 0.15}
+
 # Scan: chain ports and clock, and the band height of the serpentine order in um
 set scan_chains {{scan_in scan_out clk_core}}
 set scan_band 5.0
