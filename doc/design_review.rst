@@ -401,3 +401,22 @@ Found in verification
      - Passes on the netlists of runs pass-2 and pass-3: every ready low
        from time 0 in 20 of 20 random starts and in Icarus (run
        reset-start). The RTL runs fail, as stated; a listed miss.
+   * - V3
+     - An isolation queue runs 8 cycles in every 520 while a release is
+       under way, or 2 in every 520 after a core reset, with
+       ``MARKER_TIMEOUT`` 8. Each pause sends drain (or purge) again with
+       the next free generation, whose markers queue behind those that the
+       next run cannot reach, so the current markers always return stale:
+       the release never ends, and after a core reset ``desc_ready`` stays
+       low.
+     - high
+     - The queue's marker timeout doubles at each drain or purge sent
+       again in one release or purge, up to 2^15 times. Once it outlasts
+       the pauses nothing more is queued behind the current markers, and
+       the runs give them back. A lost marker is still answered.
+     - Run ``test=markers``, cases ``markers_long_pauses`` with runs of 8
+       (sixteen trees released together must end) and
+       ``markers_purge_short_runs`` (``desc_ready`` must rise within six
+       periods). The RTL before the fix fails both.
+     - Unknown until the sign-off's ``gatesim`` runs the markers run on the
+       final netlists of the fixed RTL.

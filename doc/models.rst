@@ -229,8 +229,9 @@ Release and purge:
   ``MARKER_TIMEOUT`` is at least 16 cycles and a command is acknowledged
   within 9. The timer also restarts at every returned marker of the queue.
   The model takes a timeout at any time and has no timing, so whether a
-  release under long pauses ends is left to the testbenches (the top's
-  markers run and the tree manager's release run).
+  release or purge under long pauses ends, also with runs shorter than the
+  markers queued (the timeout's doubling), is left to the testbenches (the
+  top's markers run and the tree manager's release run).
 - A drain for a tree that the slice has freed after a status 2 leaves it
   free. The slice answers it with a drain marker of the command's
   generation, and the check that follows gets status 1. Setting the tree
