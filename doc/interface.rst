@@ -725,7 +725,9 @@ Offset   Name            Type  Reset       Fields
 0x10+4p  ON_THR[p]       RW    0x10000     19:0, bytes
 0x20+4p  OFF_THR[p]      RW    0x08000     19:0, bytes
 0x30     HOLD            RW    0x0400      15:0, cycles of clk_core
-0x34     MARKER_TIMEOUT  RW    0x1000      15:0, units of 16 cycles
+0x34     MARKER_TIMEOUT  RW    0x1000      15:0, units of 16 cycles,
+                                           doubled at each drain or
+                                           purge sent again
 0x38     ROOT_TIMEOUT    RW    0x0400      15:0, units of 256 cycles
 0x3C     SCRUB_GAP       RW    0x0010      15:0, cycles
 0x40     STATUS          RO    0           0 core ready, 1 commit busy,
