@@ -60,8 +60,10 @@ TOP_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p).lef \
 TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency)
 
 # Levels whose routed database gets an ECO stage before fill, and the stage that fill starts from.
-# The stage changes nothing where the routed database meets timing and slew.
-ECO_LEVELS := cie_top $(REVISIONS) cie_slice
+# The stage changes nothing where the routed database meets timing and slew. The tree manager's
+# routed database read -4.1 ps of setup at SS (run pass-13, +35.2 ps at global route) on an input
+# port path through two HB4xp67 hold cells, whose second drove its register at 118 ps of slew.
+ECO_LEVELS := cie_top $(REVISIONS) cie_slice cie_tm
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
 # ECO levels whose stage also repairs hold in the shift mode, on the functional round's database
