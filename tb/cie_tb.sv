@@ -3873,8 +3873,8 @@ module cie_tb;
     repeat (8) @(negedge clk_core);
     core_reset_release();
     wait_engine_ready(PURGE_RUN_LIMIT);
-    note($sformatf("markers: purge of queue %0d sent %0d times, ready %0d cycles after rst_core_n fell",
-                   4 * e + i, purge_count[4 * e + i], cyc - fell));
+    note($sformatf("markers: purge of queue %0d sent %0d times, %s %0d cycles after rst_core_n fell",
+                   4 * e + i, purge_count[4 * e + i], purge_phase ? "still purging" : "ready", cyc - fell));
     if (purge_count[4 * e + i] < 2)
       fail($sformatf("queue %0d: purge sent %0d times, so the case did not pause it past a timeout",
                      4 * e + i, purge_count[4 * e + i]));
