@@ -123,7 +123,10 @@ if {$slew_before > 0} {
     puts "ECO: after slew repair, [sta::max_slew_violation_count] pins over their slew limit"
 }
 if {$setup_before < $eco_setup_floor} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    # Buffer removal is left out: on the second revision's routed database of run pass-13 (setup
+    # -61.0 ps at SS, 236 endpoints) OpenROAD stopped with signal 11 in UnbufferMove's slew estimate
+    # (Resizer::stitchTrees), in the first iteration of the setup repair
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 repair_hold $eco_hold_margin 10 {*}[hold_setup_guard]
 
