@@ -418,5 +418,6 @@ Found in verification
        (sixteen trees released together must end) and
        ``markers_purge_short_runs`` (``desc_ready`` must rise within six
        periods). The RTL before the fix fails both.
-     - Unknown until the sign-off's ``gatesim`` runs the markers run on the
-       final netlists of the fixed RTL.
+     - ``test=markers`` passes (gatesim, run pass-13) on the netlists of
+       the slice, the tree manager and the first revision. The second
+       revision was not laid out again in that run.

@@ -63,3 +63,7 @@ pass-12,2026-12-28,dba89dc (pass-11's build folder; flow 666997e and 143a9ef; si
 pass-12,2026-12-28,dba89dc (as the slice),cie_tm,GDS (unchanged from pass-11),101.9,0.0,4.4,0,clean,5350.9,21806,"SIGNOFF PASS (27 checks); clock-tree and global-route stages rerun by make with the same databases; mutants 30/30 and 20/20 with the bench of d6d0df8"
 pass-12,2026-12-28,dba89dc (as the slice),cie_top,GDS (no ECO needed),21.3,0.0,21.1,0,clean (0 markers),79240.3,27052,"SIGNOFF PASS (30 checks); hold +5.7 ps in shift; drop 1.17% VDD / 1.15% VSS; port skew 36.3 ps; clock slew 25.2 ps; balanced to the slice views before its shift-mode ECO (270.18 against 270.33 ps); own checks pass; global route +17.5 ps"
 pass-12,2026-12-28,dba89dc (as the slice),cie_top_rev2,GDS (no ECO needed),0.13,0.0,24.4,0 (guides none on M8/M9),clean (0 markers),75820.0,29022,"SIGNOFF PASS (30 checks); hold +8.8 ps in shift; drop 1.43% VDD / 1.38% VSS; port skew 34.1 ps; clock slew 28.1 ps; own flat timing at SS -0.7 ps (listed); first sign-off run failed rebuilt (no pin order written, the command run without make); global route +8.8 / +24.2 ps"
+pass-13,2026-12-28,c6e380a (pass-12's build folder; flow ac722e0 and c654c2c; make signoff at dfe2ab6),cie_slice,GDS (pass-12's layout; the ECO stage ran again and wrote the same database),4.6,0.0,10.1,0,clean,11019.0,26222,"SIGNOFF PASS (27 checks); figures as pass-12; bench of dfe2ab6 with the markers run's short-run cases"
+pass-13,2026-12-28,c6e380a (as the slice),cie_tm,GDS (ECO applied: 1 cell resized),20.4,0.0,8.7,0 (M5 adjustment 0.15; the first route at 0.25 overflowed 20),clean (0 markers after the ECO's reroute),5350.9,22846,"SIGNOFF PASS (27 checks); routed -4.1 ps before the ECO (global route +35.2 ps); synthesis 18,518 cells (17,576 before); start utilization 54.0% (own check fails, listed); mutants 29/30 and 18/20 (survivors listed)"
+pass-13,2026-12-28,c6e380a (as the slice),cie_top,GDS (no ECO needed: routed +12.6 ps at or above the 10 ps floor),12.6,0.0,26.9,0,clean (0 markers),79240.3,26910,"SIGNOFF PASS (30 checks); hold +17.8 ps in shift; drop 1.11% VDD / 1.02% VSS; port skew 41.0 ps; clock slew 24.3 ps; own checks pass but tree-manager utilization; flat timing +4.6 ps at SS; global route +30.1 ps"
+pass-13,2026-12-28,c6e380a (as the slice),cie_top_rev2,routed (ECO stopped),-61.0,,-49.5,0,clean (0 markers),75820.0,29018,"not signed off: global route -32.6 ps setup and -37.9 / -21.1 ps hold (SS / FF); ECO stopped by signal 11 in UnbufferMove, then by RSZ-0074 with buffer removal skipped; cause not traced"

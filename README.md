@@ -10,65 +10,74 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_pass12_routed.png)
+![Top level after routing](doc/figures/cie_top_pass13_routed.png)
 
 The picture shows the first revision of the L-shaped top after routing
-(run pass-12, its final database, written by the flow's `image.tcl`),
-with the four slices and the tree manager as blocks. The second revision
-and the slice from the same run are
-`doc/figures/cie_top_rev2_pass12_routed.png` and
-`doc/figures/cie_slice_pass12_routed.png`. Earlier pictures are in
+(run pass-13, its final database, written by the flow's `image.tcl`),
+with the four slices and the tree manager as blocks. The tree manager from
+the same run is `doc/figures/cie_tm_pass13_routed.png` (scaled to half
+size by ImageMagick). The slice of pass-13 is pass-12's layout
+(`doc/figures/cie_slice_pass12_routed.png`); the second revision's last
+finished layout is pass-12's (`doc/figures/cie_top_rev2_pass12_routed.png`),
+built on the tree manager before c6e380a. Earlier pictures are in
 `doc/figures/`.
 
 ## Status
 
-Not signed off as one `make signoff`, although each of the four names
-gave SIGNOFF PASS in run pass-12 (`runs/2026-12-28-twelfth-pass.rst`) on
-this machine's `signoff` 1.6d. The RTL is that of dba89dc. Run pass-12
-took pass-11's build folder, and make reran the stages that the flow
-changes of 666997e and 143a9ef reached. The sign-off runs ran at f115828
-(bench of d6d0df8):
+Not signed off: the second revision (`cie_top-rev2`) of the current RTL
+was not finished. Run pass-13 (`runs/2026-12-28-thirteenth-pass.rst`)
+built the RTL of c6e380a, whose tree manager doubles a queue's marker
+timeout at each drain or purge sent again, on this machine's `signoff`
+1.6d. It took pass-12's build folder; make reran the tree manager from
+synthesis and both tops from their floorplans, and the sign-off runs ran
+in `make signoff` at dfe2ab6 (bench and flow as at that commit; the tree
+manager's ECO stage of c654c2c included):
 
-- `cie_slice`: SIGNOFF PASS (27 checks). Setup +4.6 ps at SS, hold
-  +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT (pass-11:
-  326.3 ps), drop 1.13%.
-- `cie_tm`: SIGNOFF PASS (27). Setup +101.9 ps, hold +4.4 ps.
-- `cie_top-base`: SIGNOFF PASS (30). Setup +21.3 ps at SS, hold +21.1 ps
-  at FF (+5.7 ps in shift), drop 1.17% VDD / 1.15% VSS, port skew
-  36.3 ps, clock slew 25.2 ps, no ECO needed.
-- `cie_top-rev2`: SIGNOFF PASS (30). Setup +0.13 ps at SS, hold +24.4 ps at FF
-  (+8.8 ps in shift), drop 1.43% VDD / 1.38% VSS, port skew 34.1 ps, clock
-  slew 28.1 ps, no ECO needed.
+- `cie_slice`: SIGNOFF PASS (27 checks), pass-12's layout. Setup +4.6 ps
+  at SS, hold +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT,
+  drop 1.13%.
+- `cie_tm`: SIGNOFF PASS (27). Setup +20.4 ps at SS after its ECO (one
+  cell resized; routed -4.1 ps before it), hold +8.7 ps at FF, drop
+  0.35%, mutants 29 of 30 and 18 of 20.
+- `cie_top-base`: SIGNOFF PASS (30). Setup +12.6 ps at SS, hold +26.9 ps
+  at FF (+17.8 ps in shift), drop 1.11% VDD / 1.02% VSS, port skew
+  41.0 ps, clock slew 24.3 ps, no ECO needed. Own checks pass but one:
+  the tree manager's start utilization.
+- `cie_top-rev2`: not signed off. Its global route read setup -32.6 ps
+  and hold -37.9 ps at SS, the routed database -61.0 ps and -49.5 ps, and
+  the ECO stage stopped (OpenROAD signal 11, then RSZ-0074 with buffer
+  removal skipped); the cause was not traced. Listed in `signoff/pending`.
 
-What keeps this from a sign-off: the tops were balanced to the slice's
-views from before its shift-mode ECO (a mean port-register arrival
-0.15 ps earlier), so make would rebuild both tops from their clock trees,
-and the runs were not one `make signoff` from an empty folder. The own
-checks pass on the first revision; on the second, flat timing misses
-setup at SS by 0.7 ps (`cim_rx_data[165]` into north port 2), listed in
-`signoff/pending`. `make release` and `make handoff` were not run on
-pass-12. `make ci` passes at 82f4149 (1,226 s from a clean clone with
-an empty HOME). Figures below are pass-12's where a row names it,
-otherwise pass-10's and pass-10b's on the RTL before dba89dc. With every bench at d6d0df8, mutants: slice 30 of 30 and 19 of
-20 control, tree manager 30 and 20, top 30 and 20.
+Every ECO of the layout is a scripted stage of the flow (`flow/eco.tcl`,
+`flow/eco_shift.tcl`), run by make; no ECO script or metal patch outside
+the build is kept, since none is needed.
+
+Own check misses: the tree manager starts at 54.0% utilization against
+52% (the backoff's cells in the unchanged outline); the second revision's
+flat timing was not run on a pass-13 layout. `make release`, `make
+handoff` and `make hold-paths` were not run on pass-13. `make ci` passed
+at c654c2c from a clean clone with an empty HOME (1,275 s, run with
+three threads a level beside the layout runs). Mutants (pass-13): slice
+30 of 30 and 19 of 20, tree manager 29 of 30 and 18 of 20, top 30 and 20.
 
 | item | state |
 | --- | --- |
 | Specification, plan, review table | `doc/`; every review row and model rule names its test and its state on the final netlists |
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
-| RTL | every unit at full size; `PUB_DEPTH` = 17; as mended at dba89dc |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and, at d6d0df8, on both top netlists (pass-12 `gatesim`); `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
-| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-12) |
-| Mutants | with every bench at d6d0df8 (pass-12): slice 30/30 and 19/20, tree manager 30/30 and 20/20, top 30/30 and 20/20 |
-| Layout | every level routed with 0 router markers in run pass-12; the slice through both rounds of its ECO stage (the shift-mode round added one cell), the tops needing no ECO |
-| Sign-off | pass-12 (f115828): `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30, in a run started again after the first found no pin order); the tops were balanced to the slice views before its shift-mode ECO (0.15 ps), so this is not one `make signoff`; release bars not run |
-| Second revision | built from the first revision's netlist and scan order (pass-12); `[frozen]` logic passes against the first revision's final netlist; pins of the unchanged edges match the first revision exactly (`make pin-match`, pass-12) |
+| RTL | every unit at full size; `PUB_DEPTH` = 17; tree manager's marker timeout doubling at each drain or purge sent again (c6e380a) |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and, in pass-13, on the netlists of the slice, the tree manager and the first revision (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
+| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-13) |
+| Mutants | pass-13: slice 30/30 and 19/20, tree manager 29/30 and 18/20 (survivors listed), top 30/30 and 20/20 |
+| Layout | pass-13: slice (pass-12's layout), tree manager and first revision routed with 0 router markers; the tree manager through its ECO; the second revision routed with 0 markers but -61.0 ps setup and -49.5 ps hold, its ECO stopped |
+| Sign-off | pass-13 (make signoff at dfe2ab6): `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); `cie_top-rev2` not run on this RTL; release bars not run |
+| Second revision | pass-12's layout is built on the tree manager before c6e380a; pass-13's stopped at its ECO stage |
 
 ## Targets and measured results
 
-Rows that name pass-12 come from that run's sign-off runs at f115828
-(`--record`, figures in `runs/signoff.csv`) and its own checks; other rows
+Rows that name pass-13 come from that run's sign-off runs in `make
+signoff` at dfe2ab6 (`--record`, figures in `runs/signoff.csv`, whose
+`cie_top-rev2` rows are still pass-12's) and its own checks; other rows
 name their run. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
@@ -78,24 +87,24 @@ differ, the second revision's figure follows the first's after a slash.
 | Throughput, worst port | at least 1,190 M/s | 1,278 M/s | bench `test=workload` (`FIGURE port_mdps`) |
 | Descriptor to queue assignment without contention | at most 7 cycles | 6 | bench `test=latency` |
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
-| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 17,487, 12,806 | sign-off `size` |
+| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 18,518 (pass-13; 17,487 before c6e380a), 12,813 | sign-off `size` |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +101.9 ps, top +21.3 ps / +0.13 ps (pass-12) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +4.4 ps, top +21.1 ps / +24.4 ps; in shift, slice +10.1 ps, top +5.7 ps / +8.8 ps (pass-12) | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35%, top 1.17% VDD and 1.15% VSS / 1.43% VDD and 1.38% VSS (pass-12) | sign-off `ir` |
-| Routing and LVS | no violation, clean | every level: 0 router markers; `routing`, `lvs` and `drc` pass (pass-12) | sign-off `routing`, `lvs`, `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 20.0 ps, top 36.3 ps / 34.1 ps at SS (pass-12); across the levels at most 55.9 ps (slice 0 at FF, first revision) | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 19.1 ps, top 25.2 ps / 28.1 ps (pass-12) | sign-off `clocks` |
-| Slew, capacitance | Liberty's and the SDC's limits | every level 0 pins over; worst slice 272.2 ps, tree manager 221.9 ps, top 219.5 ps / 212.6 ps at TT against 320 ps (pass-12) | sign-off `electrical` |
-| SLVT share | at most 25% | 7.3% slice, 3.7% tree manager, 1.4% / 1.8% top (pass-12) | `make checks` (slvt-share) |
-| Partition start utilization | 52% | 51.9% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 100.17 um) | `make checks` (utilization) |
+| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +20.4 ps, top +12.6 ps (pass-13); second revision not signed off on pass-13 (routed -61.0 ps, no ECO; pass-12: +0.13 ps) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +8.7 ps, top +26.9 ps; in shift, slice +10.1 ps, top +17.8 ps (pass-13); second revision routed -49.5 ps (pass-13, not signed off) | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35%, top 1.11% VDD and 1.02% VSS (pass-13); second revision 1.43% VDD (pass-12) | sign-off `ir` |
+| Routing and LVS | no violation, clean | slice, tree manager, first revision: 0 router markers; `routing`, `lvs` and `drc` pass (pass-13) | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 20.6 ps, top 41.0 ps at SS (pass-13); across the levels at most 51.9 ps (slice 1 at SS, first revision, pass-13) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 20.3 ps, top 24.3 ps (pass-13) | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | every signed-off level 0 pins over; worst slice 272.2 ps, tree manager 267.3 ps, top 206.5 ps at TT against 320 ps (pass-13) | sign-off `electrical` |
+| SLVT share | at most 25% | 7.3% slice, 3.3% tree manager, 1.6% top (pass-13) | `make checks` (slvt-share) |
+| Partition start utilization | 52% | 52.1% slice (102.6 x 109.62 um); tree manager 54.0% (55.08 x 100.17 um), a miss since c6e380a (pass-13, listed) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
 | Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
-| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-12) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 30 and 20, top 30 and 20 (pass-12, bench of d6d0df8) | sign-off `mutants` |
-| Placed cells | about 117,000 | 153,746 / 155,716 without fill, taps and macros, 22,506 / 23,549 of them hold buffers (each revision's chip, pass-12) | `make checks` (cell-classes) |
+| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-13) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 29 and 18, top 30 and 20 (pass-13) | sign-off `mutants` |
+| Placed cells | about 117,000 | 154,644 without fill, taps and macros, 22,630 of them hold buffers (first revision's chip, pass-13) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -140,21 +149,35 @@ CI runs `bash .ci/run`, which calls `make ci`.
 
 Each miss that a run on the current flow showed is listed with its figure
 and cause in `signoff/pending`. Causes, fixes and what was not done are in
-the run records, the last one `runs/2026-12-28-twelfth-pass.rst`.
+the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
 
-- One `make signoff` at one commit that signs off all four names, in a
-  build folder that starts empty, has not been done on the RTL of
-  dba89dc. In pass-12 each name gave SIGNOFF PASS, but the tops were
-  balanced to the slice's views before its shift-mode ECO (mean
-  port-register arrival 270.18 ps against 270.33 ps at SS), so make would
-  build both tops again from their clock trees, and the second
-  revision's sign-off run was started again by hand after the first had
-  found no pin order (the sign-off commands were run without `make`,
-  which writes it).
-- Second revision, margins (pass-12): setup +0.13 ps at SS at sign-off
-  (`cim_rx_data[165]` into north port 2), and flat timing of the same
-  path -0.7 ps (`make checks-rev2`, listed); the VDD drop is 1.43%
-  against 1.5%.
+- Second revision (`cie_top-rev2`) on the RTL of c6e380a: not signed off.
+  Run pass-13 built it from its floorplan against the new tree-manager
+  views; its global route read setup -32.6 ps at SS (`cim_rx_data[221]`
+  into north port 3, 13 levels) and hold -37.9 ps at SS and -21.1 ps at
+  FF (reset synchronizer to `u_status.u_ack_sync.stage1[0]_reg/RESETN`),
+  where pass-12's read +8.8 and +24.2 ps. The routed database read
+  -61.0 ps and -49.5 ps; the ECO stage stopped with signal 11 in
+  OpenROAD's buffer removal and, with that skipped (eb530d8), with
+  RSZ-0074. The cause of the worse global route was not traced. Its flat
+  timing (pass-12: -0.7 ps at SS) was therefore not judged on the current
+  partitions either.
+- `make signoff` ran in pass-12's build folder, twice stopped and started
+  again (the tree manager's global route, then its ECO stage); it is not
+  one run from an empty folder. Changing `flow/eco.tcl` at eb530d8 makes
+  make run every level's ECO stage again; the partitions' stages gave the
+  same database before for the slice.
+- Tree manager: start utilization 54.0% against the specification's 52%
+  (own check, listed). The backoff took its netlist from 17,576 to 18,518
+  cells in the unchanged outline; a core about 4 um taller would meet it,
+  which moves the top's floorplan.
+- Tree manager mutants (pass-13): survivors 92 (queue 10's timer restart
+  at a returned marker stuck off) and 102 (the backoff count's saturation
+  stuck off) have no test yet, beside survivor 24 (listed before).
+- The tree manager's global router keeps 15% of M5 back (25% elsewhere)
+  after its first global route of the backoff RTL overflowed under the
+  north pins; the tree manager now has an ECO stage, which resized one
+  cell of an input path behind two hold cells.
 - The slice's clock split (`flow/clock_split.tcl`) adds a buffer level on
   the 53 leaves that cross its west SRAM column, 103 BUFx12f cells, and
   its clock-pin slew is 53.9 ps against 60 ps at TT. The split is chosen
@@ -164,9 +187,10 @@ the run records, the last one `runs/2026-12-28-twelfth-pass.rst`.
 - The second revision's incremental route after repair may now end
   congested (a fresh route follows); pass-12 did not exercise that, since
   its incremental route ended clean.
-- `make release` and `make handoff` were not run on pass-12.
-- Bench: between its two long-pause cases the markers run forgets the
-  final markers of every queue, since the second case's trees take the
+- `make release`, `make handoff` and `make hold-paths` were not run on
+  pass-13.
+- Bench: between its long-pause cases the markers run forgets the
+  final markers of every queue, since the next case's trees take the
   same queues and can draw the same generations; a slice that isolated a
   flow to such a generation after its own final marker in that window
   would go unseen there.
@@ -187,17 +211,17 @@ the run records, the last one `runs/2026-12-28-twelfth-pass.rst`.
   of a hand-made copy of that mutant completed, which the project does
   not keep. The sign-off runs of pass-10 and pass-10b ran with the bench
   before those cases; the release runs at f2e2a89 ran with them.
-- Own checks (pass-12): the first revision passes every own check; the
-  second passes all but flat timing at SS (above). The clock skew across
+- Own checks (pass-13): the first revision passes every own check but the
+  tree manager's utilization (above); the second revision's were not run
+  on a pass-13 layout. The clock skew across
   the levels now reads each partition's published port-register arrival;
   the middle of the view's earliest and latest register, which it read
   before 82f4149, put slices 0 and 2 at 67.9 and 69.4 ps from the top
   registers that talk to them.
-- Cells (`make checks` cell classes, pass-12): the first revision's chip
-  has 153,746 placed without fill, taps and macros against the planned
-  117,000, 22,506 of them hold buffers, 15,101 other repair cells and
-  6,777 clock tree and balance cells; the second revision's chip 155,716,
-  23,549 of them hold buffers. `make hold-paths` was not run.
+- Cells (`make checks` cell classes, pass-13): the first revision's chip
+  has 154,644 placed without fill, taps and macros against the planned
+  117,000, 22,630 of them hold buffers, 15,002 other repair cells and
+  6,812 clock tree and balance cells. `make hold-paths` was not run.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
@@ -229,9 +253,10 @@ the run records, the last one `runs/2026-12-28-twelfth-pass.rst`.
   netlists keep them low. Gating the synchronizer's output with the pin
   cured the RTL runs but failed sign-off's reset crossing, so it was taken
   back, and the RTL runs stay a listed miss.
-- The bench takes 44 s on the RTL (over the 40 s that keeps `gatesim` and
-  `mutants` quick), since the scrub-epoch test of mutant 106 runs 255 scrub
-  passes.
+- The bench takes about 57 s on the RTL (measured one run at a time
+  beside layout runs; over the 40 s that keeps `gatesim` and `mutants`
+  quick): the scrub-epoch test of mutant 106 runs 255 scrub passes (31 s),
+  and the markers run takes 5 s with its short-run cases.
 - Rule M2: a drain marker lost for good keeps its queue from every new tree
   until a core reset. The specification calls this intended while the
   marker may return and an open miss of the RTL once a later marker of the
