@@ -743,6 +743,41 @@ module cie_tm_tb;
         wait_until_free(16, 300);
         if (!stat_ready) fail("not ready after the held purge markers returned");
         if (stale_pulses != stale_before + $countones(injected) + 8) fail("purge markers of the current purge counted as stale");
+
+        // A timeout of 48 to 64 cycles, and a stale purge marker of every
+        // queue returning every 24 cycles from the reset for 480 cycles:
+        // each restarts its queue's timer, so every queue gets its first
+        // purge and none is sent again
+        $display("purge: every returned marker of a queue restarts its timeout");
+        cfg_marker_timeout = 16'd4;
+        reset_device(8);
+        for (int p = 0; p < 4; p++) begin
+            hold_port[p] = 1'b1;
+        end
+        stale_before = stale_pulses;
+        for (int k = 0; k < 20; k++) begin
+            for (int q = 0; q < 16; q++) begin
+                inject_queue[q / 4].push_back(make_marker(3, q / 4, q % 4, 3, q / 4, 1'b0));
+            end
+            run(24);
+        end
+        seen = 16'd0;
+        while (commands.size() != 0) begin
+            c = commands.pop_front();
+            if (c.op != OP_PURGE || c.qgen != 0 || seen[4 * c.egress + c.iq])
+                fail($sformatf("command op %0d to queue %0d generation %0d while its markers kept returning",
+                               c.op, 4 * c.egress + c.iq, c.qgen));
+            seen[4 * c.egress + c.iq] = 1'b1;
+        end
+        if (seen != 16'hffff) fail($sformatf("first purges %h, expected every queue", seen));
+        if (stat_free_queues != 0) fail("a queue freed while its purge marker is held");
+        if (stale_pulses < stale_before + 300) fail($sformatf("%0d stale pulses for 320 old purge markers", stale_pulses - stale_before));
+        for (int p = 0; p < 4; p++) begin
+            hold_port[p] = 1'b0;
+        end
+        wait_until_free(16, 300);
+        if (!stat_ready) fail("not ready after the purge markers returned");
+        cfg_marker_timeout = 16'h1000;
     endtask
 
     task automatic test_detect();

@@ -173,7 +173,11 @@ the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
   which moves the top's floorplan.
 - Tree manager mutants (pass-13): survivors 92 (queue 10's timer restart
   at a returned marker stuck off) and 102 (the backoff count's saturation
-  stuck off) have no test yet, beside survivor 24 (listed before).
+  stuck off), beside survivor 24 (listed before). The tree manager's
+  `purge` run has since a case in which old purge markers of every queue
+  keep returning while its purge marker is held; it fails on a hand-made
+  copy of mutant 92 and passes on the RTL, but the sign-off's mutants were
+  not run again with it. Mutant 102 has no test.
 - The tree manager's global router keeps 15% of M5 back (25% elsewhere)
   after its first global route of the backoff RTL overflowed under the
   north pins; the tree manager now has an ECO stage, which resized one
