@@ -31,7 +31,8 @@ timeout at each drain or purge sent again, on this machine's `signoff`
 1.6d. It took pass-12's build folder; make reran the tree manager from
 synthesis and both tops from their floorplans, and the sign-off runs ran
 in `make signoff` at dfe2ab6 (bench and flow as at that commit; the tree
-manager's ECO stage of c654c2c included):
+manager's ECO stage of c654c2c included; the tree manager's unit bench
+gained a case at 785be0b, after these runs):
 
 - `cie_slice`: SIGNOFF PASS (27 checks), pass-12's layout. Setup +4.6 ps
   at SS, hold +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT,
@@ -55,10 +56,12 @@ the build is kept, since none is needed.
 Own check misses: the tree manager starts at 54.0% utilization against
 52% (the backoff's cells in the unchanged outline); the second revision's
 flat timing was not run on a pass-13 layout. `make release`, `make
-handoff` and `make hold-paths` were not run on pass-13. `make ci` passed
-at c654c2c from a clean clone with an empty HOME (1,275 s, run with
-three threads a level beside the layout runs). Mutants (pass-13): slice
-30 of 30 and 19 of 20, tree manager 29 of 30 and 18 of 20, top 30 and 20.
+handoff` and `make hold-paths` were not run on pass-13. CI (`.ci/run`,
+`make ci`) passed at 785be0b from a clean clone with an empty HOME in
+898 s beside the layout runs. Mutants (pass-13 sign-off): slice 30 of 30
+and 19 of 20, tree manager 29 of 30 and 18 of 20, top 30 and 20; with the
+tree manager's bench of 785be0b its function run in CI caught 29 of 30 and
+19 of 20.
 
 | item | state |
 | --- | --- |
@@ -68,7 +71,7 @@ three threads a level beside the layout runs). Mutants (pass-13): slice
 | RTL | every unit at full size; `PUB_DEPTH` = 17; tree manager's marker timeout doubling at each drain or purge sent again (c6e380a) |
 | Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and, in pass-13, on the netlists of the slice, the tree manager and the first revision (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-13) |
-| Mutants | pass-13: slice 30/30 and 19/20, tree manager 29/30 and 18/20 (survivors listed), top 30/30 and 20/20 |
+| Mutants | pass-13: slice 30/30 and 19/20, tree manager 29/30 and 18/20 (survivors listed; 29/30 and 19/20 in CI at 785be0b), top 30/30 and 20/20 |
 | Layout | pass-13: slice (pass-12's layout), tree manager and first revision routed with 0 router markers; the tree manager through its ECO; the second revision routed with 0 markers but -61.0 ps setup and -49.5 ps hold, its ECO stopped |
 | Sign-off | pass-13 (make signoff at dfe2ab6): `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); `cie_top-rev2` not run on this RTL; release bars not run |
 | Second revision | pass-12's layout is built on the tree manager before c6e380a; pass-13's stopped at its ECO stage |
@@ -176,8 +179,9 @@ the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
   stuck off), beside survivor 24 (listed before). The tree manager's
   `purge` run has since a case in which old purge markers of every queue
   keep returning while its purge marker is held; it fails on a hand-made
-  copy of mutant 92 and passes on the RTL, but the sign-off's mutants were
-  not run again with it. Mutant 102 has no test.
+  copy of mutant 92 and passes on the RTL, and CI's function run at
+  785be0b caught mutant 92 with it (29 of 30, 19 of 20). Mutant 102 has no
+  test.
 - The tree manager's global router keeps 15% of M5 back (25% elsewhere)
   after its first global route of the backoff RTL overflowed under the
   north pins; the tree manager now has an ECO stage, which resized one
