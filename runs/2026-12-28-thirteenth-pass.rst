@@ -97,7 +97,12 @@ repair's first iteration with signal 11 in OpenROAD's ``UnbufferMove``
 stage was started again by hand with make's command line, and stopped with
 ``RSZ-0074`` (no tree from the global routes for ``_16953_/Y``). The
 second revision has no final database for the current partitions and was
-not signed off in this run; its cause was not traced. Its files in the
+not signed off in this run; its cause was not traced. The global-route
+report's worst path runs from the pin through a hold cell, the input
+buffer and the receive mux (``_12408_``, AO21 at 106.1, 259.2 um, near the
+north edge) and then eleven BUFx12f wire buffers (about 340 ps, the last
+at 118.3, 235.7 um) to the register, so the register of north port 3 was
+placed far south of its mux; where and why was not read further. Its files in the
 build folder are pass-12's. Changing ``flow/eco.tcl`` made make run the
 partitions' ECO stages again (``make cie_top_rev2-gds``); those were still
 running when this record was written.
