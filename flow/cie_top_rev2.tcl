@@ -28,6 +28,14 @@ set balance_rounds 1
 # and a fresh route of the same netlist ended clean.
 set global_route_fresh 1
 
+# M4 and M6 keep 15% of their tracks back in the global router, against 25% on the other layers. The
+# north margin carries every north port's data east to the tree manager on M2, M4 and M6 alone, and the
+# shorter north edge crowds it. With 25%, the router took 65 nets of the margin west round slice 0 and
+# back through the band channel, each about 490 um for a bounding box of 140 by 125 um, and the first
+# global route read -1046 ps of setup at SS (cim_rx_data[221] into north port 3; run pass-13's
+# placement). With 15% on M4 and M6 no net went round, and the same route read -1.6 ps.
+lappend global_route_adjustments M4 0.15 M6 0.15
+
 # Slice 0's clock pin, on its north edge, joins the leaf net of slice 1's clock pin after the tree is
 # built. That net runs in the band channel straight south of it, and the wire between them crosses
 # slice 0 north and south on M7. Left to the tree builder, the pin got a buffer in the channel east of
