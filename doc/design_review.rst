@@ -417,7 +417,12 @@ Found in verification
      - Run ``test=markers``, cases ``markers_long_pauses`` with runs of 8
        (sixteen trees released together must end) and
        ``markers_purge_short_runs`` (``desc_ready`` must rise within six
-       periods). The RTL before the fix fails both.
+       periods). The RTL before the fix fails both. The tree-manager
+       bench ``backoff`` holds one slice's drain markers of queue 3
+       through 17 drains sent again, and each must come within the rule's
+       window, whose unit reaches 16 x 2^15 cycles at the 15th and must
+       stay there.
      - ``test=markers`` passes (gatesim, run pass-13) on the netlists of
        the slice, the tree manager and the first revision. The second
-       revision was not laid out again in that run.
+       revision was not laid out again in that run. The tree-manager bench
+       is RTL only.

@@ -49,7 +49,7 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 top = "cie_tm_tb"
 files = ["tb/cie_tm_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=purge", "+test=detect", "+test=alloc", "+test=release", "+test=cim", "+test=report", "+test=queues"]
+plusargs = ["+test=purge", "+test=detect", "+test=alloc", "+test=release", "+test=cim", "+test=report", "+test=queues", "+test=backoff"]
 
 [[allow]]
 what = "unread_input"

@@ -20,6 +20,7 @@ module cie_tm_tb;
     logic rst_core_n = 1'b0;
     int   cycle = 0;
     int   errors = 0;
+    int   watchdog_cycles = 2000000;
     bit   verbose;
     string test_name;
 
@@ -981,6 +982,132 @@ module cie_tm_tb;
         queues_stale_bursts();
     endtask
 
+    // A stale marker given back just after a drain sent again restarts the
+    // timer a few cycles after that drain, and a timeout takes a few more
+    // cycles to reach the command pins, so an interval can pass the rule's
+    // window by up to this many cycles
+    localparam int RESEND_SLACK = 32;
+
+    // Timeout unit after a number of drains sent again
+    function automatic int timeout_unit(int resent);
+        return 16 << ((resent < 15) ? resent : 15);
+    endfunction
+
+    // Hold one slice's drain markers of a queue and give each back just
+    // after the next drain sent again, so that it returns stale and only the
+    // newest generation stays out. Drain is then sent again without end, and
+    // each interval must fit the window of the timeout unit reached by then.
+    task automatic backoff_saturates(int queue, int slice, int resends);
+        command_t c;
+        command_t others[$];
+        int port;
+        int root;
+        int tree;
+        int qgen;
+        int unit;
+        int low;
+        int high;
+        int last_at;
+        int interval;
+        int stale_before;
+        bit [3:0] checked;
+        port = queue / 4;
+
+        // Take the port's queues with downstream roots until the queue comes up
+        $display("backoff: downstream roots on port %0d until queue %0d is taken", port, queue);
+        tree = -1;
+        for (int n = 0; n < 4 && tree < 0; n++) begin
+            send_cim(port, 1, 12'h600 + n, n, 40'h600 + n);
+            expect_command(OP_ACTIVATE, 4'hf, -1, 1, port, -1, -1, 0, c);
+            expect_command(OP_INSTALL, 4'hf, c.tree, 1, port, c.iq, c.qgen, -1, c);
+            if (4 * c.egress + c.iq == queue) begin
+                root = 12'h600 + n;
+                tree = c.tree;
+                qgen = c.qgen;
+            end else begin
+                others.push_back(c);
+            end
+        end
+        if (tree < 0) begin
+            fail($sformatf("queue %0d not given to any of four roots on port %0d", queue, port));
+            return;
+        end
+
+        // Release the other roots, so that no other queue's work comes between
+        foreach (others[k]) begin
+            send_cim(port, 2, 12'h600 + k, 0, 40'd0);
+            expect_release(others[k].tree, 1, port, others[k].iq, others[k].qgen);
+        end
+        wait_until_free(15, 300);
+
+        // Release the queue's root with the slice's markers held
+        $display("backoff: queue %0d released, slice %0d holds its drain markers, MARKER_TIMEOUT %0d",
+                 queue, slice, cfg_marker_timeout);
+        park_all[queue][slice] = 1'b1;
+        stale_before = stale_pulses;
+        send_cim(port, 2, root, 0, 40'd0);
+        expect_command(OP_DRAIN, 4'hf, tree, 1, port, queue % 4, qgen, -1, c);
+        checked = 4'd1 << slice;
+        while (checked != 4'hf && errors == 0) begin
+            expect_command(OP_CHECK, -1, tree, -1, port, queue % 4, qgen, -1, c);
+            if ((checked & c.dest) != 0) fail($sformatf("check to %b, whose part had ended or is held", c.dest));
+            checked |= c.dest;
+        end
+        last_at = c.at;
+
+        // Move the watchdog out past the longest intervals allowed
+        for (int n = 1; n <= resends; n++) begin
+            watchdog_cycles += timeout_unit(n - 1) * cfg_marker_timeout + RESEND_SLACK;
+        end
+
+        // Time each drain sent again from the queue's last command
+        for (int n = 1; n <= resends; n++) begin
+            unit = timeout_unit(n - 1);
+            low = unit * (cfg_marker_timeout - 1) + 1;
+            high = unit * cfg_marker_timeout + RESEND_SLACK;
+            while (commands.size() == 0 && cycle - last_at <= high) begin
+                @(posedge clk_core);
+            end
+            if (commands.size() == 0) begin
+                fail($sformatf("queue %0d: drain not sent again within %0d cycles (%0d of %0d)", queue, high, n, resends));
+                break;
+            end
+            expect_command(OP_DRAIN, 1 << slice, tree, 1, port, queue % 4, (qgen + n) % 4, -1, c);
+            interval = c.at - last_at;
+            last_at = c.at;
+            unpark_one();
+            $display("backoff: drain sent again (%0d of %0d) after %0d cycles, unit %0d cycles, window %0d to %0d",
+                     n, resends, interval, unit, low, high);
+            if (interval < low || interval > high) begin
+                fail($sformatf("queue %0d: drain sent again %0d cycles after the queue's last command (%0d of %0d), a unit of %0d cycles allows %0d to %0d",
+                               queue, interval, n, resends, unit, low, high));
+            end
+        end
+
+        // Give back the held markers, so that the release ends
+        park_all[queue][slice] = 1'b0;
+        unpark();
+        next_command(c, 300);
+        if (c.op != OP_CHECK || c.dest != (1 << slice)) fail($sformatf("op %0d to %b after the held markers returned", c.op, c.dest));
+        wait_until_free(16, 300);
+        run(20);
+        if (stale_pulses != stale_before + resends) begin
+            fail($sformatf("%0d stale pulses for %0d held drain markers of old generations", stale_pulses - stale_before, resends));
+        end
+    endtask
+
+    task automatic test_backoff();
+        $display("backoff: reset purge");
+        reset_device(10);
+        purge_after_reset();
+
+        // Two units is the smallest timeout whose window starts a whole unit
+        // after the restart, so a unit that falls back to 16 cycles shows
+        cfg_marker_timeout = 16'd2;
+        backoff_saturates(3, 2, 17);
+        cfg_marker_timeout = 16'h1000;
+    endtask
+
     task automatic test_alloc();
         command_t c;
         int drops_before;
@@ -1594,7 +1721,7 @@ module cie_tm_tb;
 
     // Watchdog
     initial begin
-        #(2000000.0 * 1.176);
+        wait (cycle >= watchdog_cycles);
         fail("watchdog");
         $display("BENCH FAIL");
         $finish;
@@ -1616,6 +1743,7 @@ module cie_tm_tb;
             "cim": test_cim();
             "report": test_report();
             "queues": test_queues();
+            "backoff": test_backoff();
             default: fail({"unknown test ", test_name});
         endcase
         run(20);

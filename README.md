@@ -69,7 +69,7 @@ tree manager's bench of 785be0b its function run in CI caught 29 of 30 and
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
 | RTL | every unit at full size; `PUB_DEPTH` = 17; tree manager's marker timeout doubling at each drain or purge sent again (c6e380a) |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 7), all passing on the RTL and, in pass-13, on the netlists of the slice, the tree manager and the first revision (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 8), all passing on the RTL and, in pass-13, on the netlists of the slice, the tree manager and the first revision (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-13) |
 | Mutants | pass-13: slice 30/30 and 19/20, tree manager 29/30 and 18/20 (survivors listed; 29/30 and 19/20 in CI at 785be0b), top 30/30 and 20/20 |
 | Layout | pass-13: slice (pass-12's layout), tree manager and first revision routed with 0 router markers; the tree manager through its ECO; the second revision routed with 0 markers but -61.0 ps setup and -49.5 ps hold, its ECO stopped |
@@ -180,8 +180,11 @@ the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
   `purge` run has since a case in which old purge markers of every queue
   keep returning while its purge marker is held; it fails on a hand-made
   copy of mutant 92 and passes on the RTL, and CI's function run at
-  785be0b caught mutant 92 with it (29 of 30, 19 of 20). Mutant 102 has no
-  test.
+  785be0b caught mutant 92 with it (29 of 30, 19 of 20). A new `backoff`
+  run holds one slice's drain markers of queue 3 through 17 drains sent
+  again and times each against the rule; it fails on a hand-made copy of
+  mutant 102 and passes on the RTL in about 10 s, but the sign-off's
+  mutants were not run again with it.
 - The tree manager's global router keeps 15% of M5 back (25% elsewhere)
   after its first global route of the backoff RTL overflowed under the
   north pins; the tree manager now has an ECO stage, which resized one
