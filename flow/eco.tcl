@@ -23,9 +23,6 @@ if {![info exists eco_mode]} {
     set eco_mode func
 }
 if {$eco_mode eq "shift"} {
-    if {[info exists shift_hold_scan_only] && $shift_hold_scan_only} {
-        error "the shift mode's ECO does not keep repair off the scan flops' data pins, which this level asks for"
-    }
     set eco_from eco
     set eco_setup_floor 0
     set ::clock_tree_built 1
@@ -40,6 +37,31 @@ foreach corner [sta::get_scenes] {
     read_spef -corner $corner $out/$eco_from.spef
 }
 add_corner_port_references
+
+# Keep the shift round off the scan flops' data pins within one clock, where the level asks for it, as
+# the shift-hold stage does. Those paths are functional and repaired under the functional constraints.
+if {$eco_mode eq "shift" && [info exists shift_hold_scan_only] && $shift_hold_scan_only} {
+    set count 0
+    foreach clock [all_clocks] {
+        set scan_pins {}
+        foreach cell [all_registers -clock $clock -edge_triggered] {
+            if {![string match SDF* [get_property $cell ref_name]]} continue
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] eq "D"} {
+                    lappend scan_pins $pin
+                }
+            }
+        }
+        if {[llength $scan_pins]} {
+            set_false_path -hold -from $clock -to $scan_pins
+            incr count [llength $scan_pins]
+        }
+    }
+    if {!$count} {
+        error "no scan-flop data pins found"
+    }
+    puts "ECO: $count scan-flop data pins left to the functional round for paths within their clock"
+}
 
 # The global router's layers and adjustments as the global-route stage set them, so that the nets
 # that the ECO leaves alone keep their guides and wires

@@ -66,8 +66,11 @@ TOP_LATENCY := $(foreach p,$(PARTITIONS),$(BUILD_DIR)/$(p)/views/$(p)_ss.latency
 ECO_LEVELS := cie_top $(REVISIONS) cie_slice cie_tm
 routed_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
-# ECO levels whose stage also repairs hold in the shift mode, on the functional round's database
-SHIFT_ECO_LEVELS := cie_slice
+# ECO levels whose stage also repairs hold in the shift mode, on the functional round's database. The
+# second revision's routed database missed shift hold by 17.3 ps at SS (run pass-14, sign-off:
+# u_status.u_alive_sync.data_in[0]_reg, clocked by clk_core, to its synchronizer's first stage on
+# clk_fab), a pair that only the shift mode times, so that no stage after the shift-hold stage repairs it.
+SHIFT_ECO_LEVELS := cie_slice cie_top_rev2
 
 # Levels whose global-route stage ends with a fresh route of the repaired netlist
 # (global_route_final.tcl says why; the first revision's clock routes need none)
