@@ -67,3 +67,7 @@ pass-13,2026-12-28,c6e380a (pass-12's build folder; flow ac722e0 and c654c2c; ma
 pass-13,2026-12-28,c6e380a (as the slice),cie_tm,GDS (ECO applied: 1 cell resized),20.4,0.0,8.7,0 (M5 adjustment 0.15; the first route at 0.25 overflowed 20),clean (0 markers after the ECO's reroute),5350.9,22846,"SIGNOFF PASS (27 checks); routed -4.1 ps before the ECO (global route +35.2 ps); synthesis 18,518 cells (17,576 before); start utilization 54.0% (own check fails, listed); mutants 29/30 and 18/20 (survivors listed)"
 pass-13,2026-12-28,c6e380a (as the slice),cie_top,GDS (no ECO needed: routed +12.6 ps at or above the 10 ps floor),12.6,0.0,26.9,0,clean (0 markers),79240.3,26910,"SIGNOFF PASS (30 checks); hold +17.8 ps in shift; drop 1.11% VDD / 1.02% VSS; port skew 41.0 ps; clock slew 24.3 ps; own checks pass but tree-manager utilization; flat timing +4.6 ps at SS; global route +30.1 ps"
 pass-13,2026-12-28,c6e380a (as the slice),cie_top_rev2,routed (ECO stopped),-61.0,,-49.5,0,clean (0 markers),75820.0,29018,"not signed off: global route -32.6 ps setup and -37.9 / -21.1 ps hold (SS / FF); ECO stopped by signal 11 in UnbufferMove, then by RSZ-0074 with buffer removal skipped; cause not traced"
+pass-14,2026-12-29,c6e380a (pass-13's build folder; flow 057fe80; make signoff at 80d45d9),cie_slice,GDS (pass-12's layout; ECO stages ran again and wrote the same database),4.6,0.0,10.1,0,clean,11019.0,26222,"SIGNOFF PASS (27 checks); figures as pass-13"
+pass-14,2026-12-29,c6e380a (as the slice),cie_tm,GDS (pass-13's layout; ECO stage ran again and wrote the same database),20.4,0.0,8.7,0,clean,5350.9,22846,"SIGNOFF PASS (27 checks); mutants 29/30 and 20/20 with the bench's backoff run (survivor 24); start utilization 54.0% (own check fails, listed)"
+pass-14,2026-12-29,c6e380a (as the slice),cie_top,GDS (pass-13's layout; ECO stage ran again: no repair),12.6,0.0,26.9,0,clean,79240.3,26910,"SIGNOFF PASS (30 checks); figures as pass-13; flat timing +4.6 ps at SS"
+pass-14,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (no ECO repair: routed +15.5 ps at or above the 10 ps floor),15.5,0.0,24.0,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28119,"SIGNOFF OPEN (29 passed; slack open): shift-mode hold -17.3 ps at SS on u_status.u_alive_sync.data_in[0]_reg to stage1[0]_reg/D; drop 1.42% VDD / 1.28% VSS; global route +17.8 ps setup, +55.3 / +45.0 ps hold; flat timing +4.6 ps func SS, -18.1 ps shift hold"

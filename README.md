@@ -14,54 +14,51 @@ hardened partitions under the top `cie_top`.
 
 The picture shows the first revision of the L-shaped top after routing
 (run pass-13, its final database, written by the flow's `image.tcl`),
-with the four slices and the tree manager as blocks. The tree manager from
-the same run is `doc/figures/cie_tm_pass13_routed.png` (scaled to half
-size by ImageMagick). The slice of pass-13 is pass-12's layout
-(`doc/figures/cie_slice_pass12_routed.png`); the second revision's last
-finished layout is pass-12's (`doc/figures/cie_top_rev2_pass12_routed.png`),
-built on the tree manager before c6e380a. Earlier pictures are in
+with the four slices and the tree manager as blocks. The second revision
+from run pass-14 is `doc/figures/cie_top_rev2_pass14_routed.png`, and the
+tree manager from pass-13 is `doc/figures/cie_tm_pass13_routed.png`
+(scaled to half size by ImageMagick). The slice is pass-12's layout
+(`doc/figures/cie_slice_pass12_routed.png`). Earlier pictures are in
 `doc/figures/`.
 
 ## Status
 
-Not signed off: the second revision (`cie_top-rev2`) of the current RTL
-was not finished. Run pass-13 (`runs/2026-12-28-thirteenth-pass.rst`)
-built the RTL of c6e380a, whose tree manager doubles a queue's marker
-timeout at each drain or purge sent again, on this machine's `signoff`
-1.6d. It took pass-12's build folder; make reran the tree manager from
-synthesis and both tops from their floorplans, and the sign-off runs ran
-in `make signoff` at dfe2ab6 (bench and flow as at that commit; the tree
-manager's ECO stage of c654c2c included; the tree manager's unit bench
-gained a case at 785be0b, after these runs):
+Not signed off: the second revision (`cie_top-rev2`) misses hold in the
+shift mode. Run pass-14 (`runs/2026-12-29-fourteenth-pass.rst`) built the
+RTL of c6e380a, whose tree manager doubles a queue's marker timeout at
+each drain or purge sent again, with the flow of 057fe80, on this
+machine's `signoff` 1.6d. It ran in pass-13's build folder, where make
+laid out the second revision again from its taps stage; every other level
+kept pass-13's layout. `make signoff` ran at 80d45d9:
 
-- `cie_slice`: SIGNOFF PASS (27 checks), pass-12's layout. Setup +4.6 ps
-  at SS, hold +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT,
-  drop 1.13%.
-- `cie_tm`: SIGNOFF PASS (27). Setup +20.4 ps at SS after its ECO (one
-  cell resized; routed -4.1 ps before it), hold +8.7 ps at FF, drop
-  0.35%, mutants 29 of 30 and 18 of 20.
+- `cie_slice`: SIGNOFF PASS (27 checks). Setup +4.6 ps at SS, hold
+  +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT, drop 1.13%.
+- `cie_tm`: SIGNOFF PASS (27). Setup +20.4 ps at SS, hold +8.7 ps at FF,
+  drop 0.35%, mutants 29 of 30 and 20 of 20.
 - `cie_top-base`: SIGNOFF PASS (30). Setup +12.6 ps at SS, hold +26.9 ps
   at FF (+17.8 ps in shift), drop 1.11% VDD / 1.02% VSS, port skew
-  41.0 ps, clock slew 24.3 ps, no ECO needed. Own checks pass but one:
-  the tree manager's start utilization.
-- `cie_top-rev2`: not signed off. Its global route read setup -32.6 ps
-  and hold -37.9 ps at SS, the routed database -61.0 ps and -49.5 ps, and
-  the ECO stage stopped (OpenROAD signal 11, then RSZ-0074 with buffer
-  removal skipped); the cause was not traced. Listed in `signoff/pending`.
+  41.0 ps, clock slew 24.3 ps. Own checks pass but one: the tree
+  manager's start utilization.
+- `cie_top-rev2`: SIGNOFF OPEN (29 passed, slack open). Setup +15.5 ps at
+  SS and functional hold +24.0 ps at FF, with no ECO repair; shift-mode
+  hold -17.3 ps at SS on one clk_core register into its synchronizer's
+  first stage on clk_fab. Flat timing (own check) meets the functional
+  mode (+4.6 ps at SS) and misses that shift hold. The ECO stage's
+  shift-mode round for this revision (bf83643) was not applied to the
+  signed-off database. Listed in `signoff/pending`.
 
 Every ECO of the layout is a scripted stage of the flow (`flow/eco.tcl`,
 `flow/eco_shift.tcl`), run by make; no ECO script or metal patch outside
 the build is kept, since none is needed.
 
 Own check misses: the tree manager starts at 54.0% utilization against
-52% (the backoff's cells in the unchanged outline); the second revision's
-flat timing was not run on a pass-13 layout. `make release`, `make
-handoff` and `make hold-paths` were not run on pass-13. CI (`.ci/run`,
-`make ci`) passed at 785be0b from a clean clone with an empty HOME in
-898 s beside the layout runs. Mutants (pass-13 sign-off): slice 30 of 30
-and 19 of 20, tree manager 29 of 30 and 18 of 20, top 30 and 20; with the
-tree manager's bench of 785be0b its function run in CI caught 29 of 30 and
-19 of 20.
+52%, which the locked die-area goal of its outline no longer allows for
+this RTL (listed); the second revision's flat timing in the shift mode.
+Release runs (`make release-cie_slice release-cie_tm release-cie_top`)
+passed on pass-14's databases; the second revision's release run and
+`make handoff` were not run. CI (`.ci/run`, `make ci`) passed at 80d45d9
+from a clean clone with an empty HOME in 18 minutes beside the layout
+runs.
 
 | item | state |
 | --- | --- |
@@ -69,19 +66,20 @@ tree manager's bench of 785be0b its function run in CI caught 29 of 30 and
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
 | RTL | every unit at full size; `PUB_DEPTH` = 17; tree manager's marker timeout doubling at each drain or purge sent again (c6e380a) |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 8), all passing on the RTL and, in pass-13, on the netlists of the slice, the tree manager and the first revision (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
-| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-13) |
-| Mutants | pass-13: slice 30/30 and 19/20, tree manager 29/30 and 18/20 (survivors listed; 29/30 and 19/20 in CI at 785be0b), top 30/30 and 20/20 |
-| Layout | pass-13: slice (pass-12's layout), tree manager and first revision routed with 0 router markers; the tree manager through its ECO; the second revision routed with 0 markers but -61.0 ps setup and -49.5 ps hold, its ECO stopped |
-| Sign-off | pass-13 (make signoff at dfe2ab6): `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30); `cie_top-rev2` not run on this RTL; release bars not run |
-| Second revision | pass-12's layout is built on the tree manager before c6e380a; pass-13's stopped at its ECO stage |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 8), all passing on the RTL and, in pass-14, on the netlists of every level (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
+| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-14) |
+| Mutants | pass-14: slice 30/30 and 19/20, tree manager 29/30 and 20/20 (survivor 24 listed), top 30/30 and 20/20 in both revisions |
+| Layout | every level routed with 0 router markers: slice pass-12, tree manager pass-13 (through its ECO), first revision pass-13, second revision pass-14 (no ECO repair) |
+| Sign-off | pass-14 (make signoff at 80d45d9): `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` OPEN (shift hold); release runs of the slice, the tree manager and the first revision PASS |
+| Second revision | pass-14: global router keeps 15% of M4 and M6 back (057fe80); shift-mode ECO round added (bf83643) |
 
 ## Targets and measured results
 
-Rows that name pass-13 come from that run's sign-off runs in `make
-signoff` at dfe2ab6 (`--record`, figures in `runs/signoff.csv`, whose
-`cie_top-rev2` rows are still pass-12's) and its own checks; other rows
-name their run. Paths that touch the SRAMs are estimates,
+Rows that name pass-14 come from that run's sign-off runs in `make
+signoff` at 80d45d9 (`--record`, figures in `runs/signoff.csv`) and its
+own checks; other rows name their run. The slice's, the tree manager's
+and the first revision's layouts in pass-14 are those of pass-12, pass-13
+and pass-13. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
 
@@ -90,23 +88,23 @@ differ, the second revision's figure follows the first's after a slash.
 | Throughput, worst port | at least 1,190 M/s | 1,278 M/s | bench `test=workload` (`FIGURE port_mdps`) |
 | Descriptor to queue assignment without contention | at most 7 cycles | 6 | bench `test=latency` |
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
-| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,450, 18,518 (pass-13; 17,487 before c6e380a), 12,813 | sign-off `size` |
+| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,640, 18,518 (17,487 before c6e380a), 12,813 | sign-off `size` (pass-14) |
 | Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +20.4 ps, top +12.6 ps (pass-13); second revision not signed off on pass-13 (routed -61.0 ps, no ECO; pass-12: +0.13 ps) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +8.7 ps, top +26.9 ps; in shift, slice +10.1 ps, top +17.8 ps (pass-13); second revision routed -49.5 ps (pass-13, not signed off) | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35%, top 1.11% VDD and 1.02% VSS (pass-13); second revision 1.43% VDD (pass-12) | sign-off `ir` |
-| Routing and LVS | no violation, clean | slice, tree manager, first revision: 0 router markers; `routing`, `lvs` and `drc` pass (pass-13) | sign-off `routing`, `lvs`, `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 20.6 ps, top 41.0 ps at SS (pass-13); across the levels at most 51.9 ps (slice 1 at SS, first revision, pass-13) | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 20.3 ps, top 24.3 ps (pass-13) | sign-off `clocks` |
-| Slew, capacitance | Liberty's and the SDC's limits | every signed-off level 0 pins over; worst slice 272.2 ps, tree manager 267.3 ps, top 206.5 ps at TT against 320 ps (pass-13) | sign-off `electrical` |
-| SLVT share | at most 25% | 7.3% slice, 3.3% tree manager, 1.6% top (pass-13) | `make checks` (slvt-share) |
-| Partition start utilization | 52% | 52.1% slice (102.6 x 109.62 um); tree manager 54.0% (55.08 x 100.17 um), a miss since c6e380a (pass-13, listed) | `make checks` (utilization) |
+| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +20.4 ps, top +12.6 / +15.5 ps (pass-14) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +8.7 ps, top +26.9 / +24.0 ps; in shift, slice +10.1 ps, top +17.8 / -17.3 ps (second revision at SS, listed) (pass-14) | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35%, top 1.11 / 1.42% VDD and 1.02 / 1.28% VSS (pass-14) | sign-off `ir` |
+| Routing and LVS | no violation, clean | every level 0 router markers; `routing`, `lvs` and `drc` pass at every level (pass-14) | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 20.6 ps, top 41.0 / 30.7 ps at SS (pass-14); across the levels at most 51.9 ps (slice 1 at SS, first revision, pass-13) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 20.3 ps, top 24.3 / 32.1 ps (pass-14) | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | every level 0 pins over; worst slice 272.2 ps, tree manager 267.3 ps, top 206.5 / 219.9 ps at TT against 320 ps (pass-14) | sign-off `electrical` |
+| SLVT share | at most 25% | 7.3% slice, 3.3% tree manager, 1.6% top in both revisions (pass-14) | `make checks` (slvt-share) |
+| Partition start utilization | 52% | 52.1% slice (102.6 x 109.62 um); tree manager 54.0% (55.08 x 100.17 um), a miss since c6e380a that the locked die-area goal of 5,520 um2 does not let a larger outline mend (pass-14, listed) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
 | Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
-| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-13) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 29 and 18, top 30 and 20 (pass-13) | sign-off `mutants` |
+| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-14) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 29 and 20, top 30 and 20 (pass-14) | sign-off `mutants` |
 | Placed cells | about 117,000 | 154,644 without fill, taps and macros, 22,630 of them hold buffers (first revision's chip, pass-13) | `make checks` (cell-classes) |
 
 ## Building and testing
@@ -152,39 +150,35 @@ CI runs `bash .ci/run`, which calls `make ci`.
 
 Each miss that a run on the current flow showed is listed with its figure
 and cause in `signoff/pending`. Causes, fixes and what was not done are in
-the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
+the run records, the last one `runs/2026-12-29-fourteenth-pass.rst`.
 
-- Second revision (`cie_top-rev2`) on the RTL of c6e380a: not signed off.
-  Run pass-13 built it from its floorplan against the new tree-manager
-  views; its global route read setup -32.6 ps at SS (`cim_rx_data[221]`
-  into north port 3, 13 levels) and hold -37.9 ps at SS and -21.1 ps at
-  FF (reset synchronizer to `u_status.u_ack_sync.stage1[0]_reg/RESETN`),
-  where pass-12's read +8.8 and +24.2 ps. The routed database read
-  -61.0 ps and -49.5 ps; the ECO stage stopped with signal 11 in
-  OpenROAD's buffer removal and, with that skipped (eb530d8), with
-  RSZ-0074. The cause of the worse global route was not traced. Its flat
-  timing (pass-12: -0.7 ps at SS) was therefore not judged on the current
-  partitions either.
-- `make signoff` ran in pass-12's build folder, twice stopped and started
-  again (the tree manager's global route, then its ECO stage); it is not
-  one run from an empty folder. Changing `flow/eco.tcl` at eb530d8 makes
-  make run every level's ECO stage again; the partitions' stages gave the
-  same database before for the slice.
+- Second revision (`cie_top-rev2`): not signed off in run pass-14. Its
+  shift-mode hold misses by 17.3 ps at SS from
+  `u_status.u_alive_sync.data_in[0]_reg` (clk_core) to the synchronizer's
+  first stage on clk_fab, a pair that only the shift mode times and that
+  no stage after the shift-hold stage repaired. The ECO stage's shift-mode
+  round now runs for this revision (bf83643); it was not applied to the
+  signed-off database.
+- The second revision's global router keeps 15% of M4 and M6 back
+  (057fe80). At 25%, pass-13's global route sent 65 nets of the north
+  margin round slice 0 (about 490 um each) and read -32.6 ps after repair;
+  the routes of that margin change with small changes of the netlist
+  (probe), so a later netlist can meet the same detours.
+- The ECO stage skips buffer removal in its setup repair (eb530d8), since
+  OpenROAD crashed in `UnbufferMove` on pass-13's second revision; pass-14
+  ran no setup repair in an ECO, so that path is not exercised.
+- `make signoff` ran in pass-13's build folder, not from an empty one;
+  make reran the partitions' and the first revision's ECO stages (changed
+  `flow/eco.tcl`), which wrote the databases that pass-13 had.
 - Tree manager: start utilization 54.0% against the specification's 52%
   (own check, listed). The backoff took its netlist from 17,576 to 18,518
-  cells in the unchanged outline; a core about 4 um taller would meet it,
-  which moves the top's floorplan.
-- Tree manager mutants (pass-13): survivors 92 (queue 10's timer restart
-  at a returned marker stuck off) and 102 (the backoff count's saturation
-  stuck off), beside survivor 24 (listed before). The tree manager's
-  `purge` run has since a case in which old purge markers of every queue
-  keep returning while its purge marker is held; it fails on a hand-made
-  copy of mutant 92 and passes on the RTL, and CI's function run at
-  785be0b caught mutant 92 with it (29 of 30, 19 of 20). A new `backoff`
-  run holds one slice's drain markers of queue 3 through 17 drains sent
-  again and times each against the rule; it fails on a hand-made copy of
-  mutant 102 and passes on the RTL in about 10 s, but the sign-off's
-  mutants were not run again with it.
+  cells in the outline that joined the limits at RTL freeze; 52% needs a
+  die of about 5,730 um2, and the locked goal allows at most 5,520 um2.
+- Tree manager mutants (pass-14): 29 of 30 and 20 of 20. The `backoff`
+  run, which holds one slice's drain markers of queue 3 through 17 drains
+  sent again and times each against the rule, catches mutant 102 (and
+  fails on a hand-made copy of it); the `purge` run's case with old purge
+  markers returning catches mutant 92. Survivor 24 stays (below).
 - The tree manager's global router keeps 15% of M5 back (25% elsewhere)
   after its first global route of the backoff RTL overflowed under the
   north pins; the tree manager now has an ECO stage, which resized one
@@ -198,8 +192,9 @@ the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
 - The second revision's incremental route after repair may now end
   congested (a fresh route follows); pass-12 did not exercise that, since
   its incremental route ended clean.
-- `make release`, `make handoff` and `make hold-paths` were not run on
-  pass-13.
+- `make release` ran for the slice, the tree manager and the first
+  revision (PASS); the second revision's release run and `make handoff`
+  were not run on pass-14. `make hold-paths` ran on the first revision.
 - Bench: between its long-pause cases the markers run forgets the
   final markers of every queue, since the next case's trees take the
   same queues and can draw the same generations; a slice that isolated a
@@ -222,17 +217,19 @@ the run records, the last one `runs/2026-12-28-thirteenth-pass.rst`.
   of a hand-made copy of that mutant completed, which the project does
   not keep. The sign-off runs of pass-10 and pass-10b ran with the bench
   before those cases; the release runs at f2e2a89 ran with them.
-- Own checks (pass-13): the first revision passes every own check but the
-  tree manager's utilization (above); the second revision's were not run
-  on a pass-13 layout. The clock skew across
+- Own checks (pass-14): the first revision passes every own check but the
+  tree manager's utilization (above); the second revision's flat timing
+  misses the shift-mode hold (above). The clock skew across
   the levels now reads each partition's published port-register arrival;
   the middle of the view's earliest and latest register, which it read
   before 82f4149, put slices 0 and 2 at 67.9 and 69.4 ps from the top
   registers that talk to them.
-- Cells (`make checks` cell classes, pass-13): the first revision's chip
+- Cells (`make checks` cell classes, pass-14): the first revision's chip
   has 154,644 placed without fill, taps and macros against the planned
   117,000, 22,630 of them hold buffers, 15,002 other repair cells and
-  6,812 clock tree and balance cells. `make hold-paths` was not run.
+  6,812 clock tree and balance cells. `make hold-paths` on the first
+  revision (pass-14) puts its hold buffers at 4,457 D pins, 4,539 scan
+  inputs, 26 partition pins, 10 output ports and one RESETN.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
