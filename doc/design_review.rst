@@ -422,7 +422,6 @@ Found in verification
        through 17 drains sent again, and each must come within the rule's
        window, whose unit reaches 16 x 2^15 cycles at the 15th and must
        stay there.
-     - ``test=markers`` passes (gatesim, run pass-13) on the netlists of
-       the slice, the tree manager and the first revision. The second
-       revision was not laid out again in that run. The tree-manager bench
-       is RTL only.
+     - ``test=markers`` passes (gatesim, run pass-14) on the netlists of
+       the slice, the tree manager and both revisions of the top. The
+       tree-manager bench is RTL only.

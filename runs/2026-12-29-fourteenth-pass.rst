@@ -60,49 +60,55 @@ Global route, hold SS / FF       -37.9 / -21.1 ps         +55.3 / +45.0 ps
 Routed, setup SS                 -61.0 ps (236 ends)      +15.5 ps
 Routed, hold FF                  -49.5 ps                 +24.0 ps
 Router markers                   0                        0
-ECO                              stopped (signal 11)      not needed (routed at or above the 10 ps floor)
-Cells (final)                    not reached              28,119
+ECO, functional round            stopped (signal 11)      no repair (at or above the 10 ps floor)
+ECO, shift round                 not run                  33 cells (bf83643)
+Final, setup SS / hold FF        not reached              +19.7 / +24.2 ps
+Cells (final)                    not reached              28,152
 ===============================  =======================  =======================
 
 Sign-off
 --------
 
-``make signoff`` at 80d45d9 (``--record``; verdicts in
-``runs/excerpts/pass-14/``):
+``make signoff`` at 80d45d9 (``--record``) signed off the slice, the tree
+manager and the first revision. Its run of the second revision was open
+on one path, shift-mode hold::
+
+    fail hold/shift/SS: -0.017257 ns (at least 0), u_status.u_alive_sync.data_in[0]_reg/QN
+         to u_status.u_alive_sync.stage1[0]_reg/D; 2 of 14611 endpoints miss
+
+The launch register is on ``clk_core`` and the synchronizer's first stage
+on ``clk_fab``, whose leaf came 113 ps later at SS. The functional
+constraints do not time that pair and the shift mode times it as
+synchronous, so only the shift-hold stage repairs it, at placement. The
+ECO stage's shift-mode round, which the slice already had, now runs for
+the second revision too and keeps off the scan flops' data pins within
+one clock as the shift-hold stage does (bf83643). It started at -17.3 ps,
+resized or added 33 cells and routed again with 0 router markers
+(``runs/excerpts/pass-14/cie_top_rev2.eco_shift.txt``). The round and the
+fill, final and GDS stages after it ran with the Makefile's command lines
+by hand, as did the sign-off run at bace126, after the pending list lost
+the revision's rows (a first run failed ``slack`` on the stale row alone).
 
 =====================  ==================  ==================  ==================  ===================
 Figure                 ``cie_slice``       ``cie_tm``          ``cie_top-base``    ``cie_top-rev2``
 =====================  ==================  ==================  ==================  ===================
-Verdict                PASS (27)           PASS (27)           PASS (30)           OPEN (29; slack)
-Setup, SS              +4.6 ps             +20.4 ps            +12.6 ps            +15.5 ps
-Hold, FF (func)        +10.1 ps            +8.7 ps             +26.9 ps            +24.0 ps
-Hold, shift            +10.1 ps            +8.7 ps             +17.8 ps            -17.3 ps (SS)
+Verdict                PASS (27)           PASS (27)           PASS (30)           PASS (30)
+Setup, SS              +4.6 ps             +20.4 ps            +12.6 ps            +19.7 ps
+Hold, FF (func)        +10.1 ps            +8.7 ps             +26.9 ps            +24.2 ps
+Hold, shift            +10.1 ps            +8.7 ps             +17.8 ps            +5.7 ps (FF)
 Drop, VDD / VSS        1.13 / 0.97%        0.35%               1.11 / 1.02%        1.42 / 1.28%
 Mutants, all/control   30/30, 19/20        29/30, 20/20        30/30, 20/20        30/30, 20/20
 =====================  ==================  ==================  ==================  ===================
 
 The tree manager's ``backoff`` run caught mutant 102; survivor 24 stays
 (``act_kind`` while ``act_valid`` is low). The release runs of
-``cie_slice``, ``cie_tm`` and ``cie_top-base`` (``make release-...``)
-passed (28, 28 and 31 checks).
+``cie_slice``, ``cie_tm`` and ``cie_top-base`` passed (28, 28 and 31
+checks).
 
-The second revision missed hold in the shift mode only::
-
-    fail hold/shift/SS: -0.017257 ns (at least 0), u_status.u_alive_sync.data_in[0]_reg/QN
-         to u_status.u_alive_sync.stage1[0]_reg/D; 2 of 14611 endpoints miss
-
-The launch register is on ``clk_core`` and the synchronizer's first stage
-on ``clk_fab``. The functional constraints do not time that pair, and the
-shift mode times it as synchronous; the shift-hold stage repairs it at
-placement, and nothing after it does. The clk_fab leaf came 113 ps later
-than the launch at SS. The ECO stage's shift-mode round, which the slice
-already had, now also runs for the second revision, and keeps off the scan
-flops' data pins within one clock as the shift-hold stage does (bf83643).
-
-Own checks (``make checks checks-rev2``): the first revision passes all
-but the tree manager's utilization. The second revision's flat timing
-passes the functional mode (+4.6 ps of setup at SS, hold +8.6 ps at FF)
-and misses shift hold by 18.1 ps at SS on the same path.
+Own checks: both revisions pass all but the tree manager's utilization.
+Flat timing of the second revision reads +4.6 ps of setup at SS and
++5.7 ps of shift hold at FF (``runs/excerpts/pass-14/checks-rev2.txt``);
+before the shift round it missed that hold by 18.1 ps at SS.
 
 Not run or not checked
 ----------------------
@@ -111,4 +117,7 @@ Not run or not checked
   in ``UnbufferMove`` on pass-13's routed database was not met again; the
   stage still skips buffer removal.
 - The tree manager's start utilization stays at 54.0% (listed).
-- ``make signoff`` ran in pass-13's build folder and not from an empty one.
+- ``make signoff`` ran in pass-13's build folder and not from an empty one,
+  and make was not run after bf83643, which would rerun every level's ECO
+  stage.
+- The second revision's release run and ``make handoff`` were not run.

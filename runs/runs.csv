@@ -70,4 +70,4 @@ pass-13,2026-12-28,c6e380a (as the slice),cie_top_rev2,routed (ECO stopped),-61.
 pass-14,2026-12-29,c6e380a (pass-13's build folder; flow 057fe80; make signoff at 80d45d9),cie_slice,GDS (pass-12's layout; ECO stages ran again and wrote the same database),4.6,0.0,10.1,0,clean,11019.0,26222,"SIGNOFF PASS (27 checks); figures as pass-13"
 pass-14,2026-12-29,c6e380a (as the slice),cie_tm,GDS (pass-13's layout; ECO stage ran again and wrote the same database),20.4,0.0,8.7,0,clean,5350.9,22846,"SIGNOFF PASS (27 checks); mutants 29/30 and 20/20 with the bench's backoff run (survivor 24); start utilization 54.0% (own check fails, listed)"
 pass-14,2026-12-29,c6e380a (as the slice),cie_top,GDS (pass-13's layout; ECO stage ran again: no repair),12.6,0.0,26.9,0,clean,79240.3,26910,"SIGNOFF PASS (30 checks); figures as pass-13; flat timing +4.6 ps at SS"
-pass-14,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (no ECO repair: routed +15.5 ps at or above the 10 ps floor),15.5,0.0,24.0,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28119,"SIGNOFF OPEN (29 passed; slack open): shift-mode hold -17.3 ps at SS on u_status.u_alive_sync.data_in[0]_reg to stage1[0]_reg/D; drop 1.42% VDD / 1.28% VSS; global route +17.8 ps setup, +55.3 / +45.0 ps hold; flat timing +4.6 ps func SS, -18.1 ps shift hold"
+pass-14,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (ECO: no functional repair; shift-mode round 33 cells),19.7,0.0,24.2,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28152,"SIGNOFF PASS (30 checks, at bace126); hold +5.7 ps in shift (-17.3 ps at SS before the shift round, first sign-off run); drop 1.42% VDD / 1.28% VSS; port skew 31.2 ps; clock slew 33.2 ps; global route +17.8 ps setup, +55.3 / +45.0 ps hold; flat timing +4.6 ps at SS"

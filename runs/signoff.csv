@@ -64,16 +64,16 @@ cie_top-base,wire_length_um,326709
 cie_top-rev2,bench_cmd_to_ack_cycles,5
 cie_top-rev2,bench_desc_to_qa_cycles,6
 cie_top-rev2,bench_port_mdps,1278.3
-cie_top-rev2,cell_area_um2,3985.27
+cie_top-rev2,cell_area_um2,3988.64
 cie_top-rev2,core_area_um2,94186.8
 cie_top-rev2,die_area_um2,94856.3
 cie_top-rev2,excepted_endpoints,614
 cie_top-rev2,exceptions,10
-cie_top-rev2,hold_slack_ns,-0.017257
+cie_top-rev2,hold_slack_ns,0.005723
 cie_top-rev2,max_delays_ns,1.176
 cie_top-rev2,period_ns,1.176
-cie_top-rev2,power_mw,148.69
-cie_top-rev2,setup_slack_ns,0.015521
+cie_top-rev2,power_mw,148.695
+cie_top-rev2,setup_slack_ns,0.019696
 cie_top-rev2,synth_cells,12813
 cie_top-rev2,timed_endpoints,25796
-cie_top-rev2,wire_length_um,357084
+cie_top-rev2,wire_length_um,357234
