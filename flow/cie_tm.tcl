@@ -3,7 +3,7 @@
 set partitions {}
 
 # Outline in um, the core inset by two rows all round
-set die {0 0 55.08 100.17}
+set die {0 0 55.08 103.95}
 set core_inset 0.54
 set utilization_start 0.52
 set utilization_max 0.56
