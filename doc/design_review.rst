@@ -411,9 +411,9 @@ Found in verification
        low.
      - high
      - The queue's marker timeout doubles at each drain or purge sent
-       again in one release or purge, up to 2^15 times. Once it outlasts
-       the pauses nothing more is queued behind the current markers, and
-       the runs give them back. A lost marker is still answered.
+       again in one release or purge, up to 2^15 times. Once its
+       earliest firing, P (T-1)+1, outlasts the pauses nothing more is
+       queued behind the current markers, and the runs give them back. A lost marker is still answered.
      - Run ``test=markers``, cases ``markers_long_pauses`` with runs of 8
        (sixteen trees released together must end) and
        ``markers_purge_short_runs`` (``desc_ready`` must rise within six

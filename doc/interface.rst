@@ -608,12 +608,13 @@ first drain marker, as long as each run can give back everything queued
 before it: the markers (up to 16, four generations from four slices, at
 one a cycle) and the packets queued among them. With shorter runs a run
 can give back only older generations while the current one waits behind
-them, and a release takes more rounds: once the timeout has grown longer
-than the queue's pauses, no drain is sent again, so no marker is queued
-behind the current ones, and the runs, however short, give them back. The
-release (or purge) therefore ends as long as the queue keeps getting runs
-and its pauses are shorter than the longest timeout, 2^15 x 16 x T cycles.
-No bound in cycles is given for it.
+them, and a release takes more rounds: once P (T-1)+1, the earliest that
+the timeout fires, has grown longer than the queue's pauses, no drain is
+sent again, so no marker is queued behind the current ones, and the runs,
+however short, give them back. The release (or purge) therefore ends as
+long as the queue keeps getting runs and its pauses are shorter than
+2^15 x 16 x (T-1) cycles. A ``MARKER_TIMEOUT`` of 0 or 1 gives no such
+bound. No bound in cycles is given for the release's length.
 
 A marker that egress never returns (for example, one flushed with its
 queue) stays outstanding. The drain sent again at the timeout, however
