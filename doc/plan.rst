@@ -146,16 +146,19 @@ Level          Area at 52% utilization             First outline
                26 (south), 14 (north), 8 (east)
 =============  ==================================  =======================
 
-The first synthesis replaced these figures. With the RTL of the first
-full pass the outlines are:
+The first synthesis replaced these figures. The slice's outline dates
+from the RTL of the first full pass. The tree manager's was made 3.78 um
+taller for the RTL of c6e380a, whose marker-timeout backoff took its cell
+area at the floorplan from about 2,420 to 2,528 um2, and its corner in the
+top did not move. The outlines are:
 
 =============  ====================  ==================  ===================
 Level          Outline (um)          Start utilization   Corner in the top
 =============  ====================  ==================  ===================
-``cie_slice``  102.6 x 109.62        51.9%               x 9.936, 124.416,
+``cie_slice``  102.6 x 109.62        52.1%               x 9.936, 124.416,
                                                          238.896; y 25.92,
                                                          146.88
-``cie_tm``     55.08 x 100.17        52.0%               124.416, 146.88
+``cie_tm``     55.08 x 103.95        52.0%               124.416, 146.88
 ``cie_top``    349.92 x 271.08, the  partitions as       notch 122.47 x
                notch cut out          blocks             122.04 um
 =============  ====================  ==================  ===================

@@ -32,9 +32,12 @@ $(STAMP_DIR)/%.sha: % FORCE
 FORCE:
 
 .PRECIOUS: $(STAMP_DIR)/%.sha
-# A view's latency file comes with its Liberty from one rule and is read only by the top's tree, so make
-# would delete it as an intermediate file after a run that built only the partitions
-.PRECIOUS: $(BUILD_DIR)/%.latency
+# A view's latency file comes with its Liberty from one pattern rule and is named elsewhere only through
+# its stamp, so make takes it for an intermediate file and deletes it at the end of the run that wrote it
+# (run pass-15: the tree manager's SS file, which the own clock-skew check then missed). A pattern in
+# .PRECIOUS keeps only the files of a rule with that very target pattern, so the files are named here.
+LATENCY_VIEWS := $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD_DIR)/$(p)/views/$(p)_$(c).latency))
+.PRECIOUS: $(LATENCY_VIEWS)
 .DELETE_ON_ERROR:
 
 # RTL read by each level, found from its module instances
