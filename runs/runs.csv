@@ -71,3 +71,7 @@ pass-14,2026-12-29,c6e380a (pass-13's build folder; flow 057fe80; make signoff a
 pass-14,2026-12-29,c6e380a (as the slice),cie_tm,GDS (pass-13's layout; ECO stage ran again and wrote the same database),20.4,0.0,8.7,0,clean,5350.9,22846,"SIGNOFF PASS (27 checks); mutants 29/30 and 20/20 with the bench's backoff run (survivor 24); start utilization 54.0% (own check fails, listed)"
 pass-14,2026-12-29,c6e380a (as the slice),cie_top,GDS (pass-13's layout; ECO stage ran again: no repair),12.6,0.0,26.9,0,clean,79240.3,26910,"SIGNOFF PASS (30 checks); figures as pass-13; flat timing +4.6 ps at SS"
 pass-14,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (ECO: no functional repair; shift-mode round 33 cells),19.7,0.0,24.2,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28152,"SIGNOFF PASS (30 checks, at bace126); hold +5.7 ps in shift (-17.3 ps at SS before the shift round, first sign-off run); drop 1.42% VDD / 1.28% VSS; port skew 31.2 ps; clock slew 33.2 ps; global route +17.8 ps setup, +55.3 / +45.0 ps hold; flat timing +4.6 ps at SS"
+pass-15,2026-12-29,c6e380a (pass-14's build folder in a fresh clone; make signoff at 8afad53),cie_slice,GDS (pass-12's layout; the ECO stage ran again and wrote the same database),4.6,0.0,10.1,0,clean,11019.0,26222,"SIGNOFF PASS (27 checks); figures as pass-14"
+pass-15,2026-12-29,c6e380a (as the slice),cie_tm,GDS (ECO: nothing to repair),70.1,0.0,10.0,0 (M5 adjustment 0.15),clean (0 markers),5555.0,22593,"SIGNOFF PASS (27 checks); outline 55.08 x 103.95 um, start utilization 52.0% (own check passes; 54.0% in the outline before); global route +67.2 ps setup, +11.8 ps hold; drop 0.35% VDD / 0.39% VSS; mutants 29/30 and 20/20"
+pass-15,2026-12-29,c6e380a (as the slice),cie_top,GDS (ECO: 2 cells resized for slew and 14 VT swaps for setup; reroute from the guides),15.6,0.0,19.8,0,clean (0 markers),79240.3,27190,"SIGNOFF PASS (30 checks); routed -7.9 ps on 13 north-port input paths before the ECO; hold +8.4 ps in shift; drop 1.19% VDD / 1.16% VSS; port skew 34.6 ps; clock slew 25.5 ps; global route +4.2 ps; own clock skew at SS failed on the tree manager's deleted SS latency view (make), passed at f4b4393"
+pass-15,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (ECO: nothing to repair in either round),17.0,0.0,26.4,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28215,"SIGNOFF PASS (30 checks); hold +0.9 ps in shift at FF; drop 1.17% VDD / 1.14% VSS; port skew 39.8 ps; clock slew 26.6 ps; global route +23.5 ps setup, +25.2 ps hold after the fresh route; own clock skew at SS failed as the first revision's, passed at f4b4393"

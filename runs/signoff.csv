@@ -17,18 +17,18 @@ cie_slice,wire_length_um,237697
 cie_tm,bench_cmd_to_ack_cycles,5
 cie_tm,bench_desc_to_qa_cycles,6
 cie_tm,bench_port_mdps,1278.3
-cie_tm,cell_area_um2,3412.14
-cie_tm,core_area_um2,5350.86
-cie_tm,die_area_um2,5517.36
+cie_tm,cell_area_um2,3385.91
+cie_tm,core_area_um2,5554.98
+cie_tm,die_area_um2,5725.57
 cie_tm,excepted_endpoints,0
 cie_tm,exceptions,1
-cie_tm,hold_slack_ns,0.008677
+cie_tm,hold_slack_ns,0.009965
 cie_tm,period_ns,1.176
-cie_tm,power_mw,10.5498
-cie_tm,setup_slack_ns,0.020421
+cie_tm,power_mw,10.486
+cie_tm,setup_slack_ns,0.070112
 cie_tm,synth_cells,18518
 cie_tm,timed_endpoints,21738
-cie_tm,wire_length_um,139454
+cie_tm,wire_length_um,133652
 cie_top,bench_cmd_to_ack_cycles,5
 cie_top,bench_desc_to_qa_cycles,6
 cie_top,bench_port_mdps,1278.3
@@ -48,32 +48,32 @@ cie_top,wire_length_um,327125
 cie_top-base,bench_cmd_to_ack_cycles,5
 cie_top-base,bench_desc_to_qa_cycles,6
 cie_top-base,bench_port_mdps,1278.3
-cie_top-base,cell_area_um2,3852.82
+cie_top-base,cell_area_um2,3879.94
 cie_top-base,core_area_um2,94186.8
 cie_top-base,die_area_um2,94856.3
 cie_top-base,excepted_endpoints,614
 cie_top-base,exceptions,10
-cie_top-base,hold_slack_ns,0.017774
+cie_top-base,hold_slack_ns,0.008392
 cie_top-base,max_delays_ns,1.176
 cie_top-base,period_ns,1.176
-cie_top-base,power_mw,148.136
-cie_top-base,setup_slack_ns,0.012587
+cie_top-base,power_mw,148.079
+cie_top-base,setup_slack_ns,0.015649
 cie_top-base,synth_cells,12813
 cie_top-base,timed_endpoints,25796
-cie_top-base,wire_length_um,326709
+cie_top-base,wire_length_um,322418
 cie_top-rev2,bench_cmd_to_ack_cycles,5
 cie_top-rev2,bench_desc_to_qa_cycles,6
 cie_top-rev2,bench_port_mdps,1278.3
-cie_top-rev2,cell_area_um2,3988.64
+cie_top-rev2,cell_area_um2,3996.31
 cie_top-rev2,core_area_um2,94186.8
 cie_top-rev2,die_area_um2,94856.3
 cie_top-rev2,excepted_endpoints,614
 cie_top-rev2,exceptions,10
-cie_top-rev2,hold_slack_ns,0.005723
+cie_top-rev2,hold_slack_ns,0.000859
 cie_top-rev2,max_delays_ns,1.176
 cie_top-rev2,period_ns,1.176
-cie_top-rev2,power_mw,148.695
-cie_top-rev2,setup_slack_ns,0.019696
+cie_top-rev2,power_mw,148.561
+cie_top-rev2,setup_slack_ns,0.017
 cie_top-rev2,synth_cells,12813
 cie_top-rev2,timed_endpoints,25796
-cie_top-rev2,wire_length_um,357234
+cie_top-rev2,wire_length_um,355370

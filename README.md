@@ -10,51 +10,59 @@ drain markers have returned. It is built as four port slices (`cie_slice`,
 four 256x64 SRAMs each) and a tree manager (`cie_tm`, one 128x64 SRAM) as
 hardened partitions under the top `cie_top`.
 
-![Top level after routing](doc/figures/cie_top_pass13_routed.png)
+![Top level after routing](doc/figures/cie_top_pass15_routed.png)
 
 The picture shows the first revision of the L-shaped top after routing
-(run pass-13, its final database, written by the flow's `image.tcl`),
+(run pass-15, its final database, written by the flow's `image.tcl`),
 with the four slices and the tree manager as blocks. The second revision
-from run pass-14 is `doc/figures/cie_top_rev2_pass14_routed.png`, and the
-tree manager from pass-13 is `doc/figures/cie_tm_pass13_routed.png`
-(scaled to half size by ImageMagick). The slice is pass-12's layout
+from the same run is `doc/figures/cie_top_rev2_pass15_routed.png`, and the
+tree manager is `doc/figures/cie_tm_pass15_routed.png` (scaled to half
+size by ImageMagick). The slice is pass-12's layout
 (`doc/figures/cie_slice_pass12_routed.png`). Earlier pictures are in
 `doc/figures/`.
 
 ## Status
 
-Every level is signed off on the current RTL. Run pass-14
-(`runs/2026-12-29-fourteenth-pass.rst`) built the RTL of c6e380a, whose
-tree manager doubles a queue's marker timeout at each drain or purge sent
-again, on this machine's `signoff` 1.6d. It ran in pass-13's build
-folder. The second revision was laid out again from its taps stage with
-the flow of 057fe80 and finished with the ECO stage's shift-mode round of
-bf83643; every other level kept pass-13's layout. The sign-off runs of
-the slice, the tree manager and the first revision ran in `make signoff`
-at 80d45d9, and the second revision's at bace126:
+The design is not signed off in the sense of the requirements. One `make
+signoff` gave SIGNOFF PASS at every level, but in that run the own check
+of the top's clock skew at SS failed in both revisions on a missing input,
+and the own checks passed only in a later `make checks checks-rev2` on the
+same databases.
+
+Run pass-15 (`runs/2026-12-29-fifteenth-pass.rst`) built the RTL of
+c6e380a with the tree manager in an outline of 55.08 x 103.95 um, which
+starts it at 52.0% utilization. `make signoff` ran once at 8afad53 on
+this machine's `signoff` 1.6d, in a fresh clone with the build folder of
+pass-14. Make laid out the tree manager and both top revisions again,
+ran every level's ECO stage, and kept the slice's layout of pass-12, whose
+inputs had not changed. Its sign-off runs gave:
 
 - `cie_slice`: SIGNOFF PASS (27 checks). Setup +4.6 ps at SS, hold
   +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT, drop 1.13%.
-- `cie_tm`: SIGNOFF PASS (27). Setup +20.4 ps at SS, hold +8.7 ps at FF,
-  drop 0.35%, mutants 29 of 30 and 20 of 20.
-- `cie_top-base`: SIGNOFF PASS (30). Setup +12.6 ps at SS, hold +26.9 ps
-  at FF (+17.8 ps in shift), drop 1.11% VDD / 1.02% VSS, port skew
-  41.0 ps, clock slew 24.3 ps.
-- `cie_top-rev2`: SIGNOFF PASS (30). Setup +19.7 ps at SS, hold +24.2 ps
-  at FF (+5.7 ps in shift), drop 1.42% VDD / 1.28% VSS, port skew
-  31.2 ps, clock slew 33.2 ps.
+- `cie_tm`: SIGNOFF PASS (27). Setup +70.1 ps at SS, hold +10.0 ps at FF,
+  drop 0.35% VDD / 0.39% VSS, mutants 29 of 30 and 20 of 20.
+- `cie_top-base`: SIGNOFF PASS (30). Setup +15.6 ps at SS, hold +19.8 ps
+  at FF (+8.4 ps in shift), drop 1.19% VDD / 1.16% VSS, port skew
+  34.6 ps, clock slew 25.5 ps.
+- `cie_top-rev2`: SIGNOFF PASS (30). Setup +17.0 ps at SS, hold +26.4 ps
+  at FF (+0.9 ps in shift), drop 1.17% VDD / 1.14% VSS, port skew
+  39.8 ps, clock slew 26.6 ps.
+
+Its own checks passed but one, the top's clock skew at SS in both
+revisions, which failed because make had deleted the tree manager's SS
+latency view at the end of the run that wrote it. The flow of f4b4393
+keeps those views. Make wrote the view again with the content that the
+top's tree had read, and `make checks checks-rev2` at f4b4393 then passed
+every own check on the same databases. One `make signoff` in which every
+check passes has not been run since. With pass-15's stages in the build
+folder it would run only the four sign-off runs and the checks (about
+three hours), and from an empty folder it takes about eight hours.
 
 Every ECO of the layout is a scripted stage of the flow (`flow/eco.tcl`,
 `flow/eco_shift.tcl`), run by make; no ECO script or metal patch outside
-the build is kept, since none is needed.
-
-Own check misses: the tree manager starts at 54.0% utilization against
-52%, which the locked die-area goal of its outline no longer allows for
-this RTL (listed). Both revisions pass every other own check; flat timing
-reads +4.6 ps of setup at SS in both. Release runs passed for the slice,
-the tree manager and the first revision; the second revision's release
-run and `make handoff` were not run. CI (`.ci/run`, `make ci`) passed at
-80d45d9 from a clean clone with an empty HOME in 18 minutes.
+the build is kept, since none is needed. The release runs and `make
+handoff` were not run on pass-15. CI (`.ci/run`, `make ci`) passed at
+f4b4393 from a clean clone with an empty HOME in 13 minutes.
 
 | item | state |
 | --- | --- |
@@ -62,20 +70,20 @@ run and `make handoff` were not run. CI (`.ci/run`, `make ci`) passed at
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
 | RTL | every unit at full size; `PUB_DEPTH` = 17; tree manager's marker timeout doubling at each drain or purge sent again (c6e380a) |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 8), all passing on the RTL and, in pass-14, on the netlists of every level (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
-| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-14) |
-| Mutants | pass-14: slice 30/30 and 19/20, tree manager 29/30 and 20/20 (survivor 24 listed), top 30/30 and 20/20 in both revisions |
-| Layout | every level routed with 0 router markers: slice pass-12, tree manager pass-13 (through its ECO), first revision pass-13, second revision pass-14 (through its ECO's shift-mode round) |
-| Sign-off | pass-14: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30); release runs of the slice, the tree manager and the first revision PASS |
-| Second revision | pass-14: global router keeps 15% of M4 and M6 back (057fe80); ECO stage with a shift-mode round (bf83643) |
+| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 8), all passing on the RTL and, in pass-15, on the netlists of every level (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
+| Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-15) |
+| Mutants | pass-15: slice 30/30 and 19/20, tree manager 29/30 and 20/20 (survivor 24 listed), top 30/30 and 20/20 in both revisions |
+| Layout | every level routed with 0 router markers: slice pass-12, tree manager, first and second revision pass-15 (the first revision through its ECO stage) |
+| Sign-off | pass-15, one `make signoff` at 8afad53: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30); own checks of that run failed the top's clock skew at SS on a deleted view (above); release runs not run |
+| Second revision | global router keeps 15% of M4 and M6 back (057fe80); ECO stage with a shift-mode round (bf83643), which had nothing to repair in pass-15 |
 
 ## Targets and measured results
 
-Rows that name pass-14 come from that run's sign-off runs in `make
-signoff` at 80d45d9 (`--record`, figures in `runs/signoff.csv`) and its
-own checks; other rows name their run. The slice's, the tree manager's
-and the first revision's layouts in pass-14 are those of pass-12, pass-13
-and pass-13. Paths that touch the SRAMs are estimates,
+Rows that name pass-15 come from that run's sign-off runs in `make
+signoff` at 8afad53 (RTL c6e380a, `--record`, figures in
+`runs/signoff.csv`) and from its own checks, run again at f4b4393 on the
+same databases; other rows name their run. The slice's layout in pass-15
+is that of pass-12. Paths that touch the SRAMs are estimates,
 since their Liberty views are typical only. Where the two top revisions
 differ, the second revision's figure follows the first's after a slash.
 
@@ -84,24 +92,24 @@ differ, the second revision's figure follows the first's after a slash.
 | Throughput, worst port | at least 1,190 M/s | 1,278 M/s | bench `test=workload` (`FIGURE port_mdps`) |
 | Descriptor to queue assignment without contention | at most 7 cycles | 6 | bench `test=latency` |
 | Command to fourth acknowledgment | at most 9 cycles | 5 | bench `test=latency` (STATUS.cmd_ack_max) |
-| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,640, 18,518 (17,487 before c6e380a), 12,813 | sign-off `size` (pass-14) |
-| Placed WNS at SS | no worse than -59 ps | slice +52.4 ps, tree manager +138.9 ps, top +45.1 / +45.9 ps (pass-5 / pass-5b) | flow, repair stage |
-| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +20.4 ps, top +12.6 / +19.7 ps (pass-14) | sign-off `slack` |
-| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +8.7 ps, top +26.9 / +24.2 ps; in shift, slice +10.1 ps, top +17.8 / +5.7 ps (pass-14) | sign-off `slack` |
-| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35%, top 1.11 / 1.42% VDD and 1.02 / 1.28% VSS (pass-14) | sign-off `ir` |
-| Routing and LVS | no violation, clean | every level 0 router markers; `routing`, `lvs` and `drc` pass at every level (pass-14) | sign-off `routing`, `lvs`, `drc` |
-| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 20.6 ps, top 41.0 / 31.2 ps at SS (pass-14); across the levels at most 51.9 ps (slice 1 at SS, first revision, pass-13) | sign-off `clocks`, `make checks` (clock-skew) |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 20.3 ps, top 24.3 / 33.2 ps (pass-14) | sign-off `clocks` |
-| Slew, capacitance | Liberty's and the SDC's limits | every level 0 pins over; worst slice 272.2 ps, tree manager 267.3 ps, top 206.5 / 225.6 ps at TT against 320 ps (pass-14) | sign-off `electrical` |
-| SLVT share | at most 25% | 7.3% slice, 3.3% tree manager, 1.6% top in both revisions (pass-14) | `make checks` (slvt-share) |
-| Partition start utilization | 52% | 52.1% slice (102.6 x 109.62 um); tree manager 54.0% (55.08 x 100.17 um), a miss since c6e380a that the locked die-area goal of 5,520 um2 does not let a larger outline mend (pass-14, listed) | `make checks` (utilization) |
+| Cells at synthesis | slice about 22,000, tree manager 19,000, top 10,000 of its own | 22,640, 18,518 (17,487 before c6e380a), 12,813 | sign-off `size` (pass-15) |
+| Placed WNS at SS | no worse than -59 ps | slice +10.1 ps (pass-12), tree manager +119.7 ps, top +143.4 / +103.9 ps (pass-15) | flow, repair stage |
+| Setup slack, SS (func) | at least 0 | slice +4.6 ps, tree manager +70.1 ps, top +15.6 / +17.0 ps (pass-15) | sign-off `slack` |
+| Hold slack, FF (func) | at least 0 | slice +10.1 ps, tree manager +10.0 ps, top +19.8 / +26.4 ps; in shift, slice +10.1 ps, tree manager +10.0 ps, top +8.4 / +0.9 ps (pass-15) | sign-off `slack` |
+| Static IR drop | 1.5% each level | slice 1.13%, tree manager 0.35% VDD and 0.39% VSS, top 1.19 / 1.17% VDD and 1.16 / 1.14% VSS (pass-15) | sign-off `ir` |
+| Routing and LVS | no violation, clean | every level 0 router markers; `routing`, `lvs` and `drc` pass at every level (pass-15) | sign-off `routing`, `lvs`, `drc` |
+| Port-register skew | 5% of the period (58.8 ps) | slice 20.3 ps, tree manager 15.5 ps, top 34.6 / 39.8 ps at SS (pass-15); across the levels at most 46.8 ps (slice 0 at FF, second revision; 41.7 ps in the first) (pass-15) | sign-off `clocks`, `make checks` (clock-skew) |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | slice 53.9 ps, tree manager 23.4 ps, top 25.5 / 26.6 ps (pass-15) | sign-off `clocks` |
+| Slew, capacitance | Liberty's and the SDC's limits | every level 0 pins over; worst slice 272.2 ps, tree manager 225.7 ps, top 196.3 / 189.7 ps at TT against 320 ps (pass-15) | sign-off `electrical` |
+| SLVT share | at most 25% | 7.3% slice, 3.4% tree manager, 1.4 / 1.8% top (pass-15) | `make checks` (slvt-share) |
+| Partition start utilization | 52% | 52.1% slice (102.6 x 109.62 um), 52.0% tree manager (55.08 x 103.95 um, a die of 5,725.6 um2 against the goal of at most 5,760 um2) (pass-15) | `make checks` (utilization) |
 | Channels between partitions | at most 12 um | 11.34 to 11.88 um | `make checks` (channels, pass-2) |
 | North pins west of 0.57 W | every one | all, west of 199.45 um, in both revisions | floorplan check |
 | Die | L outline, notch 0.35 W x 0.45 H | 349.92 x 271.08 um, notch 122.47 x 122.04 um, 79,910 um2 | pass-3 |
 | Second revision | strip of 8% of W ceded along the notch's east-facing edge, other pins unmoved | notch edge at 199.422 um (28.026 um, 8.01%); 1,724 pins on unchanged edges match exactly, 291 moved in order | `make pin-match` |
-| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-14) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 29 and 20, top 30 and 20 (pass-14) | sign-off `mutants` |
-| Placed cells | about 117,000 | 154,644 / 155,886 without fill, taps and macros, 22,630 / 23,328 of them hold buffers (chip with each revision, pass-14) | `make checks` (cell-classes) |
+| Coverage | 90% lines and branches | 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-15) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | slice 30 and 19, tree manager 29 and 20, top 30 and 20 (pass-15) | sign-off `mutants` |
+| Placed cells | about 117,000 | 154,671 / 155,696 without fill, taps and macros, 22,612 / 23,286 of them hold buffers (chip with each revision, pass-15) | `make checks` (cell-classes) |
 
 ## Building and testing
 
@@ -145,16 +153,17 @@ CI runs `bash .ci/run`, which calls `make ci`.
 ## Open items
 
 Each miss that a run on the current flow showed is listed with its figure
-and cause in `signoff/pending`. Causes, fixes and what was not done are in
-the run records, the last one `runs/2026-12-29-fourteenth-pass.rst`.
+and cause in `signoff/pending`, which is empty after pass-15. Causes,
+fixes and what was not done are in the run records, the last one
+`runs/2026-12-29-fifteenth-pass.rst`.
 
-- Second revision: its routed database missed shift-mode hold by 17.3 ps
-  at SS on a clk_core register into its synchronizer's first stage on
-  clk_fab, a pair that only the shift mode times. The ECO stage's
-  shift-mode round, which now also runs for this revision, mended it
-  (33 cells); the shift hold then reads +5.7 ps at FF. That round and
-  the fill, final and GDS stages after it ran by hand with make's own
-  command lines in the build folder, not under make (below).
+- One `make signoff` in which the own checks pass has not been run (see
+  Status). Pass-15's ran from pass-14's build folder, not from an empty
+  one, so the slice's stages before its ECO stage were not run again.
+- Thin margins in pass-15: the second revision's shift hold is +0.9 ps at
+  FF in sign-off and in flat timing, and the ECO stage's shift round,
+  whose floor is 0 ps, had nothing to repair; flat timing reads +4.6 ps of
+  setup at SS in both revisions.
 - `flow/eco.tcl`'s shift round repeats the shift-hold stage's lines that
   keep repair off the scan flops' data pins. Merging them into one file
   changes the shift-hold stage's script, which reruns every level from
@@ -165,28 +174,18 @@ the run records, the last one `runs/2026-12-29-fourteenth-pass.rst`.
   the routes of that margin change with small changes of the netlist
   (probe), so a later netlist can meet the same detours.
 - The ECO stage skips buffer removal in its setup repair (eb530d8), since
-  OpenROAD crashed in `UnbufferMove` on pass-13's second revision; pass-14
-  ran no setup repair in an ECO, so that path is not exercised.
-- `make signoff` ran in pass-13's build folder, not from an empty one;
-  make reran the partitions' and the first revision's ECO stages (changed
-  `flow/eco.tcl` at eb530d8), which wrote the databases that pass-13 had.
-  After bf83643 changed `flow/eco.tcl` again, make was not run: it would
-  rerun every level's ECO stage, and was not shown to write the same
-  databases. The second revision's sign-off ran after it by hand with
-  the Makefile's command line.
-- Tree manager: start utilization 54.0% against the specification's 52%
-  (own check, listed). The backoff took its netlist from 17,576 to 18,518
-  cells in the outline that joined the limits at RTL freeze; 52% needs a
-  die of about 5,730 um2, and the locked goal allows at most 5,520 um2.
-- Tree manager mutants (pass-14): 29 of 30 and 20 of 20. The `backoff`
+  OpenROAD crashed in `UnbufferMove` on pass-13's second revision. In
+  pass-15 the first revision's ECO repaired setup with 14 threshold-voltage
+  swaps and no crash.
+- Tree manager mutants (pass-15): 29 of 30 and 20 of 20. The `backoff`
   run, which holds one slice's drain markers of queue 3 through 17 drains
   sent again and times each against the rule, catches mutant 102 (and
   fails on a hand-made copy of it); the `purge` run's case with old purge
   markers returning catches mutant 92. Survivor 24 stays (below).
 - The tree manager's global router keeps 15% of M5 back (25% elsewhere)
   after its first global route of the backoff RTL overflowed under the
-  north pins; the tree manager now has an ECO stage, which resized one
-  cell of an input path behind two hold cells.
+  north pins. Its ECO stage resized one cell in pass-13 and had nothing
+  to repair in pass-15's outline.
 - The slice's clock split (`flow/clock_split.tcl`) adds a buffer level on
   the 53 leaves that cross its west SRAM column, 103 BUFx12f cells, and
   its clock-pin slew is 53.9 ps against 60 ps at TT. The split is chosen
@@ -196,18 +195,20 @@ the run records, the last one `runs/2026-12-29-fourteenth-pass.rst`.
 - The second revision's incremental route after repair may now end
   congested (a fresh route follows); pass-12 did not exercise that, since
   its incremental route ended clean.
-- `make release` ran for the slice, the tree manager and the first
-  revision (PASS); the second revision's release run and `make handoff`
-  were not run on pass-14. `make hold-paths` ran on the first revision.
+- `make release`, `make handoff` and `make hold-paths` were not run on
+  pass-15 (release runs passed on pass-14 for the slice, the tree manager
+  and the first revision).
 - Bench: between its long-pause cases the markers run forgets the
   final markers of every queue, since the next case's trees take the
   same queues and can draw the same generations; a slice that isolated a
   flow to such a generation after its own final marker in that window
   would go unseen there.
-- Flow: make deleted the slice's `ss.latency` view at the end of one
-  pass-12 build although `flow/flow.mk` marks it precious; it was written
-  again by `flow/views.tcl` (the same Liberty came out). The cause was not
-  traced.
+- Flow: make deleted a partition's SS latency view at the end of the run
+  that wrote it (the slice's in pass-12, the tree manager's in pass-15),
+  since the pattern in `.PRECIOUS` matched no rule's target pattern. The
+  views are named there since f4b4393; a makefile of the same shape kept
+  the file with the names and deleted it with the pattern, and a full
+  `make signoff` with the fix has not been run.
 - ECO reroute: before 1242ec5 the ECO stage's incremental reroute stayed
   at hundreds of M1 and M2 spacing markers (pass-7, probe pass-12p,
   pass-10); an unchanged routed database, routed again in a session of
@@ -221,18 +222,18 @@ the run records, the last one `runs/2026-12-29-fourteenth-pass.rst`.
   of a hand-made copy of that mutant completed, which the project does
   not keep. The sign-off runs of pass-10 and pass-10b ran with the bench
   before those cases; the release runs at f2e2a89 ran with them.
-- Own checks (pass-14): the first revision passes every own check but the
-  tree manager's utilization (above), and so does the second revision;
-  its flat timing reads +4.6 ps of setup at SS and +5.7 ps of shift hold
-  at FF. The clock skew across
+- Own checks (pass-15, `make checks checks-rev2` at f4b4393): both
+  revisions pass every own check. Flat timing reads +4.6 ps of setup at
+  SS in both, and hold at FF of +6.9 ps in the first revision and +0.9 ps
+  in the second (shift). The clock skew across
   the levels now reads each partition's published port-register arrival;
   the middle of the view's earliest and latest register, which it read
   before 82f4149, put slices 0 and 2 at 67.9 and 69.4 ps from the top
   registers that talk to them.
-- Cells (`make checks` cell classes, pass-14): the first revision's chip
-  has 154,644 placed without fill, taps and macros against the planned
-  117,000, 22,630 of them hold buffers, 15,002 other repair cells and
-  6,812 clock tree and balance cells. `make hold-paths` on the first
+- Cells (`make checks` cell classes, pass-15): the first revision's chip
+  has 154,671 placed without fill, taps and macros against the planned
+  117,000, 22,612 of them hold buffers, 15,098 other repair cells and
+  6,761 clock tree and balance cells. `make hold-paths` on the first
   revision (pass-14) puts its hold buffers at 4,457 D pins, 4,539 scan
   inputs, 26 partition pins, 10 output ports and one RESETN.
 - The clock-path slew check reads the constraints for a clock-path slew
