@@ -135,7 +135,13 @@ foreach name $buffers {
     foreach point [get_property $path_end points] {
         set arrival [get_property $point arrival]
         set pin [get_property $point pin]
-        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        # A port belongs to no cell: get_cells -of_objects gives the cells on its net instead
+        # (an output port's driver and its other loads), so a port's point names no cell
+        if {[get_property $pin is_port]} {
+            set cell_name ""
+        } else {
+            set cell_name [get_full_name [get_cells -of_objects $pin]]
+        }
         if {$previous ne "" && [get_property $pin direction] eq "output" && [dict exists $is_buffer $cell_name]} {
             set hold_delay [expr {$hold_delay + $arrival - $previous}]
             incr on_path
