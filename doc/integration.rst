@@ -12,10 +12,10 @@ specification.
 
 The figures in this guide come from run pass-2 for the partitions and from
 run pass-3 for both tops, whose routed databases were taken to GDS without
-the ECO stage, unless a figure names run pass-5, the clean ``make
-signoff`` of the partitions and the first revision. Each figure names its
-run, in its table or beside it. They are the figures of a block that is
-not yet signed off (see Caveats).
+the ECO stage, unless a figure names another run. Each figure names its
+run, in its table or beside it. The block is signed off on run pass-15b:
+one ``make signoff`` on the layout of run pass-15 gave SIGNOFF PASS at
+every level and passed the project's own checks (see Caveats).
 
 The block
 ---------
@@ -573,23 +573,16 @@ The top is timed with the partitions' Liberty views, not flat; the
 project's own flat timing of the routed netlists (``make checks``) is the
 check across the hierarchy. No fault coverage was measured.
 
-Run pass-5 (the clean ``make signoff``, partitions and first revision)
-signed off both partitions and left these misses open in the first
-revision:
-
-- Hold at FF of -0.3 ps on ``desc_data[617]`` into west lane 4's skid
-  register, in both modes.
-- Static drop of 2.29% of VDD and 2.25% of VSS at slice 3's node in the
-  sign-off's analysis, against 1.5%; the top's own cells read 1.33%.
-
-Its routing, DRC and LVS are clean, and the ``clk_core`` port-register
-skew is 43.3 ps at SS. The second revision, rebuilt on the current flow
-in run pass-5b and signed off without its ECO stage, fails setup by
-42.0 ps on north port 3's receive registers, hold by 5.5 ps at FF on west
-lane 1's skid registers, whose clock arrives 76.6 ps after the mean at FF
-through a leaf net routed round slice 0, and the same drop at the
-partitions' nodes; its routing, DRC and LVS are clean and its pins match
-the first revision's.
+Run pass-15b (``make signoff`` on the layout of run pass-15) signed off
+both partitions and both revisions. Setup at SS reads +4.6 ps in the
+slice, +70.1 ps in the tree manager and +15.6 / +17.0 ps in the first and
+second revision; hold at FF reads +10.1, +10.0 and +8.4 / +0.9 ps, the
+tops' in shift mode. The static drop is at most 1.19% of VDD (first
+revision), the ``clk_core`` port-register skew 34.6 / 39.8 ps at SS, and
+routing, DRC and LVS are clean at every level. Flat timing of the routed
+netlists reads +4.6 ps of setup at SS in both revisions and +6.9 / +0.9 ps
+of hold at FF. The second revision's shift hold of +0.9 ps is the
+thinnest margin of the run.
 
 Liberty views against the routed blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,26 +590,27 @@ Liberty views against the routed blocks
 ``make handoff`` writes the comparison of each Liberty view with its
 routed block into ``liberty_check.txt`` in the view's folder. Both sides
 read the same SDC without its driving cells, so only the difference
-matters. On the databases of runs pass-2 and pass-3 the views read
-optimistic against their blocks (view slack less block slack, in ps, SS
-to FF):
+matters. On the databases of run pass-15 (``make handoff`` of run
+pass-15b) the views read optimistic against their blocks (view slack less
+block slack, in ps, SS to FF):
 
 ==============  ============  ===========  ============  ============
 View            Input setup   Input hold   Output setup  Output hold
 ==============  ============  ===========  ============  ============
-cie_top-base    +16 to +59    +18 to +36   +0.4 to +61   -9 to +271
-cie_top-rev2    +18 to +63    +10 to +44   +0.4 to +49   -12 to +279
-cie_slice       +8 to +26     +11 to +23   +0.3 to +33   -20 to +20
-cie_tm          +9 to +27     +9 to +19    +0.3 to +17   -9 to +24
+cie_top-base    +16 to +67    +20 to +38   +0.3 to +35   -8 to +160
+cie_top-rev2    +18 to +68    +13 to +39   +0.3 to +42   -10 to +300
+cie_slice       +12 to +27    +11 to +22   +0.3 to +32   -21 to +22
+cie_tm          +9 to +19     +9 to +18    +0.3 to +7    +3 to +23
 ==============  ============  ===========  ============  ============
 
 Two causes were traced. The views leave out the 5% on-chip-variation
 derate of the SDC, so every input check reads optimistic by a few tens of
 ps. Each view also keeps one arc per pin pair, the longest path, so hold
-at ``desc_ready`` and ``cim_rx_ready`` reads up to 279 ps too good: their
-shortest path in the block is 557 ps, against 828 ps in the view. The
-other optimistic outputs (``ahb_hrdata``, ``scan_out``, ``qa_valid``)
-were not traced. Each input's setup and hold check in a view is one
+at ``desc_ready`` and ``cim_rx_ready`` reads up to 300 ps too good (the
+second revision's ``desc_ready`` at SS: 633.8 ps of hold slack in the
+block, 933.3 ps in the view; in run pass-3 the shortest such path in the
+block was 557 ps, against 828 ps in the view). The first revision's
+``ahb_hreadyout`` reads 124 ps too good at SS and was not traced. Each input's setup and hold check in a view is one
 number, taken at an ideal input transition, so a slow edge at the pin
 costs nothing in the view while the first cell behind the pin slows down
 (run pass-8, second revision: 828 ps of slew at slice 0's ``rpt_ready``,

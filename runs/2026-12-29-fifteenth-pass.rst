@@ -128,3 +128,70 @@ Not run or not checked
 - The sign-off runs ran in the clone, where the locked limits do not lie
   beside the checkout, so their ``lock`` check was not applicable (left
   out of the excerpts); ``signoff lock`` in the checkout passes.
+
+Run pass-15b: one make signoff with every check passing
+-------------------------------------------------------
+
+``make signoff`` ran once more at 9249156 (RTL c6e380a, flow f4b4393;
+9249156 changed only documents and run records since f4b4393), in a
+fresh clone, from 20:40 to 23:22 UTC with 7 threads a stage and 4 a
+sign-off run. Its build folder was a copy of pass-15's. Make compared
+every stage's inputs by content, found none changed, and ran no layout
+stage: the log names only the four sign-off runs (the slice's, then the
+tree manager's, then both tops' side by side), the tops' pin orders and
+the own checks (``runs/excerpts/pass-15b/make-signoff.txt``). The
+databases judged are therefore pass-15's (the tree manager and both top
+revisions laid out by ``make signoff`` at 8afad53) and the slice's of
+pass-12.
+
+Every sign-off run gave SIGNOFF PASS, with the figures of pass-15
+(``runs/signoff.csv`` came out unchanged):
+
+=====================  ==================  ==================  ==================  ===================
+Figure                 ``cie_slice``       ``cie_tm``          ``cie_top-base``    ``cie_top-rev2``
+=====================  ==================  ==================  ==================  ===================
+Verdict                PASS (27)           PASS (27)           PASS (30)           PASS (30)
+Setup, SS              +4.6 ps             +70.1 ps            +15.6 ps            +17.0 ps
+Hold, worst mode       +10.1 ps            +10.0 ps            +8.4 ps (shift)     +0.9 ps (shift)
+Release run            PASS (28)           PASS (28)           PASS (31)           PASS (31)
+=====================  ==================  ==================  ==================  ===================
+
+Every own check of the run passed, and make removed no file this time
+(no ``rm`` line in the log): four-state simulation, SLVT share (7.3%,
+3.4%, 1.4% and 1.8%), utilization (slice 52.1%, tree manager 52.0%),
+channels, flat timing of both revisions (setup +4.6 ps at SS in both;
+hold at FF +6.9 ps in the first and +0.9 ps in shift in the second), the
+scan shift through every chain of every level, the clock skew at every
+corner (at most 46.8 ps across the levels, slice 0 at FF in the second
+revision, against 58.8 ps) and the pin match of the second revision.
+
+Beside the run, in the same folder:
+
+- ``make release`` (``signoff run --release``, nothing may be open):
+  SIGNOFF PASS at every level; the two partitions' runs ran beside the
+  slice's and the tree manager's sign-off runs, the tops' once their pin
+  orders were written (``runs/excerpts/pass-15b/release-*.verdicts.txt``).
+- ``make handoff``: every view written and checked against its block
+  (exit status 0). The views' optimism against the blocks is in the
+  integration guide; the second revision's ``desc_ready`` reads 299.5 ps
+  better in the view than in the block at SS
+  (``runs/excerpts/pass-15b/handoff.txt``).
+- ``make hold-paths`` on the first revision stopped with STA-2204 after
+  9,000 of 9,438 hold buffers, at the output port ``ahb_hrdata[3]``, since
+  ``get_cells -of_objects`` on a port gives the cells on its net. Fixed in
+  ab79b2e, it ran to the end at 9249156 with that script: 4,772 buffers
+  end at D pins, 4,469 at scan inputs, 26 at output ports, 22 at
+  partition pins and one at a RESETN; 6,497 are on paths within the top
+  and 2,487 on port paths (``runs/excerpts/pass-15b/cie_top.hold_paths.txt``).
+
+Not run or not checked in pass-15b:
+
+- No stage ran from an empty build folder; the stages that the run's
+  folder held were made by ``make signoff`` at 8afad53 (pass-15) and, for
+  the slice up to its ECO stage, by pass-12's flow, whose inputs make
+  found unchanged. A run of every stage from an empty folder takes about
+  eight hours and was not made.
+- The sign-off runs ran in the clone, where the locked limits do not lie
+  beside the checkout, so their ``lock`` check was not applicable (left
+  out of the excerpts); ``signoff run --only lock`` in the checkout at
+  9249156 passes at every level on the same ``signoff/`` files.

@@ -75,3 +75,7 @@ pass-15,2026-12-29,c6e380a (pass-14's build folder in a fresh clone; make signof
 pass-15,2026-12-29,c6e380a (as the slice),cie_tm,GDS (ECO: nothing to repair),70.1,0.0,10.0,0 (M5 adjustment 0.15),clean (0 markers),5555.0,22593,"SIGNOFF PASS (27 checks); outline 55.08 x 103.95 um, start utilization 52.0% (own check passes; 54.0% in the outline before); global route +67.2 ps setup, +11.8 ps hold; drop 0.35% VDD / 0.39% VSS; mutants 29/30 and 20/20"
 pass-15,2026-12-29,c6e380a (as the slice),cie_top,GDS (ECO: 2 cells resized for slew and 14 VT swaps for setup; reroute from the guides),15.6,0.0,19.8,0,clean (0 markers),79240.3,27190,"SIGNOFF PASS (30 checks); routed -7.9 ps on 13 north-port input paths before the ECO; hold +8.4 ps in shift; drop 1.19% VDD / 1.16% VSS; port skew 34.6 ps; clock slew 25.5 ps; global route +4.2 ps; own clock skew at SS failed on the tree manager's deleted SS latency view (make), passed at f4b4393"
 pass-15,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (ECO: nothing to repair in either round),17.0,0.0,26.4,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28215,"SIGNOFF PASS (30 checks); hold +0.9 ps in shift at FF; drop 1.17% VDD / 1.14% VSS; port skew 39.8 ps; clock slew 26.6 ps; global route +23.5 ps setup, +25.2 ps hold after the fresh route; own clock skew at SS failed as the first revision's, passed at f4b4393"
+pass-15b,2026-12-29,c6e380a (make signoff at 9249156 in a fresh clone with a copy of pass-15's build folder; no layout stage ran),cie_slice,GDS (pass-12's layout),4.6,0.0,10.1,0,clean,11019.0,26222,"SIGNOFF PASS (27 checks); release run PASS (28); every own check of the run passes"
+pass-15b,2026-12-29,c6e380a (as the slice),cie_tm,GDS (pass-15's layout),70.1,0.0,10.0,0 (M5 adjustment 0.15),clean (0 markers),5555.0,22593,"SIGNOFF PASS (27 checks); release run PASS (28); start utilization 52.0%"
+pass-15b,2026-12-29,c6e380a (as the slice),cie_top,GDS (pass-15's layout),15.6,0.0,19.8,0,clean (0 markers),79240.3,27190,"SIGNOFF PASS (30 checks); release run PASS (31); hold +8.4 ps in shift; flat timing +4.6 ps at SS, +6.9 ps hold at FF; own clock skew passes at every corner; make hold-paths (script of ab79b2e) 9,438 top hold buffers"
+pass-15b,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (pass-15's layout),17.0,0.0,26.4,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28215,"SIGNOFF PASS (30 checks); release run PASS (31); hold +0.9 ps in shift at FF; flat timing +4.6 ps at SS, +0.9 ps hold in shift at FF; clock skew across the levels at most 46.8 ps"

@@ -23,19 +23,17 @@ size by ImageMagick). The slice is pass-12's layout
 
 ## Status
 
-The design is not signed off in the sense of the requirements. One `make
-signoff` gave SIGNOFF PASS at every level, but in that run the own check
-of the top's clock skew at SS failed in both revisions on a missing input,
-and the own checks passed only in a later `make checks checks-rev2` on the
-same databases.
-
-Run pass-15 (`runs/2026-12-29-fifteenth-pass.rst`) built the RTL of
-c6e380a with the tree manager in an outline of 55.08 x 103.95 um, which
-starts it at 52.0% utilization. `make signoff` ran once at 8afad53 on
-this machine's `signoff` 1.6d, in a fresh clone with the build folder of
-pass-14. Make laid out the tree manager and both top revisions again,
-ran every level's ECO stage, and kept the slice's layout of pass-12, whose
-inputs had not changed. Its sign-off runs gave:
+The design is signed off in the sense of the requirements: run pass-15b,
+one `make signoff` at 9249156 (RTL c6e380a, flow f4b4393) in a fresh
+clone on this machine's `signoff` 1.6d, gave SIGNOFF PASS at every level
+and every own check passed (`runs/2026-12-29-fifteenth-pass.rst`). The
+clone's build folder held pass-15's stages: make compares each stage's
+inputs by content, found none changed, and ran the four sign-off runs and
+the own checks only. The layout it judged is pass-15's, in which `make
+signoff` at 8afad53 laid out the tree manager in its outline of 55.08 x
+103.95 um (52.0% start utilization) and both top revisions, and ran every
+level's ECO stage; the slice's layout is pass-12's. A run of every stage
+from an empty folder (about eight hours) has not been made.
 
 - `cie_slice`: SIGNOFF PASS (27 checks). Setup +4.6 ps at SS, hold
   +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT, drop 1.13%.
@@ -47,22 +45,23 @@ inputs had not changed. Its sign-off runs gave:
 - `cie_top-rev2`: SIGNOFF PASS (30). Setup +17.0 ps at SS, hold +26.4 ps
   at FF (+0.9 ps in shift), drop 1.17% VDD / 1.14% VSS, port skew
   39.8 ps, clock slew 26.6 ps.
+- Own checks: four-state simulation, SLVT share, utilization (slice
+  52.1%, tree manager 52.0%), channels, flat timing of both revisions
+  (setup +4.6 ps at SS; hold at FF +6.9 ps in the first, +0.9 ps in shift
+  in the second), scan shift through every chain, clock skew across the
+  levels (at most 46.8 ps against 58.8 ps) and the pin match all pass.
 
-Its own checks passed but one, the top's clock skew at SS in both
-revisions, which failed because make had deleted the tree manager's SS
-latency view at the end of the run that wrote it. The flow of f4b4393
-keeps those views. Make wrote the view again with the content that the
-top's tree had read, and `make checks checks-rev2` at f4b4393 then passed
-every own check on the same databases. One `make signoff` in which every
-check passes has not been run since. With pass-15's stages in the build
-folder it would run only the four sign-off runs and the checks (about
-three hours), and from an empty folder it takes about eight hours.
+Beside that run, on the same databases, `make release` gave SIGNOFF PASS
+at every level (28, 28, 31 and 31 checks), `make handoff` wrote and
+checked every view, and `make hold-paths` ran with the script of ab79b2e.
+The sign-off runs' `lock` check was not applicable in the clone, where
+the locked limits do not lie beside the checkout; `signoff run --only
+lock` in the checkout passes at every level.
 
 Every ECO of the layout is a scripted stage of the flow (`flow/eco.tcl`,
 `flow/eco_shift.tcl`), run by make; no ECO script or metal patch outside
-the build is kept, since none is needed. The release runs and `make
-handoff` were not run on pass-15. CI (`.ci/run`, `make ci`) passed at
-f4b4393 from a clean clone with an empty HOME in 13 minutes.
+the build is kept, since none is needed. CI (`.ci/run`, `make ci`) passed
+at 9249156 from a clean clone with an empty HOME in 13 minutes.
 
 | item | state |
 | --- | --- |
@@ -74,18 +73,19 @@ f4b4393 from a clean clone with an empty HOME in 13 minutes.
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-15) |
 | Mutants | pass-15: slice 30/30 and 19/20, tree manager 29/30 and 20/20 (survivor 24 listed), top 30/30 and 20/20 in both revisions |
 | Layout | every level routed with 0 router markers: slice pass-12, tree manager, first and second revision pass-15 (the first revision through its ECO stage) |
-| Sign-off | pass-15, one `make signoff` at 8afad53: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30); own checks of that run failed the top's clock skew at SS on a deleted view (above); release runs not run |
+| Sign-off | pass-15b, one `make signoff` at 9249156 on pass-15's layout: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30), every own check passing; release runs PASS at every level |
 | Second revision | global router keeps 15% of M4 and M6 back (057fe80); ECO stage with a shift-mode round (bf83643), which had nothing to repair in pass-15 |
 
 ## Targets and measured results
 
-Rows that name pass-15 come from that run's sign-off runs in `make
-signoff` at 8afad53 (RTL c6e380a, `--record`, figures in
-`runs/signoff.csv`) and from its own checks, run again at f4b4393 on the
-same databases; other rows name their run. The slice's layout in pass-15
-is that of pass-12. Paths that touch the SRAMs are estimates,
-since their Liberty views are typical only. Where the two top revisions
-differ, the second revision's figure follows the first's after a slash.
+Rows that name pass-15 come from that run's layout, judged by the sign-off
+runs and own checks of pass-15b (`make signoff` at 9249156, RTL c6e380a,
+`--record`, figures in `runs/signoff.csv`, equal to those of pass-15's
+own sign-off runs at 8afad53); other rows name their run. The slice's
+layout in pass-15 is that of pass-12. Paths that touch the SRAMs are
+estimates, since their Liberty views are typical only. Where the two top
+revisions differ, the second revision's figure follows the first's after
+a slash.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -153,13 +153,15 @@ CI runs `bash .ci/run`, which calls `make ci`.
 ## Open items
 
 Each miss that a run on the current flow showed is listed with its figure
-and cause in `signoff/pending`, which is empty after pass-15. Causes,
+and cause in `signoff/pending`, which is empty after pass-15b. Causes,
 fixes and what was not done are in the run records, the last one
 `runs/2026-12-29-fifteenth-pass.rst`.
 
-- One `make signoff` in which the own checks pass has not been run (see
-  Status). Pass-15's ran from pass-14's build folder, not from an empty
-  one, so the slice's stages before its ECO stage were not run again.
+- No `make signoff` has run every stage from an empty build folder.
+  Pass-15b's ran no layout stage, since make found every stage's inputs
+  unchanged; pass-15's laid out the tree manager and both tops from
+  pass-14's folder and kept the slice's stages of pass-12 up to its ECO
+  stage.
 - Thin margins in pass-15: the second revision's shift hold is +0.9 ps at
   FF in sign-off and in flat timing, and the ECO stage's shift round,
   whose floor is 0 ps, had nothing to repair; flat timing reads +4.6 ps of
@@ -195,9 +197,12 @@ fixes and what was not done are in the run records, the last one
 - The second revision's incremental route after repair may now end
   congested (a fresh route follows); pass-12 did not exercise that, since
   its incremental route ended clean.
-- `make release`, `make handoff` and `make hold-paths` were not run on
-  pass-15 (release runs passed on pass-14 for the slice, the tree manager
-  and the first revision).
+- `make hold-paths` stopped with STA-2204 on pass-15's first revision
+  (a port on a hold path, for which `get_cells -of_objects` gave the two
+  cells on its net); the script of ab79b2e names no cell for a port and
+  ran to the end in pass-15b. Its figures before ab79b2e (pass-14) may
+  count a port's wire as hold-buffer delay on paths that end at an output
+  port.
 - Bench: between its long-pause cases the markers run forgets the
   final markers of every queue, since the next case's trees take the
   same queues and can draw the same generations; a slice that isolated a
@@ -207,8 +212,8 @@ fixes and what was not done are in the run records, the last one
   that wrote it (the slice's in pass-12, the tree manager's in pass-15),
   since the pattern in `.PRECIOUS` matched no rule's target pattern. The
   views are named there since f4b4393; a makefile of the same shape kept
-  the file with the names and deleted it with the pattern, and a full
-  `make signoff` with the fix has not been run.
+  the file with the names and deleted it with the pattern, and pass-15b's
+  `make signoff` removed no file.
 - ECO reroute: before 1242ec5 the ECO stage's incremental reroute stayed
   at hundreds of M1 and M2 spacing markers (pass-7, probe pass-12p,
   pass-10); an unchanged routed database, routed again in a session of
@@ -222,7 +227,7 @@ fixes and what was not done are in the run records, the last one
   of a hand-made copy of that mutant completed, which the project does
   not keep. The sign-off runs of pass-10 and pass-10b ran with the bench
   before those cases; the release runs at f2e2a89 ran with them.
-- Own checks (pass-15, `make checks checks-rev2` at f4b4393): both
+- Own checks (pass-15b, in `make signoff` at 9249156): both
   revisions pass every own check. Flat timing reads +4.6 ps of setup at
   SS in both, and hold at FF of +6.9 ps in the first revision and +0.9 ps
   in the second (shift). The clock skew across
@@ -234,8 +239,9 @@ fixes and what was not done are in the run records, the last one
   has 154,671 placed without fill, taps and macros against the planned
   117,000, 22,612 of them hold buffers, 15,098 other repair cells and
   6,761 clock tree and balance cells. `make hold-paths` on the first
-  revision (pass-14) puts its hold buffers at 4,457 D pins, 4,539 scan
-  inputs, 26 partition pins, 10 output ports and one RESETN.
+  revision (pass-15b) puts the top's 9,438 hold buffers at 4,772 D pins,
+  4,469 scan inputs, 26 output ports, 22 partition pins and one RESETN;
+  6,497 are on paths within the top and 2,487 on port paths.
 - The clock-path slew check reads the constraints for a clock-path slew
   limit (`set_max_transition -clock_path`), which the project does not
   set, so it measures nothing and fails if one is added; the clock-pin
