@@ -11,7 +11,8 @@ all: help
 
 help:
 	@echo "make ci             checks that run on every landing"
-	@echo "make function       bench, coverage and mutants of the sign-off command at every level"
+	@echo "make function       bench, coverage, mutants and faults of the sign-off command at every level"
+	@echo "make slice-directed the slice bench's directed run on the RTL (run by the slice's sign-off faults)"
 	@echo "make model          Murphi models of the release protocol and the slice pipeline"
 	@echo "make <level>-place  one level through placement (cie_slice, cie_tm, cie_top)"
 	@echo "make checks         the project's own checks on the final databases"
@@ -23,13 +24,13 @@ help:
 -include scripts/checks.mk
 -include flow/handoff.mk
 
-# Function checks of the sign-off command at every level: bench, coverage and mutants, the levels side by side
+# Function checks of the sign-off command at every level: bench, coverage, mutants and planted faults, the levels side by side
 FUNCTION_THREADS ?= 5
 function:
 	@mkdir -p $(CI_OUT)
 	@for level in $(LEVELS); do \
-	  echo "== signoff lock,design,bench,coverage,mutants: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) \
+	  echo "== signoff lock,design,bench,coverage,mutants,faults: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults -j $(FUNCTION_THREADS) \
 	    --out $(CI_OUT)/$$level-function > $(CI_OUT)/$$level-function.log 2>&1 & \
 	done; \
 	status=0; for level in $(LEVELS); do wait -n || status=1; done; \
@@ -44,6 +45,11 @@ early: build/cie_slice/global_place.odb build/cie_tm/synth/synth.v build/cie_top
 
 ci: function ci-flow early cie_slice-check check-floorplan-selftest
 	@echo "== ci done"
+
+# The slice bench's directed run, alone (the sign-off faults of the slice run it)
+.PHONY: slice-directed
+slice-directed:
+	$(MAKE) -C tests/faults directed
 
 # Variables of the top's sign-off configuration for the second revision
 REV2_VARS := -D rev=rev2 -D top_build=build/cie_top_rev2 -D frozen_start=build/cie_top/final.v

@@ -51,6 +51,21 @@ files = ["tb/cie_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=5"]
 
+# One-line faults of the scrubber's record of the ways done in a set; the
+# slice bench's directed run catches each (scrub pass beside lane writes,
+# scrub read again after a dropped write)
+[[fault]]
+name = "scrub_done_inverted"
+patch = "tests/faults/scrub_done_inverted.patch"
+command = "make slice-directed"
+says = "dead entries survived a scrub pass beside lane writes"
+
+[[fault]]
+name = "scrub_done_held"
+patch = "tests/faults/scrub_done_held.patch"
+command = "make slice-directed"
+says = "a way aged twice in one pass"
+
 [[mutants.keep]]
 module = "cie_slice_commands"
 reason = "Yosys writes the marker store's variable-index writes as part-selects that start below bit 0, and Verilator reads those as zero, so the module's Yosys form does not simulate as its RTL; the module is simulated as written"

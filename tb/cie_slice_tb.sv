@@ -1437,6 +1437,204 @@ module cie_slice_tb;
     end
   endtask
 
+  // A scrub pass while both lanes learn and refresh in most cycles: the
+  // writes that enter between two scrub reads belong to no scrub read, so
+  // the pass still judges both ways of every set and clears every dead
+  // entry. Every even set holds two dead entries, and the lanes learn into
+  // odd sets alone; after one pass the tree comes back with its generation
+  // and none of the dead entries may hit.
+  function automatic [103:0] tuple_in_odd_set();
+    reg [103:0] tuple;
+    reg [47:0]  hash;
+    begin
+      tuple = random_tuple();
+      hash = flow_hash(tuple);
+      while (!hash[0]) begin
+        tuple = random_tuple();
+        hash = flow_hash(tuple);
+      end
+      tuple_in_odd_set = tuple;
+    end
+  endfunction
+
+  task automatic test_scrub_beside_writes();
+    reg [103:0] old_flow [0:255];
+    reg [103:0] new_flow [0:15];
+    reg [103:0] flow;
+    reg [2:0]   status;
+    integer     n;
+    integer     l;
+    integer     id;
+    integer     last_id [0:1];
+    integer     start;
+    integer     guard;
+    integer     before_reports;
+    integer     before_slots;
+    integer     hits;
+    integer     ids [0:255];
+    begin
+      $display("cycle %0d: test scrub pass beside learns and refreshes", cyc);
+      reset_slice(8);
+      activate(7'd90, 2'd1, 1'b1, 2'd1, 2'd1, 2'd1);
+      for (n = 0; n < 128; n = n + 1) begin
+        tuple_in_set({n[6:0], 1'b0}, old_flow[2*n]);
+        tuple_in_set({n[6:0], 1'b0}, old_flow[2*n+1]);
+        learn_flow(old_flow[2*n], 2'd1, isolation_queue(2'd1, 2'd1, 2'd1));
+        learn_flow(old_flow[2*n+1], 2'd1, isolation_queue(2'd1, 2'd1, 2'd1));
+      end
+      tree_op(OP_DRAIN, 7'd90, 2'd1, 2'd1, 2'd1, status);
+      tree_op(OP_CHECK, 7'd90, 2'd1, 2'd1, 2'd1, status);
+      if (status != 3'd1) fail("check after an idle drain");
+
+      // Flows of another tree and port: new ones learn, known ones hit and,
+      // once aged, refresh
+      activate(7'd91, 2'd2, 1'b1, 2'd2, 2'd2, 2'd0);
+      for (n = 0; n < 16; n = n + 1) begin
+        new_flow[n] = tuple_in_odd_set();
+        learn_flow(new_flow[n], 2'd2, isolation_queue(2'd2, 2'd2, 2'd0));
+      end
+
+      cfg_scrub_gap = 16'd0;
+      cfg_scrub = 1'b1;
+      start = passes;
+      before_reports = reports;
+      before_slots = slots;
+      last_id[0] = -1;
+      last_id[1] = -1;
+      guard = 0;
+      while (passes == start && guard < 20000) begin
+        @(negedge clk);
+        guard = guard + 1;
+        for (l = 0; l < 2; l = l + 1) begin
+          if ((lane_tail[l] - lane_head[l] + 256) % 256 < 2) begin
+            if ($urandom % 2 == 0) begin
+              flow = tuple_in_odd_set();
+            end
+            else begin
+              flow = new_flow[$urandom % 16];
+            end
+            push_desc(l, flow, 2'd2, 3'd0, -1, id);
+            last_id[l] = id;
+          end
+        end
+      end
+      cfg_scrub = 1'b0;
+      if (passes == start) fail("scrub pass not reported beside lane writes");
+      if (last_id[0] >= 0) wait_id(last_id[0]);
+      if (last_id[1] >= 0) wait_id(last_id[1]);
+      idle(12);
+      $display("cycle %0d: pass of %0d cycles beside %0d learns, %0d slots", cyc, guard,
+               reports - before_reports, slots - before_slots);
+      if (reports - before_reports < 64) fail("too few learns beside the scrub pass");
+
+      // The dead entries were cleared in the pass
+      activate(7'd90, 2'd1, 1'b0, 2'd1, 2'd1, 2'd1);
+      for (n = 0; n < 256; n = n + 1) begin
+        push_desc(n % 2, old_flow[n], 2'd1, 3'd3, -1, ids[n]);
+      end
+      hits = 0;
+      for (n = 0; n < 256; n = n + 1) begin
+        wait_id(ids[n]);
+        if (d_result[ids[n]] !== normal_queue(2'd1, 3'd3)) begin
+          hits = hits + 1;
+        end
+      end
+      if (hits != 0) begin
+        errors = errors + 1;
+        $display("ERROR cycle %0d: %0d of 256 dead entries survived a scrub pass beside lane writes", cyc, hits);
+      end
+    end
+  endtask
+
+  // A scrub write dropped beside a refresh: the set is read again and the
+  // way whose write entered is not aged a second time. Set 0x20 holds flow
+  // A in way 0 at age 1 and flow B in way 1 at age 0 when a pass starts; one
+  // packet of A, at one of 14 offsets around the scrub read of the set,
+  // refreshes A. As the packet moves later, its refresh enters before the
+  // scrub read (ages 1 and 1), drops the scrub's way-0 write (B aged once
+  // to 1, A read again to 1), is dropped itself (ages 2 and 1), or follows
+  // the scrub's writes (ages 0 and 1). A later learn into the dead set takes
+  // the way of the higher age, way 0 on a tie, so the way it replaces is 0
+  // up to some offset and 1 from there on. A B aged twice to 2 would take
+  // way 1 at an offset before one that takes way 0.
+  task automatic test_scrub_retry_ages_once();
+    reg [103:0] a;
+    reg [103:0] b;
+    reg [103:0] c;
+    reg [15:0]  got;
+    reg [2:0]   status;
+    reg [13:0]  replaced;
+    integer     offset;
+    integer     before_slots;
+    integer     guard;
+    integer     id;
+    integer     n;
+    reg         a_kept;
+    reg         b_kept;
+    begin
+      $display("cycle %0d: test scrub read again after a dropped write", cyc);
+      for (offset = 0; offset < 14; offset = offset + 1) begin
+        reset_slice(8);
+        activate(7'd100, 2'd1, 1'b1, 2'd0, 2'd1, 2'd1);
+        tuple_in_set(8'h20, a);
+        tuple_in_set(8'h20, b);
+        tuple_in_set(8'h20, c);
+        learn_flow(a, 2'd0, isolation_queue(2'd0, 2'd1, 2'd1));
+        learn_flow(b, 2'd0, isolation_queue(2'd0, 2'd1, 2'd1));
+
+        // One pass ages both, and a hit refreshes B
+        cfg_scrub_gap = 16'd0;
+        cfg_scrub = 1'b1;
+        wait_passes(1);
+        cfg_scrub = 1'b0;
+        lookup(1, b, 2'd0, 3'd0, got);
+        expect_queue(got, isolation_queue(2'd0, 2'd1, 2'd1), "aged entry B hits");
+        idle(12);
+
+        // The second pass: one packet of A near the read of set 0x20
+        before_slots = slots;
+        cfg_scrub = 1'b1;
+        guard = 0;
+        while (slots - before_slots < 31 && guard < 2000) begin
+          @(negedge clk);
+          guard = guard + 1;
+        end
+        if (slots - before_slots < 31) fail("scrub reads of the second pass missing");
+        idle(offset);
+        push_desc(0, a, 2'd0, 3'd1, -1, id);
+        wait_passes(1);
+        cfg_scrub = 1'b0;
+        wait_id(id);
+        expect_queue(d_result[id], isolation_queue(2'd0, 2'd1, 2'd1), "aged entry A hits");
+        idle(12);
+
+        // Kill both entries, learn C into the set, and revive the tree
+        tree_op(OP_DRAIN, 7'd100, 2'd0, 2'd1, 2'd1, status);
+        tree_op(OP_CHECK, 7'd100, 2'd0, 2'd1, 2'd1, status);
+        activate(7'd101, 2'd1, 1'b1, 2'd0, 2'd2, 2'd1);
+        learn_flow(c, 2'd0, isolation_queue(2'd0, 2'd2, 2'd1));
+        activate(7'd100, 2'd1, 1'b0, 2'd0, 2'd1, 2'd1);
+        lookup(0, a, 2'd0, 3'd2, got);
+        a_kept = got === isolation_queue(2'd0, 2'd1, 2'd1);
+        lookup(1, b, 2'd0, 3'd2, got);
+        b_kept = got === isolation_queue(2'd0, 2'd1, 2'd1);
+        if (a_kept == b_kept) fail("learn into a dead set did not replace exactly one way");
+        replaced[offset] = a_kept;
+      end
+      $write("cycle %0d: way replaced at offsets 0 to 13:", cyc);
+      for (n = 0; n < 14; n = n + 1) $write(" %0d", replaced[n]);
+      $write("\n");
+      if (replaced[0] !== 1'b0 || replaced[13] !== 1'b1) fail("offsets do not span the scrub read");
+      for (n = 1; n < 14; n = n + 1) begin
+        if (replaced[n - 1] === 1'b1 && replaced[n] === 1'b0) begin
+          errors = errors + 1;
+          $display("ERROR cycle %0d: way 1 replaced at offset %0d and way 0 at %0d: a way aged twice in one pass",
+                   cyc, n - 1, n);
+        end
+      end
+    end
+  endtask
+
   // Every tree index through activate, drain and check, with hits on each
   // lane and way, so that every state, generation and assignment bit is used
   task automatic test_every_tree();
@@ -1710,6 +1908,8 @@ module cie_slice_tb;
     test_command_beside_install();
     test_scrub_gap_limit();
     test_reuse_with_pending_clear();
+    test_scrub_beside_writes();
+    test_scrub_retry_ages_once();
     test_learn_generation();
     test_every_tree();
     test_reset_mid_traffic();
