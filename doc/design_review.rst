@@ -241,7 +241,8 @@ Second review
      - A tree index is reused only after two scrub epochs, in which every
        slice completed a full scrub pass, and a dropped scrub write is
        retried.
-     - run ``test=reuse``
+     - run ``test=reuse``; slice bench ``test=directed`` (scrub pass
+       beside lane writes, scrub read again after a dropped write)
      - Passes (gatesim).
    * - C6
      - An AHB write addressed in the first cycle after ``rst_fab_n`` rises,
