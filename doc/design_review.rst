@@ -243,7 +243,7 @@ Second review
        retried.
      - run ``test=reuse``; slice bench ``test=directed`` (scrub pass
        beside lane writes, scrub read again after a dropped write)
-     - Passes (gatesim).
+     - ``test=reuse`` passes (gatesim). The slice bench is RTL only.
    * - C6
      - An AHB write addressed in the first cycle after ``rst_fab_n`` rises,
        with ``ahb_hready`` high from another slave, is completed with OKAY

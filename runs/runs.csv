@@ -79,3 +79,4 @@ pass-15b,2026-12-29,c6e380a (make signoff at 9249156 in a fresh clone with a cop
 pass-15b,2026-12-29,c6e380a (as the slice),cie_tm,GDS (pass-15's layout),70.1,0.0,10.0,0 (M5 adjustment 0.15),clean (0 markers),5555.0,22593,"SIGNOFF PASS (27 checks); release run PASS (28); start utilization 52.0%"
 pass-15b,2026-12-29,c6e380a (as the slice),cie_top,GDS (pass-15's layout),15.6,0.0,19.8,0,clean (0 markers),79240.3,27190,"SIGNOFF PASS (30 checks); release run PASS (31); hold +8.4 ps in shift; flat timing +4.6 ps at SS, +6.9 ps hold at FF; own clock skew passes at every corner; make hold-paths (script of ab79b2e) 9,438 top hold buffers"
 pass-15b,2026-12-29,c6e380a (as the slice),cie_top_rev2,GDS (pass-15's layout),17.0,0.0,26.4,0 (M4 and M6 adjustment 0.15),clean (0 markers),75820.0,28215,"SIGNOFF PASS (30 checks); release run PASS (31); hold +0.9 ps in shift at FF; flat timing +4.6 ps at SS, +0.9 ps hold in shift at FF; clock skew across the levels at most 46.8 ps"
+slice-16,2026-12-30,c6e380a (slice bench of 2e2622e; make cie_slice-gds from an empty build folder in the checkout at ed2be34, whose RTL, constraints and flow 2e2622e keeps; signoff at 98a03ad),cie_slice,GDS (every stage from an empty folder; ECO: nothing to repair),4.6,0.0,10.1,0,clean,11019.0,26222,"SIGNOFF PASS (30 checks, faults 2 of 2, record passes); every figure equal to pass-15b's, so pass-12's layout again; CI at 98a03ad passed in 1,448 s"

@@ -35,8 +35,21 @@ signoff` at 8afad53 laid out the tree manager in its outline of 55.08 x
 level's ECO stage; the slice's layout is pass-12's. A run of every stage
 from an empty folder (about eight hours) has not been made.
 
-- `cie_slice`: SIGNOFF PASS (27 checks). Setup +4.6 ps at SS, hold
-  +10.1 ps at FF in both modes, clock-pin slew 53.9 ps at TT, drop 1.13%.
+Since that run the slice bench's directed run has two more cases, on the
+scrubber's record of the ways done in a set, and the slice's sign-off
+configuration plants two one-line faults of that record, which the
+directed run must catch (2e2622e); RTL, constraints and flow are
+unchanged. In run slice-16 `make cie_slice-gds` laid out the slice from
+an empty build folder, every stage, and `signoff run` of the slice at
+98a03ad on it gave SIGNOFF PASS (30 checks, with `faults` and `record`)
+with every figure equal to pass-15b's
+(`runs/2026-12-30-slice-scrub-cases.rst`). The tree manager's and the
+tops' results below are pass-15b's: their sign-off configurations do not
+name the slice bench, and they were not run again.
+
+- `cie_slice`: SIGNOFF PASS (30 checks in slice-16 at 98a03ad; 27 in
+  pass-15b). Setup +4.6 ps at SS, hold +10.1 ps at FF in both modes,
+  clock-pin slew 53.9 ps at TT, drop 1.13%.
 - `cie_tm`: SIGNOFF PASS (27). Setup +70.1 ps at SS, hold +10.0 ps at FF,
   drop 0.35% VDD / 0.39% VSS, mutants 29 of 30 and 20 of 20.
 - `cie_top-base`: SIGNOFF PASS (30). Setup +15.6 ps at SS, hold +19.8 ps
@@ -61,7 +74,9 @@ lock` in the checkout passes at every level.
 Every ECO of the layout is a scripted stage of the flow (`flow/eco.tcl`,
 `flow/eco_shift.tcl`), run by make; no ECO script or metal patch outside
 the build is kept, since none is needed. CI (`.ci/run`, `make ci`) passed
-at 9249156 from a clean clone with an empty HOME in 13 minutes.
+at 98a03ad from a clean clone with an empty HOME in 24 minutes, beside
+the slice's sign-off run (13 minutes at 9249156, before the `faults`
+check joined it).
 
 | item | state |
 | --- | --- |
@@ -69,11 +84,11 @@ at 9249156 from a clean clone with an empty HOME in 13 minutes.
 | Integration guide | `doc/integration.rst`; hand-off views by `make handoff`, pin orders in `doc/pins/` |
 | Murphi models | `make model`: release (two sizes) and slice pipeline pass within five minutes each |
 | RTL | every unit at full size; `PUB_DEPTH` = 17; tree manager's marker timeout doubling at each drain or purge sent again (c6e380a) |
-| Testbench | 12 top runs and two unit benches (slice 3 runs, tree manager 8), all passing on the RTL and, in pass-15, on the netlists of every level (`gatesim`); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
+| Testbench | 12 top runs, passing on the RTL and on the netlists of every level (`gatesim`, pass-15; the slice's in slice-16), and two unit benches (slice 3 runs, tree manager 8), passing on the RTL only, since `gatesim` runs the top bench alone; the slice bench's directed run catches both planted faults of the scrubber (sign-off `faults`, slice-16); the markers run's cases with runs of 8 and the purge with runs of 2 fail on the RTL before c6e380a; `make -C tests/reset` from random power-up states passes on the netlists and fails on the RTL (a simulation artifact at time 0, listed) |
 | Coverage | lines/branches 100/100% slice, 100/99.2% tree manager, 99.2/98.4% top (pass-15) |
 | Mutants | pass-15: slice 30/30 and 19/20, tree manager 29/30 and 20/20 (survivor 24 listed), top 30/30 and 20/20 in both revisions |
 | Layout | every level routed with 0 router markers: slice pass-12, tree manager, first and second revision pass-15 (the first revision through its ECO stage) |
-| Sign-off | pass-15b, one `make signoff` at 9249156 on pass-15's layout: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30), every own check passing; release runs PASS at every level |
+| Sign-off | pass-15b, one `make signoff` at 9249156 on pass-15's layout: `cie_slice` PASS (27 checks), `cie_tm` PASS (27), `cie_top-base` PASS (30), `cie_top-rev2` PASS (30), every own check passing; release runs PASS at every level. Slice-16 at 98a03ad, the slice from an empty folder with the new bench cases: `cie_slice` PASS (30) |
 | Second revision | global router keeps 15% of M4 and M6 back (057fe80); ECO stage with a shift-mode round (bf83643), which had nothing to repair in pass-15 |
 
 ## Targets and measured results
@@ -122,6 +137,7 @@ models need `rumur` (Debian package) and run outside CI.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants,faults` at every level, `cie_slice` through global placement with the constraint checks, `signoff run --early` at every level, the floorplan check and its self-test |
+| `make slice-directed` | the slice bench's directed run on the RTL, built by Verilator (the command of the slice's sign-off faults) |
 | `make model` | both Murphi models (needs `apt-get install rumur`; outside CI) |
 | `make cie_slice-place` (also `cie_tm`, `cie_top`) | one level through placement, a database per stage under `build/LEVEL/` |
 | `make cie_slice-gds cie_tm-gds`, then `make cie_slice-views cie_tm-views cie_top-gds` | the partitions to GDS, their views from the final databases (one corner per session), then the top |
@@ -155,13 +171,17 @@ CI runs `bash .ci/run`, which calls `make ci`.
 Each miss that a run on the current flow showed is listed with its figure
 and cause in `signoff/pending`, which is empty after pass-15b. Causes,
 fixes and what was not done are in the run records, the last one
-`runs/2026-12-29-fifteenth-pass.rst`.
+`runs/2026-12-30-slice-scrub-cases.rst` (the last of the whole design
+`runs/2026-12-29-fifteenth-pass.rst`).
 
 - No `make signoff` has run every stage from an empty build folder.
   Pass-15b's ran no layout stage, since make found every stage's inputs
   unchanged; pass-15's laid out the tree manager and both tops from
   pass-14's folder and kept the slice's stages of pass-12 up to its ECO
-  stage.
+  stage. The slice alone ran every stage from an empty folder in
+  slice-16 (2 h 21 min with 8 threads) and gave pass-12's figures.
+- The slice bench's scrubber cases of 2e2622e have run on the RTL only
+  (`gatesim` runs the top bench alone), and no top-bench run makes them.
 - Thin margins in pass-15: the second revision's shift hold is +0.9 ps at
   FF in sign-off and in flat timing, and the ECO stage's shift round,
   whose floor is 0 ps, had nothing to repair; flat timing reads +4.6 ps of
