@@ -74,9 +74,8 @@ lock` in the checkout passes at every level.
 Every ECO of the layout is a scripted stage of the flow (`flow/eco.tcl`,
 `flow/eco_shift.tcl`), run by make; no ECO script or metal patch outside
 the build is kept, since none is needed. CI (`.ci/run`, `make ci`) passed
-at 98a03ad from a clean clone with an empty HOME in 24 minutes, beside
-the slice's sign-off run (13 minutes at 9249156, before the `faults`
-check joined it).
+at a72ef02 from a clean clone with an empty HOME in 22 minutes (13
+minutes at 9249156, before the `faults` check joined it).
 
 | item | state |
 | --- | --- |
